@@ -1,0 +1,502 @@
+Lazarette-JD specification
+==========================
+
+Lazarette-JD is the joint detector of the TD-SCDMA multi-antenna handset
+modem. It takes the chips of both data fields of a timeslot from two receive
+antennas, solves the 32 stream-code channels of every symbol block by MMSE
+block-linear equalization, removes the MMSE bias and sends max-log LLRs to the
+HARQ buffer. It is one flat level, ``lazarette_jd``, in IHP SG13G2 with 13
+single-port SRAM macros (``RM_IHPSG13_1P_512x64_c2_bm_bist``), closed at
+128 MHz at the slow corner.
+
+What is seen at the ports and registers is specified in the interface
+specification. This document covers the arithmetic, the memories, the
+detection schedule, clocks and resets, and the floorplan.
+
+Slot and sizes
+--------------
+
+A timeslot lasts 675 us (864 chips at 1.28 Mchip/s), which is 86,400 cycles
+of the 7.8125 ns core clock, so one chip lasts 100 cycles. Each slot carries two
+data fields of 352 chips, which is 22 symbols at spreading factor 16. A
+channel is one code and one transmit stream. With 16 codes and two streams
+there are K = 32 channels, numbered k = 2c + s for code c (0 to 15) and stream
+s (0 or 1).
+
+The combined response of a channel (16 code chips convolved with 16 channel
+taps) spans 31 chips, so the last symbol of a field (chips 336 to 351) reaches
+chip 366. Each field is therefore delivered with its 15 tail chips, 367 chips
+in all, with the midamble's contribution removed upstream. Without the tail
+the last symbol would be matched against a cut-off response while the
+equalizer assumes the full one.
+
+Because a response spans less than two symbols, the correlation matrix of a
+field is block tridiagonal, with the Hermitian block R0 on the diagonal and
+the block R1 below it, both 32 x 32. Both fields see the same channel, so one
+factorization serves the slot.
+
+Arithmetic
+----------
+
+All data are complex with two's-complement real and imaginary parts. Every
+sum is formed exactly, in 40 bits, so the order of accumulation is free. The
+rounding and saturation points below are the only ones, and the RTL matches
+the reference model bit for bit.
+
+Notation
+~~~~~~~~
+
+``rnd(x, s)`` is ``floor((x + 2**(s-1)) / 2**s)`` for s > 0 and ``x`` for
+s = 0 (round half up, on each part of a complex value). ``sat16(x)`` clamps
+each part to [-32768, 32767], ``sat8(x)`` to [-128, 127]. ``conj`` is the
+complex conjugate. Qm.n names a signed format with n fractional bits.
+
+========================  ========  =============================================
+Quantity                  Format    Meaning of the integer value v
+========================  ========  =============================================
+chip e, tap h, response   int16     chip units
+R0, R1, L, L10, L21       Q1.14     v / 2**14
+y, z, d, x                Q3.12     v / 2**12, a unit-power symbol has magnitude 1
+inverse blocks, N, M1     Q6.9      v / 2**9, range [-64, 64)
+pivot reciprocal g        Q5.10     v / 2**10, unsigned, at most 23170
+bias scale beta           Q4.12     v / 2**12
+accumulators              40 bits   exact sums of products
+========================  ========  =============================================
+
+Codes and responses
+~~~~~~~~~~~~~~~~~~~
+
+The code chips of code c are ``a_c[q] = w_c[q] * v[q] * j**q`` for q = 0 to
+15, with the Walsh-Hadamard chip ``w_c[q] = (-1)**popcount(c & q)``, the
+scrambling chip ``v[q] = -1`` where bit q of the descriptor's scrambling field
+is set and +1 otherwise, and the rotation ``j**q``. Each code chip is one of
+1, j, -1, -j, so multiplying by it only swaps and negates.
+
+The descriptor holds four channel estimates ``h[s][a][t]`` (transmit stream
+s, receive antenna a, tap t from 0 to 15). For each active code c, stream s
+and antenna a, the combined response is::
+
+    b[k][a][n] = sat16( sum over q of a_c[q] * h[s][a][n - q] ),  n = 0..30
+
+with h taken as zero outside taps 0 to 15. Responses of inactive codes are
+zero. With taps in the expected range (below 2**11) the saturation never acts.
+
+Correlations and normalization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The raw correlations are exact 40-bit sums over both antennas::
+
+    R0raw[k][l] = sum over a, n = 0..30 of conj(b[k][a][n]) * b[l][a][n]
+    R1raw[k][l] = sum over a, u = 0..14 of conj(b[k][a][u]) * b[l][a][u + 16]
+
+R1 is the block that couples channel k of symbol m + 1 with channel l of
+symbol m. Let D be the largest real diagonal entry of R0raw and bitlen(D) its
+bit length (0 for D = 0). The normalization shift is
+``sh = max(0, bitlen(D) - 14)``, so the largest diagonal entry lands in
+[2**13, 2**14] and
+
+::
+
+    R0[k][l] = sat16(rnd(R0raw[k][l], sh)),   R1[k][l] = sat16(rnd(R1raw[k][l], sh))
+
+The descriptor's noise variance N (unsigned, in the units of R0raw) is shifted
+and clamped to the noise-loading floor of 32 LSB::
+
+    nl = max(rnd(N, sh), 32)
+    R0[k][k] = sat16(R0[k][k] + nl)   (real part; the imaginary part is 0)
+
+The floor matters because the shift scales noise and signal alike. One code
+whose two streams see the same channel at 40 dB leaves a shifted loading of
+about 1.6 LSB, and without the floor its second pivot would round to a few
+LSB and the inverse would leave the Q6.9 range. With the floor every exact
+pivot is at least 2**-9, so the reciprocal is at most 22.6.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+For field f, symbol m (0 to 21) and channel k, with chips ``e[f][a][n]`` for
+n = 0 to 366::
+
+    y[f][m][k] = sat16(rnd( sum over a, n = 0..30 of conj(b[k][a][n]) * e[f][a][16m + n], sh + 2 ))
+
+This puts y in Q3.12 on the same scale as R0, so that the solution comes out
+in symbol units.
+
+Block Cholesky
+~~~~~~~~~~~~~~
+
+The factor is lower block bidiagonal. Its first three block rows are computed,
+and the third is reused for every later symbol because the factor has
+converged by then. For block row m = 0, 1, 2, let P be nothing, L10 and L21
+respectively. The columns j = 0 to 31 of the diagonal factor block L are
+formed in order, and for every row r >= j::
+
+    acc[r] = R0[r][j] * 2**14
+             - sum over k = 0..31 of P[r][k] * conj(P[j][k])
+             - sum over k = 0..j-1 of L[r][k] * conj(L[j][k])
+
+The pivot is ``p = Re(acc[j])``, taken from the unrounded accumulator. The
+pivot unit returns::
+
+    g = the largest integer with g * g * max(p, 2**19) <= 2**48
+
+which is ``floor(2**24 / sqrt(max(p, 2**19)))``, the reciprocal square root in
+Q5.10. A pivot at or below the floor (2**19, which is 2**-9 as a real value)
+gives ``g = 23170`` exactly, so a rounding error that pushes a pivot below the
+noise floor cannot blow up the factor. Then::
+
+    L[r][j] = sat16(rnd( sat16(rnd(acc[r], 14)) * g, 10 ))   for r >= j
+
+and ``L[r][j] = 0`` for r < j. ``L[j][j]`` is real and close to ``sqrt(p)``.
+
+Inverse diagonal blocks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The inverse ``Lambda`` of each diagonal block (Q6.9) is formed row by row, row
+r right after column r of L, because row r of L is then complete::
+
+    Lambda[r][r] = rnd(g_r, 1)
+    t            = sum over k = c..r-1 of L[r][k] * Lambda[k][c]          for c < r
+    Lambda[r][c] = sat16(rnd( sat16(rnd(t, 14)) * (-g_r), 10 ))
+
+where ``g_r`` is the pivot reciprocal of column r. Entries above the diagonal
+are zero. Row r of L is not read again once row r of Lambda exists, so Lambda
+overwrites L in place, one lane slot at a time.
+
+Off-diagonal blocks
+~~~~~~~~~~~~~~~~~~~
+
+::
+
+    L10[r][c] = sat16(rnd( sum over k of R1[r][k] * conj(Lambda0[c][k]), 9 ))
+    L21[r][c] = sat16(rnd( sum over k of R1[r][k] * conj(Lambda1[c][k]), 9 ))
+
+For symbol m the diagonal block's inverse is Lambda0, Lambda1 or Lambda2 for
+m = 0, 1 and m >= 2, and the block below the diagonal is L10 for m = 1 and
+L21 for m >= 2.
+
+Forward substitution
+~~~~~~~~~~~~~~~~~~~~
+
+For each field and m = 0 to 21, with the blocks of symbol m::
+
+    v[r]    = y[m][r] * 2**14 - sum over k of Lsub[r][k] * z[m-1][k]    (no sum for m = 0)
+    z[m][r] = sat16(rnd( sum over k = 0..r of Lambda[r][k] * sat16(rnd(v[k], 14)), 9 ))
+
+Back substitution
+~~~~~~~~~~~~~~~~~
+
+For each field and m = 21 down to 0, with the block below the diagonal of
+symbol m + 1 (L10 for m = 0, L21 otherwise)::
+
+    u[c]    = z[m][c] * 2**14 - sum over r of conj(Lsub[r][c]) * d[m+1][r]   (no sum for m = 21)
+    d[m][c] = sat16(rnd( sum over r = c..31 of conj(Lambda[r][c]) * sat16(rnd(u[r], 14)), 9 ))
+
+The back substitution needs products with the conjugate transposes of the
+stored blocks, which a lane cannot form from its own rows. The partial-sum
+path across the lanes forms them (see the lane array below).
+
+Bias removal
+~~~~~~~~~~~~
+
+The MMSE estimate of channel k is biased by ``1 - sigma2 * G_k``, where G_k is
+the k-th diagonal entry of the inverse of the loaded correlation matrix.
+G_k for an interior symbol is the squared norm of column k of the inverse
+factor over all block rows from that symbol on. The first term is the column
+of Lambda2 and the second comes from the next block row, ``M1 = Lambda2 *
+L21 * Lambda2``::
+
+    N[r][c]  = sat16(rnd( sum over k of L21[r][k] * Lambda2[k][c], 14 ))
+    M1[r][c] = sat16(rnd( sum over k of Lambda2[r][k] * N[k][c], 9 ))
+    G[k]     = sum over r of |Lambda2[r][k]|**2 + sum over r of |M1[r][k]|**2
+
+Terms from further block rows are dropped. The reference model compares the
+result with the exact diagonal of the full inverse (see Verification), and the
+second term takes most of the error of the first alone. One example: one
+active channel with an all-ones code, equal paths at taps 0 and 15 and a noise
+variance of 0.1 gives an interior bias of 0.855, against 0.892 from Lambda2
+alone. Then::
+
+    q[k]    = rnd(nl * G[k], 18)
+    den[k]  = max(2**14 - q[k], 2**11)
+    beta[k] = min(32767, floor(2**26 / den[k]))
+    x[k]    = sat16(rnd(d[k] * beta[k], 12))
+
+The floor on den limits the scale to 8 for a channel that is nearly all
+noise. The same scale serves every symbol of the slot.
+
+Demapping
+~~~~~~~~~
+
+The modulation is set for each stream by the descriptor. Bits use the Gray
+mapping of the HSDPA constellations, with bit 0 on the real part. A positive
+LLR favours bit value 0. With ``x = xi + j*xq`` in Q3.12 and ``T = 2591``
+(twice the 16QAM inner level 1/sqrt(10) in Q3.12):
+
+=========  =====================================================================
+QPSK       LLR0 = sat8(rnd(xi, 7)), LLR1 = sat8(rnd(xq, 7))
+16QAM      LLR0 = sat8(rnd(s(xi), 7)), LLR1 = sat8(rnd(s(xq), 7)),
+           LLR2 = sat8(rnd(T - abs(xi), 7)), LLR3 = sat8(rnd(T - abs(xq), 7))
+=========  =====================================================================
+
+where ``s(v) = v`` for ``abs(v) <= T`` and ``s(v) = 2v - T * sign(v)`` above
+it. These are the exact max-log ratios, scaled by the reciprocal of four times
+the inner level. The 64QAM code point is rejected by this revision (see the
+interface specification).
+
+Memories
+--------
+
+Every store is made of ``sram_512x64`` wrappers around one macro each, with
+the read captured in a register beside the macro, so a read returns its data
+two cycles after the address. The macro's slow-corner clock-to-output is 6.42
+to 6.60 ns, which leaves about 0.5 ns of the cycle after uncertainty and OCV,
+so nothing else may be in that path. A_DLY is tied high, the BIST pins are
+tied inactive, and A_BM masks half-word writes.
+
+============  ===============  ======  =========================================
+Store         Instances        Macros  Content
+============  ===============  ======  =========================================
+chip buffer   u_chip_mem_0..2  3       two slot regions of 734 words
+correlation   u_corr_mem_0..3  4       b, taps, R0, R1 of one slot
+factor        u_factor_mem_0..5 6      b during the matched filter, then the
+                                       five factor blocks
+============  ===============  ======  =========================================
+
+Chip buffer
+~~~~~~~~~~~
+
+The three macros form one store of 1,536 words, word w in macro w / 512.
+Region 0 starts at word 0 and region 1 at word 768. Chip n (0 to 366) of field
+f sits at word ``base + 367f + n``, with the beat's layout (antenna 0 real and
+imaginary in bits 0 to 31, antenna 1 in bits 32 to 63). Two slots take 1,468
+of the 1,536 words.
+
+After the matched filter has used the chips of symbol m, their 16 words hold
+the 32 values of y for that symbol (channel 2i in bits 0 to 31 and channel
+2i + 1 in bits 32 to 63 of word 16m + i), and the substitution replaces them
+with z and then d. The matched filter of symbol m reads chips 16m to 16m + 30,
+so a symbol's words are rewritten only after their last read.
+
+The sample intake writes in every fourth cycle (when the two-bit phase
+counter of the core domain is 3), and the detector uses the store in the
+other three. The counter is reset with the core domain.
+
+Correlation store
+~~~~~~~~~~~~~~~~~
+
+Each word holds two 32-bit entries (real part in the low half of each), the
+lower index in bits 0 to 31.
+
+=======  ======================================================================
+Macro    Content
+=======  ======================================================================
+C0       b of antenna 0, entry 31k + n (words 0 to 495); taps of estimates 0
+         and 1, entry 16e + t at words 496 to 511
+C1       b of antenna 1 (words 0 to 495); taps of estimates 2 and 3
+C2       R0, entry 32k + l (all 1,024 entries)
+C3       R1, entry 32k + l
+=======  ======================================================================
+
+Estimate e is ``2s + a``. During the bias products the detector keeps N in C0.
+
+Factor store
+~~~~~~~~~~~~
+
+A row of the factor store is 384 bits, one 32-bit entry for each of 12 lane
+slots. Slot i is half i % 2 of macro i / 2 (bits 0 to 31 for even i), and lane
+i reads and writes only slot i. A 32 x 32 block X with base B is kept by rows:
+address ``B + 32g + c`` holds ``X[12g + i][c]`` in slot i, for row group g =
+0, 1, 2 (the last group has 8 rows, slots 8 to 11 unused).
+
+=========  ==========  =============================================
+Base       Rows        Content
+=========  ==========  =============================================
+0          0 to 185    b during the matched filter: address 62g + 31a + n
+                       holds b[12g + i][a][n]
+0          0 to 95     Lambda0 (L00 before it is inverted in place)
+96         96 to 191   L10
+192        192 to 287  Lambda1 (L11 before)
+288        288 to 383  L21
+384        384 to 479  Lambda2 (L22 before)
+=========  ==========  =============================================
+
+The layout does not change with LANES.
+
+Detector
+--------
+
+Lane array
+~~~~~~~~~~
+
+Each of the 12 lanes (``mac_lane``) has a complex multiplier with 16-bit
+operands, four 40-bit complex accumulators, its own operand from its slot of
+the factor store, and the broadcast operand. The broadcast bus carries chips
+from the chip buffer, entries of the current column or row held in hub
+registers, pivot reciprocals and substitution results. The distribution bus
+(64 bits) carries entries of the correlation store to the lanes and the factor
+store.
+
+A lane only sees the rows of its own slot. A product with a conjugate
+transposed block (back substitution, the conjugate products of the Cholesky,
+the column norms of the bias) sums over rows, so every lane has a stage of a
+pipelined partial-sum path into the hub. A lane multiplies its own entry by the
+vector element that it holds for its row, adds the sum from its neighbour and
+passes it on, and the hub accumulates the three row groups.
+
+The matched filter runs with the row groups innermost. Each broadcast chip
+feeds three factor-store reads, one for each row group of b, into three
+accumulators, so that all 32 outputs of a symbol exist when its last chip has
+been used.
+
+The pivot unit takes the pivot from the accumulator of the lane that holds row
+j and returns g to every lane within 8 cycles, registered at the lane. The
+Cholesky column loop waits on it, so this latency is fixed, and an RTL
+assertion checks it at every lane.
+
+Slot interlocks
+~~~~~~~~~~~~~~~
+
+The correlation store is single-buffered. A descriptor is accepted only once
+the previous slot has finished reading it (its b copy, its Cholesky and the
+bias products), and ``dsc_ready`` stays low until then. The factor store holds
+the previous slot's factor until its back substitution and bias computation
+end, so the copy of the next slot's b into the factor store waits for that,
+although the builder may already form b, R0 and R1. Each slot's LLR header is
+kept until its last LLR has left. In on-air timing neither interlock stalls at
+12 lanes, because the next descriptor follows the next midamble, about 51,200
+cycles after the last chip.
+
+Slot pairing
+~~~~~~~~~~~~
+
+Sample packets and descriptors each carry an 8-bit slot number. The detector
+pairs the oldest complete sample slot with the oldest accepted descriptor. If
+the numbers are equal, the slot is detected. Otherwise the older of the two,
+judged modulo 256 (a is older than b when (b - a) mod 256 lies in 1 to 127),
+is discarded and counted, and the pairing is tried again with the next item.
+Without the numbers, one slot lost to a core reset would pair every later
+descriptor with the next slot's samples, with no error reported.
+
+Detection schedule
+~~~~~~~~~~~~~~~~~~
+
+The budget below is at LANES = 12, with the descriptor arriving together with
+the last chip, which is the worst case. The latency is counted from the
+handshake of the slot's last sample beat to that of its last LLR beat. The
+target is 700,000 / LANES cycles, 58,333 at 12 lanes.
+
+========================================================  ========
+Step                                                      Cycles
+========================================================  ========
+form b (16,384 complex terms on four MACs), copy it       5,100
+R0 in the builder, with the matched filter on the lanes   8,200
+R1 in the builder, with block row 0 of the Cholesky       7,700
+block rows 1 and 2 with their inverses and L10, L21       13,000
+bias products N and M1 with the column norms              4,000
+forward and back substitution, both fields interleaved    11,200
+bias scaling, demapping, LLR drain                        1,500
+total                                                     50,700
+========================================================  ========
+
+In on-air timing the builder finishes before the last chip, and the latency
+is about 43,000 cycles. The testbench measures the worst slot of its workload.
+
+Lane count
+~~~~~~~~~~
+
+LANES is a parameter of the package (9 to 16). Every product runs over 32
+rows in ceil(32 / LANES) passes, so 12 to 15 lanes take the same three passes
+and only 16 saves one. The factor store has exactly 12 slots a row and the
+floorplan has 12 lane sites, so LANES stays at 12. It moves only if the area,
+the cell ceiling or the latency is missed at 12, and then only to a value that
+changes the pass count, with a new floorplan and slot map.
+
+Units
+-----
+
+========================  =====================================================
+Unit                      Function
+========================  =====================================================
+``sample_intake``         accepts sample packets, checks their framing, writes
+                          the chips to a free region of the chip buffer, keeps
+                          the queue of complete slots, owns the chip phase
+``correlation_builder``   accepts descriptors, forms b, R0 and R1 on four
+                          complex MACs of its own, with the shift and the
+                          noise loading
+``detect_sequencer``      pairs slots with descriptors, schedules the slot,
+                          generates the addresses and lane commands, and holds
+                          the hub (vector registers, partial-sum ends)
+``lane_array``            ``LANES`` instances of ``mac_lane``
+``pivot_unit``            reciprocal square root of each pivot, broadcast to
+                          every lane
+``bias_removal``          bias scale per channel from G and nl, applied to d
+``llr_demapper``          LLRs, header and packing of the LLR stream
+``register_ring``         ring node and registers on ``ring_clk``, and the
+                          crossings of CONTROL and status to and from the core
+``sram_512x64``           macro wrapper with the read capture register
+``clock_gate``            wrapper of ``sg13g2_slgcp_1``
+``sync_2ff``              two-stage synchronizer
+``reset_sync``            reset synchronizer, bypassed in test mode
+========================  =====================================================
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+Every signal below is on ``clk`` and active high, and a pulse lasts one cycle.
+The top instantiates the 13 memory wrappers and connects them.
+
+The memory wrapper ``sram_512x64`` has the ports ``clk``, ``enable``,
+``write``, ``half_enable[1:0]`` (write of bits 31:0 and 63:32), ``address[8:0]``,
+``write_data[63:0]`` and ``read_data[63:0]``. Read data appear two cycles after
+the request and hold until the next read.
+
+The sample intake drives the chip buffer's write port (``chip_write``,
+``chip_write_address[10:0]``, ``chip_write_data``) only when ``chip_phase`` is
+3, and the detector drives its own port (``chip_request``, ``chip_write_enable``,
+``chip_address[10:0]``, ``chip_write_data``) only in the other phases. The top
+selects between them by ``chip_phase`` and decodes the macro from the upper
+address bits.
+
+================================  ==========  =======================================
+Signal                            From        Meaning
+================================  ==========  =======================================
+slot_valid                        intake      the queue holds a complete slot
+slot_region, slot_number[7:0]     intake      region and slot number of the oldest
+slot_pop                          sequencer   the oldest slot leaves the queue
+region_release[1:0]               sequencer   a region is free again (after the drain
+                                              or at a drop)
+frame_error                       intake      a sample packet was dropped
+descriptor_valid                  builder     a descriptor's header is in
+descriptor_slot[7:0]              builder     its slot number
+code_mask[15:0], modulation[3:0]  builder     its code mask and the two modulations
+norm_shift[4:0], noise_load[15:0] builder     sh and nl, valid with b_ready
+b_ready, r0_ready, r1_ready       builder     b, R0 and R1 are complete (levels)
+b_copied                          sequencer   the b copy is done
+correlation_release               sequencer   the slot is done with the correlation
+                                              store, or its descriptor is dropped; the
+                                              builder aborts or finishes and accepts
+                                              the next descriptor
+descriptor_error                  builder     a descriptor was dropped
+core_owns[3:0]                    builder     the detector drives correlation macro i
+pair_drop                         sequencer   a slot or descriptor was dropped at
+                                              pairing
+enable, config_valid              ring        ENABLE, and CONTROL received since reset
+busy, slot_done                   sequencer   slot in detection, slot finished
+pivot_floor                       sequencer   a pivot of the slot was at the floor
+================================  ==========  =======================================
+
+The builder gives the correlation macros to the detector as follows: C0 and
+C1 from ``b_ready`` until ``b_copied``, and again from ``r1_ready``; C2 from
+``r0_ready``; C3 from ``r1_ready``. The detector uses a macro only while it
+owns it.
+
+The detector hands the slot to bias removal as a header (``slot_header_valid``
+with slot number, code mask, modulations, nl and the pivot-floor flag), then
+the 32 values of G (``gram_valid``, ``gram_channel[4:0]``, ``gram_value[39:0]``),
+then the stream of d (``estimate_valid``, ``estimate_ready``,
+``estimate_data[31:0]`` with the real part in bits 15:0,
+``estimate_channel[4:0]``, ``estimate_last``) for every channel of every
+symbol, field 1 first, in increasing symbol and channel order. Bias removal
+passes the header and the scaled x on to the demapper with the same
+handshake, and the demapper drops the inactive channels.
