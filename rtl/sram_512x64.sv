@@ -1,0 +1,44 @@
+// Single-port 512 x 64 SRAM with its read capture register
+
+module sram_512x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [1:0]  half_enable,
+  input  logic [8:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic [63:0] macro_data;
+  logic [63:0] bit_mask;
+
+  assign bit_mask = {{32{half_enable[1]}}, {32{half_enable[0]}}};
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (enable & write),
+    .A_REN       (enable & ~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_data),
+    .A_BM        (bit_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // The macro output holds between reads, so the capture register loads every
+  // cycle and has no enable mux in the 0.5 ns left after the access time.
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+endmodule
