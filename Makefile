@@ -1,0 +1,32 @@
+# Lazarette-JD block build
+# Results go to build/, which may be a link to a cache folder.
+
+SHELL := /bin/bash
+export ROOT := $(CURDIR)
+BUILD := build
+NAME := lazarette_jd
+CONFIG := signoff/$(NAME).toml
+
+.PHONY: all test signoff signoff-ci early clean
+
+all: place
+
+# tool command lines, then the fragments of each part of the flow
+-include tools/tools.mk
+-include tools/sim.mk
+-include model.mk
+-include bench.mk
+-include units.mk
+-include flow.mk
+
+# checks of the source only, as CI runs them
+signoff-ci:
+	signoff run $(CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
+
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+test:
+	bash scripts/run_tests.sh
+
+clean:
+	rm -rf $(BUILD)/*
