@@ -500,3 +500,118 @@ then the stream of d (``estimate_valid``, ``estimate_ready``,
 symbol, field 1 first, in increasing symbol and channel order. Bias removal
 passes the header and the scaled x on to the demapper with the same
 handshake, and the demapper drops the inactive channels.
+
+Clocks, resets and modes
+------------------------
+
+==========  ==========  ============================  ================================
+Clock       Port        Period                        Domain
+==========  ==========  ============================  ================================
+clk         clk         7.8125 ns (func), 40 ns       everything but the ring node
+                        (shift, capture)
+ring_clk    ring_clk    50 ns (func), 40 ns (shift,   ring node and its registers
+                        capture)
+==========  ==========  ============================  ================================
+
+The two clocks are asynchronous. CONTROL crosses from the ring domain by a
+request and acknowledge handshake through ``sync_2ff``, and the data is
+sampled as qualified data from a holding register. Status crosses the other
+way in the same way. The holding registers are loaded only while their
+handshake is idle and are not cleared by their domain's reset, because a reset
+that cleared them during a transfer would change the word while the other
+domain samples it. Only the request, acknowledge and synchronizer flops are
+reset. Every crossing and asynchronous reset is bounded to one core period
+(7.8125 ns) by ``set_max_delay``.
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, each
+asserted asynchronously and released through its own ``reset_sync``. What
+each reset does alone, and its minimum length, is in the interface
+specification. The minimum length of the core reset is set by the ring side's
+synchronizer of the acknowledge (three ``ring_clk`` cycles, rounded up to
+four), and that of the ring reset by its own synchronizer.
+
+==========  =========  ==========  ==================================================
+Mode        scan_en    test_mode   Use
+==========  =========  ==========  ==================================================
+func        0          0           operation
+capture     0          1           scan capture, reset synchronizers bypassed, clock
+                                   gates enabled
+shift       1          1           scan shift at 25 MHz
+==========  =========  ==========  ==================================================
+
+Scan uses mux-D flops (``sg13g2_sdfrbpq_1``), swapped in after the floorplan
+and stitched by location after global placement, in 16 chains on ``clk`` and
+one on ``ring_clk``. No chain mixes clocks, and none ends on the first stage of
+a synchronizer. Clock gates are instantiated through ``clock_gate`` per lane
+and per unit, and their test enable is driven in ``shift``.
+
+Floorplan
+---------
+
+Area
+~~~~
+
+Utilization is the standard-cell area over the core area outside the macros,
+measured by the project's own script (the sign-off figure utilisation_pct
+counts the macros too). The plan starts from about 1.9 mm2 of cells at
+synthesis. Scan adds 14.5 um2 a flop (``sg13g2_dfrbpq_1`` to
+``sg13g2_sdfrbpq_1``), and the tree and repair add 15 to 20%, so the placed
+area is about 2.45 mm2. At 58% that needs 4.22 mm2 outside the macros. The 13
+macros take 13 x 784.48 x 191.34 um = 1.95 mm2, so the core is about 6.17 mm2,
+which at 1.3:1 is about 2,830 x 2,180 um. The outline is fixed at RTL freeze
+from the standard-cell area of the first routed run and the synthesized size of
+the Release 8 drop, and then never changes.
+
+Regions
+~~~~~~~
+
+Metal5 is horizontal and the macros block Metal1 to Metal4, so only east-west
+wires can cross a macro, and the floorplan is built around that.
+
+================================================  ==============================
+Region                                            Place, about (core um)
+================================================  ==============================
+south factor row, F0 to F2, pins north            y 0 to 191, x 250 to 2,610
+lanes 0 to 5, each under its macro half           y 191 to 650
+hub strip (pivot unit, broadcast root,            y 650 to 880
+partial-sum ends, sequencer)
+lanes 6 to 11                                     y 880 to 1,340
+north factor row, F3 to F5, pins south            y 1,340 to 1,530
+chip buffer row, B0 to B2, pins north             y 1,530 to 1,720
+front-end channel (builder, chip-buffer port)     y 1,720 to 1,990
+correlation row, C0 to C2, pins south             y 1,990 to 2,180
+C3, standing at the north-west corner, pins east  x 20 to 211, y 1,395 to 2,180
+west strip (port registers of samples and         x 0 to 250 below C3
+descriptors, ring node, clock entry)
+east strip (bias removal, demapper, LLR port      x 2,610 to 2,830
+registers, room for the drop's 8,600 cells)
+================================================  ==============================
+
+Every factor macro faces its own two lanes, so the 384-bit factor read is six
+local 64-bit links. The broadcast, partial-sum and pivot nets run along the hub
+strip and reach every lane without crossing a macro. Samples and descriptors
+enter on the west edge below C3, LLRs leave on the east edge, the ring and test
+pins sit on the south edge of the west strip, and ``clk`` enters at the
+south-west corner. Macros keep at least 2 um apart, because each macro's Metal2
+stops 0.025 um inside its edge and abutted macros would break the 0.21 um
+spacing rule.
+
+Clock tree
+~~~~~~~~~~
+
+The clock runs as a trunk from the south-west corner up the west strip and
+along the hub strip to the centre of the lane block, then as a balanced tree
+over both lane rows and factor rows, with a branch up the west passage to the
+front end. The longest route is about 4.5 mm, so the trunk uses the strongest
+clock buffers on Metal4 and Metal5 to keep the insertion delay under 3.0 ns and
+the skew under 0.6 ns at the slow corner. The kit's fanout limit of 8 binds
+every level of the tree.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps, with Metal5 straps over every macro to meet its Metal4 supply pins.
+TopMetal2 is the chip's, and the block is fed where the chip's TopMetal2
+straps cross its TopMetal1 straps. The static drop is held to 3% per rail,
+which is the block's share of the chip's budget.
