@@ -1,0 +1,10 @@
+# Four-state simulator: command and options, used by bench.mk
+
+SIM4_COMMAND := poppy sim
+SIM4_OPTIONS := --timescale 1ns/1ps --seed 1
+SIM4_TOP := --top
+SIM4_INCLUDE = -I$(1)
+SIM4_DEFINE = -D$(1)
+
+# random start state of every register of one module
+SIM4_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
