@@ -1,0 +1,119 @@
+# Testbench runs: every run in Verilator as the sign-off runs them, the same
+# runs in the four-state simulator, and the four-state check after reset.
+
+include tools/sim.mk
+
+BENCH_DIR := build/tb
+BENCH_TOP := lazarette_jd_tb
+BENCH_FILES := tb/lazarette_jd_tb_pkg.sv tb/lazarette_jd_tb.sv
+BENCH_DEPENDS := $(BENCH_FILES) tb/lazarette_jd_tb_runs.svh
+
+# RTL files and runs from design.json, else the RTL folder and the runs below
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+BENCH_RTL ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),rtl/lazarette_jd_pkg.sv $(filter-out rtl/lazarette_jd_pkg.sv,$(wildcard rtl/*.sv)))
+BENCH_PERIOD_NS := $(or $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null),7.8125)
+BENCH_RUNS_FILE := $(BENCH_DIR)/runs.txt
+
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS := tb/models/sg13g2_slgcp_1.sv
+BENCH_MODELS := $(SRAM_MODELS) $(CELL_MODELS)
+
+define BENCH_DEFAULT_RUNS
++test=workload
++test=codes
++test=modulation
++test=numerics
++test=stalls +seed=1
++test=framing
++test=back_to_back
++test=ring
++test=reset_core +verilator+rand+reset+2 +verilator+seed+3
++test=reset_ring +verilator+rand+reset+2 +verilator+seed+4
++test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5
++test=reset_core +verilator+rand+reset+2 +verilator+seed+6 +seed=6
+endef
+export BENCH_DEFAULT_RUNS
+
+VERILATOR_BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+    --top-module $(BENCH_TOP) -Itb -O1 -j 3
+
+.PHONY: bench bench-build bench-4state xprop xprop-broken
+
+$(BENCH_RUNS_FILE): $(wildcard design.json)
+	@mkdir -p $(BENCH_DIR)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@ 2>/dev/null \
+	  || printf '%s\n' "$$BENCH_DEFAULT_RUNS" > $@
+
+$(BENCH_DIR)/obj/bench: $(BENCH_DEPENDS) $(BENCH_RTL) $(CELL_MODELS)
+	@mkdir -p $(BENCH_DIR)
+	verilator $(VERILATOR_BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj -o bench \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+
+bench-build: $(BENCH_DIR)/obj/bench
+
+# A run passes when its last line before the simulator's own report is
+# BENCH PASS and no line says BENCH FAIL.
+bench: $(BENCH_DIR)/obj/bench $(BENCH_RUNS_FILE)
+	@passed=0; failed=0; \
+	while read -r plusargs; do \
+	  [ -n "$$plusargs" ] || continue; \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  log=$(BENCH_DIR)/run.$$name.log; \
+	  start=$$(date +%s.%N); \
+	  timeout 600 $(BENCH_DIR)/obj/bench +verilator+seed+1 $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  verdict=$$(grep -v -E '^- |^FIGURE ' $$log | grep -v '^\s*$$' | tail -1); \
+	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); printf 'pass  %-60s %6.1f s\n' "$$name" "$$seconds"; \
+	  else \
+	    failed=$$((failed + 1)); printf 'FAIL  %-60s %6.1f s  %s\n' "$$name" "$$seconds" "$$verdict"; \
+	  fi; \
+	done < $(BENCH_RUNS_FILE); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The same runs in four states. A random start state replaces Verilator's
+# random reset where a run asks for one.
+bench-4state: $(BENCH_RUNS_FILE)
+	@passed=0; failed=0; \
+	while read -r plusargs; do \
+	  [ -n "$$plusargs" ] || continue; \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  log=$(BENCH_DIR)/run4.$$name.log; \
+	  start=""; \
+	  case "$$plusargs" in *rand+reset*) start='$(call SIM4_RANDOM_START,7,lazarette_jd)';; esac; \
+	  timeout 1800 $(SIM4_COMMAND) $(SIM4_OPTIONS) $$start $(call SIM4_INCLUDE,tb) $(BENCH_RTL) $(SRAM_MODELS) \
+	    $(BENCH_FILES) $(SIM4_TOP) $(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  verdict=$$(grep -v '^\s*$$' $$log | grep -v '^poppy: note' | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); echo "pass  $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$name  $$verdict"; \
+	  fi; \
+	done < $(BENCH_RUNS_FILE); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+XPROP_FILES := $(BENCH_RTL) $(SRAM_MODELS) tests/xprop/lazarette_jd_xprop_tb.sv
+
+xprop:
+	@mkdir -p $(BENCH_DIR)
+	$(SIM4_COMMAND) $(SIM4_OPTIONS) $(XPROP_FILES) $(SIM4_TOP) lazarette_jd_xprop_tb > $(BENCH_DIR)/xprop.log 2>&1 \
+	  && grep -q '^XPROP PASS' $(BENCH_DIR)/xprop.log \
+	  || { tail -20 $(BENCH_DIR)/xprop.log; exit 1; }
+	@echo "xprop: no control output unknown after reset"
+
+# The check must fail with the core reset left unconnected.
+xprop-broken:
+	@mkdir -p $(BENCH_DIR)
+	@if $(SIM4_COMMAND) $(SIM4_OPTIONS) $(call SIM4_DEFINE,XPROP_BROKEN_RESET) $(XPROP_FILES) \
+	    $(SIM4_TOP) lazarette_jd_xprop_tb > $(BENCH_DIR)/xprop-broken.log 2>&1; then \
+	  echo "xprop-broken: the check passed on a design with an unconnected reset"; exit 1; \
+	fi; \
+	grep -q 'XPROP FAIL' $(BENCH_DIR)/xprop-broken.log \
+	  || { echo "xprop-broken: failed without the expected report"; tail -20 $(BENCH_DIR)/xprop-broken.log; exit 1; }; \
+	echo "xprop-broken: fails as expected"
