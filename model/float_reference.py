@@ -119,8 +119,11 @@ def decibels(energy, count):
     return 10 * np.log10(max(energy / count, 1e-30))
 
 
-def analyse(index, residual_check=None):
-    name, scenario = build(index)
+def analyse(index):
+    return analyse_scenario(*build(index))
+
+
+def analyse_scenario(name, scenario):
     descriptor = scenario["descriptor"]
     _, _, packet, result, _ = run_case(scenario)
     if result is None:

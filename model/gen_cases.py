@@ -52,6 +52,7 @@ CASES = [
          taps=bias_taps(), scrambling=0x0000),
     dict(name="qam64", seed=304, code_mask=0xFFFF, modulation=(QAM64, QPSK), snr_db=20.0),
     dict(name="empty", seed=305, code_mask=0x0000, modulation=(QPSK, QPSK), snr_db=10.0),
+    dict(name="qam16hi", seed=306, code_mask=0xFFFF, modulation=(QAM16, QAM16), snr_db=35.0),
 ]
 
 
