@@ -155,6 +155,17 @@ def lambda_error(result, block):
     return float(np.max(np.abs(lower @ inverse / 2 ** 23 - np.eye(CHANNELS))))
 
 
+def symbol_errors(scenario, llrs, per_symbol):
+    """Bit errors of symbol 21 in each field, for a slot with 16QAM on every channel."""
+    errors = []
+    for f in range(2):
+        start = (f * SYMBOLS + SYMBOLS - 1) * per_symbol
+        sent = [int(bit) for k in range(CHANNELS) for bit in scenario["bits"][f, SYMBOLS - 1, k]]
+        decided = [int(value < 0) for value in llrs[start:start + per_symbol]]
+        errors.append(sum(a != b for a, b in zip(sent, decided)))
+    return errors
+
+
 def check_factor_and_tail():
     for index, case in enumerate(CASES):
         name, scenario = build(index)
@@ -172,11 +183,14 @@ def check_factor_and_tail():
             llrs = result["llrs"]
             per_symbol = sum(LLRS_PER_SYMBOL[descriptor["modulation"][k % 2]]
                              for k in active_channels(descriptor["code_mask"]))
-            for f in range(2):
-                start = (f * SYMBOLS + SYMBOLS - 1) * per_symbol
-                sent = [int(bit) for k in range(CHANNELS) for bit in scenario["bits"][f, SYMBOLS - 1, k]]
-                decided = [int(value < 0) for value in llrs[start:start + per_symbol]]
-                check(decided == sent, f"tail: symbol 21 of field {f} detected without error")
+            check(symbol_errors(scenario, llrs, per_symbol) == [0, 0],
+                  "tail: symbol 21 detected without error")
+
+            # Without its tail chips symbol 21 must fail, or the case tests nothing
+            cut = [[list(antenna[:352]) + [(0, 0)] * 15 for antenna in field]
+                   for field in scenario["chips"]]
+            errors = symbol_errors(scenario, detector.detect(descriptor, cut)["llrs"], per_symbol)
+            check(min(errors) > 0, "tail: symbol 21 still correct without the tail chips")
 
 
 def check_float_reference():
