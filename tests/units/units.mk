@@ -1,24 +1,45 @@
 # Unit testbenches of the peripheral units: make -f tests/units/units.mk units
 
 UNIT_BUILD ?= build/periph
+UNIT_CASES ?= wl0 code8 rank1 tail bias empty qam16 code1
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODEL := $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
               $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-CELL_MODEL := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CELL_MODEL := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 UNIT_VERILATOR := verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                   -Wno-SPECIFYIGN -DFUNCTIONAL --assert
-CASES ?= $(sort $(wildcard tests/cases/*))
-
-UNIT_BENCHES := sram_512x64 register_ring
 
 sram_512x64_SOURCES := rtl/sram_512x64.sv $(SRAM_MODEL)
+clock_gate_SOURCES := rtl/clock_gate.sv $(CELL_MODEL)
 register_ring_SOURCES := rtl/lazarette_jd_pkg.sv rtl/sync_2ff.sv rtl/register_ring.sv
+correlation_builder_SOURCES := rtl/lazarette_jd_pkg.sv rtl/clock_gate.sv rtl/sram_512x64.sv \
+                               rtl/correlation_builder.sv $(CELL_MODEL) $(SRAM_MODEL)
 
-.PHONY: units $(addprefix unit-,$(UNIT_BENCHES))
+PLAIN_BENCHES := sram_512x64 clock_gate register_ring
+CASE_BENCHES := correlation_builder
 
-units: $(addprefix unit-,$(UNIT_BENCHES))
+.PHONY: units $(addprefix unit-,$(PLAIN_BENCHES) $(CASE_BENCHES))
 
-$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
-	$(UNIT_VERILATOR) --Mdir $(UNIT_BUILD)/$* --top-module $*_tb $($*_SOURCES) tests/units/$*_tb.sv > $(UNIT_BUILD)/$*.build.log 2>&1 || (tail -20 $(UNIT_BUILD)/$*.build.log; exit 1)
-	$(UNIT_BUILD)/$*/V$*_tb | tee $(UNIT_BUILD)/$*.log
+units: $(addprefix unit-,$(PLAIN_BENCHES) $(CASE_BENCHES))
+
+.SECONDEXPANSION:
+
+$(UNIT_BUILD)/%/bench: tests/units/%_tb.sv $$($$*_SOURCES)
+	mkdir -p $(UNIT_BUILD)
+	$(UNIT_VERILATOR) --Mdir $(UNIT_BUILD)/$* -o bench --top-module $*_tb $($*_SOURCES) $< \
+	  > $(UNIT_BUILD)/$*.build.log 2>&1 || (tail -20 $(UNIT_BUILD)/$*.build.log; exit 1)
+
+$(UNIT_BUILD)/dump_%/scalars.txt: tests/cases/%/descriptor.hex tests/cases/%/samples.hex
+	python3 model/dump.py tests/cases/$* $(UNIT_BUILD)/dump_$*
+
+$(addprefix unit-,$(PLAIN_BENCHES)): unit-%: $(UNIT_BUILD)/%/bench
+	$(UNIT_BUILD)/$*/bench | tee $(UNIT_BUILD)/$*.log
 	grep -q "^1 passed, 0 failed" $(UNIT_BUILD)/$*.log
+
+$(addprefix unit-,$(CASE_BENCHES)): unit-%: $(UNIT_BUILD)/%/bench $(foreach c,$(UNIT_CASES),$(UNIT_BUILD)/dump_$(c)/scalars.txt)
+	for c in $(UNIT_CASES); do \
+	  $(UNIT_BUILD)/$*/bench +case=tests/cases/$$c +dump=$(UNIT_BUILD)/dump_$$c > $(UNIT_BUILD)/$*_$$c.log; \
+	  grep -v "^- " $(UNIT_BUILD)/$*_$$c.log; \
+	  grep -q "^1 passed, 0 failed" $(UNIT_BUILD)/$*_$$c.log || exit 1; \
+	done
