@@ -1,5 +1,7 @@
 """Bit-exact reference model of the Lazarette-JD detector arithmetic."""
 
+from math import isqrt
+
 CODES = 16
 STREAMS = 2
 ANTENNAS = 2
@@ -192,7 +194,6 @@ def matched_filter(b, chips, shift):
 # Pivot unit
 
 def pivot_reciprocal(pivot):
-    from math import isqrt
     return isqrt((1 << 48) // max(pivot, PIVOT_FLOOR))
 
 

@@ -47,12 +47,34 @@ def response_array(descriptor):
     return array
 
 
-def signal_power(b_array, code_mask):
-    """Mean chip power per antenna for unit-power symbols on the active channels."""
+def signal_powers(b_array, code_mask):
+    """Mean chip power per antenna for unit-power symbols, and the largest R0raw diagonal."""
     channels = active_channels(code_mask)
     if not channels:
+        return 0.0, 0.0
+    energy = np.sum(np.abs(b_array[channels]) ** 2, axis=(1, 2))
+    return float(np.sum(energy)) / SYMBOL_CHIPS / ANTENNAS, float(np.max(energy))
+
+
+def chip_scale(descriptor, taps, snr_db, noise_ratio, chip_rms, tap_limit):
+    """Chip units per unit tap, for the chip RMS wanted and below the tap limit."""
+    peak_tap = max(np.max(np.abs(taps.real)), np.max(np.abs(taps.imag)))
+    if not descriptor["code_mask"] or peak_tap == 0:
         return 0.0
-    return float(np.sum(np.abs(b_array[channels]) ** 2)) / SYMBOL_CHIPS / ANTENNAS
+
+    # Powers at a trial scale where the rounding of the taps hardly matters
+    trial_scale = 256 / np.max(np.abs(taps))
+    trial = dict(descriptor, taps=quantize_taps(taps, trial_scale))
+    power, peak = signal_powers(response_array(trial), descriptor["code_mask"])
+    power /= trial_scale ** 2
+    peak /= trial_scale ** 2
+    if noise_ratio is not None:
+        total = power + noise_ratio * peak
+    elif snr_db is not None:
+        total = power * (1 + 10 ** (-snr_db / 10))
+    else:
+        total = power
+    return min(chip_rms / np.sqrt(total), tap_limit / peak_tap)
 
 
 def make_slot(seed, slot, code_mask, modulation, snr_db=None, taps=None, scrambling=None,
@@ -72,32 +94,13 @@ def make_slot(seed, slot, code_mask, modulation, snr_db=None, taps=None, scrambl
             taps[2:] = taps[:2]
     taps = np.asarray(taps, complex)
 
-    # Chip scale from a unit-scale trial
-    trial = {"code_mask": code_mask, "scrambling": scrambling, "modulation": modulation,
-             "slot": slot, "noise": 0, "taps": quantize_taps(taps, 1.0 / np.max(np.abs(taps)) * 256)}
-    trial_scale = 256 / np.max(np.abs(taps))
-    trial_power = signal_power(response_array(trial), code_mask) / trial_scale ** 2
-    if code_mask and trial_power > 0:
-        if noise_ratio is not None:
-            trial_peak = max(float(np.sum(np.abs(response_array(trial)[k]) ** 2))
-                             for k in active_channels(code_mask)) / trial_scale ** 2
-            total = trial_power + noise_ratio * trial_peak
-        elif snr_db is not None:
-            total = trial_power * (1 + 10 ** (-snr_db / 10))
-        else:
-            total = trial_power
-        scale = np.sqrt(chip_rms ** 2 / total)
-        peak = max(np.max(np.abs(taps.real)), np.max(np.abs(taps.imag)))
-        scale = min(scale, tap_limit / peak)
-    else:
-        scale = 0.0
-
     descriptor = {"code_mask": code_mask, "scrambling": scrambling, "modulation": modulation,
-                  "slot": slot, "noise": 0, "taps": quantize_taps(taps, scale)}
+                  "slot": slot, "noise": 0, "taps": None}
+    scale = chip_scale(descriptor, taps, snr_db, noise_ratio, chip_rms, tap_limit)
+    descriptor["taps"] = quantize_taps(taps, scale)
     b_array = response_array(descriptor)
-    power = signal_power(b_array, code_mask)
+    power, peak = signal_powers(b_array, code_mask)
     if noise_ratio is not None:
-        peak = max(float(np.sum(np.abs(b_array[k]) ** 2)) for k in active_channels(code_mask))
         variance = noise_ratio * peak
     elif snr_db is not None:
         variance = power * 10 ** (-snr_db / 10) if power > 0 else chip_rms ** 2
