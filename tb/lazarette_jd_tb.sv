@@ -136,6 +136,8 @@ module lazarette_jd_tb;
 
   // Cases of the reference model
 
+  `include "tests/cases/index.svh"
+
   localparam int CASES = 8;
   logic [63:0] case_samples [CASES][SAMPLE_BEATS];
   logic [63:0] case_descriptor [CASES][DESCRIPTOR_BEATS];
@@ -206,7 +208,20 @@ module lazarette_jd_tb;
       if (lines > LLR_BEATS_MAX || int'(llr[0][47:32]) + 1 != lines)
         fail($sformatf("case %s: llr.hex has %0d beats, its header gives %0d", name, lines, int'(llr[0][47:32]) + 1));
     end
+    check_case_index(index, name);
     $display("case %0d: %s, slot %0d, %0d LLR beats", index, name, case_samples[index][0][7:0], case_llr_beats[index]);
+  endtask
+
+  // The files must agree with the generated index of the cases.
+  task automatic check_case_index(input int index, input string name);
+    for (int i = 0; i < CASE_COUNT; i++)
+      if (CASE_NAME[i] == name) begin
+        if (CASE_SLOT[i] !== case_samples[index][0][7:0] || CASE_LLR_BEATS[i] != case_llr_beats[index]
+            || (CASE_LLR_PACKET[i] && CASE_LLR_HEADER[i] !== case_llr[index][0]))
+          fail($sformatf("case %s: its files disagree with the index of the cases", name));
+        return;
+      end
+    fail($sformatf("case %s is not in the index of the cases", name));
   endtask
 
   function automatic int case_slot(input int index);

@@ -1,18 +1,18 @@
 // Runs of the Lazarette-JD testbench, included in lazarette_jd_tb
 
   // Model cases by name
-  string workload_case_0 = "workload_0";
-  string workload_case_1 = "workload_1";
-  string workload_case_2 = "workload_2";
-  string one_code_case = "codes_1";
-  string eight_code_case = "codes_8";
-  string sixteen_code_case = "codes_16";
+  string workload_case_0 = "wl0";
+  string workload_case_1 = "wl1";
+  string workload_case_2 = "wl2";
+  string one_code_case = "code1";
+  string eight_code_case = "code8";
+  string sixteen_code_case = "code16";
   string qpsk_case = "qpsk";
   string qam16_case = "qam16";
   string qam64_case = "qam64";
-  string no_code_case = "no_code";
-  string rank_one_case = "rank_one";
-  string tail_chip_case = "tail_chip";
+  string no_code_case = "empty";
+  string rank_one_case = "rank1";
+  string tail_chip_case = "tail";
   string bias_case = "bias";
 
   // Samples at the given spacing, each descriptor once its samples are in
@@ -407,8 +407,9 @@
     errors_counted++;
     check_core_registers(1'b0);
 
-    // The LLR packet of 94 is cut, and both packets offered right after the
-    // release are out of frame.
+    // The LLR packet of 94 is cut. Both streams stay out of frame until a
+    // _last, so the packets of 95, which start once CONTROL is back, are
+    // dropped whole.
     stage = "reset_core: inside an LLR packet";
     expect_packet(2, 94);
     beat = case_llr_beats[2] / 2;
@@ -418,11 +419,12 @@
         wait (llr_packet_slot == 94 && llr_beat >= beat);
         #1.3;
         core_reset(length);
-        fork
-          send_samples(0, 95);
-          send_descriptor(0, 95);
-        join
       end
+    join
+    settle();
+    fork
+      send_samples(0, 95);
+      send_descriptor(0, 95);
     join
     expect_packet(1, 96);
     send_slot(1, 96);
@@ -445,10 +447,12 @@
     expect_packet(0, 100);
     send_samples(0, 100);
     fork
-      send_descriptor(0, 100);
+      begin
+        send_descriptor(0, 100);
+        send_descriptor(1, 101);
+      end
       send_samples(1, 101);
     join
-    send_descriptor(1, 101);
     if (packets_done != base)
       fail("slot 100 ended before descriptor 101 was taken, so the ring reset misses its detection");
 
@@ -606,6 +610,7 @@
           fail($sformatf("the core acts on ENABLE %b after CONTROL %b was written", enabled, enable));
         check_register(REG_STATUS, CORE_READY, CORE_READY, "CORE_READY");
       end
+    $display("core reset in 36 points after CONTROL writes: %0d errors so far", errors);
 
     // Ring reset in every ring_clk cycle after a write that sets ENABLE: the
     // core ends with the reset CONTROL.
@@ -634,6 +639,7 @@
         fail("the core acts on ENABLE 1 after the ring reset");
       check_register(REG_CONTROL, 8'h00, 8'hFF, "CONTROL after the ring reset");
     end
+    $display("ring reset in 12 points after CONTROL writes: %0d errors so far", errors);
 
     // Core reset during a STATUS transfer: a read returns the old snapshot
     // or a new one, never a mix. The old one has FRAME_ERR and DSC_ERR and
@@ -667,6 +673,7 @@
       settle();
       check_core_registers(1'b0);
     end
+    $display("core reset in 8 points of STATUS transfers: %0d errors so far", errors);
     core_reset(length);
     settle();
     enable_core();
