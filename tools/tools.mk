@@ -1,0 +1,11 @@
+# Synthesis and layout tools: command lines used by flow.mk
+
+THREADS ?= 8
+
+# Synthesis: gatesyn runs tools/synth.tcl with OUT_DIR SDC RTL_FILES..
+SYNTH_COMMAND := gatesyn tools/synth.tcl
+SYNTH_VERSION := gatesyn --version
+
+# Layout: laypnr runs each stage's OpenROAD Tcl script and exits
+LAYOUT_COMMAND := laypnr -exit
+LAYOUT_VERSION := laypnr -version
