@@ -1,0 +1,70 @@
+# Synthesis and the layout flow through placement, with the floorplan check.
+# Each stage reads the database of the one before it from build/flow/.
+
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+FLOW_SDC := constraints/lazarette_jd_flow.sdc
+NETLIST := $(SYNTH_DIR)/lazarette_jd.v
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(FLOW_SDC)
+STAGES := floorplan scan_swap pdn place scan_stitch detail_place
+STAGE_DB = $(FLOW_DIR)/$(1).odb
+
+.PHONY: synth floorplan scan-swap pdn place scan-stitch detail-place place-timing \
+        check-floorplan check-floorplan-bad early trial-synth
+
+synth: $(NETLIST)
+
+$(NETLIST): design.json tools/synth.tcl $(wildcard constraints/*.sdc)
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_COMMAND) $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# One rule for each stage: the previous stage's database and the stage script
+$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/libraries.tcl
+$(FLOW_DIR)/2_scan_swap.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan_swap.odb flow/pdn.tcl
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl
+$(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl
+$(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl
+
+$(FLOW_DIR)/%.odb:
+	mkdir -p $(FLOW_DIR)
+	$(FLOW_ENV) $(LAYOUT_COMMAND) flow/$(shell echo $* | sed 's/^[0-9]_//').tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -n 30 $(FLOW_DIR)/$*.log; exit 1; }
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan-swap: $(FLOW_DIR)/2_scan_swap.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+scan-stitch: $(FLOW_DIR)/5_scan_stitch.odb
+detail-place: $(FLOW_DIR)/6_detail_place.odb
+
+place: $(FLOW_DIR)/reports/place_summary.txt
+
+$(FLOW_DIR)/reports/place_summary.txt: $(FLOW_DIR)/6_detail_place.odb flow/place_timing.tcl $(FLOW_SDC)
+	$(FLOW_ENV) $(LAYOUT_COMMAND) flow/place_timing.tcl > $(FLOW_DIR)/place_timing.log 2>&1 || { tail -n 30 $(FLOW_DIR)/place_timing.log; exit 1; }
+	cat $@
+
+place-timing: $(FLOW_DIR)/reports/place_summary.txt
+
+# The project's own check of the placed design against the floorplan and scan targets
+check-floorplan: $(FLOW_DIR)/6_detail_place.odb
+	$(FLOW_ENV) $(LAYOUT_COMMAND) scripts/check_floorplan.tcl
+
+# The same check must fail on a design with a pin moved to the wrong edge
+check-floorplan-bad: $(FLOW_DIR)/6_detail_place.odb
+	! $(FLOW_ENV) CHECK_EDIT=tests/cases/floorplan_bad/move_pin.tcl $(LAYOUT_COMMAND) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1
+	grep -q 'FAIL pin side' $(FLOW_DIR)/check_floorplan_bad.log
+	@echo "check-floorplan fails on the bad case as it should"
+
+# Constraints and taps on the placed layout, before routing
+early: $(FLOW_DIR)/6_detail_place.odb
+	signoff run $(CONFIG) --early $(FLOW_DIR)/6_detail_place.def
+
+# Trial synthesis at another lane count, from a copy of the package
+trial-synth:
+	@test -n "$(LANES)" || { echo "give LANES=N"; exit 1; }
+	mkdir -p $(SYNTH_DIR)/lanes_$(LANES)
+	sed 's/parameter int LANES = [0-9]*;/parameter int LANES = $(LANES);/' rtl/lazarette_jd_pkg.sv > $(SYNTH_DIR)/lanes_$(LANES)/lazarette_jd_pkg.sv
+	$(SYNTH_COMMAND) $(SYNTH_DIR)/lanes_$(LANES) $(FLOW_SDC) $(patsubst rtl/lazarette_jd_pkg.sv,$(SYNTH_DIR)/lanes_$(LANES)/lazarette_jd_pkg.sv,$(RTL_FILES)) > $(SYNTH_DIR)/lanes_$(LANES)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/lanes_$(LANES)/synth.log; exit 1; }
+	grep -E 'FLOW-040' $(SYNTH_DIR)/lanes_$(LANES)/synth.log

@@ -1,0 +1,19 @@
+# Port buffers, electrical repair and legal placement
+
+source [file join [file dirname [info script]] libraries.tcl]
+read_stage 5_scan_stitch
+
+set_routing_layers -signal Metal2-Metal5
+estimate_parasitics -placement
+
+# Every switching port gets a buffer of its own beside the pin
+buffer_ports -inputs -outputs
+
+# Slew, capacitance and fanout, scan enable included
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_stage 6_detail_place

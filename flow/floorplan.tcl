@@ -1,0 +1,118 @@
+# Floorplan: outline, macro rows, pins
+
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_verilog $::env(NETLIST)
+link_design lazarette_jd
+read_sdc $::env(SDC)
+
+# Kit units
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set macro_master [[ord::get_db] findMaster $sram]
+set macro_width [ord::dbu_to_microns [$macro_master getWidth]]
+set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
+
+proc snap {value pitch} { expr {ceil($value / $pitch - 1e-9) * $pitch} }
+
+# Bands and strips of the floorplan, in um
+set west_strip 250.0
+set east_strip 220.0
+set lane_band 450.0
+set hub_band 230.0
+set front_end_band 270.0
+set standing_offset 0.0
+
+# Macros keep 2 um apart at least, because each macro's Metal2 stops 0.025 um
+# inside its edge and abutted macros would break the 0.21 um spacing rule.
+set column_gap [snap 2.0 $site_width]
+set row_gap [snap 2.0 $row_height]
+
+# Columns of the three macro rows
+set column_x {}
+for {set column 0} {$column < 3} {incr column} {
+    lappend column_x [snap [expr {$west_strip + $column * ($macro_width + $column_gap)}] $site_width]
+}
+set east_strip_x [expr {[lindex $column_x end] + $macro_width}]
+set core_width [snap [expr {$east_strip_x + $east_strip}] $site_width]
+
+# Rows from the south edge up
+set south_factor_y 0.0
+set lower_lanes_y [snap $macro_height $row_height]
+set hub_y [snap [expr {$lower_lanes_y + $lane_band}] $row_height]
+set upper_lanes_y [snap [expr {$hub_y + $hub_band}] $row_height]
+set north_factor_y [snap [expr {$upper_lanes_y + $lane_band}] $row_height]
+set chip_y [snap [expr {$north_factor_y + $macro_height + $row_gap}] $row_height]
+set front_end_y [snap [expr {$chip_y + $macro_height}] $row_height]
+set core_height [snap [expr {$front_end_y + $front_end_band + $macro_height}] $row_height]
+set correlation_y [expr {$core_height - $macro_height}]
+set standing_y [expr {$core_height - $macro_width}]
+
+set margin_x [snap 5.0 $site_width]
+set margin_y [snap 5.0 $row_height]
+
+puts [format "Floorplan: core %.2f x %.2f um, macro %.2f x %.2f um" $core_width $core_height $macro_width $macro_height]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+    -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]
+source $platform/make_tracks.tcl
+
+# Macro placement
+# Each factor macro faces its two lanes, the chip buffer faces the front end from
+# the south and the correlation row from the north. The macro's pins lie on its
+# south edge in R0, so MX turns them north and R90 turns them east.
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "macro pattern $pattern matches [llength $found] instances" }
+    return [lindex $found 0]
+}
+
+proc put_macro {pattern x y orientation} {
+    set inst [find_macro $pattern]
+    place_macro -macro_name [$inst getName] -location [list [expr {$x + $::margin_x}] [expr {$y + $::margin_y}]] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+for {set column 0} {$column < 3} {incr column} {
+    set x [lindex $column_x $column]
+    put_macro "u_factor_mem_$column*u_macro" $x $south_factor_y MX
+    put_macro "u_factor_mem_[expr {$column + 3}]*u_macro" $x $north_factor_y R0
+    put_macro "u_chip_mem_$column*u_macro" $x $chip_y MX
+    put_macro "u_corr_mem_$column*u_macro" $x $correlation_y R0
+}
+put_macro "u_corr_mem_3*u_macro" $standing_offset $standing_y R90
+
+# Bands for the placement stages, in core coordinates
+foreach {name value} [list west_strip $west_strip east_strip_x $east_strip_x lower_lanes_y $lower_lanes_y hub_y $hub_y upper_lanes_y $upper_lanes_y north_factor_y $north_factor_y front_end_y $front_end_y correlation_y $correlation_y standing_y $standing_y] {
+    odb::dbDoubleProperty_create $block $name $value
+}
+
+# Keep-outs
+# Rows are cut around every macro with a halo, which also closes the 2 um channels
+# between neighbouring macros.
+set halo 5.04
+cut_rows -halo_width_x $halo -halo_width_y $halo
+odb::dbDoubleProperty_create $block macro_halo $halo
+
+# Pins
+# Samples and descriptors enter on the west edge below the standing macro, LLRs
+# leave on the east edge beside the hub, the ring, test and reset pins sit on the
+# south edge of the west strip, and the clock enters at the south-west corner.
+set clock_x 40.0
+set west_pins [get_ports {smp_* dsc_*}]
+set east_pins [get_ports {llr_*}]
+set south_pins [get_ports {ring_in_* ring_out_* ring_clk ring_rst_n rst_n scan_* test_mode}]
+set_io_pin_constraint -pin_names $west_pins -region left:[expr {$lower_lanes_y + 40}]-[expr {$standing_y - 40}]
+set_io_pin_constraint -pin_names $east_pins -region right:[expr {$lower_lanes_y + $lane_band - 200}]-[expr {$upper_lanes_y + 200}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$clock_x + 20}]-[expr {$west_strip - 10}]
+place_pin -pin_name clk -layer Metal2 -location [list $clock_x 0] -force_to_die_boundary
+place_pins -hor_layers Metal3 -ver_layers Metal2
+
+write_stage 1_floorplan

@@ -1,0 +1,95 @@
+# Global placement with region guidance
+
+source [file join [file dirname [info script]] libraries.tcl]
+read_stage 3_pdn
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+
+proc band {name} {
+    expr {[[odb::dbDoubleProperty_find $::block $name] getValue] + $::core_y}
+}
+
+# Units by instance name
+# Synthesis flattens the design, so each cell's name begins with the path of
+# its module instance. The separator may be '.' or '/'.
+set unit_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_lane_array[./](?:g_lane\[(\d+)\][./]u_lane|u_lane_(\d+))[./]} $name -> generated plain]} {
+        dict lappend unit_cells lane_[expr {$generated ne "" ? $generated : $plain}] $inst
+    } elseif {[regexp {^(u_pivot_unit|u_detect_sequencer|u_correlation_builder|u_bias_removal|u_llr_demapper|u_register_ring)[./]} $name -> unit]} {
+        dict lappend unit_cells $unit $inst
+    }
+}
+
+proc fence {name boxes members} {
+    if {![dict exists $::unit_cells [lindex $members 0]]} { error "no cells found for [lindex $members 0]" }
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign [lmap value $box { ord::microns_to_dbu $value }] x1 y1 x2 y2
+        odb::dbBox_create $region $x1 $y1 $x2 $y2
+    }
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach member $members {
+        if {![dict exists $::unit_cells $member]} { error "no cells found for $member" }
+        foreach inst [dict get $::unit_cells $member] { $group addInst $inst; incr count }
+    }
+    puts [format "Region %-16s %6d cells" $name $count]
+}
+
+# Lanes
+# Factor macro m serves lanes 2m and 2m + 1 with its west and east halves. Each
+# lane sits in its band right beside the half that feeds it: lanes 0 to 5 above
+# the south row, lanes 6 to 11 below the north row. A region is closed to every
+# cell outside its group, so a strip along the macro pins stays open for the
+# read capture registers of the memory wrappers.
+set pin_strip 25.0
+set factor_macros {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_factor_mem_(\d+)[./]} [$inst getName] -> index] && [[$inst getMaster] isBlock]} {
+        dict set factor_macros $index [$inst getBBox]
+    }
+}
+set lane_count [llength [lsearch -all -regexp [dict keys $unit_cells] {^lane_}]]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set box [dict get $factor_macros [expr {$lane / 2}]]
+    set west [ord::dbu_to_microns [$box xMin]]
+    set middle [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set east [ord::dbu_to_microns [$box xMax]]
+    lassign [expr {$lane % 2 ? [list $middle $east] : [list $west $middle]}] x1 x2
+    if {$lane < 6} {
+        set y1 [expr {[band lower_lanes_y] + $pin_strip}]
+        set y2 [band hub_y]
+    } else {
+        set y1 [band upper_lanes_y]
+        set y2 [expr {[band north_factor_y] - $pin_strip}]
+    }
+    fence lane_$lane [list [list $x1 $y1 $x2 $y2]] [list lane_$lane]
+}
+
+# Front end and east strip
+# The correlation builder fills the channel between the chip and correlation
+# rows, and bias removal and the demapper the east strip, which no other logic
+# may enter, so that it keeps room for the Release 8 logic.
+set west_edge [expr {$core_x + [band west_strip] - $core_y}]
+set east_edge [expr {[band east_strip_x] - $core_y + $core_x}]
+fence front_end [list [list $west_edge [expr {[band front_end_y] + $pin_strip}] $east_edge [expr {[band correlation_y] - $pin_strip}]]] {u_correlation_builder}
+fence east_strip [list [list $east_edge $core_y $core_right [ord::dbu_to_microns [$core yMax]]]] {u_bias_removal u_llr_demapper}
+
+# Placement
+# The regions guide this first placement only. They are dropped afterwards, so
+# that repair and clock buffers can stand next to the cells they serve.
+global_placement -density 0.62 -timing_driven
+
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+}
+
+write_stage 4_place

@@ -1,0 +1,45 @@
+# Scan flop swap, after the floorplan and ahead of the grid
+
+source [file join [file dirname [info script]] libraries.tcl]
+read_stage 1_floorplan
+
+set block [ord::get_db_block]
+set plain_master [[ord::get_db] findMaster sg13g2_dfrbpq_1]
+set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+
+# Every register is rebuilt as its mux-D twin under the same name, with the same
+# D, CLK, RESET_B and Q nets. The pin counts differ, so swapMaster can't do it.
+# The scan enable is wired now, the scan data pins when the chains are stitched.
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    set scan_enable [odb::dbNet_create $block scan_en]
+    [$block findBTerm scan_en] connect $scan_enable
+}
+
+set swapped 0
+set other_registers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {$master eq $plain_master} {
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK RESET_B Q} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block $scan_master $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} { [$inst findITerm $pin] connect $net }
+        }
+        [$inst findITerm SCE] connect $scan_enable
+        incr swapped
+    } elseif {[$master isSequential] && ![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1"} {
+        lappend other_registers "[$inst getName] ([$master getName])"
+    }
+}
+
+# A register of another kind would stay off the chains
+if {[llength $other_registers]} {
+    error "registers without a scan twin: [join [lrange $other_registers 0 9] {, }]"
+}
+puts "Scan swap: $swapped registers now sg13g2_sdfrbpq_1"
+
+write_stage 2_scan_swap
