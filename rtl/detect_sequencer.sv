@@ -1,0 +1,2206 @@
+// Detection schedule and hub of the detector core. The sequencer pairs the
+// oldest complete sample slot with the oldest descriptor, then walks the slot
+// through its phases (b copy, matched filter, the three Cholesky block rows with
+// their inverses and the blocks below them, the bias products, forward and back
+// substitution and the drain of d) and sends one lane command a cycle. Every
+// lane path has a fixed latency, so each result is met at the hub by a tag that
+// travels down a delay line of the same length. The hub holds two vector banks
+// of 32 entries with valid bits, the end of the partial-sum path and the ports
+// to the chip buffer and the correlation store.
+
+module detect_sequencer
+  import lazarette_jd_pkg::*;
+  import detector_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // configuration and status
+  input  logic               enable,
+  input  logic               config_valid,
+  output logic               busy,
+  output logic               slot_done,
+  output logic [7:0]         slot_done_number,
+  output logic               pair_drop,
+  output logic               pivot_floor,
+
+  // sample intake
+  input  logic               slot_valid,
+  input  logic               slot_region,
+  input  logic [7:0]         slot_number,
+  output logic               slot_pop,
+  output logic [1:0]         region_release,
+  input  logic [1:0]         chip_phase,
+
+  // chip buffer port, used in chip phases 0 to 2
+  output logic               chip_request,
+  output logic               chip_write_enable,
+  output logic [10:0]        chip_address,
+  output logic [63:0]        chip_write_data,
+  input  logic [63:0]        chip_read_data,
+
+  // correlation builder
+  input  logic               descriptor_valid,
+  input  logic [7:0]         descriptor_slot,
+  input  logic [15:0]        code_mask,
+  input  logic [3:0]         modulation,
+  input  logic [4:0]         norm_shift,
+  input  logic [15:0]        noise_load,
+  input  logic               b_ready,
+  input  logic               r0_ready,
+  input  logic               r1_ready,
+  input  logic [3:0]         core_owns,
+  output logic               b_copied,
+  output logic               correlation_release,
+
+  // correlation store port, macro i while core_owns[i]
+  output logic [3:0]         corr_enable,
+  output logic               corr_write,
+  output logic [1:0]         corr_half_enable,
+  output logic [8:0]         corr_address,
+  output logic [63:0]        corr_write_data,
+  input  logic [63:0]        corr_read_data [4],
+
+  // lane array
+  output logic               lane_active,
+  output factor_access_t     access_command,
+  output lane_command_t      compute_command,
+  output logic [31:0]        broadcast,
+  output lane_distribution_t distribution,
+  input  logic [63:0]        collect_data,
+  input  logic signed [39:0] sum_real,
+  input  logic signed [39:0] sum_imag,
+
+  // pivot unit
+  input  logic               reciprocal_valid,
+  input  logic [15:0]        reciprocal,
+  input  logic               floor_seen,
+
+  // bias removal
+  output logic               slot_header_valid,
+  output logic [7:0]         header_slot,
+  output logic [15:0]        header_code_mask,
+  output logic [3:0]         header_modulation,
+  output logic [15:0]        header_noise_load,
+  output logic               header_pivot_floor,
+  output logic               gram_valid,
+  output logic [4:0]         gram_channel,
+  output logic [39:0]        gram_value,
+  output logic               estimate_valid,
+  input  logic               estimate_ready,
+  output logic [31:0]        estimate_data,
+  output logic [4:0]         estimate_channel,
+  output logic               estimate_last
+);
+
+  // factor-store bases
+  localparam logic [8:0] BASE_LAMBDA0 = 9'd0;
+  localparam logic [8:0] BASE_L10 = 9'd96;
+  localparam logic [8:0] BASE_LAMBDA1 = 9'd192;
+  localparam logic [8:0] BASE_L21 = 9'd288;
+  localparam logic [8:0] BASE_LAMBDA2 = 9'd384;
+  localparam logic [8:0] BASE_R1 = 9'd384;
+
+  // correlation macros
+  localparam logic [1:0] MACRO_C0 = 2'd0;
+  localparam logic [1:0] MACRO_C1 = 2'd1;
+  localparam logic [1:0] MACRO_C2 = 2'd2;
+  localparam logic [1:0] MACRO_C3 = 2'd3;
+
+  // phases of a slot
+  typedef enum logic [4:0] {
+    PHASE_IDLE,
+    PHASE_PAIR,
+    PHASE_WAIT_B,
+    PHASE_COPY_B,
+    PHASE_MATCH,
+    PHASE_WAIT_R0,
+    PHASE_CHOLESKY,
+    PHASE_WAIT_R1,
+    PHASE_COPY_R1,
+    PHASE_OFF,
+    PHASE_BIAS,
+    PHASE_FORWARD,
+    PHASE_BACK,
+    PHASE_DRAIN,
+    PHASE_DONE
+  } phase_t;
+
+  // steps inside a phase
+  typedef enum logic [3:0] {
+    STEP_FETCH,
+    STEP_LOAD,
+    STEP_LOOP,
+    STEP_POST,
+    STEP_SUM,
+    STEP_SUM_WAIT,
+    STEP_WRITE,
+    STEP_SECOND,
+    STEP_SECOND_POST,
+    STEP_WAIT
+  } step_t;
+
+  // product loops
+  typedef enum logic [3:0] {
+    LOOP_MATCH,
+    LOOP_CHOLESKY,
+    LOOP_LAMBDA,
+    LOOP_FETCH_ROW,
+    LOOP_FETCH_COLUMN,
+    LOOP_OFF,
+    LOOP_N,
+    LOOP_M1,
+    LOOP_FORWARD_SUB,
+    LOOP_FORWARD_INVERSE,
+    LOOP_BACK_SUB,
+    LOOP_BACK_INVERSE
+  } loop_t;
+
+  // partial-sum outputs
+  typedef enum logic [1:0] {
+    OUT_LAMBDA,
+    OUT_W,
+    OUT_D,
+    OUT_GRAM
+  } output_t;
+
+  // destinations of collected words and chip reads
+  typedef enum logic [2:0] {
+    ROUTE_X_ENTRY,
+    ROUTE_X_PAIR,
+    ROUTE_CHIP,
+    ROUTE_X_CHIP,
+    ROUTE_X_C0,
+    ROUTE_INIT,
+    ROUTE_ESTIMATE
+  } route_t;
+
+  // ------------------------------------------------------------ slot state
+
+  phase_t      phase;
+  step_t       step;
+  logic        region;
+  logic [7:0]  slot;
+  logic [15:0] slot_code_mask;
+  logic [3:0]  slot_modulation;
+  logic [4:0]  shift;
+  logic [15:0] slot_noise_load;
+  logic        slot_floor;
+  logic [1:0]  block;
+  logic        field;
+  logic [5:0]  index;
+  logic [4:0]  symbol;
+  logic [9:0]  post;
+  logic [9:0]  count;
+  logic [1:0]  pair_wait;
+
+  logic [10:0] region_base;
+  logic [10:0] field_base;
+
+  assign region_base = region ? 11'(REGION_BASE_1) : 11'd0;
+  assign field_base = region_base + (field ? 11'(FIELD_CHIPS) : 11'd0);
+
+  // slot numbers: a is older than b when (b - a) mod 256 is 1 to 127
+  logic [7:0] slot_distance;
+  logic       descriptor_older;
+
+  assign slot_distance = slot_number - descriptor_slot;
+  assign descriptor_older = (slot_distance >= 8'd1) && (slot_distance <= 8'd127);
+
+  // ------------------------------------------------------------ vector banks
+
+  logic [31:0] vector_bank [2][32];
+  logic [31:0] vector_valid [2];
+
+  // ------------------------------------------------------------ loop state
+
+  loop_t       loop_kind;
+  logic        loop_busy;
+  logic [5:0]  loop_x;
+  logic [1:0]  loop_g;
+  logic [5:0]  loop_first;
+  logic [5:0]  loop_last;
+  logic        loop_down;
+  logic [5:0]  lag_x;
+  logic [1:0]  lag_g;
+  logic        lag_busy;
+  logic [3:0]  lag_count;
+  logic        loop_done;
+
+  // column of the Cholesky, row of the inverse, and their block row
+  logic [4:0]  column;
+  logic [1:0]  column_group;
+  logic [3:0]  column_slot;
+  logic [5:0]  above_count;
+  logic [8:0]  base_lower;
+  logic [8:0]  base_above;
+  logic [15:0] column_reciprocal;
+
+  assign column = index[4:0];
+  assign column_group = column >= 5'd24 ? 2'd2 : column >= 5'd12 ? 2'd1 : 2'd0;
+  assign column_slot = 4'(column - 5'(12) * 5'(column_group));
+  assign above_count = (block == 2'd0) ? 6'd0 : 6'd32;
+  assign base_lower = (block == 2'd0) ? BASE_LAMBDA0 : (block == 2'd1) ? BASE_LAMBDA1 : BASE_LAMBDA2;
+  assign base_above = (block == 2'd1) ? BASE_L10 : BASE_L21;
+
+  function automatic logic [1:0] group_of(input logic [5:0] row);
+    return row >= 6'd24 ? 2'd2 : row >= 6'd12 ? 2'd1 : 2'd0;
+  endfunction
+
+  function automatic logic [3:0] slot_of(input logic [5:0] row);
+    return 4'(row - 6'(12) * 6'(group_of(row)));
+  endfunction
+
+  // group range of one step of a loop
+  logic [1:0] group_low;
+  logic [1:0] group_high;
+
+  function automatic logic [1:0] loop_group_low(input loop_t kind, input logic [5:0] x, input logic [1:0] pivot_group);
+    case (kind)
+      LOOP_CHOLESKY: return pivot_group;
+      LOOP_LAMBDA,
+      LOOP_M1,
+      LOOP_FORWARD_INVERSE,
+      LOOP_BACK_INVERSE: return group_of(x);
+      default: return 2'd0;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] loop_group_high(input loop_t kind, input logic [5:0] last_row);
+    case (kind)
+      LOOP_LAMBDA: return group_of(last_row);
+      LOOP_FETCH_ROW,
+      LOOP_FETCH_COLUMN: return 2'd0;
+      default: return 2'd2;
+    endcase
+  endfunction
+
+  assign group_low = loop_group_low(loop_kind, loop_x, column_group);
+  assign group_high = loop_group_high(loop_kind, index - 6'd1);
+
+  // ------------------------------------------------------------ issue
+
+  factor_access_t issue_access;
+  lane_command_t  issue;
+  logic          issue_stall;
+  logic          issue_broadcast;
+  logic          issue_broadcast_bank;
+  logic [4:0]    issue_broadcast_index;
+  logic          issue_consume;
+  logic          issue_collect;
+  route_t        issue_collect_route;
+  logic          issue_collect_bank;
+  logic [4:0]    issue_collect_index;
+  logic [10:0]   issue_collect_address;
+  logic          issue_sum;
+  logic          issue_sum_first;
+  logic          issue_sum_last;
+  output_t       issue_sum_kind;
+  logic [4:0]    issue_sum_index;
+
+  // factor-store writes fed through the distribution, issued three cycles after it
+  logic          pending_write [2];
+  logic [8:0]    pending_address [2];
+  logic [3:0]    pending_slot [2];
+
+  // matched-filter broadcast: chip x of the symbol sits in bank 0 at x mod 32
+  logic [4:0] match_entry;
+
+  assign match_entry = loop_x[4:0];
+
+  // loop step of the access side, and of the lagging compute side
+  logic [5:0] x_for_access;
+  logic [1:0] g_for_access;
+  logic [5:0] x_for_compute;
+  logic [1:0] g_for_compute;
+  logic       access_valid;
+  logic       compute_valid;
+
+  always_comb begin
+    issue = '0;
+    issue_access = '0;
+    issue_stall = 1'b0;
+    issue_broadcast = 1'b0;
+    issue_broadcast_bank = 1'b0;
+    issue_broadcast_index = '0;
+    issue_consume = 1'b0;
+    issue_collect = 1'b0;
+    issue_collect_route = ROUTE_X_ENTRY;
+    issue_collect_bank = 1'b0;
+    issue_collect_index = '0;
+    issue_collect_address = '0;
+    issue_sum = 1'b0;
+    issue_sum_first = 1'b0;
+    issue_sum_last = 1'b0;
+    issue_sum_kind = OUT_LAMBDA;
+    issue_sum_index = '0;
+
+    x_for_access = loop_x;
+    g_for_access = loop_g;
+    x_for_compute = loop_x;
+    g_for_compute = loop_g;
+    access_valid = loop_busy;
+    compute_valid = loop_busy;
+    if (loop_kind == LOOP_CHOLESKY) begin
+      x_for_compute = lag_x;
+      g_for_compute = lag_g;
+      compute_valid = lag_busy;
+    end
+
+    issue.row_low = 6'd0;
+    issue.row_high = 6'd32;
+
+    // access side of the product loops
+    if (access_valid) begin
+      issue_access.read = 1'b1;
+      case (loop_kind)
+        LOOP_MATCH: begin
+          issue_access.address = 9'(6'd62 * 6'(g_for_access)) + 9'(x_for_access);
+          issue_stall = !vector_valid[0][match_entry];
+        end
+        LOOP_CHOLESKY: begin
+          if (x_for_access < above_count) begin
+            issue_access.address = base_above + 9'(32 * g_for_access) + 9'(x_for_access);
+          end else begin
+            issue_access.address = base_lower + 9'(32 * g_for_access) + 9'(x_for_access - above_count);
+          end
+          if (g_for_access == column_group) begin
+            issue.collect_read = 1'b1;
+            issue.collect_slot = column_slot;
+            issue_collect = 1'b1;
+            issue_collect_route = ROUTE_X_ENTRY;
+            issue_collect_bank = (x_for_access >= above_count);
+            issue_collect_index = (x_for_access >= above_count) ? 5'(x_for_access - above_count) : 5'(x_for_access);
+          end
+        end
+        LOOP_LAMBDA: begin
+          issue_access.address = base_lower + 9'(32 * g_for_access) + 9'(x_for_access);
+        end
+        LOOP_FETCH_ROW: begin
+          issue_access.address = base_lower + 9'(32 * column_group) + 9'(x_for_access);
+          issue.collect_read = 1'b1;
+          issue.collect_slot = column_slot;
+          issue_collect = 1'b1;
+          issue_collect_index = 5'(x_for_access);
+        end
+        LOOP_FETCH_COLUMN: begin
+          issue_access.address = BASE_LAMBDA2 + 9'(32 * group_of(x_for_access)) + 9'(column);
+          issue.collect_read = 1'b1;
+          issue.collect_slot = slot_of(x_for_access);
+          issue_collect = 1'b1;
+          issue_collect_index = 5'(x_for_access);
+        end
+        LOOP_OFF: begin
+          issue_access.address = BASE_R1 + 9'(32 * g_for_access) + 9'(x_for_access);
+          issue_stall = !vector_valid[0][x_for_access[4:0]];
+        end
+        LOOP_N: begin
+          issue_access.address = BASE_L21 + 9'(32 * g_for_access) + 9'(x_for_access);
+          issue_stall = !vector_valid[0][x_for_access[4:0]];
+        end
+        LOOP_M1: begin
+          issue_access.address = BASE_LAMBDA2 + 9'(32 * g_for_access) + 9'(x_for_access);
+          issue_stall = !vector_valid[1][x_for_access[4:0]];
+        end
+        LOOP_FORWARD_SUB,
+        LOOP_BACK_SUB: begin
+          issue_access.address = (symbol <= 5'd1 ? BASE_L10 : BASE_L21) + 9'(32 * g_for_access) + 9'(x_for_access);
+          if (loop_kind == LOOP_FORWARD_SUB) begin
+            issue_stall = !vector_valid[0][x_for_access[4:0]];
+          end
+        end
+        default: begin
+          issue_access.address = (symbol == 5'd0 ? BASE_LAMBDA0 : symbol == 5'd1 ? BASE_LAMBDA1 : BASE_LAMBDA2)
+                          + 9'(32 * g_for_access) + 9'(x_for_access);
+          if (loop_kind == LOOP_FORWARD_INVERSE) begin
+            issue_stall = !vector_valid[1][x_for_access[4:0]];
+          end
+        end
+      endcase
+    end
+
+    // compute side of the product loops
+    if (compute_valid && loop_kind != LOOP_FETCH_ROW && loop_kind != LOOP_FETCH_COLUMN) begin
+      issue.mac = 1'b1;
+      issue.group = g_for_compute;
+      issue.acc = g_for_compute;
+      case (loop_kind)
+        LOOP_MATCH: begin
+          issue.own = OWN_FACTOR;
+          issue.conj_own = 1'b1;
+          issue.other = OTHER_BROADCAST;
+          issue.start = (x_for_compute == 6'd0);
+          issue_broadcast = 1'b1;
+          issue_broadcast_bank = 1'b0;
+          issue_broadcast_index = match_entry;
+          issue_consume = (g_for_compute == 2'd2);
+        end
+        LOOP_CHOLESKY: begin
+          issue.own = OWN_DELAYED;
+          issue.other = OTHER_BROADCAST;
+          issue.conj_other = 1'b1;
+          issue.subtract = 1'b1;
+          issue.row_low = 6'(column);
+          issue_broadcast = 1'b1;
+          issue_broadcast_bank = (x_for_compute >= above_count);
+          issue_broadcast_index = (x_for_compute >= above_count) ? 5'(x_for_compute - above_count) : 5'(x_for_compute);
+          if (x_for_compute >= above_count && g_for_compute == column_group) begin
+            issue.latch = 1'b1;
+            issue.latch_row = 5'(x_for_compute - above_count);
+            issue.bank = 1'b1;
+          end
+        end
+        LOOP_LAMBDA: begin
+          issue.own = OWN_FACTOR;
+          issue.other = OTHER_VECTOR;
+          issue.bank = 1'b1;
+          issue.to_sum = 1'b1;
+          issue.row_low = x_for_compute;
+          issue.row_high = 6'(column);
+          issue_sum = 1'b1;
+          issue_sum_first = (g_for_compute == group_low);
+          issue_sum_last = (g_for_compute == group_high);
+          issue_sum_kind = OUT_LAMBDA;
+          issue_sum_index = 5'(x_for_compute);
+        end
+        LOOP_OFF: begin
+          issue.own = OWN_FACTOR;
+          issue.other = OTHER_BROADCAST;
+          issue.conj_other = 1'b1;
+          issue.start = (x_for_compute == 6'd0);
+          issue_broadcast = 1'b1;
+          issue_broadcast_index = 5'(x_for_compute);
+        end
+        LOOP_N: begin
+          issue.own = OWN_FACTOR;
+          issue.other = OTHER_BROADCAST;
+          issue.start = (x_for_compute == 6'(column));
+          issue_broadcast = 1'b1;
+          issue_broadcast_index = 5'(x_for_compute);
+        end
+        LOOP_M1: begin
+          issue.own = OWN_FACTOR;
+          issue.other = OTHER_BROADCAST;
+          issue.start = (x_for_compute == 6'd0);
+          issue_broadcast = 1'b1;
+          issue_broadcast_bank = 1'b1;
+          issue_broadcast_index = 5'(x_for_compute);
+        end
+        LOOP_FORWARD_SUB: begin
+          issue.own = OWN_FACTOR;
+          issue.other = OTHER_BROADCAST;
+          issue.subtract = 1'b1;
+          issue.start = (x_for_compute == 6'd0);
+          issue.init = 1'b1;
+          issue_broadcast = 1'b1;
+          issue_broadcast_index = 5'(x_for_compute);
+        end
+        LOOP_FORWARD_INVERSE: begin
+          issue.own = OWN_FACTOR;
+          issue.other = OTHER_BROADCAST;
+          issue.start = (x_for_compute == 6'd0);
+          issue_broadcast = 1'b1;
+          issue_broadcast_bank = 1'b1;
+          issue_broadcast_index = 5'(x_for_compute);
+        end
+        LOOP_BACK_SUB: begin
+          issue.own = OWN_FACTOR;
+          issue.conj_own = 1'b1;
+          issue.other = OTHER_VECTOR;
+          issue.bank = 1'b0;
+          issue.subtract = 1'b1;
+          issue.to_sum = 1'b1;
+          issue_sum = 1'b1;
+          issue_sum_first = (g_for_compute == 2'd0);
+          issue_sum_last = (g_for_compute == 2'd2);
+          issue_sum_kind = OUT_W;
+          issue_sum_index = 5'(x_for_compute);
+        end
+        default: begin
+          issue.own = OWN_FACTOR;
+          issue.conj_own = 1'b1;
+          issue.other = OTHER_VECTOR;
+          issue.bank = 1'b1;
+          issue.to_sum = 1'b1;
+          issue.row_low = x_for_compute;
+          issue_sum = 1'b1;
+          issue_sum_first = (g_for_compute == group_of(x_for_compute));
+          issue_sum_last = (g_for_compute == 2'd2);
+          issue_sum_kind = OUT_D;
+          issue_sum_index = 5'(x_for_compute);
+        end
+      endcase
+    end
+
+    if (issue_stall) begin
+      issue = '0;
+      issue_access = '0;
+      issue.row_high = 6'd32;
+      issue_broadcast = 1'b0;
+      issue_consume = 1'b0;
+      issue_collect = 1'b0;
+      issue_sum = 1'b0;
+    end
+
+    // Cholesky: initial accumulators, R0 times 2**14
+    if (phase == PHASE_CHOLESKY && step == STEP_LOAD && q_done && count < 10'd3) begin
+      issue.mac = 1'b1;
+      issue.plain = 1'b1;
+      issue.start = 1'b1;
+      issue.init = 1'b1;
+      issue.group = 2'(count);
+      issue.acc = 2'(count);
+    end
+
+    // forward substitution of symbol 0: v is y alone
+    if (phase == PHASE_FORWARD && step == STEP_LOOP && symbol == 5'd0 && count < 10'd3) begin
+      issue.mac = 1'b1;
+      issue.plain = 1'b1;
+      issue.start = 1'b1;
+      issue.init = 1'b1;
+      issue.group = 2'(count);
+      issue.acc = 2'(count);
+    end
+
+    // matched filter: y of the previous symbol goes to the chip buffer
+    if (match_post_busy) begin
+      if (match_post >= 10'd4 && match_post <= 10'd6) begin
+        issue.transfer = 1'b1;
+        issue.transfer_acc = 2'(match_post - 10'd4);
+        issue.transfer_group = 2'(match_post - 10'd4);
+        issue.transfer_shift = shift + 5'd2;
+        issue.transfer_target = TARGET_VECTOR;
+        issue.transfer_bank = 1'b0;
+      end
+      if (match_post >= 10'd7 && match_post <= 10'd22) begin
+        issue.collect = 1'b1;
+        issue.collect_pair = 4'(match_post - 10'd7);
+        issue.collect_bank = 1'b0;
+        issue_collect = 1'b1;
+        issue_collect_route = ROUTE_CHIP;
+        issue_collect_address = match_post_base + 11'(match_post - 10'd7);
+      end
+    end
+
+    // timed work after a loop
+    if (step == STEP_POST) begin
+      case (phase)
+        PHASE_CHOLESKY: begin
+          if (post == 10'd4) begin
+            issue.pivot = 1'b1;
+            issue.pivot_row = column;
+          end
+          if (post >= 10'd4 && post <= 10'd6) begin
+            issue.transfer = 1'b1;
+            issue.transfer_acc = 2'(post - 10'd4);
+            issue.transfer_group = 2'(post - 10'd4);
+            issue.transfer_shift = 5'd14;
+            issue.transfer_target = TARGET_HOLD;
+          end
+          if (post >= 10'd12 && post <= 10'd14) begin
+            issue.mac = 1'b1;
+            issue.own = OWN_HOLD;
+            issue.other = OTHER_PIVOT;
+            issue.group = 2'(post - 10'd12);
+            issue.acc = 2'd3;
+            issue.start = 1'b1;
+          end
+          if (post >= 10'd16 && post <= 10'd18) begin
+            issue.transfer = 1'b1;
+            issue.transfer_acc = 2'd3;
+            issue.transfer_group = 2'(post - 10'd16);
+            issue.transfer_shift = 5'd10;
+            issue.transfer_target = TARGET_WRITE;
+            issue.transfer_row_low = 6'(column);
+          end
+          if (post >= 10'd19 && post <= 10'd21) begin
+            issue_access.write = 1'b1;
+            issue_access.address = base_lower + 9'(6'(post - 10'd19) << 5) + 9'(column);
+            issue_access.slots = '1;
+          end
+        end
+        PHASE_OFF: begin
+          if (post >= 10'd4 && post <= 10'd6) begin
+            issue.transfer = 1'b1;
+            issue.transfer_acc = 2'(post - 10'd4);
+            issue.transfer_group = 2'(post - 10'd4);
+            issue.transfer_shift = 5'd9;
+            issue.transfer_target = TARGET_WRITE;
+          end
+          if (post >= 10'd7 && post <= 10'd9) begin
+            issue_access.write = 1'b1;
+            issue_access.address = (block == 2'd0 ? BASE_L10 : BASE_L21) + 9'(6'(post - 10'd7) << 5) + 9'(column);
+            issue_access.slots = '1;
+          end
+        end
+        PHASE_BIAS,
+        PHASE_FORWARD: begin
+          if (post >= 10'd4 && post <= 10'd6) begin
+            issue.transfer = 1'b1;
+            issue.transfer_acc = 2'(post - 10'd4);
+            issue.transfer_group = 2'(post - 10'd4);
+            issue.transfer_shift = 5'd14;
+            issue.transfer_target = TARGET_VECTOR;
+            issue.transfer_bank = 1'b0;
+          end
+          if (phase == PHASE_BIAS && post >= 10'd8 && post <= 10'd38 && post[0] == 1'b0) begin
+            issue.collect = 1'b1;
+            issue.collect_pair = 4'(10'(post - 10'd8) >> 1);
+            issue.collect_bank = 1'b0;
+            issue_collect = 1'b1;
+            issue_collect_route = ROUTE_X_C0;
+            issue_collect_bank = 1'b1;
+            issue_collect_index = 5'(post - 10'd8);
+          end
+          if (phase == PHASE_FORWARD && post >= 10'd7 && post <= 10'd22) begin
+            issue.collect = 1'b1;
+            issue.collect_pair = 4'(post - 10'd7);
+            issue.collect_bank = 1'b0;
+            issue_collect = 1'b1;
+            issue_collect_route = ROUTE_X_PAIR;
+            issue_collect_bank = 1'b1;
+            issue_collect_index = {4'(post - 10'd7), 1'b0};
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    if (step == STEP_SECOND_POST) begin
+      case (phase)
+        PHASE_BIAS: begin
+          if (post >= 10'd4 && post <= 10'd6) begin
+            issue.transfer = 1'b1;
+            issue.transfer_acc = 2'(post - 10'd4);
+            issue.transfer_group = 2'(post - 10'd4);
+            issue.transfer_shift = 5'd9;
+            issue.transfer_target = TARGET_VECTOR;
+            issue.transfer_bank = 1'b1;
+          end
+          if (post >= 10'd7 && post <= 10'd12) begin
+            issue.mac = 1'b1;
+            issue.to_sum = 1'b1;
+            issue.other = OTHER_SELF;
+            issue.conj_other = 1'b1;
+            issue_sum = 1'b1;
+            issue_sum_first = (post == 10'd7);
+            issue_sum_last = (post == 10'd12);
+            issue_sum_kind = OUT_GRAM;
+            issue_sum_index = 5'(column);
+            if (post <= 10'd9) begin
+              issue.own = OWN_VECTOR;
+              issue.bank = 1'b1;
+              issue.group = 2'(post - 10'd7);
+            end else begin
+              issue.own = OWN_FACTOR;
+              issue.group = 2'(post - 10'd10);
+              issue_access.read = 1'b1;
+              issue_access.address = BASE_LAMBDA2 + 9'(6'(post - 10'd10) << 5) + 9'(column);
+            end
+          end
+        end
+        PHASE_FORWARD: begin
+          if (post >= 10'd4 && post <= 10'd6) begin
+            issue.transfer = 1'b1;
+            issue.transfer_acc = 2'(post - 10'd4);
+            issue.transfer_group = 2'(post - 10'd4);
+            issue.transfer_shift = 5'd9;
+            issue.transfer_target = TARGET_VECTOR;
+            issue.transfer_bank = 1'b0;
+          end
+          if (post >= 10'd7 && post <= 10'd22) begin
+            issue.collect = 1'b1;
+            issue.collect_pair = 4'(post - 10'd7);
+            issue.collect_bank = 1'b0;
+            issue_collect = 1'b1;
+            issue_collect_route = ROUTE_X_CHIP;
+            issue_collect_bank = 1'b0;
+            issue_collect_index = {4'(post - 10'd7), 1'b0};
+            issue_collect_address = field_base + 11'(16 * symbol) + 11'(post - 10'd7);
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    // factor writes whose data goes through the distribution
+    if (pending_write[1]) begin
+      issue_access.write = 1'b1;
+      issue_access.address = pending_address[1];
+      issue_access.slots = 12'(1) << pending_slot[1];
+    end
+  end
+
+  // ------------------------------------------------------------ loop engine
+
+  function automatic logic [5:0] loop_step(input logic [5:0] x, input logic down);
+    return down ? x - 6'd1 : x + 6'd1;
+  endfunction
+
+  logic loop_advance;
+  logic loop_end;
+  logic lag_end;
+
+  assign loop_advance = loop_busy && !issue_stall;
+  assign loop_end = loop_advance && (loop_g >= group_high) && (loop_x == loop_last);
+  assign lag_end = lag_busy && (lag_g >= group_high) && (lag_x == loop_last);
+
+  // the last compute step of the loop is issued in this cycle
+  assign loop_done = (loop_kind == LOOP_CHOLESKY) ? lag_end : loop_end;
+
+  // ------------------------------------------------------------ chip buffer port
+
+  // reads go out only when the next cycle is not phase 3, writes first
+  logic        chip_slot_free;
+  logic [63:0] chip_queue_data [4];
+  logic [10:0] chip_queue_address [4];
+  logic [1:0]  chip_queue_head;
+  logic [2:0]  chip_queue_count;
+  logic        chip_queue_push;
+  logic [63:0] chip_queue_push_data;
+  logic [10:0] chip_queue_push_address;
+  logic        chip_queue_pop;
+
+  logic        reader_want;
+  logic [10:0] reader_address;
+  route_t      reader_route;
+  logic [4:0]  reader_index;
+  logic        reader_grant;
+
+  assign chip_slot_free = (chip_phase != 2'd2);
+  assign chip_queue_pop = chip_slot_free && (chip_queue_count != 3'd0);
+  assign reader_grant = chip_slot_free && (chip_queue_count == 3'd0) && reader_want;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_request <= 1'b0;
+      chip_write_enable <= 1'b0;
+      chip_queue_head <= '0;
+      chip_queue_count <= '0;
+    end else begin
+      chip_request <= chip_queue_pop || reader_grant;
+      chip_write_enable <= chip_queue_pop;
+      if (chip_queue_pop) begin
+        chip_queue_head <= chip_queue_head + 2'd1;
+      end
+      chip_queue_count <= chip_queue_count + 3'(chip_queue_push) - 3'(chip_queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chip_queue_pop) begin
+      chip_address <= chip_queue_address[chip_queue_head];
+      chip_write_data <= chip_queue_data[chip_queue_head];
+    end else begin
+      chip_address <= reader_address;
+    end
+    if (chip_queue_push) begin
+      chip_queue_data[2'(chip_queue_head + 2'(chip_queue_count))] <= chip_queue_push_data;
+      chip_queue_address[2'(chip_queue_head + 2'(chip_queue_count))] <= chip_queue_push_address;
+    end
+  end
+
+  // chip reads in flight
+  logic       chip_tag_valid [3];
+  route_t     chip_tag_route [3];
+  logic [4:0] chip_tag_index [3];
+  logic [63:0] chip_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        chip_tag_valid[i] <= 1'b0;
+      end
+    end else begin
+      chip_tag_valid[0] <= reader_grant;
+      chip_tag_valid[1] <= chip_tag_valid[0];
+      chip_tag_valid[2] <= chip_tag_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chip_tag_route[0] <= reader_route;
+    chip_tag_index[0] <= reader_index;
+    chip_tag_route[1] <= chip_tag_route[0];
+    chip_tag_index[1] <= chip_tag_index[0];
+    chip_tag_route[2] <= chip_tag_route[1];
+    chip_tag_index[2] <= chip_tag_index[1];
+    chip_data <= chip_read_data;
+  end
+
+  // reader position within its sequence
+  logic [9:0] reader_count;
+  logic       reader_active;
+
+  // ------------------------------------------------------------ correlation port
+
+  logic        corr_tag_valid [3];
+  logic [9:0]  corr_tag_word [3];
+  logic [1:0]  corr_tag_macro [3];
+  logic [63:0] corr_data;
+  logic        corr_want;
+  logic [1:0]  corr_macro;
+  logic [8:0]  corr_word;
+  logic [10:0] corr_count;
+  logic [10:0] corr_total;
+  logic        corr_active;
+
+  // C0 writes of N, two entries a collected pair
+  logic        n_write_pending;
+  logic [31:0] n_write_value;
+  logic [8:0]  n_write_address;
+
+  logic        corr_write_now;
+  logic [8:0]  corr_write_address_now;
+  logic [31:0] corr_write_value_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_enable <= '0;
+      corr_write <= 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        corr_tag_valid[i] <= 1'b0;
+      end
+    end else begin
+      corr_enable <= '0;
+      corr_write <= 1'b0;
+      if (corr_write_now) begin
+        corr_enable[MACRO_C0] <= 1'b1;
+        corr_write <= 1'b1;
+      end else if (corr_want) begin
+        corr_enable[corr_macro] <= 1'b1;
+      end
+      corr_tag_valid[0] <= corr_want && !corr_write_now;
+      corr_tag_valid[1] <= corr_tag_valid[0];
+      corr_tag_valid[2] <= corr_tag_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (corr_write_now) begin
+      corr_address <= corr_write_address_now;
+      corr_half_enable <= column[0] ? 2'b10 : 2'b01;
+      corr_write_data <= {corr_write_value_now, corr_write_value_now};
+    end else begin
+      corr_address <= corr_word;
+      corr_half_enable <= 2'b11;
+    end
+    corr_tag_word[0] <= corr_tag_source;
+    corr_tag_macro[0] <= corr_macro;
+    corr_tag_word[1] <= corr_tag_word[0];
+    corr_tag_macro[1] <= corr_tag_macro[0];
+    corr_tag_word[2] <= corr_tag_word[1];
+    corr_tag_macro[2] <= corr_tag_macro[1];
+    corr_data <= corr_read_data[corr_tag_macro[1]];
+  end
+
+  // ------------------------------------------------------------ vector banks and broadcast
+
+  factor_access_t issued_access;
+  lane_command_t issued;
+  lane_command_t compute_middle;
+  logic          issued_broadcast;
+  logic          issued_broadcast_bank;
+  logic [4:0]    issued_broadcast_index;
+  logic          issued_consume;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued <= '0;
+      issued_access <= '0;
+      compute_middle <= '0;
+      compute_command <= '0;
+      issued_broadcast <= 1'b0;
+      issued_consume <= 1'b0;
+    end else begin
+      issued <= issue;
+      issued_access <= issue_access;
+      compute_middle <= issued;
+      compute_command <= compute_middle;
+      issued_broadcast <= issue_broadcast;
+      issued_consume <= issue_consume;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_broadcast_bank <= issue_broadcast_bank;
+    issued_broadcast_index <= issue_broadcast_index;
+    if (issued_broadcast) begin
+      broadcast <= vector_bank[issued_broadcast_bank][issued_broadcast_index];
+    end
+  end
+
+  assign access_command = issued_access;
+
+  // collected words, five cycles after the command
+  localparam int COLLECT_DELAY = 5;
+
+  logic        collect_tag_valid [COLLECT_DELAY];
+  route_t      collect_tag_route [COLLECT_DELAY];
+  logic        collect_tag_bank [COLLECT_DELAY];
+  logic [4:0]  collect_tag_index [COLLECT_DELAY];
+  logic [10:0] collect_tag_address [COLLECT_DELAY];
+  logic [63:0] collect_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < COLLECT_DELAY; i++) begin
+        collect_tag_valid[i] <= 1'b0;
+      end
+    end else begin
+      collect_tag_valid[0] <= issue_collect && !issue_stall;
+      for (int i = 1; i < COLLECT_DELAY; i++) begin
+        collect_tag_valid[i] <= collect_tag_valid[i - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    collect_tag_route[0] <= issue_collect_route;
+    collect_tag_bank[0] <= issue_collect_bank;
+    collect_tag_index[0] <= issue_collect_index;
+    collect_tag_address[0] <= issue_collect_address;
+    for (int i = 1; i < COLLECT_DELAY; i++) begin
+      collect_tag_route[i] <= collect_tag_route[i - 1];
+      collect_tag_bank[i] <= collect_tag_bank[i - 1];
+      collect_tag_index[i] <= collect_tag_index[i - 1];
+      collect_tag_address[i] <= collect_tag_address[i - 1];
+    end
+    collect_word <= collect_data;
+  end
+
+  logic        collect_arrive;
+  route_t      collect_route;
+  logic        collect_bank;
+  logic [4:0]  collect_index;
+  logic [10:0] collect_address;
+
+  assign collect_arrive = collect_tag_valid[COLLECT_DELAY - 1];
+  assign collect_route = collect_tag_route[COLLECT_DELAY - 1];
+  assign collect_bank = collect_tag_bank[COLLECT_DELAY - 1];
+  assign collect_index = collect_tag_index[COLLECT_DELAY - 1];
+  assign collect_address = collect_tag_address[COLLECT_DELAY - 1];
+
+  // partial sums, ten cycles after the command
+  localparam int SUM_DELAY = 10;
+
+  logic       sum_tag_valid [SUM_DELAY];
+  logic       sum_tag_first [SUM_DELAY];
+  logic       sum_tag_last [SUM_DELAY];
+  output_t    sum_tag_kind [SUM_DELAY];
+  logic [4:0] sum_tag_index [SUM_DELAY];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < SUM_DELAY; i++) begin
+        sum_tag_valid[i] <= 1'b0;
+      end
+    end else begin
+      sum_tag_valid[0] <= issue_sum && !issue_stall;
+      for (int i = 1; i < SUM_DELAY; i++) begin
+        sum_tag_valid[i] <= sum_tag_valid[i - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_tag_first[0] <= issue_sum_first;
+    sum_tag_last[0] <= issue_sum_last;
+    sum_tag_kind[0] <= issue_sum_kind;
+    sum_tag_index[0] <= issue_sum_index;
+    for (int i = 1; i < SUM_DELAY; i++) begin
+      sum_tag_first[i] <= sum_tag_first[i - 1];
+      sum_tag_last[i] <= sum_tag_last[i - 1];
+      sum_tag_kind[i] <= sum_tag_kind[i - 1];
+      sum_tag_index[i] <= sum_tag_index[i - 1];
+    end
+  end
+
+  logic       sum_arrive;
+  logic       sum_first;
+  logic       sum_last;
+  output_t    sum_kind;
+  logic [4:0] sum_index;
+
+  assign sum_arrive = sum_tag_valid[SUM_DELAY - 1];
+  assign sum_first = sum_tag_first[SUM_DELAY - 1];
+  assign sum_last = sum_tag_last[SUM_DELAY - 1];
+  assign sum_kind = sum_tag_kind[SUM_DELAY - 1];
+  assign sum_index = sum_tag_index[SUM_DELAY - 1];
+
+  // hub accumulator
+  logic signed [39:0] hub_real;
+  logic signed [39:0] hub_imag;
+  logic signed [39:0] hub_base_real;
+  logic signed [39:0] hub_base_imag;
+  logic signed [39:0] hub_next_real;
+  logic signed [39:0] hub_next_imag;
+  logic [31:0]        hub_init;
+
+  assign hub_init = vector_bank[1][sum_index];
+
+  always_comb begin
+    if (!sum_first) begin
+      hub_base_real = hub_real;
+      hub_base_imag = hub_imag;
+    end else if (sum_kind == OUT_W) begin
+      hub_base_real = 40'(signed'(hub_init[15:0])) <<< 14;
+      hub_base_imag = 40'(signed'(hub_init[31:16])) <<< 14;
+    end else begin
+      hub_base_real = '0;
+      hub_base_imag = '0;
+    end
+    hub_next_real = hub_base_real + sum_real;
+    hub_next_imag = hub_base_imag + sum_imag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_arrive) begin
+      hub_real <= hub_next_real;
+      hub_imag <= hub_next_imag;
+    end
+  end
+
+  // output pipeline: round, scale by -g for the inverse, round again
+  function automatic logic [15:0] hub_round16(input logic signed [39:0] value, input logic [4:0] amount);
+    logic signed [40:0] biased;
+    logic signed [40:0] shifted;
+    biased = 41'(value) + (41'sd1 <<< (amount - 5'd1));
+    shifted = biased >>> amount;
+    if (shifted > 41'sd32767) begin
+      return 16'h7fff;
+    end else if (shifted < -41'sd32768) begin
+      return 16'h8000;
+    end
+    return shifted[15:0];
+  endfunction
+
+  logic               out1_valid;
+  output_t            out1_kind;
+  logic [4:0]         out1_index;
+  logic signed [39:0] out1_real;
+  logic signed [39:0] out1_imag;
+  logic               out2_valid;
+  output_t            out2_kind;
+  logic [4:0]         out2_index;
+  logic [31:0]        out2_value;
+  logic               out3_valid;
+  output_t            out3_kind;
+  logic [4:0]         out3_index;
+  logic [31:0]        out3_value;
+  logic signed [39:0] out3_product_real;
+  logic signed [39:0] out3_product_imag;
+  logic [31:0]        out_value;
+  logic signed [16:0] negative_reciprocal;
+
+  assign negative_reciprocal = -17'(column_reciprocal);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out1_valid <= 1'b0;
+      out2_valid <= 1'b0;
+      out3_valid <= 1'b0;
+      gram_valid <= 1'b0;
+    end else begin
+      out1_valid <= sum_arrive && sum_last && sum_kind != OUT_GRAM;
+      out2_valid <= out1_valid;
+      out3_valid <= out2_valid;
+      gram_valid <= sum_arrive && sum_last && sum_kind == OUT_GRAM;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out1_kind <= sum_kind;
+    out1_index <= sum_index;
+    out1_real <= hub_next_real;
+    out1_imag <= hub_next_imag;
+    gram_channel <= sum_index;
+    gram_value <= hub_next_real;
+    out2_kind <= out1_kind;
+    out2_index <= out1_index;
+    out2_value <= {hub_round16(out1_imag, out1_kind == OUT_D ? 5'd9 : 5'd14),
+                   hub_round16(out1_real, out1_kind == OUT_D ? 5'd9 : 5'd14)};
+    out3_kind <= out2_kind;
+    out3_index <= out2_index;
+    out3_value <= out2_value;
+    out3_product_real <= 40'(signed'(out2_value[15:0]) * negative_reciprocal);
+    out3_product_imag <= 40'(signed'(out2_value[31:16]) * negative_reciprocal);
+  end
+
+  assign out_value = (out3_kind == OUT_LAMBDA)
+                     ? {hub_round16(out3_product_imag, 5'd10), hub_round16(out3_product_real, 5'd10)}
+                     : out3_value;
+
+  // ------------------------------------------------------------ hub writes
+
+  logic [1:0]  clear_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vector_valid[0] <= '0;
+      vector_valid[1] <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (clear_bank[b]) begin
+          vector_valid[b] <= '0;
+        end
+      end
+      if (issued_consume) begin
+        vector_valid[0][issued_broadcast_index] <= 1'b0;
+      end
+      if (collect_arrive && collect_route != ROUTE_CHIP) begin
+        vector_valid[collect_bank][collect_index] <= 1'b1;
+        if (collect_route != ROUTE_X_ENTRY) begin
+          vector_valid[collect_bank][collect_index + 5'd1] <= 1'b1;
+        end
+      end
+      if (chip_tag_valid[2] && chip_tag_route[2] == ROUTE_X_ENTRY) begin
+        vector_valid[0][chip_tag_index[2]] <= 1'b1;
+      end
+      if (chip_tag_valid[2] && chip_tag_route[2] == ROUTE_X_PAIR) begin
+        vector_valid[1][chip_tag_index[2]] <= 1'b1;
+        vector_valid[1][chip_tag_index[2] + 5'd1] <= 1'b1;
+      end
+      if (out3_valid && out3_kind != OUT_GRAM) begin
+        vector_valid[out3_kind == OUT_D ? 0 : 1][out3_index] <= 1'b1;
+      end
+    end
+  end
+
+  // chip words of the matched filter carry both antennas: bit 5 of the tag index picks one
+  logic chip_tag_half [3];
+
+  always_ff @(posedge clk) begin
+    chip_tag_half[0] <= reader_half;
+    chip_tag_half[1] <= chip_tag_half[0];
+    chip_tag_half[2] <= chip_tag_half[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (collect_arrive && collect_route != ROUTE_CHIP) begin
+      vector_bank[collect_bank][collect_index] <= collect_word[31:0];
+      if (collect_route != ROUTE_X_ENTRY) begin
+        vector_bank[collect_bank][collect_index + 5'd1] <= collect_word[63:32];
+      end
+    end
+    if (chip_tag_valid[2] && chip_tag_route[2] == ROUTE_X_ENTRY) begin
+      vector_bank[0][chip_tag_index[2]] <= chip_tag_half[2] ? chip_data[63:32] : chip_data[31:0];
+    end
+    if (chip_tag_valid[2] && chip_tag_route[2] == ROUTE_X_PAIR) begin
+      vector_bank[1][chip_tag_index[2]] <= chip_data[31:0];
+      vector_bank[1][chip_tag_index[2] + 5'd1] <= chip_data[63:32];
+    end
+    if (out3_valid && out3_kind != OUT_GRAM) begin
+      vector_bank[out3_kind == OUT_D ? 0 : 1][out3_index] <= out_value;
+    end
+  end
+
+  // chip writes: collected y and z pairs, and d pairs once the odd entry is in
+  always_comb begin
+    chip_queue_push = 1'b0;
+    chip_queue_push_data = collect_word;
+    chip_queue_push_address = collect_address;
+    if (collect_arrive && (collect_route == ROUTE_CHIP || collect_route == ROUTE_X_CHIP)) begin
+      chip_queue_push = 1'b1;
+    end
+    if (out3_valid && out3_kind == OUT_D && out3_index[0] == 1'b0) begin
+      chip_queue_push = 1'b1;
+      chip_queue_push_data = {vector_bank[0][out3_index + 5'd1], out_value};
+      chip_queue_push_address = field_base + 11'(16 * symbol) + 11'(out3_index[4:1]);
+    end
+  end
+
+  // C0 writes of N: entry 32r + c, the pair's rows one cycle apart
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      n_write_pending <= 1'b0;
+    end else begin
+      n_write_pending <= collect_arrive && collect_route == ROUTE_X_C0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    n_write_value <= collect_word[63:32];
+    n_write_address <= {collect_index + 5'd1, 4'd0} + 9'(column[4:1]);
+  end
+
+  always_comb begin
+    corr_write_now = 1'b0;
+    corr_write_address_now = n_write_address;
+    corr_write_value_now = n_write_value;
+    if (collect_arrive && collect_route == ROUTE_X_C0) begin
+      corr_write_now = 1'b1;
+      corr_write_address_now = 9'(16 * collect_index) + 9'(column[4:1]);
+      corr_write_value_now = collect_word[31:0];
+    end else if (n_write_pending) begin
+      corr_write_now = 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------------ distribution to the lanes
+
+  logic [31:0] copy_high;
+  logic        copy_high_pending;
+  logic [9:0]  copy_high_word;
+  logic [1:0]  copy_high_macro;
+  logic [4:0]  next_column;
+
+  lane_distribution_t distribution_next;
+  lane_distribution_t distribution_fields;
+  logic [1:0]         distribution_valid;
+
+  always_comb begin
+    distribution = distribution_fields;
+    distribution.valid = distribution_valid;
+  end
+  logic               pending_push;
+  logic [8:0]         pending_push_address;
+  logic [3:0]         pending_push_slot;
+
+  // factor row and slot of entry e of a correlation word during the copies
+  function automatic logic [12:0] copy_target(input logic [1:0] macro, input logic [9:0] word, input logic half);
+    logic [10:0] entry;
+    logic [5:0]  k;
+    logic [4:0]  n;
+    logic [8:0]  address;
+    logic [3:0]  target_slot;
+    entry = {word, half};
+    if (macro == MACRO_C3) begin
+      k = 6'(entry >> 5);
+      address = BASE_R1 + 9'(32 * group_of(k)) + 9'(entry[4:0]);
+      target_slot = slot_of(k);
+    end else begin
+      k = 6'(entry / 11'd31);
+      n = 5'(entry - 11'(k) * 11'd31);
+      address = 9'(62 * group_of(k)) + (macro == MACRO_C1 ? 9'd31 : 9'd0) + 9'(n);
+      target_slot = slot_of(k);
+    end
+    return {target_slot, address};
+  endfunction
+
+  logic [12:0] copy_low_target;
+  logic [12:0] copy_high_target;
+
+  assign copy_low_target = copy_target(corr_tag_macro[2], corr_tag_word[2], 1'b0);
+  assign copy_high_target = copy_target(copy_high_macro, copy_high_word, 1'b1);
+
+  always_comb begin
+    distribution_next = '0;
+    pending_push = 1'b0;
+    pending_push_address = '0;
+    pending_push_slot = '0;
+
+    // copies of b and R1
+    if (phase == PHASE_COPY_B || phase == PHASE_COPY_R1) begin
+      if (corr_tag_valid[2]) begin
+        distribution_next.valid = 2'b01;
+        distribution_next.target = TARGET_WRITE;
+        distribution_next.row_low = 5'(copy_low_target[12:9]);
+        distribution_next.data = {32'd0, corr_data[31:0]};
+        pending_push = 1'b1;
+        pending_push_address = copy_low_target[8:0];
+        pending_push_slot = copy_low_target[12:9];
+      end else if (copy_high_pending) begin
+        distribution_next.valid = 2'b01;
+        distribution_next.target = TARGET_WRITE;
+        distribution_next.row_low = 5'(copy_high_target[12:9]);
+        distribution_next.data = {32'd0, copy_high};
+        pending_push = 1'b1;
+        pending_push_address = copy_high_target[8:0];
+        pending_push_slot = copy_high_target[12:9];
+      end
+    end
+
+    // R0 column of the next Cholesky column into the initial-value registers
+    if (phase == PHASE_CHOLESKY && corr_tag_valid[2]) begin
+      distribution_next.valid = 2'b01;
+      distribution_next.target = TARGET_INIT;
+      distribution_next.row_low = 5'(corr_tag_word[2]);
+      distribution_next.data = {32'd0, next_column[0] ? corr_data[63:32] : corr_data[31:0]};
+    end
+
+    // inverse row into the lane slot of its row
+    if (phase == PHASE_CHOLESKY && step == STEP_WRITE) begin
+      distribution_next.valid = 2'b01;
+      distribution_next.target = TARGET_WRITE;
+      distribution_next.row_low = 5'(column_slot);
+      distribution_next.data = {32'd0, (count[5:0] == 6'(column)) ? {16'd0, 16'((column_reciprocal + 16'd1) >> 1)}
+                                                                  : vector_bank[1][count[4:0]]};
+      pending_push = 1'b1;
+      pending_push_address = base_lower + 9'(32 * column_group) + 9'(count);
+      pending_push_slot = column_slot;
+    end
+
+    // y of a symbol into the initial-value registers
+    if (chip_tag_valid[2] && chip_tag_route[2] == ROUTE_INIT) begin
+      distribution_next.valid = 2'b11;
+      distribution_next.target = TARGET_INIT;
+      distribution_next.row_low = {chip_tag_index[2][3:0], 1'b0};
+      distribution_next.row_high = {chip_tag_index[2][3:0], 1'b1};
+      distribution_next.data = chip_data;
+    end
+
+    // z of the last symbol is its own w
+    if (phase == PHASE_BACK && step == STEP_LOOP && symbol == 5'(SYMBOLS - 1) && count < 10'd16) begin
+      distribution_next.valid = 2'b11;
+      distribution_next.target = TARGET_VECTOR;
+      distribution_next.bank = 1'b1;
+      distribution_next.row_low = {count[3:0], 1'b0};
+      distribution_next.row_high = {count[3:0], 1'b1};
+      distribution_next.data = {vector_bank[1][{count[3:0], 1'b1}], vector_bank[1][{count[3:0], 1'b0}]};
+    end
+
+    // w and d of the back substitution into the vector registers
+    if (out3_valid && (out3_kind == OUT_W || out3_kind == OUT_D)) begin
+      distribution_next.valid = 2'b01;
+      distribution_next.target = TARGET_VECTOR;
+      distribution_next.bank = (out3_kind == OUT_W);
+      distribution_next.row_low = out3_index;
+      distribution_next.data = {32'd0, out_value};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      distribution_valid <= '0;
+      pending_write[0] <= 1'b0;
+      pending_write[1] <= 1'b0;
+      copy_high_pending <= 1'b0;
+    end else begin
+      distribution_valid <= distribution_next.valid;
+      pending_write[0] <= pending_push;
+      pending_write[1] <= pending_write[0];
+      copy_high_pending <= corr_tag_valid[2] && (phase == PHASE_COPY_B || phase == PHASE_COPY_R1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    distribution_fields <= distribution_next;
+    pending_address[0] <= pending_push_address;
+    pending_slot[0] <= pending_push_slot;
+    pending_address[1] <= pending_address[0];
+    pending_slot[1] <= pending_slot[0];
+    copy_high <= corr_data[63:32];
+    copy_high_word <= corr_tag_word[2];
+    copy_high_macro <= corr_tag_macro[2];
+  end
+
+  // ------------------------------------------------------------ readers
+
+  logic       reader_half;
+  logic [2:0] estimate_count;
+  logic [2:0] estimate_inflight;
+  logic [9:0] drain_offset;
+  logic       drain_field;
+
+  assign drain_field = (reader_count >= 10'd352);
+  assign drain_offset = drain_field ? reader_count - 10'd352 : reader_count;
+
+  always_comb begin
+    reader_want = 1'b0;
+    reader_address = '0;
+    reader_route = ROUTE_X_ENTRY;
+    reader_index = '0;
+    reader_half = 1'b0;
+    if (reader_active) begin
+      case (phase)
+        PHASE_MATCH: begin
+          reader_want = (reader_count < 10'd62) && (reader_count < 10'(loop_x) + 10'd31) && loop_busy;
+          reader_half = (reader_count >= 10'd31);
+          reader_address = field_base + 11'(16 * symbol) + 11'(reader_half ? reader_count - 10'd31 : reader_count);
+          reader_route = ROUTE_X_ENTRY;
+          reader_index = reader_count[4:0];
+        end
+        PHASE_FORWARD: begin
+          reader_want = (reader_count < 10'd16);
+          reader_address = field_base + 11'(16 * symbol) + 11'(reader_count);
+          reader_route = ROUTE_INIT;
+          reader_index = 5'(reader_count);
+        end
+        PHASE_BACK: begin
+          reader_want = (reader_count < 10'd16);
+          reader_address = field_base + 11'(16 * symbol) + 11'(reader_count);
+          reader_route = ROUTE_X_PAIR;
+          reader_index = 5'(2 * reader_count);
+        end
+        PHASE_DRAIN: begin
+          reader_want = (reader_count < 10'd704) && (3'(estimate_count) + estimate_inflight < 3'd4);
+          reader_address = region_base + (drain_field ? 11'(FIELD_CHIPS) : 11'd0) + 11'(drain_offset);
+          reader_route = ROUTE_ESTIMATE;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // correlation reads: the b and R1 copies every other cycle, R0 columns every cycle
+  always_comb begin
+    corr_want = 1'b0;
+    corr_macro = MACRO_C0;
+    corr_word = '0;
+    if (corr_active && !corr_write_now) begin
+      case (phase)
+        PHASE_COPY_B: begin
+          corr_want = !corr_count[0] && (corr_count < corr_total);
+          corr_macro = (corr_count >= 11'd992) ? MACRO_C1 : MACRO_C0;
+          corr_word = 9'((corr_count >= 11'd992 ? corr_count - 11'd992 : corr_count) >> 1);
+        end
+        PHASE_COPY_R1: begin
+          corr_want = !corr_count[0] && (corr_count < corr_total);
+          corr_macro = MACRO_C3;
+          corr_word = 9'(corr_count >> 1);
+        end
+        default: begin
+          corr_want = (corr_count < corr_total);
+          corr_macro = MACRO_C2;
+          corr_word = 9'(16 * corr_count) + 9'(next_column[4:1]);
+        end
+      endcase
+    end
+  end
+
+  // the tag carries the word for the copies and the row for R0 columns
+  logic [9:0] corr_tag_source;
+
+  assign corr_tag_source = (phase == PHASE_CHOLESKY) ? 10'(corr_count) : 10'(corr_word);
+
+  // ------------------------------------------------------------ estimates to bias removal
+
+  logic [63:0] estimate_words [4];
+  logic [1:0]  estimate_head;
+  logic        estimate_half;
+  logic [10:0] estimate_position;
+  logic        estimate_take;
+
+  assign estimate_valid = (estimate_count != 3'd0);
+  assign estimate_data = estimate_half ? estimate_words[estimate_head][63:32] : estimate_words[estimate_head][31:0];
+  assign estimate_channel = estimate_position[4:0];
+  assign estimate_last = (estimate_position == 11'd1407);
+  assign estimate_take = estimate_valid && estimate_ready;
+
+  logic estimate_push;
+
+  assign estimate_push = chip_tag_valid[2] && chip_tag_route[2] == ROUTE_ESTIMATE;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_head <= '0;
+      estimate_half <= 1'b0;
+      estimate_count <= '0;
+      estimate_inflight <= '0;
+      estimate_position <= '0;
+    end else begin
+      estimate_inflight <= estimate_inflight + 3'(reader_grant && reader_route == ROUTE_ESTIMATE) - 3'(estimate_push);
+      estimate_count <= estimate_count + 3'(estimate_push) - 3'(estimate_take && estimate_half);
+      if (estimate_take) begin
+        estimate_half <= !estimate_half;
+        estimate_position <= estimate_position + 11'd1;
+        if (estimate_half) begin
+          estimate_head <= estimate_head + 2'd1;
+        end
+      end
+      if (phase == PHASE_IDLE) begin
+        estimate_position <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (estimate_push) begin
+      estimate_words[2'(estimate_head + 2'(estimate_count))] <= chip_data;
+    end
+  end
+
+  // ------------------------------------------------------------ slot sequence
+
+  logic       q_done;
+  logic       corr_last_arrived;
+  logic [4:0] chip_arrivals;
+  logic       match_post_busy;
+  logic [9:0] match_post;
+  logic [10:0] match_post_base;
+
+  assign corr_last_arrived = corr_tag_valid[2] && (corr_tag_word[2] == 10'(corr_total - 11'd1)) && phase == PHASE_CHOLESKY;
+
+  function automatic logic [5:0] cholesky_steps(input logic [1:0] block_row, input logic [4:0] j);
+    return (block_row == 2'd0 ? 6'd0 : 6'd32) + 6'(j);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= PHASE_IDLE;
+      step <= STEP_FETCH;
+      busy <= 1'b0;
+      slot_pop <= 1'b0;
+      region_release <= '0;
+      pair_drop <= 1'b0;
+      b_copied <= 1'b0;
+      correlation_release <= 1'b0;
+      slot_done <= 1'b0;
+      slot_header_valid <= 1'b0;
+      pivot_floor <= 1'b0;
+      region <= 1'b0;
+      slot <= '0;
+      slot_floor <= 1'b0;
+      block <= '0;
+      field <= 1'b0;
+      index <= '0;
+      symbol <= '0;
+      post <= '0;
+      count <= '0;
+      pair_wait <= '0;
+      clear_bank <= '0;
+      reader_active <= 1'b0;
+      reader_count <= '0;
+      corr_active <= 1'b0;
+      corr_count <= '0;
+      corr_total <= '0;
+      q_done <= 1'b0;
+      chip_arrivals <= '0;
+      match_post_busy <= 1'b0;
+      match_post <= '0;
+      loop_busy <= 1'b0;
+      lag_busy <= 1'b0;
+      lag_count <= '0;
+      loop_kind <= LOOP_MATCH;
+      loop_x <= '0;
+      loop_g <= '0;
+      loop_first <= '0;
+      loop_last <= '0;
+      loop_down <= 1'b0;
+      lag_x <= '0;
+      lag_g <= '0;
+      column_reciprocal <= '0;
+      next_column <= '0;
+    end else begin
+      slot_pop <= 1'b0;
+      region_release <= '0;
+      pair_drop <= 1'b0;
+      b_copied <= 1'b0;
+      correlation_release <= 1'b0;
+      slot_done <= 1'b0;
+      slot_header_valid <= 1'b0;
+      pivot_floor <= floor_seen;
+      clear_bank <= '0;
+
+      if (floor_seen) begin
+        slot_floor <= 1'b1;
+      end
+      if (reciprocal_valid) begin
+        column_reciprocal <= reciprocal;
+      end
+
+      // readers
+      if (reader_grant) begin
+        reader_count <= reader_count + 10'd1;
+      end
+      if (corr_want) begin
+        corr_count <= corr_count + 11'd1;
+      end else if (corr_active && (phase == PHASE_COPY_B || phase == PHASE_COPY_R1) && corr_count[0]) begin
+        corr_count <= corr_count + 11'd1;
+      end
+      if (chip_tag_valid[2]) begin
+        chip_arrivals <= chip_arrivals + 5'd1;
+      end
+      if (corr_last_arrived) begin
+        q_done <= 1'b1;
+      end
+
+      // loop engine
+      if (loop_advance) begin
+        if (loop_g < group_high) begin
+          loop_g <= loop_g + 2'd1;
+        end else if (loop_x == loop_last) begin
+          loop_busy <= 1'b0;
+        end else begin
+          loop_x <= loop_step(loop_x, loop_down);
+          loop_g <= loop_group_low(loop_kind, loop_step(loop_x, loop_down), column_group);
+        end
+      end
+      if (loop_kind == LOOP_CHOLESKY) begin
+        if (loop_busy && lag_count != 4'(OWN_DELAY)) begin
+          lag_count <= lag_count + 4'd1;
+          if (lag_count == 4'(OWN_DELAY - 1)) begin
+            lag_busy <= 1'b1;
+            lag_x <= loop_first;
+            lag_g <= column_group;
+          end
+        end else if (lag_busy) begin
+          if (lag_g < group_high) begin
+            lag_g <= lag_g + 2'd1;
+          end else if (lag_x == loop_last) begin
+            lag_busy <= 1'b0;
+          end else begin
+            lag_x <= lag_x + 6'd1;
+            lag_g <= column_group;
+          end
+        end
+      end
+
+      // matched-filter results of the previous symbol
+      if (match_post_busy) begin
+        match_post <= match_post + 10'd1;
+        if (match_post == 10'd22) begin
+          match_post_busy <= 1'b0;
+        end
+      end
+
+      case (phase)
+        PHASE_IDLE: begin
+          if (pair_wait != 2'd0) begin
+            pair_wait <= pair_wait - 2'd1;
+          end else if (enable && config_valid && slot_valid && descriptor_valid) begin
+            if (slot_number == descriptor_slot) begin
+              busy <= 1'b1;
+              slot_pop <= 1'b1;
+              region <= slot_region;
+              slot <= slot_number;
+              slot_code_mask <= code_mask;
+              slot_modulation <= modulation;
+              slot_floor <= 1'b0;
+              phase <= PHASE_WAIT_B;
+            end else begin
+              pair_drop <= 1'b1;
+              pair_wait <= 2'd3;
+              if (descriptor_older) begin
+                correlation_release <= 1'b1;
+              end else begin
+                slot_pop <= 1'b1;
+                region_release[slot_region] <= 1'b1;
+              end
+            end
+          end
+        end
+
+        PHASE_WAIT_B: begin
+          if (b_ready && core_owns[0] && core_owns[1]) begin
+            shift <= norm_shift;
+            slot_noise_load <= noise_load;
+            corr_active <= 1'b1;
+            corr_count <= '0;
+            corr_total <= 11'd1983;
+            phase <= PHASE_COPY_B;
+            post <= '0;
+          end
+        end
+
+        PHASE_COPY_B: begin
+          if (corr_count >= corr_total) begin
+            corr_active <= 1'b0;
+            post <= post + 10'd1;
+            if (post == 10'd12) begin
+              b_copied <= 1'b1;
+              phase <= PHASE_MATCH;
+              field <= 1'b0;
+              symbol <= '0;
+              clear_bank <= 2'b01;
+              reader_active <= 1'b1;
+              reader_count <= '0;
+              loop_busy <= 1'b1;
+              loop_kind <= LOOP_MATCH;
+              loop_first <= '0;
+              loop_last <= 6'd61;
+              loop_down <= 1'b0;
+              loop_x <= '0;
+              loop_g <= '0;
+            end
+          end
+        end
+
+        PHASE_MATCH: begin
+          if (loop_end) begin
+            match_post_busy <= 1'b1;
+            match_post <= 10'd1;
+            match_post_base <= field_base + 11'(16 * symbol);
+            reader_count <= '0;
+            if (symbol != 5'(SYMBOLS - 1) || !field) begin
+              if (symbol == 5'(SYMBOLS - 1)) begin
+                symbol <= '0;
+                field <= 1'b1;
+              end else begin
+                symbol <= symbol + 5'd1;
+              end
+              loop_busy <= 1'b1;
+              loop_x <= '0;
+              loop_g <= '0;
+            end else begin
+              reader_active <= 1'b0;
+              phase <= PHASE_WAIT_R0;
+              post <= '0;
+            end
+          end
+        end
+
+        PHASE_WAIT_R0: begin
+          post <= post + 10'd1;
+          if (r0_ready && core_owns[2] && post > 10'd40 && chip_queue_count == 3'd0) begin
+            phase <= PHASE_CHOLESKY;
+            step <= STEP_LOAD;
+            block <= 2'd0;
+            index <= '0;
+            count <= '0;
+            next_column <= '0;
+            corr_active <= 1'b1;
+            corr_count <= '0;
+            corr_total <= 11'd32;
+            q_done <= 1'b0;
+          end
+        end
+
+        PHASE_CHOLESKY: begin
+          case (step)
+            STEP_LOAD: begin
+              if (q_done) begin
+                count <= count + 10'd1;
+                if (count == 10'd2) begin
+                  count <= '0;
+                  if (cholesky_steps(block, column) == 6'd0) begin
+                    step <= STEP_POST;
+                    post <= 10'd1;
+                  end else begin
+                    step <= STEP_LOOP;
+                    loop_busy <= 1'b1;
+                    loop_kind <= LOOP_CHOLESKY;
+                    loop_first <= '0;
+                    loop_last <= cholesky_steps(block, column) - 6'd1;
+                    loop_down <= 1'b0;
+                    loop_x <= '0;
+                    loop_g <= column_group;
+                    lag_count <= '0;
+                    lag_busy <= 1'b0;
+                  end
+                end
+              end
+            end
+            STEP_LOOP: begin
+              if (loop_done) begin
+                step <= STEP_POST;
+                post <= 10'd1;
+              end
+            end
+            STEP_POST: begin
+              post <= post + 10'd1;
+              if (post == 10'd1) begin
+                clear_bank <= 2'b10;
+                if (column != 5'd31) begin
+                  next_column <= column + 5'd1;
+                  corr_active <= 1'b1;
+                  corr_count <= 11'(column + 5'd1);
+                  corr_total <= 11'd32;
+                  q_done <= 1'b0;
+                end
+              end
+              if (post == 10'd22) begin
+                if (column != 5'd0) begin
+                  step <= STEP_SUM;
+                  loop_busy <= 1'b1;
+                  loop_kind <= LOOP_LAMBDA;
+                  loop_first <= '0;
+                  loop_last <= 6'(column) - 6'd1;
+                  loop_down <= 1'b0;
+                  loop_x <= '0;
+                  loop_g <= '0;
+                end else begin
+                  step <= STEP_SUM_WAIT;
+                end
+              end
+            end
+            STEP_SUM: begin
+              if (loop_end) begin
+                step <= STEP_SUM_WAIT;
+                post <= 10'd1;
+              end
+            end
+            STEP_SUM_WAIT: begin
+              post <= post + 10'd1;
+              if (post >= 10'd14 && (q_done || column == 5'd31)) begin
+                step <= STEP_WRITE;
+                count <= '0;
+              end
+            end
+            STEP_WRITE: begin
+              count <= count + 10'd1;
+              if (count == 10'(column)) begin
+                step <= STEP_WAIT;
+                post <= 10'd1;
+              end
+            end
+            default: begin
+              post <= post + 10'd1;
+              if (post == 10'd4) begin
+                count <= '0;
+                if (column != 5'd31) begin
+                  index <= index + 6'd1;
+                  step <= STEP_LOAD;
+                end else if (block == 2'd0) begin
+                  phase <= PHASE_WAIT_R1;
+                end else if (block == 2'd1) begin
+                  phase <= PHASE_OFF;
+                  step <= STEP_FETCH;
+                  index <= '0;
+                  clear_bank <= 2'b01;
+                  loop_busy <= 1'b1;
+                  loop_kind <= LOOP_FETCH_ROW;
+                  loop_first <= '0;
+                  loop_last <= '0;
+                  loop_down <= 1'b0;
+                  loop_x <= '0;
+                  loop_g <= '0;
+                end else begin
+                  phase <= PHASE_BIAS;
+                  step <= STEP_FETCH;
+                  index <= '0;
+                  slot_header_valid <= 1'b1;
+                  clear_bank <= 2'b01;
+                  loop_busy <= 1'b1;
+                  loop_kind <= LOOP_FETCH_COLUMN;
+                  loop_first <= '0;
+                  loop_last <= 6'd31;
+                  loop_down <= 1'b0;
+                  loop_x <= '0;
+                  loop_g <= '0;
+                end
+              end
+            end
+          endcase
+        end
+
+        PHASE_WAIT_R1: begin
+          if (r1_ready && core_owns[3]) begin
+            phase <= PHASE_COPY_R1;
+            corr_active <= 1'b1;
+            corr_count <= '0;
+            corr_total <= 11'd1023;
+            post <= '0;
+          end
+        end
+
+        PHASE_COPY_R1: begin
+          if (corr_count >= corr_total) begin
+            corr_active <= 1'b0;
+            post <= post + 10'd1;
+            if (post == 10'd12) begin
+              phase <= PHASE_OFF;
+              step <= STEP_FETCH;
+              block <= 2'd0;
+              index <= '0;
+              clear_bank <= 2'b01;
+              loop_busy <= 1'b1;
+              loop_kind <= LOOP_FETCH_ROW;
+              loop_first <= '0;
+              loop_last <= '0;
+              loop_down <= 1'b0;
+              loop_x <= '0;
+              loop_g <= '0;
+            end
+          end
+        end
+
+        PHASE_OFF: begin
+          case (step)
+            STEP_FETCH: begin
+              if (loop_end) begin
+                step <= STEP_LOOP;
+                loop_busy <= 1'b1;
+                loop_kind <= LOOP_OFF;
+                loop_first <= '0;
+                loop_last <= 6'(column);
+                loop_x <= '0;
+                loop_g <= '0;
+              end
+            end
+            STEP_LOOP: begin
+              if (loop_end) begin
+                step <= STEP_POST;
+                post <= 10'd1;
+              end
+            end
+            default: begin
+              post <= post + 10'd1;
+              if (post == 10'd10) begin
+                if (column != 5'd31) begin
+                  index <= index + 6'd1;
+                  step <= STEP_FETCH;
+                  clear_bank <= 2'b01;
+                  loop_busy <= 1'b1;
+                  loop_kind <= LOOP_FETCH_ROW;
+                  loop_first <= '0;
+                  loop_last <= 6'(column) + 6'd1;
+                  loop_x <= '0;
+                  loop_g <= '0;
+                end else begin
+                  phase <= PHASE_CHOLESKY;
+                  step <= STEP_LOAD;
+                  block <= block + 2'd1;
+                  index <= '0;
+                  count <= '0;
+                  next_column <= '0;
+                  corr_active <= 1'b1;
+                  corr_count <= '0;
+                  corr_total <= 11'd32;
+                  q_done <= 1'b0;
+                end
+              end
+            end
+          endcase
+        end
+
+        PHASE_BIAS: begin
+          case (step)
+            STEP_FETCH: begin
+              if (loop_end) begin
+                step <= STEP_LOOP;
+                loop_busy <= 1'b1;
+                loop_kind <= LOOP_N;
+                loop_first <= 6'(column);
+                loop_last <= 6'd31;
+                loop_x <= 6'(column);
+                loop_g <= '0;
+              end
+            end
+            STEP_LOOP: begin
+              if (loop_end) begin
+                step <= STEP_POST;
+                post <= 10'd1;
+              end
+            end
+            STEP_POST: begin
+              post <= post + 10'd1;
+              if (post == 10'd1) begin
+                clear_bank <= 2'b10;
+              end
+              if (post == 10'd40) begin
+                step <= STEP_SECOND;
+                loop_busy <= 1'b1;
+                loop_kind <= LOOP_M1;
+                loop_first <= '0;
+                loop_last <= 6'd31;
+                loop_x <= '0;
+                loop_g <= '0;
+              end
+            end
+            STEP_SECOND: begin
+              if (loop_end) begin
+                step <= STEP_SECOND_POST;
+                post <= 10'd1;
+              end
+            end
+            STEP_SECOND_POST: begin
+              post <= post + 10'd1;
+              if (post == 10'd13) begin
+                if (column != 5'd31) begin
+                  index <= index + 6'd1;
+                  step <= STEP_FETCH;
+                  clear_bank <= 2'b01;
+                  loop_busy <= 1'b1;
+                  loop_kind <= LOOP_FETCH_COLUMN;
+                  loop_first <= 6'(column) + 6'd1;
+                  loop_last <= 6'd31;
+                  loop_x <= 6'(column) + 6'd1;
+                  loop_g <= '0;
+                end else begin
+                  step <= STEP_WAIT;
+                  post <= 10'd1;
+                end
+              end
+            end
+            default: begin
+              post <= post + 10'd1;
+              if (post == 10'd32) begin
+                correlation_release <= 1'b1;
+                phase <= PHASE_FORWARD;
+                step <= STEP_LOAD;
+                field <= 1'b0;
+                symbol <= '0;
+                reader_active <= 1'b1;
+                reader_count <= '0;
+                chip_arrivals <= '0;
+              end
+            end
+          endcase
+        end
+
+        PHASE_FORWARD: begin
+          case (step)
+            STEP_LOAD: begin
+              if (chip_arrivals == 5'd16) begin
+                post <= post + 10'd1;
+              end else begin
+                post <= '0;
+              end
+              if (chip_arrivals == 5'd16 && post == 10'd4) begin
+                reader_active <= 1'b0;
+                step <= STEP_LOOP;
+                count <= '0;
+                if (symbol != 5'd0) begin
+                  loop_busy <= 1'b1;
+                  loop_kind <= LOOP_FORWARD_SUB;
+                  loop_first <= '0;
+                  loop_last <= 6'd31;
+                  loop_x <= '0;
+                  loop_g <= '0;
+                end
+              end
+            end
+            STEP_LOOP: begin
+              count <= count + 10'd1;
+              if ((symbol == 5'd0 && count == 10'd2) || (symbol != 5'd0 && loop_end)) begin
+                step <= STEP_POST;
+                post <= 10'd1;
+              end
+            end
+            STEP_POST: begin
+              post <= post + 10'd1;
+              if (post == 10'd1) begin
+                clear_bank <= 2'b10;
+              end
+              if (post == 10'd23) begin
+                step <= STEP_SECOND;
+                loop_busy <= 1'b1;
+                loop_kind <= LOOP_FORWARD_INVERSE;
+                loop_first <= '0;
+                loop_last <= 6'd31;
+                loop_x <= '0;
+                loop_g <= '0;
+              end
+            end
+            STEP_SECOND: begin
+              if (loop_end) begin
+                step <= STEP_SECOND_POST;
+                post <= 10'd1;
+              end
+            end
+            default: begin
+              post <= post + 10'd1;
+              if (post == 10'd1) begin
+                clear_bank <= 2'b01;
+              end
+              if (post == 10'd23) begin
+                step <= STEP_LOAD;
+                post <= '0;
+                reader_active <= 1'b1;
+                reader_count <= '0;
+                chip_arrivals <= '0;
+                if (symbol != 5'(SYMBOLS - 1)) begin
+                  symbol <= symbol + 5'd1;
+                end else begin
+                  phase <= PHASE_BACK;
+                  clear_bank <= 2'b10;
+                end
+              end
+            end
+          endcase
+        end
+
+        PHASE_BACK: begin
+          case (step)
+            STEP_LOAD: begin
+              if (chip_arrivals == 5'd16 && vector_valid[1] == '1) begin
+                reader_active <= 1'b0;
+                step <= STEP_LOOP;
+                count <= '0;
+                if (symbol != 5'(SYMBOLS - 1)) begin
+                  loop_busy <= 1'b1;
+                  loop_kind <= LOOP_BACK_SUB;
+                  loop_first <= 6'd31;
+                  loop_last <= '0;
+                  loop_down <= 1'b1;
+                  loop_x <= 6'd31;
+                  loop_g <= '0;
+                end
+              end
+            end
+            STEP_LOOP: begin
+              count <= count + 10'd1;
+              if ((symbol == 5'(SYMBOLS - 1) && count == 10'd15) || (symbol != 5'(SYMBOLS - 1) && loop_end)) begin
+                step <= STEP_POST;
+                post <= 10'd1;
+              end
+            end
+            STEP_POST: begin
+              post <= post + 10'd1;
+              if (post == 10'd18) begin
+                step <= STEP_SECOND;
+                loop_busy <= 1'b1;
+                loop_kind <= LOOP_BACK_INVERSE;
+                loop_first <= 6'd31;
+                loop_last <= '0;
+                loop_down <= 1'b1;
+                loop_x <= 6'd31;
+                loop_g <= 2'd2;
+              end
+            end
+            STEP_SECOND: begin
+              if (loop_end) begin
+                step <= STEP_SECOND_POST;
+                post <= 10'd1;
+              end
+            end
+            default: begin
+              post <= post + 10'd1;
+              if (post == 10'd18) begin
+                reader_count <= '0;
+                chip_arrivals <= '0;
+                if (symbol != 5'd0) begin
+                  symbol <= symbol - 5'd1;
+                  step <= STEP_LOAD;
+                  reader_active <= 1'b1;
+                  clear_bank <= 2'b10;
+                end else if (!field) begin
+                  field <= 1'b1;
+                  phase <= PHASE_FORWARD;
+                  step <= STEP_LOAD;
+                  post <= '0;
+                  reader_active <= 1'b1;
+                  clear_bank <= 2'b01;
+                end else begin
+                  phase <= PHASE_DRAIN;
+                  reader_active <= 1'b1;
+                end
+              end
+            end
+          endcase
+        end
+
+        PHASE_DRAIN: begin
+          if (estimate_take && estimate_last) begin
+            reader_active <= 1'b0;
+            region_release[region] <= 1'b1;
+            slot_done <= 1'b1;
+            busy <= 1'b0;
+            phase <= PHASE_IDLE;
+          end
+        end
+
+        default: begin
+          phase <= PHASE_IDLE;
+        end
+      endcase
+
+    end
+  end
+
+  assign slot_done_number = slot;
+  assign lane_active = busy;
+
+  // header for bias removal
+  assign header_slot = slot;
+  assign header_code_mask = slot_code_mask;
+  assign header_modulation = slot_modulation;
+  assign header_noise_load = slot_noise_load;
+  assign header_pivot_floor = slot_floor;
+
+  // ------------------------------------------------------------ assertions
+
+  // the detector leaves the chip buffer to the intake in chip phase 3
+  chip_phase_three : assert property (@(posedge clk) disable iff (!rst_n)
+    chip_request |-> chip_phase != 2'd3);
+
+  // the detector drives a correlation macro only while it owns it
+  correlation_owned : assert property (@(posedge clk) disable iff (!rst_n)
+    (corr_enable & ~core_owns) == 4'd0);
+
+endmodule

@@ -1,0 +1,401 @@
+// One lane of the detector's multiply-accumulate array. The lane owns rows
+// INDEX, INDEX + 12 and INDEX + 24 (groups 0 to 2) of every product and one
+// slot of the factor store. Each command picks an own operand (the factor read,
+// its delayed copy, a hold or vector register) and a second one (the broadcast,
+// a vector register, the pivot reciprocal or the own operand itself), and the
+// exact complex product goes to an accumulator or to the partial-sum path.
+// Transfers round an accumulator back to 16 bits into the hold, vector or
+// write register, and the pivot of the current column leaves from here.
+
+module mac_lane
+  import detector_pkg::*;
+#(
+  parameter int INDEX = 0
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  lane_command_t      command,
+  input  logic [31:0]        read_data,
+  input  logic [31:0]        broadcast,
+  input  lane_distribution_t distribution,
+  input  logic               reciprocal_valid,
+  input  logic [15:0]        reciprocal,
+
+  output logic [31:0]        write_data,
+  output logic [63:0]        collect_data,
+  output logic [32:0]        sum_real,
+  output logic [32:0]        sum_imag,
+  output logic [28:0]        pivot_value,
+  output logic               pivot_floor
+);
+
+  localparam logic [39:0] PIVOT_FLOOR = 40'd524288;
+  localparam logic [39:0] PIVOT_LIMIT = 40'd536870912;
+
+  // rows of this lane
+  function automatic logic owns_row(input logic [4:0] row);
+    return (row == 5'(INDEX)) || (row == 5'(INDEX + 12)) || (row == 5'(INDEX + 24));
+  endfunction
+
+  function automatic logic [1:0] row_group(input logic [4:0] row);
+    if (row == 5'(INDEX + 24)) begin
+      return 2'd2;
+    end else if (row == 5'(INDEX + 12)) begin
+      return 2'd1;
+    end
+    return 2'd0;
+  endfunction
+
+  function automatic logic [5:0] group_row(input logic [1:0] group);
+    return 6'(INDEX) + 6'(12) * 6'(group);
+  endfunction
+
+  // round half up and saturate to 16 bits
+  function automatic logic [15:0] round16(input logic signed [39:0] value, input logic [4:0] shift);
+    logic signed [40:0] biased;
+    logic signed [40:0] shifted;
+    biased = 41'(value);
+    if (shift != 5'd0) begin
+      biased = biased + (41'sd1 <<< (shift - 5'd1));
+    end
+    shifted = biased >>> shift;
+    if (shifted > 41'sd32767) begin
+      return 16'h7fff;
+    end else if (shifted < -41'sd32768) begin
+      return 16'h8000;
+    end
+    return shifted[15:0];
+  endfunction
+
+  logic [31:0] hold [3];
+  logic [31:0] vector [2][3];
+  logic [31:0] init_value [3];
+  logic [15:0] pivot_reciprocal;
+  logic [31:0] delayed [OWN_DELAY];
+  logic [79:0] accumulator [4];
+
+  // delayed copy of the factor read
+  always_ff @(posedge clk) begin
+    delayed[0] <= read_data;
+    for (int i = 1; i < OWN_DELAY; i++) begin
+      delayed[i] <= delayed[i - 1];
+    end
+  end
+
+  // operand select, cycle 3
+  logic [5:0]  row;
+  logic        row_active;
+  logic [31:0] own_value;
+  logic [31:0] other_value;
+
+  assign row = group_row(command.group);
+  assign row_active = (row >= command.row_low) && (row < command.row_high) && (row < 6'd32);
+
+  always_comb begin
+    case (command.own)
+      OWN_FACTOR: own_value = read_data;
+      OWN_DELAYED: own_value = delayed[OWN_DELAY - 1];
+      OWN_HOLD: own_value = hold[command.group];
+      default: own_value = vector[command.bank][command.group];
+    endcase
+    case (command.other)
+      OTHER_BROADCAST: other_value = broadcast;
+      OTHER_VECTOR: other_value = vector[command.bank][command.group];
+      OTHER_PIVOT: other_value = {16'd0, pivot_reciprocal};
+      default: other_value = own_value;
+    endcase
+  end
+
+  // multiply stages
+  logic               multiply_valid;
+  logic               multiply_sum;
+  logic               multiply_conj_own;
+  logic               multiply_conj_other;
+  logic               multiply_subtract;
+  logic               multiply_start;
+  logic               multiply_init;
+  logic               multiply_plain;
+  logic [1:0]         multiply_acc;
+  logic [1:0]         multiply_group;
+  logic signed [15:0] own_real;
+  logic signed [15:0] own_imag;
+  logic signed [15:0] other_real;
+  logic signed [15:0] other_imag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_valid <= 1'b0;
+    end else begin
+      multiply_valid <= command.mac && row_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    multiply_sum <= command.to_sum;
+    multiply_conj_own <= command.conj_own;
+    multiply_conj_other <= command.conj_other;
+    multiply_subtract <= command.subtract;
+    multiply_start <= command.start;
+    multiply_init <= command.init;
+    multiply_plain <= command.plain;
+    multiply_acc <= command.acc;
+    multiply_group <= command.group;
+    own_real <= own_value[15:0];
+    own_imag <= own_value[31:16];
+    other_real <= other_value[15:0];
+    other_imag <= other_value[31:16];
+  end
+
+  // four real products, cycle 4
+  logic               product_valid;
+  logic               product_sum;
+  logic               product_conj_own;
+  logic               product_conj_other;
+  logic               product_subtract;
+  logic               product_start;
+  logic               product_init;
+  logic               product_plain;
+  logic [1:0]         product_acc;
+  logic [1:0]         product_group;
+  logic signed [31:0] real_real;
+  logic signed [31:0] imag_imag;
+  logic signed [31:0] real_imag;
+  logic signed [31:0] imag_real;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= multiply_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_sum <= multiply_sum;
+    product_conj_own <= multiply_conj_own;
+    product_conj_other <= multiply_conj_other;
+    product_subtract <= multiply_subtract;
+    product_start <= multiply_start;
+    product_init <= multiply_init;
+    product_plain <= multiply_plain;
+    product_acc <= multiply_acc;
+    product_group <= multiply_group;
+    real_real <= own_real * other_real;
+    imag_imag <= own_imag * other_imag;
+    real_imag <= own_real * other_imag;
+    imag_real <= own_imag * other_real;
+  end
+
+  // complex combination, cycle 5
+  logic signed [32:0] combined_real;
+  logic signed [32:0] combined_imag;
+  logic signed [32:0] term_real;
+  logic signed [32:0] term_imag;
+
+  always_comb begin
+    if (product_conj_own == product_conj_other) begin
+      combined_real = 33'(real_real) - 33'(imag_imag);
+    end else begin
+      combined_real = 33'(real_real) + 33'(imag_imag);
+    end
+    case ({product_conj_own, product_conj_other})
+      2'b00: combined_imag = 33'(real_imag) + 33'(imag_real);
+      2'b10: combined_imag = 33'(real_imag) - 33'(imag_real);
+      2'b01: combined_imag = 33'(imag_real) - 33'(real_imag);
+      default: combined_imag = -33'(real_imag) - 33'(imag_real);
+    endcase
+  end
+
+  logic               term_valid;
+  logic               term_sum;
+  logic               term_start;
+  logic               term_init;
+  logic [1:0]         term_acc;
+  logic [1:0]         term_group;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term_sum <= product_sum;
+    term_start <= product_start;
+    term_init <= product_init;
+    term_acc <= product_acc;
+    term_group <= product_group;
+    if (product_plain) begin
+      term_real <= '0;
+      term_imag <= '0;
+    end else if (product_subtract) begin
+      term_real <= -combined_real;
+      term_imag <= -combined_imag;
+    end else begin
+      term_real <= combined_real;
+      term_imag <= combined_imag;
+    end
+  end
+
+  // accumulate, cycle 6
+  logic signed [39:0] base_real;
+  logic signed [39:0] base_imag;
+  logic [31:0]        init_entry;
+
+  assign init_entry = init_value[term_group];
+
+  always_comb begin
+    if (!term_start) begin
+      base_real = accumulator[term_acc][39:0];
+      base_imag = accumulator[term_acc][79:40];
+    end else if (term_init) begin
+      base_real = 40'(signed'(init_entry[15:0])) <<< 14;
+      base_imag = 40'(signed'(init_entry[31:16])) <<< 14;
+    end else begin
+      base_real = '0;
+      base_imag = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (term_valid && !term_sum) begin
+      accumulator[term_acc] <= {base_imag + 40'(term_imag), base_real + 40'(term_real)};
+    end
+  end
+
+  // partial-sum output
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_real <= '0;
+      sum_imag <= '0;
+    end else if (term_valid && term_sum) begin
+      sum_real <= term_real;
+      sum_imag <= term_imag;
+    end else begin
+      sum_real <= '0;
+      sum_imag <= '0;
+    end
+  end
+
+  // transfer, cycle 3
+  logic [79:0] transfer_source;
+  logic [31:0] transfer_value;
+  logic [5:0]  transfer_row;
+
+  assign transfer_source = accumulator[command.transfer_acc];
+  assign transfer_row = group_row(command.transfer_group);
+
+  always_comb begin
+    if (transfer_row < command.transfer_row_low || transfer_row >= 6'd32) begin
+      transfer_value = '0;
+    end else begin
+      transfer_value = {round16(transfer_source[79:40], command.transfer_shift),
+                        round16(transfer_source[39:0], command.transfer_shift)};
+    end
+  end
+
+  // register loads from transfers, latches and the distribution
+  logic [1:0] latch_group;
+  logic       latch_here;
+
+  assign latch_group = row_group(command.latch_row);
+  assign latch_here = command.latch && owns_row(command.latch_row);
+
+  logic [31:0] entry_low;
+  logic [31:0] entry_high;
+
+  assign entry_low = distribution.data[31:0];
+  assign entry_high = distribution.data[63:32];
+
+  always_ff @(posedge clk) begin
+    if (command.transfer && command.transfer_target == TARGET_HOLD) begin
+      hold[command.transfer_group] <= transfer_value;
+    end
+
+    if (command.transfer && command.transfer_target == TARGET_VECTOR) begin
+      vector[command.transfer_bank][command.transfer_group] <= transfer_value;
+    end
+    if (latch_here) begin
+      vector[command.bank][latch_group] <= broadcast;
+    end
+    if (distribution.valid[0] && distribution.target == TARGET_VECTOR && owns_row(distribution.row_low)) begin
+      vector[distribution.bank][row_group(distribution.row_low)] <= entry_low;
+    end
+    if (distribution.valid[1] && distribution.target == TARGET_VECTOR && owns_row(distribution.row_high)) begin
+      vector[distribution.bank][row_group(distribution.row_high)] <= entry_high;
+    end
+
+    if (distribution.valid[0] && distribution.target == TARGET_INIT && owns_row(distribution.row_low)) begin
+      init_value[row_group(distribution.row_low)] <= entry_low;
+    end
+    if (distribution.valid[1] && distribution.target == TARGET_INIT && owns_row(distribution.row_high)) begin
+      init_value[row_group(distribution.row_high)] <= entry_high;
+    end
+
+    if (command.transfer && command.transfer_target == TARGET_WRITE) begin
+      write_data <= transfer_value;
+    end else if (distribution.valid[0] && distribution.target == TARGET_WRITE && distribution.row_low == 5'(INDEX)) begin
+      write_data <= entry_low;
+    end
+
+    if (reciprocal_valid) begin
+      pivot_reciprocal <= reciprocal;
+    end
+  end
+
+  // collection of a factor read or a pair of vector entries, cycle 3
+  logic [4:0]  pair_low;
+  logic [4:0]  pair_high;
+  logic [31:0] pair_low_value;
+  logic [31:0] pair_high_value;
+
+  assign pair_low = {command.collect_pair, 1'b0};
+  assign pair_high = {command.collect_pair, 1'b1};
+  assign pair_low_value = vector[command.collect_bank][row_group(pair_low)];
+  assign pair_high_value = vector[command.collect_bank][row_group(pair_high)];
+
+  always_comb begin
+    collect_data = '0;
+    if (command.collect_read && command.collect_slot == 4'(INDEX)) begin
+      collect_data[31:0] = read_data;
+    end
+    if (command.collect && owns_row(pair_low)) begin
+      collect_data[31:0] = pair_low_value;
+    end
+    if (command.collect && owns_row(pair_high)) begin
+      collect_data[63:32] = pair_high_value;
+    end
+  end
+
+  // pivot of the current column, clamped to the floor, cycle 3
+  logic               pivot_here;
+  logic signed [39:0] pivot_accumulator;
+  logic               pivot_low;
+
+  assign pivot_here = command.pivot && owns_row(command.pivot_row);
+  assign pivot_accumulator = accumulator[row_group(command.pivot_row)][39:0];
+  assign pivot_low = pivot_accumulator <= signed'(PIVOT_FLOOR);
+
+  always_comb begin
+    pivot_value = '0;
+    pivot_floor = 1'b0;
+    if (pivot_here) begin
+      pivot_floor = pivot_low;
+      pivot_value = pivot_low ? 29'(PIVOT_FLOOR) : pivot_accumulator[28:0];
+    end
+  end
+
+  // A diagonal entry of R0 is at most 32767, so every exact pivot stays below
+  // 2**29, which is the width the pivot unit takes.
+  // the reciprocal of the pivot is registered here eight cycles after the
+  // accumulator that holds it
+  pivot_latency : assert property (@(posedge clk) disable iff (!rst_n)
+    $past(command.pivot, 7) |-> reciprocal_valid);
+
+  pivot_range : assert property (@(posedge clk) disable iff (!rst_n)
+    pivot_here |-> pivot_accumulator < signed'(PIVOT_LIMIT));
+
+endmodule
