@@ -15,9 +15,10 @@ clock_gate_SOURCES := rtl/clock_gate.sv $(CELL_MODEL)
 register_ring_SOURCES := rtl/lazarette_jd_pkg.sv rtl/sync_2ff.sv rtl/register_ring.sv
 correlation_builder_SOURCES := rtl/lazarette_jd_pkg.sv rtl/clock_gate.sv rtl/sram_512x64.sv \
                                rtl/correlation_builder.sv $(CELL_MODEL) $(SRAM_MODEL)
+bias_demapper_SOURCES := rtl/clock_gate.sv rtl/bias_removal.sv rtl/llr_demapper.sv $(CELL_MODEL)
 
 PLAIN_BENCHES := sram_512x64 clock_gate register_ring
-CASE_BENCHES := correlation_builder
+CASE_BENCHES := correlation_builder bias_demapper
 
 .PHONY: units $(addprefix unit-,$(PLAIN_BENCHES) $(CASE_BENCHES))
 
@@ -39,7 +40,7 @@ $(addprefix unit-,$(PLAIN_BENCHES)): unit-%: $(UNIT_BUILD)/%/bench
 
 $(addprefix unit-,$(CASE_BENCHES)): unit-%: $(UNIT_BUILD)/%/bench $(foreach c,$(UNIT_CASES),$(UNIT_BUILD)/dump_$(c)/scalars.txt)
 	for c in $(UNIT_CASES); do \
-	  $(UNIT_BUILD)/$*/bench +case=tests/cases/$$c +dump=$(UNIT_BUILD)/dump_$$c > $(UNIT_BUILD)/$*_$$c.log; \
+	  $(UNIT_BUILD)/$*/bench +case=tests/cases/$$c +dump=$(UNIT_BUILD)/dump_$$c +stall=30 > $(UNIT_BUILD)/$*_$$c.log; \
 	  grep -v "^- " $(UNIT_BUILD)/$*_$$c.log; \
 	  grep -q "^1 passed, 0 failed" $(UNIT_BUILD)/$*_$$c.log || exit 1; \
 	done

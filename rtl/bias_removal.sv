@@ -1,0 +1,318 @@
+// Bias removal turns each channel's G into its scale beta while the detector
+// is still substituting: a short pipeline forms the denominator as G arrives,
+// and a serial divider then replaces every denominator by beta. The stream of
+// d is scaled into x and passed on with the slot header to the demapper.
+// Ready towards the detector is registered and counts the entries in flight.
+
+module bias_removal (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        slot_header_valid,
+  input  logic [7:0]  header_slot,
+  input  logic [15:0] header_code_mask,
+  input  logic [3:0]  header_modulation,
+  input  logic [15:0] header_noise_load,
+  input  logic        header_pivot_floor,
+
+  input  logic        gram_valid,
+  input  logic [4:0]  gram_channel,
+  input  logic [39:0] gram_value,
+
+  input  logic        estimate_valid,
+  output logic        estimate_ready,
+  input  logic [31:0] estimate_data,
+  input  logic [4:0]  estimate_channel,
+  input  logic        estimate_last,
+
+  output logic        packet_valid,
+  input  logic        packet_ready,
+  output logic [7:0]  packet_slot,
+  output logic [15:0] packet_code_mask,
+  output logic [3:0]  packet_modulation,
+  output logic        packet_pivot_floor,
+
+  output logic        symbol_valid,
+  input  logic        symbol_ready,
+  output logic [31:0] symbol_data,
+  output logic [4:0]  symbol_channel,
+  output logic        symbol_last
+);
+
+  localparam int CHANNELS = 32;
+  localparam int QUEUE_DEPTH = 8;
+
+  // ---------------------------------------------------------------- datapath clock
+
+  logic datapath_on;
+  logic datapath_clk;
+  logic gram_busy;
+  logic divider_busy;
+  logic scale_busy;
+
+  assign datapath_on = slot_header_valid || gram_valid || gram_busy || divider_busy || scale_busy
+                       || (estimate_valid && estimate_ready);
+
+  clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_on),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
+  // ---------------------------------------------------------------- slot header
+
+  logic [15:0] noise_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_valid <= 1'b0;
+    end else if (slot_header_valid) begin
+      packet_valid <= 1'b1;
+    end else if (packet_ready) begin
+      packet_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (slot_header_valid) begin
+      packet_slot <= header_slot;
+      packet_code_mask <= header_code_mask;
+      packet_modulation <= header_modulation;
+      packet_pivot_floor <= header_pivot_floor;
+      noise_load <= header_noise_load;
+    end
+  end
+
+  // ---------------------------------------------------------------- denominators
+
+  // den = max(2^14 - rnd(nl * G, 18), 2^11), with nl * G split at bit 24
+  logic        gram_valid_1;
+  logic        gram_valid_2;
+  logic        gram_valid_3;
+  logic [4:0]  gram_channel_1;
+  logic [4:0]  gram_channel_2;
+  logic [4:0]  gram_channel_3;
+  logic [39:0] gram_1;
+  logic [39:0] product_low;
+  logic [31:0] product_high;
+  logic [37:0] rounded;
+  logic [14:0] denominator;
+
+  assign gram_busy = gram_valid_1 || gram_valid_2 || gram_valid_3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gram_valid_1 <= 1'b0;
+      gram_valid_2 <= 1'b0;
+      gram_valid_3 <= 1'b0;
+    end else begin
+      gram_valid_1 <= gram_valid;
+      gram_valid_2 <= gram_valid_1;
+      gram_valid_3 <= gram_valid_2;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    gram_1 <= gram_value;
+    gram_channel_1 <= gram_channel;
+
+    product_low <= {16'd0, gram_1[23:0]} * {24'd0, noise_load};
+    product_high <= {16'd0, gram_1[39:24]} * {16'd0, noise_load};
+    gram_channel_2 <= gram_channel_1;
+
+    rounded <= 38'(({24'd0, product_high} << 24) + {16'd0, product_low} + 56'd131072 >> 18);
+    gram_channel_3 <= gram_channel_2;
+  end
+
+  assign denominator = rounded >= 38'd14336 ? 15'd2048 : 15'(38'd16384 - rounded);
+
+  // ---------------------------------------------------------------- serial divider
+
+  // beta = min(32767, floor(2^26 / den)). The first eleven quotient bits are
+  // zero because den is at least 2^11, so the remainder starts at 2^10.
+  logic [14:0] scale [CHANNELS];
+  logic [5:0]  grams_seen;
+  logic        scale_ready;
+  logic [4:0]  divide_channel;
+  logic [4:0]  divide_step;
+  logic [14:0] remainder;
+  logic [15:0] quotient;
+  logic [14:0] divisor;
+  logic [15:0] doubled;
+  logic [14:0] difference;
+
+  assign divider_busy = grams_seen == 6'd32;
+  assign doubled = {remainder, 1'b0};
+  assign difference = 15'(doubled - {1'b0, divisor});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grams_seen <= '0;
+      scale_ready <= 1'b0;
+      divide_channel <= '0;
+      divide_step <= '0;
+    end else if (slot_header_valid) begin
+      grams_seen <= '0;
+      scale_ready <= 1'b0;
+      divide_channel <= '0;
+      divide_step <= '0;
+    end else begin
+      if (gram_valid_3) begin
+        grams_seen <= grams_seen + 6'd1;
+      end
+      if (divider_busy) begin
+        divide_step <= divide_step + 5'd1;
+        if (divide_step == 5'd17) begin
+          divide_step <= '0;
+          divide_channel <= divide_channel + 5'd1;
+          if (divide_channel == 5'd31) begin
+            grams_seen <= '0;
+            scale_ready <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (gram_valid_3) begin
+      scale[gram_channel_3] <= denominator;
+    end
+    if (divider_busy) begin
+      case (divide_step)
+        5'd0: begin
+          divisor <= scale[divide_channel];
+          remainder <= 15'd1024;
+          quotient <= '0;
+        end
+        5'd17: begin
+          scale[divide_channel] <= quotient[15] ? 15'h7FFF : quotient[14:0];
+        end
+        default: begin
+          if (doubled >= {1'b0, divisor}) begin
+            remainder <= difference;
+            quotient <= {quotient[14:0], 1'b1};
+          end else begin
+            remainder <= doubled[14:0];
+            quotient <= {quotient[14:0], 1'b0};
+          end
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------- scaling
+
+  // x = sat16(rnd(d * beta, 12)) for each part
+  logic               stage_valid [3];
+  logic [4:0]         stage_channel [3];
+  logic               stage_last [3];
+  logic signed [15:0] input_re;
+  logic signed [15:0] input_im;
+  logic [14:0]        input_scale;
+  logic signed [31:0] product_re;
+  logic signed [31:0] product_im;
+  logic [31:0]        scaled;
+
+  function automatic logic [15:0] round_saturate(input logic signed [31:0] value);
+    logic signed [31:0] shifted;
+    shifted = (value + 32'sd2048) >>> 12;
+    if (shifted > 32'sd32767) begin
+      return 16'h7FFF;
+    end else if (shifted < -32'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return shifted[15:0];
+    end
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '{default: 1'b0};
+    end else begin
+      stage_valid[0] <= estimate_valid && estimate_ready;
+      stage_valid[1] <= stage_valid[0];
+      stage_valid[2] <= stage_valid[1];
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    input_re <= estimate_data[15:0];
+    input_im <= estimate_data[31:16];
+    input_scale <= scale[estimate_channel];
+    stage_channel[0] <= estimate_channel;
+    stage_last[0] <= estimate_last;
+
+    product_re <= input_re * $signed({1'b0, input_scale});
+    product_im <= input_im * $signed({1'b0, input_scale});
+    stage_channel[1] <= stage_channel[0];
+    stage_last[1] <= stage_last[0];
+
+    scaled <= {round_saturate(product_im), round_saturate(product_re)};
+    stage_channel[2] <= stage_channel[1];
+    stage_last[2] <= stage_last[1];
+  end
+
+  // ---------------------------------------------------------------- output queue
+
+  logic [31:0] queue_data [QUEUE_DEPTH];
+  logic [4:0]  queue_channel [QUEUE_DEPTH];
+  logic        queue_last [QUEUE_DEPTH];
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
+  logic [3:0]  queue_count;
+  logic [3:0]  queue_count_next;
+  logic        pop;
+  logic [3:0]  in_flight_next;
+
+  assign symbol_valid = queue_count != 4'd0;
+  assign symbol_data = queue_data[queue_head];
+  assign symbol_channel = queue_channel[queue_head];
+  assign symbol_last = queue_last[queue_head];
+  assign pop = symbol_valid && symbol_ready;
+  assign queue_count_next = queue_count + 4'(stage_valid[2]) - 4'(pop);
+  assign scale_busy = stage_valid[0] || stage_valid[1] || stage_valid[2];
+
+  always_ff @(posedge datapath_clk) begin
+    if (stage_valid[2]) begin
+      queue_data[queue_tail] <= scaled;
+      queue_channel[queue_tail] <= stage_channel[2];
+      queue_last[queue_tail] <= stage_last[2];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (stage_valid[2]) begin
+        queue_tail <= queue_tail + 3'd1;
+      end
+      if (pop) begin
+        queue_head <= queue_head + 3'd1;
+      end
+      queue_count <= queue_count_next;
+    end
+  end
+
+  // Ready leaves room for every entry in the scaling stages and in the queue.
+  assign in_flight_next = queue_count_next + 4'(estimate_valid && estimate_ready) + 4'(stage_valid[0]) + 4'(stage_valid[1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_ready <= 1'b0;
+    end else begin
+      estimate_ready <= scale_ready && !slot_header_valid && in_flight_next < 4'(QUEUE_DEPTH);
+    end
+  end
+
+  // checks
+  assert property (@(posedge clk) disable iff (!rst_n) slot_header_valid |-> !packet_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) !(stage_valid[2] && queue_count == 4'(QUEUE_DEPTH) && !pop));
+  assert property (@(posedge clk) disable iff (!rst_n) gram_valid |-> !scale_ready && grams_seen != 6'd32);
+
+endmodule

@@ -1,0 +1,264 @@
+// Bias removal and demapper against the reference model: beta and x from its
+// dump, the LLR packet from the case. Run with +case=tests/cases/NAME
+// +dump=FOLDER; +stall=N holds llr_ready low N percent of the cycles.
+
+module bias_demapper_tb;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        slot_header_valid = 1'b0;
+  logic [7:0]  header_slot = '0;
+  logic [15:0] header_code_mask = '0;
+  logic [3:0]  header_modulation = '0;
+  logic [15:0] header_noise_load = '0;
+  logic        header_pivot_floor = 1'b0;
+  logic        gram_valid = 1'b0;
+  logic [4:0]  gram_channel = '0;
+  logic [39:0] gram_value = '0;
+  logic        estimate_valid = 1'b0;
+  logic        estimate_ready;
+  logic [31:0] estimate_data = '0;
+  logic [4:0]  estimate_channel = '0;
+  logic        estimate_last = 1'b0;
+  logic        packet_valid;
+  logic        packet_ready;
+  logic [7:0]  packet_slot;
+  logic [15:0] packet_code_mask;
+  logic [3:0]  packet_modulation;
+  logic        packet_pivot_floor;
+  logic        symbol_valid;
+  logic        symbol_ready;
+  logic [31:0] symbol_data;
+  logic [4:0]  symbol_channel;
+  logic        symbol_last;
+  logic [63:0] llr_data;
+  logic        llr_valid;
+  logic        llr_last;
+  logic        llr_ready = 1'b0;
+
+  bias_removal u_bias (.*);
+  llr_demapper u_demapper (.*);
+
+  always #3.90625 clk = ~clk;
+
+  int errors = 0;
+  int checks = 0;
+  int stall_percent = 0;
+  int slots = 2;
+
+  task automatic fail(input string message);
+    if (errors < 10) begin
+      $display("FAIL %s", message);
+    end
+    errors++;
+  endtask
+
+  // case data
+  string       case_folder;
+  string       dump_folder;
+  logic [63:0] descriptor [34];
+  logic [63:0] expected_packet [706];
+  int          expected_beats;
+  longint      gram [32];
+  int          beta [32];
+  int          estimate_re [2][22][32];
+  int          estimate_im [2][22][32];
+  int          scaled_re [2][22][32];
+  int          scaled_im [2][22][32];
+  int          noise_load;
+  int          pivot_floor;
+
+  task automatic read_pairs(input string path, output int re [22][32], output int im [22][32]);
+    int file;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open %s", path);
+    end
+    for (int m = 0; m < 22; m++) begin
+      for (int k = 0; k < 32; k++) begin
+        void'($fscanf(file, "%d %d", re[m][k], im[m][k]));
+      end
+    end
+    $fclose(file);
+  endtask
+
+  task automatic read_case();
+    int    file;
+    string line;
+    int    value;
+    longint wide;
+    $readmemh({case_folder, "/descriptor.hex"}, descriptor);
+    $readmemh({case_folder, "/llr.hex"}, expected_packet);
+    expected_beats = 1 + int'(expected_packet[0][47:32]);
+    file = $fopen({dump_folder, "/gram.txt"}, "r");
+    for (int k = 0; k < 32; k++) begin
+      void'($fscanf(file, "%d", wide));
+      gram[k] = wide;
+    end
+    $fclose(file);
+    file = $fopen({dump_folder, "/beta.txt"}, "r");
+    for (int k = 0; k < 32; k++) begin
+      void'($fscanf(file, "%d", beta[k]));
+    end
+    $fclose(file);
+    file = $fopen({dump_folder, "/scalars.txt"}, "r");
+    while ($fgets(line, file) != 0) begin
+      if ($sscanf(line, "nl=%d", value) == 1) begin
+        noise_load = value;
+      end
+      if ($sscanf(line, "pivot_floor=%d", value) == 1) begin
+        pivot_floor = value;
+      end
+    end
+    $fclose(file);
+    for (int f = 0; f < 2; f++) begin
+      read_pairs($sformatf("%s/d_f%0d.txt", dump_folder, f), estimate_re[f], estimate_im[f]);
+      read_pairs($sformatf("%s/x_f%0d.txt", dump_folder, f), scaled_re[f], scaled_im[f]);
+    end
+  endtask
+
+  // detector side: header, G in scrambled order, then d
+  task automatic send_slot();
+    @(negedge clk);
+    slot_header_valid = 1'b1;
+    header_slot = descriptor[0][39:32];
+    header_code_mask = descriptor[0][15:0];
+    header_modulation = descriptor[0][43:40];
+    header_noise_load = 16'(noise_load);
+    header_pivot_floor = 1'(pivot_floor);
+    @(negedge clk);
+    slot_header_valid = 1'b0;
+    repeat (5) @(negedge clk);
+    for (int i = 0; i < 32; i++) begin
+      gram_valid = 1'b1;
+      gram_channel = 5'((i * 13 + 7) % 32);
+      gram_value = 40'(gram[(i * 13 + 7) % 32]);
+      @(negedge clk);
+      if (i % 5 == 0) begin
+        gram_valid = 1'b0;
+        @(negedge clk);
+      end
+    end
+    gram_valid = 1'b0;
+    for (int f = 0; f < 2; f++) begin
+      for (int m = 0; m < 22; m++) begin
+        for (int k = 0; k < 32; k++) begin
+          logic taken;
+          estimate_valid = 1'b1;
+          estimate_data = {16'(estimate_im[f][m][k]), 16'(estimate_re[f][m][k])};
+          estimate_channel = 5'(k);
+          estimate_last = f == 1 && m == 21 && k == 31;
+          do begin
+            taken = estimate_ready;
+            @(negedge clk);
+          end while (!taken);
+          estimate_valid = 1'b0;
+          if ((f * 22 + m + k) % 7 == 0) begin
+            @(negedge clk);
+          end
+        end
+      end
+    end
+    estimate_last = 1'b0;
+  endtask
+
+  // x at the demapper's input
+  int symbols_seen = 0;
+
+  always @(posedge clk) begin
+    if (symbol_valid && symbol_ready) begin
+      int f;
+      int m;
+      int k;
+      f = (symbols_seen % 1408) / 704;
+      m = ((symbols_seen % 1408) % 704) / 32;
+      k = symbols_seen % 32;
+      checks++;
+      if (symbol_channel != 5'(k) || symbol_data !== {16'(scaled_im[f][m][k]), 16'(scaled_re[f][m][k])}
+          || symbol_last != (f == 1 && m == 21 && k == 31)) begin
+        fail($sformatf("x field %0d symbol %0d channel %0d: %h, expected %h", f, m, k, symbol_data,
+                       {16'(scaled_im[f][m][k]), 16'(scaled_re[f][m][k])}));
+      end
+      symbols_seen++;
+    end
+  end
+
+  // LLR port
+  int beats_seen = 0;
+  int packets_seen = 0;
+  logic [63:0] held_data;
+  logic        held = 1'b0;
+
+  always @(posedge clk) begin
+    if (llr_valid && !llr_ready) begin
+      if (held && llr_data !== held_data) begin
+        fail("llr_data changed while stalled");
+      end
+      held = 1'b1;
+      held_data = llr_data;
+    end else begin
+      held = 1'b0;
+    end
+    if (llr_valid && llr_ready) begin
+      checks++;
+      if (llr_data !== expected_packet[beats_seen] || llr_last != (beats_seen == expected_beats - 1)) begin
+        fail($sformatf("LLR beat %0d: %h last %b, expected %h", beats_seen, llr_data, llr_last, expected_packet[beats_seen]));
+      end
+      beats_seen++;
+      if (llr_last) begin
+        packets_seen++;
+        beats_seen = 0;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    llr_ready = $urandom_range(99) >= stall_percent;
+  end
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_folder) || !$value$plusargs("dump=%s", dump_folder)) begin
+      $fatal(1, "+case and +dump are required");
+    end
+    void'($value$plusargs("stall=%d", stall_percent));
+    read_case();
+
+    repeat (3) @(negedge clk);
+    checks++;
+    if (llr_valid || estimate_ready) begin
+      fail("llr_valid or estimate_ready in reset");
+    end
+    rst_n = 1'b1;
+
+    for (int slot = 0; slot < slots; slot++) begin
+      send_slot();
+      if (slot == 0) begin
+        for (int k = 0; k < 32; k++) begin
+          checks++;
+          if (u_bias.scale[k] != 15'(beta[k])) begin
+            fail($sformatf("beta %0d: %0d, expected %0d", k, u_bias.scale[k], beta[k]));
+          end
+        end
+      end
+    end
+    wait (packets_seen == slots);
+    repeat (10) @(negedge clk);
+    checks++;
+    if (llr_valid) begin
+      fail("extra LLR beats");
+    end
+
+    $display("bias_demapper %s: %0d checks, %0d LLR beats a packet", case_folder, checks, expected_beats - 1);
+    $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("FAIL time-out, %0d packets, %0d symbols", packets_seen, symbols_seen);
+    $display("0 passed, 1 failed");
+    $finish;
+  end
+
+endmodule
