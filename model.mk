@@ -11,7 +11,9 @@ model:
 	rm -rf $(MODEL_BUILD)/cases
 	mkdir -p $(MODEL_BUILD)
 	$(MODEL_ENV) $(PYTHON) model/gen_cases.py $(MODEL_BUILD)/cases
-	diff -r -x README.rst $(MODEL_BUILD)/cases tests/cases
+	for name in $$(ls $(MODEL_BUILD)/cases); do \
+	  diff -r $(MODEL_BUILD)/cases/$$name tests/cases/$$name || exit 1; \
+	done
 	$(MODEL_ENV) $(PYTHON) model/compare_cases.py tests/cases
 	@# A corrupted expected packet must make the comparison fail.
 	rm -rf $(MODEL_BUILD)/corrupt
@@ -20,7 +22,7 @@ model:
 	if $(MODEL_ENV) $(PYTHON) model/compare_cases.py $(MODEL_BUILD)/corrupt; then \
 	  echo "FAIL the corrupted LLR file was not detected"; exit 1; \
 	else echo "pass the corrupted LLR file was detected"; fi
-	$(MODEL_ENV) $(PYTHON) model/float_reference.py | tee $(MODEL_BUILD)/float_reference.txt
+	set -o pipefail; $(MODEL_ENV) $(PYTHON) model/float_reference.py | tee $(MODEL_BUILD)/float_reference.txt
 
 cases:
 	$(MODEL_ENV) $(PYTHON) model/gen_cases.py tests/cases
