@@ -184,15 +184,15 @@ module correlation_builder
   logic       loading;
   logic [4:0] drain_count;
   logic       b_copied_seen;
-  logic       fifo_empty;
   logic       sweep_end;
   logic       taps_end;
   logic       r0_end;
   logic       r1_end;
   logic       shift_done;
 
-  assign tap_low = chip > 5'd15 ? 4'(chip - 5'd15) : 4'd0;
-  assign tap_high = chip > 5'd15 ? 4'd15 : chip[3:0];
+  // Chips 0 and 30 get a zero term, so that no two outputs finish one cycle apart.
+  assign tap_low = chip == 5'd30 ? 4'd14 : chip > 5'd15 ? 4'(chip - 5'd15) : 4'd0;
+  assign tap_high = chip == 5'd0 ? 4'd1 : chip > 5'd15 ? 4'd15 : chip[3:0];
   assign taps_end = step == 5'd19;
   assign sweep_end = code_pair == 3'd7 && chip == 5'd30 && tap == tap_high;
   assign r0_end = row == 5'd31 && column == 5'd31 && step == 5'd15;
@@ -217,7 +217,7 @@ module correlation_builder
         end
       end
       B_DRAIN: begin
-        if (drain_count == 5'd0 && fifo_empty) begin
+        if (drain_count == 5'd0) begin
           phase_next = stream ? B_SHIFT : B_TAPS;
         end
       end
@@ -302,7 +302,7 @@ module correlation_builder
             tap <= tap + 4'd1;
           end else if (chip != 5'd30) begin
             chip <= chip + 5'd1;
-            tap <= chip >= 5'd15 ? 4'(chip - 5'd14) : 4'd0;
+            tap <= chip == 5'd29 ? 4'd14 : chip >= 5'd15 ? 4'(chip - 5'd14) : 4'd0;
           end else begin
             chip <= '0;
             tap <= '0;
@@ -311,7 +311,7 @@ module correlation_builder
         end
         B_DRAIN: begin
           step <= '0;
-          if (drain_count == 5'd0 && fifo_empty) begin
+          if (drain_count == 5'd0) begin
             stream <= 1'b1;
           end
         end
@@ -555,17 +555,27 @@ module correlation_builder
 
   // ---------------------------------------------------------------- combined responses
 
-  // b stage 1: tap and code chip rotation
-  logic        b_valid_1;
-  logic        b_first_1;
-  logic        b_last_1;
-  logic [4:0]  b_chip_1;
-  logic [2:0]  b_pair_1;
-  logic [31:0] b_tap_1 [2];
-  logic [1:0]  b_rotation_1 [2];
-  logic [3:0]  code_index;
+  // b stage 1: tap times code chip, a swap and negation, unit m = 2a + j
+  logic               b_valid_1;
+  logic               b_first_1;
+  logic               b_last_1;
+  logic [4:0]         b_chip_1;
+  logic [2:0]         b_pair_1;
+  logic signed [16:0] b_term_re [4];
+  logic signed [16:0] b_term_im [4];
+  logic [4:0]         code_index;
+  logic [31:0]        b_tap [2];
+  logic [1:0]         b_rotation [2];
 
-  assign code_index = 4'(chip - 5'(tap));
+  assign code_index = chip - 5'(tap);
+
+  for (genvar a = 0; a < 2; a++) begin : g_b_tap
+    assign b_tap[a] = buffer[a][16 + 32'(tap)];
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : g_b_rotation
+    assign b_rotation[j] = code_index[1:0] + {^({code_pair, 1'(j)} & code_index[3:0]) ^ scrambling[code_index[3:0]], 1'b0};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -580,15 +590,43 @@ module correlation_builder
     b_last_1 <= tap == tap_high;
     b_chip_1 <= chip;
     b_pair_1 <= code_pair;
-    for (int a = 0; a < 2; a++) begin
-      b_tap_1[a] <= buffer[a][16 + 32'(tap)];
-    end
-    for (int j = 0; j < 2; j++) begin
-      b_rotation_1[j] <= code_index[1:0] + {^({code_pair, 1'(j)} & code_index) ^ scrambling[code_index], 1'b0};
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_b_term
+    logic signed [16:0] tap_re;
+    logic signed [16:0] tap_im;
+
+    assign tap_re = 17'($signed(b_tap[m / 2][15:0]));
+    assign tap_im = 17'($signed(b_tap[m / 2][31:16]));
+
+    always_ff @(posedge datapath_clk) begin
+      if (code_index[4]) begin
+        b_term_re[m] <= '0;
+        b_term_im[m] <= '0;
+      end else begin
+        case (b_rotation[m % 2])
+          2'd0: begin
+            b_term_re[m] <= tap_re;
+            b_term_im[m] <= tap_im;
+          end
+          2'd1: begin
+            b_term_re[m] <= -tap_im;
+            b_term_im[m] <= tap_re;
+          end
+          2'd2: begin
+            b_term_re[m] <= -tap_re;
+            b_term_im[m] <= -tap_im;
+          end
+          default: begin
+            b_term_re[m] <= tap_im;
+            b_term_im[m] <= -tap_re;
+          end
+        endcase
+      end
     end
   end
 
-  // b stage 2: accumulate rotated taps, unit m = 2a + j
+  // b stage 2: accumulate
   logic signed [19:0] b_sum_re [4];
   logic signed [19:0] b_sum_im [4];
   logic               b_valid_2;
@@ -603,45 +641,13 @@ module correlation_builder
     end
   end
 
-  for (genvar m = 0; m < 4; m++) begin : g_b_unit
-    logic signed [15:0] tap_re;
-    logic signed [15:0] tap_im;
-    logic signed [16:0] add_re;
-    logic signed [16:0] add_im;
-
-    assign tap_re = b_tap_1[m / 2][15:0];
-    assign tap_im = b_tap_1[m / 2][31:16];
-
-    always_comb begin
-      case (b_rotation_1[m % 2])
-        2'd0: begin
-          add_re = 17'(tap_re);
-          add_im = 17'(tap_im);
-        end
-        2'd1: begin
-          add_re = -17'(tap_im);
-          add_im = 17'(tap_re);
-        end
-        2'd2: begin
-          add_re = -17'(tap_re);
-          add_im = -17'(tap_im);
-        end
-        default: begin
-          add_re = 17'(tap_im);
-          add_im = -17'(tap_re);
-        end
-      endcase
-    end
-
-    always_ff @(posedge datapath_clk) begin
-      if (b_valid_1) begin
-        b_sum_re[m] <= (b_first_1 ? 20'sd0 : b_sum_re[m]) + 20'(add_re);
-        b_sum_im[m] <= (b_first_1 ? 20'sd0 : b_sum_im[m]) + 20'(add_im);
+  always_ff @(posedge datapath_clk) begin
+    if (b_valid_1) begin
+      for (int m = 0; m < 4; m++) begin
+        b_sum_re[m] <= (b_first_1 ? 20'sd0 : b_sum_re[m]) + 20'(b_term_re[m]);
+        b_sum_im[m] <= (b_first_1 ? 20'sd0 : b_sum_im[m]) + 20'(b_term_im[m]);
       end
     end
-  end
-
-  always_ff @(posedge datapath_clk) begin
     b_chip_2 <= b_chip_1;
     b_pair_2 <= b_pair_1;
   end
@@ -671,28 +677,23 @@ module correlation_builder
   end
 
   always_ff @(posedge datapath_clk) begin
-    b_chip_3 <= b_chip_2;
-    b_pair_3 <= b_pair_2;
-    for (int m = 0; m < 4; m++) begin
-      if (code_mask[{b_pair_2, 1'(m % 2)}]) begin
-        b_value_3[m] <= {saturate_20(b_sum_im[m]), saturate_20(b_sum_re[m])};
-      end else begin
-        b_value_3[m] <= '0;
+    if (b_valid_2) begin
+      b_chip_3 <= b_chip_2;
+      b_pair_3 <= b_pair_2;
+      for (int m = 0; m < 4; m++) begin
+        if (code_mask[{b_pair_2, 1'(m % 2)}]) begin
+          b_value_3[m] <= {saturate_20(b_sum_im[m]), saturate_20(b_sum_re[m])};
+        end else begin
+          b_value_3[m] <= '0;
+        end
       end
     end
   end
 
-  // b write queues, one per antenna, two entries pushed at a time
-  localparam int QUEUE_DEPTH = 4;
-
-  logic [8:0]  queue_word [2][QUEUE_DEPTH][2];
-  logic        queue_half [2][QUEUE_DEPTH][2];
-  logic [31:0] queue_data [2][QUEUE_DEPTH][2];
-  logic [1:0]  queue_head [2];
-  logic [1:0]  queue_tail [2];
-  logic [2:0]  queue_count [2];
-  logic        queue_second [2];
-  logic [9:0]  b_entry [2];
+  // b writes: the entries of code 2p go out with the result, those of code
+  // 2p + 1 in the next cycle, before the next result two cycles later
+  logic       b_second_write;
+  logic [9:0] b_entry [2];
 
   for (genvar j = 0; j < 2; j++) begin : g_b_entry
     logic [4:0] channel;
@@ -701,50 +702,15 @@ module correlation_builder
     assign b_entry[j] = 10'({channel, 5'd0} - {5'd0, channel}) + 10'(b_chip_3);
   end
 
-  assign fifo_empty = queue_count[0] == 3'd0 && queue_count[1] == 3'd0;
-
-  for (genvar a = 0; a < 2; a++) begin : g_queue
-    logic pop;
-
-    assign pop = queue_count[a] != 3'd0 && queue_second[a];
-
-    always_ff @(posedge datapath_clk) begin
-      if (b_valid_3) begin
-        for (int j = 0; j < 2; j++) begin
-          queue_word[a][queue_tail[a]][j] <= b_entry[j][9:1];
-          queue_half[a][queue_tail[a]][j] <= b_entry[j][0];
-          queue_data[a][queue_tail[a]][j] <= b_value_3[2 * a + j];
-        end
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_second_write <= 1'b0;
+    end else begin
+      b_second_write <= b_valid_3 && !correlation_release;
     end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        queue_head[a] <= '0;
-        queue_tail[a] <= '0;
-        queue_count[a] <= '0;
-        queue_second[a] <= 1'b0;
-      end else if (correlation_release) begin
-        queue_head[a] <= '0;
-        queue_tail[a] <= '0;
-        queue_count[a] <= '0;
-        queue_second[a] <= 1'b0;
-      end else begin
-        if (b_valid_3) begin
-          queue_tail[a] <= queue_tail[a] + 2'd1;
-        end
-        if (queue_count[a] != 3'd0) begin
-          queue_second[a] <= !queue_second[a];
-        end
-        if (pop) begin
-          queue_head[a] <= queue_head[a] + 2'd1;
-        end
-        queue_count[a] <= queue_count[a] + 3'(b_valid_3) - 3'(pop);
-      end
-    end
-
-    assert property (@(posedge clk) disable iff (!rst_n) b_valid_3 |-> queue_count[a] != 3'(QUEUE_DEPTH) || pop);
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(b_valid_3 && b_second_write));
 
   // ---------------------------------------------------------------- multiply-accumulate units
 
@@ -851,39 +817,7 @@ module correlation_builder
     end
   end
 
-  // sum stage
-  logic               unit_valid_2;
-  logic               unit_first_2;
-  logic               unit_last_2;
-  logic               unit_matrix_2;
-  logic [4:0]         unit_row_2;
-  logic [4:0]         unit_column_2;
-  logic signed [32:0] term_re [4];
-  logic signed [32:0] term_im [4];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      unit_valid_2 <= 1'b0;
-    end else if (correlation_release) begin
-      unit_valid_2 <= 1'b0;
-    end else begin
-      unit_valid_2 <= unit_valid_1;
-    end
-  end
-
-  always_ff @(posedge datapath_clk) begin
-    unit_first_2 <= unit_first_1;
-    unit_last_2 <= unit_last_1;
-    unit_matrix_2 <= unit_matrix_1;
-    unit_row_2 <= unit_row_1;
-    unit_column_2 <= unit_column_1;
-    for (int m = 0; m < 4; m++) begin
-      term_re[m] <= 33'(product_rr[m]) + 33'(product_ii[m]);
-      term_im[m] <= 33'(product_ri[m]) - 33'(product_ir[m]);
-    end
-  end
-
-  // accumulate stage
+  // accumulate stage: conj(x) * y = (rr + ii) + j(ri - ir)
   logic               unit_done_3;
   logic               unit_matrix_3;
   logic [4:0]         unit_row_3;
@@ -897,18 +831,18 @@ module correlation_builder
     end else if (correlation_release) begin
       unit_done_3 <= 1'b0;
     end else begin
-      unit_done_3 <= unit_valid_2 && unit_last_2;
+      unit_done_3 <= unit_valid_1 && unit_last_1;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    if (unit_valid_2) begin
-      unit_matrix_3 <= unit_matrix_2;
-      unit_row_3 <= unit_row_2;
-      unit_column_3 <= unit_column_2;
+    if (unit_valid_1) begin
+      unit_matrix_3 <= unit_matrix_1;
+      unit_row_3 <= unit_row_1;
+      unit_column_3 <= unit_column_1;
       for (int m = 0; m < 4; m++) begin
-        accumulator_re[m] <= (unit_first_2 ? 40'sd0 : accumulator_re[m]) + 40'(term_re[m]);
-        accumulator_im[m] <= (unit_first_2 ? 40'sd0 : accumulator_im[m]) + 40'(term_im[m]);
+        accumulator_re[m] <= (unit_first_1 ? 40'sd0 : accumulator_re[m]) + 40'(product_rr[m]) + 40'(product_ii[m]);
+        accumulator_im[m] <= (unit_first_1 ? 40'sd0 : accumulator_im[m]) + 40'(product_ri[m]) - 40'(product_ir[m]);
       end
     end
   end
@@ -1156,12 +1090,12 @@ module correlation_builder
           end
         endcase
 
-        for (int a = 0; a < 2; a++) begin
-          if (queue_count[a] != 3'd0) begin
+        if (b_valid_3 || b_second_write) begin
+          for (int a = 0; a < 2; a++) begin
             correlation_enable[a] <= 1'b1;
             correlation_write[a] <= 1'b1;
-            correlation_half_enable[a] <= queue_half[a][queue_head[a]][queue_second[a]] ? 2'b10 : 2'b01;
-            correlation_address[a] <= queue_word[a][queue_head[a]][queue_second[a]];
+            correlation_half_enable[a] <= b_entry[b_second_write][0] ? 2'b10 : 2'b01;
+            correlation_address[a] <= b_entry[b_second_write][9:1];
           end
         end
 
@@ -1186,7 +1120,7 @@ module correlation_builder
       correlation_write_data[1] <= port_data;
     end else begin
       for (int a = 0; a < 2; a++) begin
-        correlation_write_data[a] <= {2{queue_data[a][queue_head[a]][queue_second[a]]}};
+        correlation_write_data[a] <= {2{b_value_3[2 * a + 32'(b_second_write)]}};
       end
     end
     correlation_write_data[2] <= entry_valid_5 ? {2{entry_value_5}} : {2{mirror_value}};
