@@ -53,9 +53,9 @@ Number    Failing case                                Severity  Fix             
           on, with no error.
 11        The bias from the column norms of           medium    G adds the column norms of the next block row  bench run ``numerics`` (bias case); the
           Lambda2 alone is right only for the last              of the inverse factor, M1 = Lambda2 L21        model's comparison with the exact diagonal of
-          symbol. One channel with an all-ones                  Lambda2, with the cycles in the budget.        the full inverse
-          code, paths at taps 0 and 15, noise 0.1:
-          interior bias 0.855, but 0.892 computed.
+          symbol. One channel on code 0, paths at               Lambda2, with the cycles in the budget. The    the full inverse
+          taps 0 and 15, noise 0.1 of the diagonal:             two terms give 0.850; further terms are
+          interior bias 0.826, but 0.883 computed.              dropped.
 ========  ==========================================  ========  =============================================  ==============================================
 
 Lesser points

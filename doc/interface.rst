@@ -108,7 +108,9 @@ Beat    Bits        Content
 0       23:8        code mask
 0       25:24       modulation of stream 0
 0       27:26       modulation of stream 1
-0       28          a pivot of this slot was at or below the floor
+0       28          a pivot of this slot was at or below the floor (this
+                    includes the pivots of idle channels when the noise
+                    loading sits at its floor)
 0       31:29       zero
 0       47:32       number of LLR beats that follow
 0       63:48       zero
@@ -141,10 +143,13 @@ slot numbers of the oldest sample slot    the older one is dropped, PAIR_DROP
 and descriptor differ                     set, error counted
 ========================================  =====================================
 
-A dropped packet gives no LLRs. After a reset, and while ENABLE is low, the
-intake and the builder are out of frame: they accept beats and drop them up to
-and including the next beat with ``_last``. A packet is taken only if its first
-beat is accepted while ENABLE is high and the stream is in frame.
+A dropped packet gives no LLRs. After a reset the intake and the builder hold
+``smp_ready`` and ``dsc_ready`` low until the core has received CONTROL, and
+then start in frame, so the next beat is taken as the first beat of a packet.
+If the reset cut a packet, its remaining beats arrive as a packet of their own,
+fail the framing check (``_last`` too early) and are dropped and counted. A
+packet whose first beat arrives while ENABLE is low is dropped up to and
+including its ``_last`` beat, and is not counted as an error.
 
 Register ring
 -------------
@@ -213,9 +218,10 @@ rst_n       16 ``clk`` cycles and 4      Clears the core: slots, descriptors and
                                          ``dsc_ready`` and ``llr_valid`` are low from the
                                          assertion until two ``clk`` cycles after the
                                          release. The ring node keeps running and CONTROL
-                                         keeps its value. The core accepts no descriptor
-                                         before it has received CONTROL again, so
-                                         ``dsc_ready`` stays low until then. STATUS reads
+                                         keeps its value. The core accepts no sample or
+                                         descriptor beat before it has received CONTROL
+                                         again, so ``smp_ready`` and ``dsc_ready`` stay low
+                                         until then. STATUS reads
                                          return the last snapshot until the first one after
                                          the reset arrives.
 ring_rst_n  4 ``ring_clk`` cycles        Clears the ring node and CONTROL (ENABLE low).

@@ -102,7 +102,7 @@ bit length (0 for D = 0). The normalization shift is
 The descriptor's noise variance N (unsigned, in the units of R0raw) is shifted
 and clamped to the noise-loading floor of 32 LSB::
 
-    nl = max(rnd(N, sh), 32)
+    nl = min(max(rnd(N, sh), 32), 65535)
     R0[k][k] = sat16(R0[k][k] + nl)   (real part; the imaginary part is 0)
 
 The floor matters because the shift scales noise and signal alike. One code
@@ -212,10 +212,10 @@ L21 * Lambda2``::
 
 Terms from further block rows are dropped. The reference model compares the
 result with the exact diagonal of the full inverse (see Verification), and the
-second term takes most of the error of the first alone. One example: one
-active channel with an all-ones code, equal paths at taps 0 and 15 and a noise
-variance of 0.1 gives an interior bias of 0.855, against 0.892 from Lambda2
-alone. Then::
+second term removes a little more than half of the error of the first alone.
+For example, one active channel on code 0 with equal paths at taps 0 and 15
+and a noise variance of 0.1 of the diagonal has an exact interior bias of
+0.826. Lambda2 alone gives 0.883 and the two terms give 0.850. Then::
 
     q[k]    = rnd(nl * G[k], 18)
     den[k]  = max(2**14 - q[k], 2**11)
@@ -298,7 +298,8 @@ C2       R0, entry 32k + l (all 1,024 entries)
 C3       R1, entry 32k + l
 =======  ======================================================================
 
-Estimate e is ``2s + a``. During the bias products the detector keeps N in C0.
+Estimate e is ``2s + a``, and C1 holds estimate e at entry 16(e - 2) + t.
+During the bias products the detector keeps N in C0, entry 32r + c.
 
 Factor store
 ~~~~~~~~~~~~
@@ -375,6 +376,7 @@ pairs the oldest complete sample slot with the oldest accepted descriptor. If
 the numbers are equal, the slot is detected. Otherwise the older of the two,
 judged modulo 256 (a is older than b when (b - a) mod 256 lies in 1 to 127),
 is discarded and counted, and the pairing is tried again with the next item.
+At a distance of exactly 128 neither is older, and the sample slot is dropped.
 Without the numbers, one slot lost to a core reset would pair every later
 descriptor with the next slot's samples, with no error reported.
 
