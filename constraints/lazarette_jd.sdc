@@ -64,9 +64,18 @@ set ring_test_outputs [get_ports {scan_out[16]}]
 set reset_inputs [get_ports {rst_n ring_rst_n}]
 
 # Drivers and loads of the neighbours
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk}]
+# The ring clock comes with the ring's own driver and the samples with their
+# light load in the functional and capture modes only; in shift every port but
+# the core clock takes the test interface's figures.
+if {$sdc_mode eq "shift"} {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk}]
+    set_load 0.020 $sample_outputs
+} else {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports ring_clk]
+    set_load 0.010 $sample_outputs
+}
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $sample_inputs $descriptor_inputs $llr_inputs $ring_inputs $core_test_inputs $ring_test_inputs $reset_inputs]
-set_load 0.010 $sample_outputs
 set_load 0.020 $descriptor_outputs
 set_load 0.040 $llr_outputs
 set_load 0.020 $ring_outputs
