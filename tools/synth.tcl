@@ -12,7 +12,7 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # Wires of the process in place of the library's wire load model
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
