@@ -7,9 +7,9 @@ set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
 set_thread_count $::env(THREADS)
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/$sram.lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/$sram.lef
 
 # Slow corner only until the tree is built
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib

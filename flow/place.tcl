@@ -15,11 +15,12 @@ proc band {name} {
 
 # Units by instance name
 # Synthesis flattens the design, so each cell's name begins with the path of
-# its module instance. The separator may be '.' or '/'.
+# its module instance. The separator may be '.' or '/', and the brackets of a
+# generate index come escaped.
 set unit_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^u_lane_array[./](?:g_lane\[(\d+)\][./]u_lane|u_lane_(\d+))[./]} $name -> generated plain]} {
+    if {[regexp {^u_lane_array[./](?:g_lane\\?\[(\d+)\\?\]|u_lane_(\d+))[./]} $name -> generated plain]} {
         dict lappend unit_cells lane_[expr {$generated ne "" ? $generated : $plain}] $inst
     } elseif {[regexp {^(u_pivot_unit|u_detect_sequencer|u_correlation_builder|u_bias_removal|u_llr_demapper|u_register_ring)[./]} $name -> unit]} {
         dict lappend unit_cells $unit $inst
