@@ -216,13 +216,14 @@ module llr_demapper (
     end
   end
 
+  // Both restart with each header, so a packet never sees bytes of the last one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_fill <= '0;
+    end else if (take_header) begin
+      pack_fill <= '0;
     end else if (stage_valid_1) begin
-      if (last_1) begin
-        pack_fill <= '0;
-      end else if (merged_fill >= 4'd8) begin
+      if (merged_fill >= 4'd8) begin
         pack_fill <= merged_fill - 4'd8;
       end else begin
         pack_fill <= merged_fill;
@@ -231,10 +232,10 @@ module llr_demapper (
   end
 
   always_ff @(posedge datapath_clk) begin
-    if (stage_valid_1) begin
-      if (last_1) begin
-        pack_buffer <= '0;
-      end else if (merged_fill >= 4'd8) begin
+    if (take_header) begin
+      pack_buffer <= '0;
+    end else if (stage_valid_1) begin
+      if (merged_fill >= 4'd8) begin
         pack_buffer <= {64'd0, merged[79:64]};
       end else begin
         pack_buffer <= merged;

@@ -1,4 +1,7 @@
 # Unit testbenches of the peripheral units: make -f tests/units/units.mk units
+# (two-state, Verilator) and units-four-state (the four-state simulator of tools/sim.mk)
+
+-include tools/sim.mk
 
 UNIT_BUILD ?= build/periph
 UNIT_CASES ?= wl0 code8 rank1 tail bias empty qam16 code1
@@ -21,7 +24,7 @@ bias_demapper_SOURCES := rtl/clock_gate.sv rtl/bias_removal.sv rtl/llr_demapper.
 PLAIN_BENCHES := sram_512x64 clock_gate register_ring sample_intake
 CASE_BENCHES := correlation_builder bias_demapper
 
-.PHONY: units $(addprefix unit-,$(PLAIN_BENCHES) $(CASE_BENCHES))
+.PHONY: units units-four-state $(addprefix unit-,$(PLAIN_BENCHES) $(CASE_BENCHES))
 
 units: $(addprefix unit-,$(PLAIN_BENCHES) $(CASE_BENCHES))
 
@@ -45,3 +48,27 @@ $(addprefix unit-,$(CASE_BENCHES)): unit-%: $(UNIT_BUILD)/%/bench $(foreach c,$(
 	  grep -v "^- " $(UNIT_BUILD)/$*_$$c.log; \
 	  grep -q "^1 passed, 0 failed" $(UNIT_BUILD)/$*_$$c.log || exit 1; \
 	done
+
+# The same benches in four states, on two cases each for the case benches
+FOUR_STATE_CASES ?= wl0 empty
+FOUR_STATE_RUN = cd $(UNIT_BUILD)/four_state && $(SIM4_COMMAND) $(SIM4_OPTIONS) $(call SIM4_DEFINE,FUNCTIONAL) \
+                 $(SIM4_TOP) $(1)_tb $(addprefix $(ROOT_DIR)/,$(filter-out /%,$($(1)_SOURCES))) \
+                 $(filter /%,$($(1)_SOURCES)) $(ROOT_DIR)/tests/units/$(1)_tb.sv
+ROOT_DIR := $(CURDIR)
+
+units-four-state: $(foreach c,$(FOUR_STATE_CASES),$(UNIT_BUILD)/dump_$(c)/scalars.txt)
+	mkdir -p $(UNIT_BUILD)/four_state
+	for b in $(PLAIN_BENCHES); do \
+	  $(MAKE) -s -f tests/units/units.mk four-state-$$b ARGUMENTS= LOG=$$b || exit 1; \
+	done
+	for b in $(CASE_BENCHES); do \
+	  for c in $(FOUR_STATE_CASES); do \
+	    $(MAKE) -s -f tests/units/units.mk four-state-$$b \
+	      ARGUMENTS="+case=$(ROOT_DIR)/tests/cases/$$c +dump=$(ROOT_DIR)/$(UNIT_BUILD)/dump_$$c +stall=30" LOG=$${b}_$$c || exit 1; \
+	  done; \
+	done
+
+four-state-%:
+	$(call FOUR_STATE_RUN,$*) $(ARGUMENTS) > $(ROOT_DIR)/$(UNIT_BUILD)/four_state/$(LOG).log 2>&1 || true
+	grep -v "^- " $(UNIT_BUILD)/four_state/$(LOG).log | tail -3
+	grep -q "^1 passed, 0 failed" $(UNIT_BUILD)/four_state/$(LOG).log
