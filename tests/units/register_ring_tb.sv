@@ -80,6 +80,19 @@ module register_ring_tb;
   logic [7:0] value;
   logic [7:0] status;
 
+  // whole status words only: the counted one, or the empty ones after a core reset
+  localparam logic [29:0] STATUS_COUNTED = 30'h0503_A502;
+  localparam logic [29:0] STATUS_EMPTY = 30'h0;
+  localparam logic [29:0] STATUS_READY = 30'h0100_0000;
+  logic watch_status = 1'b0;
+
+  always @(negedge ring_clk) begin
+    if (watch_status) begin
+      check("whole status word", 32'(dut.status_snapshot),
+            dut.status_snapshot inside {STATUS_COUNTED, STATUS_EMPTY, STATUS_READY} ? 32'(dut.status_snapshot) : 32'hFFFF_FFFF);
+    end
+  end
+
   initial begin
     repeat (6) @(negedge ring_clk);
 
@@ -204,6 +217,45 @@ module register_ring_tb;
     check("config_valid after ring reset", {31'b0, config_valid}, 32'h1);
     ring_read(8'h01, value, status);
     check("CONTROL after ring reset", {24'b0, value}, 32'h00);
+
+    // Core reset at the minimum length, started at many phases of the status
+    // transfer: the ring side must only ever hold whole status words.
+    for (int offset = 0; offset < 24; offset++) begin
+      for (int pulse = 0; pulse < 3; pulse++) begin
+        @(negedge clk);
+        slot_done = 1'b1;
+        slot_done_number = 8'hA5;
+        frame_error = pulse < 2;
+        @(negedge clk);
+        slot_done = 1'b0;
+        frame_error = 1'b0;
+      end
+      repeat (10) @(negedge ring_clk);
+      check("status before core reset", dut.status_snapshot, STATUS_COUNTED);
+      watch_status = 1'b1;
+      #(offset * 2.3);
+      rst_n = 1'b0;
+      #200;
+      rst_n = 1'b1;
+      repeat (12) @(negedge ring_clk);
+      watch_status = 1'b0;
+      check("status after core reset", dut.status_snapshot, STATUS_READY);
+    end
+
+    // Ring reset at many phases of the control transfer: the core ends with
+    // ENABLE low and keeps its configuration.
+    for (int offset = 0; offset < 24; offset++) begin
+      ring_write(8'h01, 8'h01, status);
+      repeat (10) @(negedge ring_clk);
+      check("enable before ring reset", {31'b0, enable}, 32'h1);
+      #(offset * 2.3);
+      ring_rst_n = 1'b0;
+      #200;
+      ring_rst_n = 1'b1;
+      repeat (12) @(negedge ring_clk);
+      check("enable after ring reset in transfer", {31'b0, enable}, 32'h0);
+      check("config_valid kept", {31'b0, config_valid}, 32'h1);
+    end
 
     $display("register_ring: %0d checks", checks);
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
