@@ -1,4 +1,6 @@
-// Sample intake: framing, drops, regions, the slot queue and phase-3 writes
+// Sample intake: framing, drops, regions, the slot queue and phase-3 writes,
+// and a case's sample packet against the model's chip-buffer image. Run with
+// +case=tests/cases/NAME +dump=FOLDER.
 
 module sample_intake_tb;
 
@@ -102,7 +104,15 @@ module sample_intake_tb;
     cycle++;
   end
 
+  string       case_folder;
+  string       dump_folder;
+  logic [63:0] packet [735];
+  logic [63:0] image [734];
+
   initial begin
+    if (!$value$plusargs("case=%s", case_folder) || !$value$plusargs("dump=%s", dump_folder)) begin
+      $fatal(1, "+case and +dump are required");
+    end
     repeat (3) @(negedge clk);
     check("smp_ready low in reset", !smp_ready);
     rst_n = 1'b1;
@@ -182,6 +192,26 @@ module sample_intake_tb;
     send_packet(19, 735, 734);
     repeat (30) @(negedge clk);
     check("next packet taken", slot_valid && slot_number == 8'd19);
+
+    // the case's packet lands in region 0 exactly as the model lays it out
+    pop_and_release(0);
+    $readmemh({case_folder, "/samples.hex"}, packet);
+    $readmemh({dump_folder, "/chip_samples.hex"}, image);
+    for (int beat = 0; beat < 735; beat++) begin
+      send_beat(packet[beat], beat == 734);
+    end
+    repeat (30) @(negedge clk);
+    check("case slot queued", slot_valid && slot_number == packet[0][7:0] && slot_region == 1'b0);
+    begin
+      int mismatches;
+      mismatches = 0;
+      for (int word = 0; word < 734; word++) begin
+        if (chip_buffer[word] !== image[word]) begin
+          mismatches++;
+        end
+      end
+      check($sformatf("case region image (%0d words differ)", mismatches), mismatches == 0);
+    end
 
     $display("sample_intake: %0d checks", checks);
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);

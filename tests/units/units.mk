@@ -21,8 +21,8 @@ correlation_builder_SOURCES := rtl/lazarette_jd_pkg.sv rtl/clock_gate.sv rtl/sra
                                rtl/correlation_builder.sv $(CELL_MODEL) $(SRAM_MODEL)
 bias_demapper_SOURCES := rtl/clock_gate.sv rtl/bias_removal.sv rtl/llr_demapper.sv $(CELL_MODEL)
 
-PLAIN_BENCHES := sram_512x64 clock_gate register_ring sample_intake
-CASE_BENCHES := correlation_builder bias_demapper
+PLAIN_BENCHES := sram_512x64 clock_gate register_ring
+CASE_BENCHES := sample_intake correlation_builder bias_demapper
 
 .PHONY: units units-four-state $(addprefix unit-,$(PLAIN_BENCHES) $(CASE_BENCHES))
 
