@@ -66,6 +66,8 @@ module correlation_builder_tb;
   always #3.90625 clk = ~clk;
 
   logic [63:0] descriptor [34];
+  logic [63:0] rejected [34];
+  logic [63:0] other [34];
   logic [63:0] expected [4][512];
   logic [63:0] image [512];
   string       case_folder;
@@ -80,6 +82,18 @@ module correlation_builder_tb;
       2: return g_memory[2].u_memory.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word];
       default: return g_memory[3].u_memory.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word];
     endcase
+  endfunction
+
+  // another case folder beside this one
+  function automatic string sibling(input string name);
+    int slash;
+    slash = -1;
+    for (int i = 0; i < case_folder.len(); i++) begin
+      if (case_folder[i] == "/") begin
+        slash = i;
+      end
+    end
+    return {case_folder.substr(0, slash), name};
   endfunction
 
   task automatic compare_macro(input int macro, input int first_word, input int last_word);
@@ -219,6 +233,63 @@ module correlation_builder_tb;
       $display("FAIL store not free after release");
       errors++;
     end
+
+    // a 64QAM descriptor is dropped and counted
+    $readmemh({sibling("qam64"), "/descriptor.hex"}, rejected);
+    for (int beat = 0; beat < 34; beat++) begin
+      send_beat(rejected[beat], beat == 33);
+    end
+    repeat (5) @(negedge clk);
+    checks++;
+    if (descriptor_valid || error_pulses != 2 || !dsc_ready) begin
+      $display("FAIL 64QAM descriptor: valid %b, %0d errors", descriptor_valid, error_pulses);
+      errors++;
+    end
+
+    // with ENABLE low a descriptor is dropped without an error
+    enable = 1'b0;
+    send_descriptor(0);
+    enable = 1'b1;
+    repeat (5) @(negedge clk);
+    checks++;
+    if (descriptor_valid || error_pulses != 2) begin
+      $display("FAIL descriptor taken with ENABLE low");
+      errors++;
+    end
+
+    // A release in the middle of R0 aborts the slot of another case's
+    // descriptor; this case's descriptor is then built afresh over it.
+    $readmemh({sibling(sibling("tail") == case_folder ? "code1" : "tail"), "/descriptor.hex"}, other);
+    for (int beat = 0; beat < 34; beat++) begin
+      send_beat(other[beat], beat == 33);
+      @(negedge clk);
+    end
+    wait (b_ready);
+    @(negedge clk);
+    b_copied = 1'b1;
+    @(negedge clk);
+    b_copied = 1'b0;
+    repeat (3000) @(negedge clk);
+    correlation_release = 1'b1;
+    @(negedge clk);
+    correlation_release = 1'b0;
+    repeat (3) @(negedge clk);
+    checks++;
+    if (b_ready || r0_ready || core_owns != 4'b0000 || !dsc_ready) begin
+      $display("FAIL abort in R0");
+      errors++;
+    end
+    send_descriptor(0);
+    wait (b_ready);
+    compare_macro(0, 0, 511);
+    compare_macro(1, 0, 511);
+    @(negedge clk);
+    b_copied = 1'b1;
+    @(negedge clk);
+    b_copied = 1'b0;
+    wait (r1_ready);
+    compare_macro(2, 0, 511);
+    compare_macro(3, 0, 511);
 
     $display("correlation_builder %s: %0d checks", case_folder, checks);
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
