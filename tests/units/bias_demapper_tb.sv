@@ -184,6 +184,21 @@ module bias_demapper_tb;
     end
   end
 
+  // drain time of the first slot, from its first d to its last LLR beat
+  int cycle = 0;
+  int first_estimate_cycle = -1;
+  int drain_cycles = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (estimate_valid && estimate_ready && first_estimate_cycle < 0) begin
+      first_estimate_cycle = cycle;
+    end
+    if (llr_valid && llr_ready && llr_last && drain_cycles == 0) begin
+      drain_cycles = cycle - first_estimate_cycle;
+    end
+  end
+
   // LLR port
   int beats_seen = 0;
   int packets_seen = 0;
@@ -249,7 +264,8 @@ module bias_demapper_tb;
       fail("extra LLR beats");
     end
 
-    $display("bias_demapper %s: %0d checks, %0d LLR beats a packet", case_folder, checks, expected_beats - 1);
+    $display("bias_demapper %s: %0d checks, %0d LLR beats a packet, first slot drained in %0d cycles",
+             case_folder, checks, expected_beats - 1, drain_cycles);
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     $finish;
   end
