@@ -422,12 +422,12 @@ module correlation_builder
   logic [8:0] read_address;
   logic       row_odd;
   logic       column_odd;
-  logic [9:0] row_base;
+  logic [8:0] row_word;
   logic [9:0] column_base;
 
   assign row_odd = row[0];
   assign column_odd = column[0];
-  assign row_base = 10'({row, 5'd0} - {5'd0, row});
+  assign row_word = 9'(({row, 5'd0} - {5'd0, row}) >> 1);
   assign column_base = 10'({column, 5'd0} - {5'd0, column});
 
   always_comb begin
@@ -468,7 +468,7 @@ module correlation_builder
         if (loading) begin
           issue_tag.action_0 = ACTION_MIDDLE;
           issue_tag.action_1 = ACTION_MIDDLE;
-          read_address = 9'(row_base[9:1] + 9'(step));
+          read_address = row_word + 9'(step);
         end else begin
           issue_tag.first = step == 5'd0;
           issue_tag.last = step == 5'd7;
