@@ -129,7 +129,7 @@ module correlation_builder
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_frame <= 1'b0;
+      in_frame <= 1'b1;
       beat_index <= '0;
       descriptor_error <= 1'b0;
       header_bad <= 1'b0;

@@ -2,7 +2,8 @@
 // machine takes beats from its head: it gives each accepted packet a free slot
 // region, writes the chips into the chip buffer in chip phase 3 only, and
 // queues the slot once its 734th chip has arrived with smp_last. Packets with
-// bad framing, and packets that start while ENABLE is low, are dropped.
+// bad framing, and packets that start while ENABLE is low, are dropped. After
+// a reset the intake waits for CONTROL and then starts in frame.
 
 module sample_intake
   import lazarette_jd_pkg::*;
@@ -10,6 +11,7 @@ module sample_intake
   input  logic        clk,
   input  logic        rst_n,
   input  logic        enable,
+  input  logic        config_valid,
 
   input  logic [63:0] smp_data,
   input  logic        smp_valid,
@@ -193,7 +195,7 @@ module sample_intake
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= DISCARD;
+      state <= HEADER;
       region_busy <= '0;
       current_region <= 1'b0;
       current_slot <= '0;
@@ -270,12 +272,13 @@ module sample_intake
     end
   end
 
-  // Ready is registered. It leaves room for the beat that may be accepted in
-  // this cycle and stays low while the next beat would need a region and
-  // none is free.
+  // Ready is registered. It waits for CONTROL after a reset, leaves room for
+  // the beat that may be accepted in this cycle, and stays low while the next
+  // beat would need a region and none is free.
   logic ready_next;
 
-  assign ready_next = 4'(count_next) + 4'(smp_ready) + 4'd1 <= 4'(DEPTH)
+  assign ready_next = config_valid
+                      && 4'(count_next) + 4'(smp_ready) + 4'd1 <= 4'(DEPTH)
                       && (region_busy_next != 2'b11 || state_next != HEADER);
 
   always_ff @(posedge clk or negedge rst_n) begin

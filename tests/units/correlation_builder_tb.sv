@@ -171,11 +171,7 @@ module correlation_builder_tb;
     end
     config_valid = 1'b1;
 
-    // out of frame after reset: the first packet is dropped without an error
-    for (int beat = 0; beat < 5; beat++) begin
-      send_beat(descriptor[beat], beat == 4);
-    end
-    // a descriptor cut short is dropped and counted
+    // in frame after reset: a descriptor cut short is dropped and counted
     for (int beat = 0; beat < 5; beat++) begin
       send_beat(descriptor[beat], beat == 4);
     end

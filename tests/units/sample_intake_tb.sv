@@ -7,6 +7,7 @@ module sample_intake_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        enable = 1'b1;
+  logic        config_valid = 1'b0;
   logic [63:0] smp_data = '0;
   logic        smp_valid = 1'b0;
   logic        smp_last = 1'b0;
@@ -117,11 +118,10 @@ module sample_intake_tb;
     check("smp_ready low in reset", !smp_ready);
     rst_n = 1'b1;
 
-    // out of frame after reset: dropped up to the first smp_last, no error
-    send_packet(1, 20, 19);
-    repeat (30) @(negedge clk);
-    check("no slot from the packet after reset", !slot_valid);
-    check("no error after reset", frame_errors == 0);
+    // ready waits for CONTROL, then the intake starts in frame
+    repeat (10) @(negedge clk);
+    check("smp_ready low until CONTROL arrives", !smp_ready);
+    config_valid = 1'b1;
 
     // a good packet at full rate: one beat in four
     start_cycle = cycle;
@@ -174,21 +174,28 @@ module sample_intake_tb;
     pop_and_release(0);
     check("queue empty", !slot_valid);
 
-    // reset in mid-packet: ready falls at once, then out of frame again
+    // Reset in mid-packet: ready falls at once. The rest of the cut packet then
+    // arrives as a packet of its own and fails the framing check.
     fork
       send_packet(17, 735, 734);
     join_none
     repeat (300) @(negedge clk);
     rst_n = 1'b0;
+    config_valid = 1'b0;
     #1;
     check("smp_ready low at reset", !smp_ready);
     disable fork;
     smp_valid = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
-    send_packet(18, 735, 734);
+    repeat (10) @(negedge clk);
+    config_valid = 1'b1;
+    frame_errors = 0;
+    for (int beat = 100; beat < 735; beat++) begin
+      send_beat(chip_value(17, beat), beat == 734);
+    end
     repeat (30) @(negedge clk);
-    check("packet after reset dropped as out of frame", !slot_valid);
+    check("rest of the cut packet dropped and counted", !slot_valid && frame_errors == 1);
     send_packet(19, 735, 734);
     repeat (30) @(negedge clk);
     check("next packet taken", slot_valid && slot_number == 8'd19);
