@@ -18,13 +18,54 @@ set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
 
 proc snap {value pitch} { expr {ceil($value / $pitch - 1e-9) * $pitch} }
 
+# Unit areas from the netlist
+# Cell names begin with their module instance's path (see the synthesis notes),
+# so each unit's area is summed by name.
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+set plain_flop [[ord::get_db] findMaster sg13g2_dfrbpq_1]
+set scan_flop [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+set scan_growth [expr {[ord::dbu_to_microns [expr {[$scan_flop getWidth] - [$plain_flop getWidth]}]] * $row_height}]
+set areas {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {^u_lane_array[./](?:g_lane\\?\[(\d+)\\?\]|u_lane_(\d+))[./]} $name -> generated plain]} {
+        set unit lane_[expr {$generated ne "" ? $generated : $plain}]
+    } elseif {[regexp {^(u_pivot_unit|u_detect_sequencer|u_lane_array|u_correlation_builder|u_bias_removal|u_llr_demapper)[./]} $name -> unit]} {
+    } else {
+        set unit other
+    }
+    set area [cell_area $inst]
+    if {[$inst getMaster] eq $plain_flop} { set area [expr {$area + $scan_growth}] }
+    dict set areas $unit [expr {([dict exists $areas $unit] ? [dict get $areas $unit] : 0.0) + $area}]
+}
+proc area_of {args} {
+    set total 0.0
+    foreach unit $args { if {[dict exists $::areas $unit]} { set total [expr {$total + [dict get $::areas $unit]}] } }
+    return $total
+}
+set total_area [tcl::mathop::+ {*}[dict values $areas]]
+set lane_area 0.0
+dict for {unit area} $areas { if {[string match lane_* $unit] && $area > $lane_area} { set lane_area $area } }
+
 # Bands and strips of the floorplan, in um
+# The first floorplan's figures are the least sizes. A band grows where its
+# units, with scan flops and 15% for the clock tree and repair, would fill it
+# beyond the local density that routing allows: 65% in the lane bands, 60% in
+# the hub and the front end, and in the east strip also room for the Release 8
+# logic (8% of the block).
+set growth 1.15
+set pin_strip 25.0
+set row_width [expr {3 * $macro_width}]
 set west_strip 250.0
-set east_strip 220.0
-set lane_band 450.0
-set hub_band 230.0
-set front_end_band 270.0
+set lane_band [expr {max(450.0, $growth * $lane_area / (0.65 * $macro_width / 2) + $pin_strip)}]
+set hub_band [expr {max(230.0, $growth * [area_of u_pivot_unit u_detect_sequencer u_lane_array] / (0.60 * $row_width))}]
+set front_end_band [expr {max(270.0, $growth * [area_of u_correlation_builder] / (0.60 * $row_width) + 2 * $pin_strip)}]
 set standing_offset 0.0
+puts [format "Unit areas: lane %.0f, hub %.0f, front end %.0f, east %.0f, all %.0f um2" $lane_area [area_of u_pivot_unit u_detect_sequencer u_lane_array] [area_of u_correlation_builder] [area_of u_bias_removal u_llr_demapper] $total_area]
 
 # Macros keep 2 um apart at least, because each macro's Metal2 stops 0.025 um
 # inside its edge and abutted macros would break the 0.21 um spacing rule.
@@ -36,8 +77,6 @@ set column_x {}
 for {set column 0} {$column < 3} {incr column} {
     lappend column_x [snap [expr {$west_strip + $column * ($macro_width + $column_gap)}] $site_width]
 }
-set east_strip_x [expr {[lindex $column_x end] + $macro_width}]
-set core_width [snap [expr {$east_strip_x + $east_strip}] $site_width]
 
 # Rows from the south edge up
 set south_factor_y 0.0
@@ -51,10 +90,15 @@ set core_height [snap [expr {$front_end_y + $front_end_band + $macro_height}] $r
 set correlation_y [expr {$core_height - $macro_height}]
 set standing_y [expr {$core_height - $macro_width}]
 
+# East strip, from the height just found
+set east_strip_x [expr {[lindex $column_x end] + $macro_width}]
+set east_strip [expr {max(220.0, $growth * ([area_of u_bias_removal u_llr_demapper] + 0.08 * $total_area) / (0.60 * $core_height))}]
+set core_width [snap [expr {$east_strip_x + $east_strip}] $site_width]
+
 set margin_x [snap 5.0 $site_width]
 set margin_y [snap 5.0 $row_height]
 
-puts [format "Floorplan: core %.2f x %.2f um, macro %.2f x %.2f um" $core_width $core_height $macro_width $macro_height]
+puts [format "Floorplan: core %.2f x %.2f um (%.2f:1), lane band %.1f, hub %.1f, front end %.1f, east strip %.1f um" $core_width $core_height [expr {$core_width / $core_height}] $lane_band $hub_band $front_end_band $east_strip]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
@@ -90,7 +134,7 @@ for {set column 0} {$column < 3} {incr column} {
 put_macro "u_corr_mem_3*u_macro" $standing_offset $standing_y R90
 
 # Bands for the placement stages, in core coordinates
-foreach {name value} [list west_strip $west_strip east_strip_x $east_strip_x lower_lanes_y $lower_lanes_y hub_y $hub_y upper_lanes_y $upper_lanes_y north_factor_y $north_factor_y front_end_y $front_end_y correlation_y $correlation_y standing_y $standing_y] {
+foreach {name value} [list pin_strip $pin_strip west_strip $west_strip east_strip_x $east_strip_x lower_lanes_y $lower_lanes_y hub_y $hub_y upper_lanes_y $upper_lanes_y north_factor_y $north_factor_y front_end_y $front_end_y correlation_y $correlation_y standing_y $standing_y] {
     odb::dbDoubleProperty_create $block $name $value
 }
 

@@ -50,7 +50,7 @@ proc fence {name boxes members} {
 # the south row, lanes 6 to 11 below the north row. A region is closed to every
 # cell outside its group, so a strip along the macro pins stays open for the
 # read capture registers of the memory wrappers.
-set pin_strip 25.0
+set pin_strip [expr {[band pin_strip] - $core_y}]
 set factor_macros {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_factor_mem_(\d+)[./]} [$inst getName] -> index] && [[$inst getMaster] isBlock]} {

@@ -47,6 +47,7 @@ foreach inst $cells {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+puts [format "INFO outline: core %.1f x %.1f um, %.2f:1 east-west" [microns [$core dx]] [microns [$core dy]] [expr {double([$core dx]) / [$core dy]}]]
 result [expr {$utilization <= 65.0}] utilization [format "%.1f%% of %.0f um2 outside the macros (cells %.0f um2, base target 58%%, limit 65%%)" $utilization [expr {$core_area - $macro_area}] $cell_area]
 
 # Keep-outs: no cell inside a macro or its halo, no two macros closer than 2 um
