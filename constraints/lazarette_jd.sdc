@@ -148,3 +148,13 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 7.8125 -ignore_clock_latency -from $reset_inputs
 # No hold check on the asynchronous reset ports, the reset synchronizers take care of release.
 set_false_path -hold -from $reset_inputs
+
+if {$sdc_mode eq "flow"} {
+    # Scan enable and test mode are held by case analysis in every sign-off mode
+    # and change only at the tester's 25 MHz pace, five core periods. The layout
+    # times them at that pace, so that their trees are built without racing the
+    # core clock while both mux positions stay timed.
+    set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
+    # Hold of the same paths stays at the launching edge.
+    set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
+}
