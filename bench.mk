@@ -35,9 +35,10 @@ define BENCH_DEFAULT_RUNS
 endef
 export BENCH_DEFAULT_RUNS
 
-VERILATOR_BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+# The same build as the sign-off's: optimised by Verilator, compiled at -O1
+VERILATOR_BENCH_FLAGS := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-    --top-module $(BENCH_TOP) -Itb -O1 -j 3
+    --top-module $(BENCH_TOP) --prefix Vbench -o bench --output-groups 3 --output-split-cfuncs 1000 -Itb -I.
 
 .PHONY: bench bench-build bench-4state xprop xprop-broken
 
@@ -48,8 +49,10 @@ $(BENCH_RUNS_FILE): $(wildcard design.json)
 
 $(BENCH_DIR)/obj/bench: $(BENCH_DEPENDS) $(BENCH_RTL) $(CELL_MODELS)
 	@mkdir -p $(BENCH_DIR)
-	verilator $(VERILATOR_BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj -o bench \
+	verilator $(VERILATOR_BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj \
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+	$(MAKE) -s -C $(BENCH_DIR)/obj -f Vbench.mk -j 3 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
 bench-build: $(BENCH_DIR)/obj/bench

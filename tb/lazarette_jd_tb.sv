@@ -93,6 +93,12 @@ module lazarette_jd_tb;
   longint cycle = 0;
   longint watchdog_cycle = 0;
 
+  // traffic so far, also for the watchdog's report
+  int smp_packets = 0;
+  int dsc_packets = 0;
+  int packets_done = 0;
+  int expected_pending = 0;
+
   task automatic fail(input string reason);
     errors++;
     if (errors == 1)
@@ -117,7 +123,9 @@ module lazarette_jd_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (watchdog_cycle != 0 && cycle >= watchdog_cycle) begin
-      fail($sformatf("watchdog: time-out after %0d cycles", cycle));
+      fail($sformatf({"watchdog: time-out after %0d cycles with %0d sample and %0d descriptor packets sent, %0d LLR ",
+                      "packets in, %0d owed, smp_ready %b, dsc_ready %b, llr_valid %b"}, cycle, smp_packets, dsc_packets,
+                     packets_done, expected_pending, smp_ready, dsc_ready, llr_valid));
       finish_run();
     end
   end
@@ -233,7 +241,6 @@ module lazarette_jd_tb;
   int smp_spacing = 1;
   int smp_gap_percent = 0;
   int smp_beat = 0;
-  int smp_packets = 0;
   longint last_chip_cycle [256];
 
   initial
@@ -292,7 +299,6 @@ module lazarette_jd_tb;
 
   int dsc_gap_percent = 0;
   int dsc_beat = 0;
-  int dsc_packets = 0;
 
   task automatic send_descriptor(input int index, input int slot, input framing_t framing = FRAMING_NORMAL,
                                  input int cut = 0, input int modulation = -1);
@@ -341,8 +347,6 @@ module lazarette_jd_tb;
 
   int expected_case [$];
   int expected_slot [$];
-  int expected_pending = 0;
-  int packets_done = 0;
   int llr_stall_percent = 0;
   bit llr_hold_off = 1'b0;
   int llr_beat = 0;
@@ -465,9 +469,12 @@ module lazarette_jd_tb;
     end
   end
 
+  // llr_last is judged only with llr_valid here. The four-state check
+  // after reset in tests/xprop holds it known at all times.
   always @(posedge clk)
-    if (reset_applied && (scan_out !== '0 || smp_ready === 1'bx || dsc_ready === 1'bx || llr_last === 1'bx))
-      fail($sformatf("control output unknown or scan_out not low: scan_out %h, smp_ready %b, dsc_ready %b, llr_last %b",
+    if (reset_applied && (scan_out !== '0 || $isunknown(smp_ready) || $isunknown(dsc_ready)
+                          || (llr_valid === 1'b1 && $isunknown(llr_last))))
+      fail($sformatf("handshake output unknown or scan_out not low: scan_out %h, smp_ready %b, dsc_ready %b, llr_last %b",
                      scan_out, smp_ready, dsc_ready, llr_last));
 
   // Register ring: the bench is the previous and the next node. Every
@@ -657,8 +664,13 @@ module lazarette_jd_tb;
 
   // A core reset loses every slot, descriptor and LLR packet in flight.
   task automatic drop_core_work();
-    if (llr_beat != 0)
-      $display("LLR packet of slot %0d cut at beat %0d by the core reset", llr_packet_slot, llr_beat);
+    if (llr_beat != 0) begin
+      $display("LLR packet of slot %0d cut at beat %0d by the core reset, %0d beats differ before the cut", llr_packet_slot,
+               llr_beat, llr_mismatches);
+      if (llr_mismatches != 0)
+        fail($sformatf("LLR packet of slot %0d before the core reset: %0d beats differ, first at %s", llr_packet_slot,
+                       llr_mismatches, llr_first_mismatch));
+    end
     llr_beat = 0;
     stall_pending = 1'b0;
     expected_pending = 0;
@@ -718,8 +730,8 @@ module lazarette_jd_tb;
     ring_reset_end();
   endtask
 
-  // After a core reset both streams are out of frame up to the next _last,
-  // so one beat with _last brings each back in frame.
+  // A single beat with _last on each stream. While ENABLE is low it is
+  // dropped without an error.
   task automatic align_streams();
     fork
       send_samples(0, 0, FRAMING_ALIGN);
@@ -733,30 +745,33 @@ module lazarette_jd_tb;
   endtask
 
   // Both resets at their minimum length from the start, which may be a
-  // random state of every register.
+  // random state of every register. A register that starts with its reset
+  // already low sees no edge of it and clears only at its first clock edge,
+  // so the ports are judged once both clocks have had two edges in reset.
   task automatic bring_up();
+    real length;
     stage = "bring-up";
+    length = core_reset_length();
     #1.0;
-    both_resets(core_reset_length());
+    drop_core_work();
+    ring_unsure = 1'b1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(2.0 * RING_PERIOD);
     reset_applied = 1'b1;
     ring_reset_applied = 1'b1;
+    check_core_ports_idle("initial reset");
+    check_ring_idle("initial reset");
+    #(length - 2.0 * RING_PERIOD);
+    rst_n = 1'b1;
+    ring_reset_end();
     wait_ring_cycles(4);
-    align_streams();
     check_register(REG_ID, ID_VALUE, 8'hFF, "ID");
     check_register(REG_CONTROL, 8'h00, 8'hFF, "CONTROL after reset");
     enable_core();
     check_register(REG_CONTROL, 8'h01, 8'hFF, "CONTROL");
     check_core_registers(1'b0);
   endtask
-
-  // reset_applied is set inside both_resets' window for the first reset,
-  // after the outputs have been cleared.
-  initial begin
-    wait (rst_n === 1'b0 && ring_rst_n === 1'b0);
-    #0.05;
-    reset_applied = 1'b1;
-    ring_reset_applied = 1'b1;
-  end
 
   // Runs
 

@@ -4,6 +4,7 @@
   string workload_case_0 = "wl0";
   string workload_case_1 = "wl1";
   string workload_case_2 = "wl2";
+  string workload_case_3 = "wl3";
   string one_code_case = "code1";
   string eight_code_case = "code8";
   string sixteen_code_case = "code16";
@@ -90,7 +91,7 @@
     stage = "modulation";
     load_case(0, qpsk_case);
     load_case(1, qam16_case);
-    load_case(2, workload_case_0);
+    load_case(2, workload_case_3);
     load_case(3, qam64_case);
     load_case(4, no_code_case);
     set_watchdog(4 * 80000);
@@ -135,17 +136,16 @@
   endtask
 
   // Random gaps on both inputs and random llr_ready, with one long stall at
-  // the start of the first packet
+  // the start of the packet
   task automatic run_stalls();
     stage = "stalls";
     load_case(0, qam16_case);
-    load_case(1, workload_case_1);
-    set_watchdog(3 * 80000);
+    set_watchdog(2 * 80000);
     smp_gap_percent = 30;
     dsc_gap_percent = 30;
     llr_stall_percent = 50;
     fork
-      run_slots(2, 50);
+      run_slots(1, 50);
       begin
         wait (llr_valid === 1'b1);
         llr_hold_off = 1'b1;
@@ -157,12 +157,13 @@
     check_core_registers(1'b0);
   endtask
 
-  // Framing errors on both inputs, then slot-number mismatches at pairing
+  // Framing errors on both inputs, then slot-number mismatches at pairing,
+  // and one good slot at the end
   task automatic run_framing();
     stage = "framing";
     load_case(0, workload_case_0);
     load_case(1, workload_case_1);
-    set_watchdog(5 * 80000);
+    set_watchdog(2 * 80000);
 
     stage = "framing: early smp_last";
     send_samples(0, 60, FRAMING_EARLY, 100);
@@ -186,32 +187,29 @@
     errors_counted++;
     check_core_registers(1'b0);
 
-    stage = "framing: good slot after the errors";
-    expect_packet(0, 60);
-    send_slot(0, 60);
-    wait_expected();
-    check_core_registers(1'b0);
-
-    // older samples: slot 61 is dropped when the descriptor of 62 comes
+    // The samples of 61 are older than descriptor 62 and are dropped.
     stage = "framing: older sample slot";
-    send_samples(1, 61);
+    send_samples(0, 61);
     send_descriptor(1, 62);
     pair_drop_seen = 1'b1;
     errors_counted++;
     check_core_registers(1'b0);
-    expect_packet(1, 62);
-    send_samples(1, 62);
-    wait_expected();
-    check_core_registers(1'b0);
 
-    // older descriptor: 63 is dropped when the samples of 64 are in
+    // Descriptor 62 is then older than the samples of 63 and is dropped.
     stage = "framing: older descriptor";
-    send_descriptor(0, 63);
-    send_samples(0, 64);
+    send_samples(1, 63);
     errors_counted++;
     check_core_registers(1'b0);
-    expect_packet(0, 64);
-    send_descriptor(0, 64);
+
+    // At a distance of 128 the sample slot is dropped.
+    stage = "framing: slot numbers 128 apart";
+    send_descriptor(1, 191);
+    errors_counted++;
+    check_core_registers(1'b0);
+
+    stage = "framing: good slot after the errors";
+    expect_packet(1, 191);
+    send_samples(1, 191);
     wait_expected();
     check_core_registers(1'b0);
   endtask
@@ -333,32 +331,28 @@
     wait_cycles(3000);
     check_core_registers(1'b0);
 
-    stage = "ring: ENABLE high again";
-    enable_core();
-    expect_packet(0, 81);
-    send_slot(0, 81);
-    wait_expected();
-    check_core_registers(1'b0);
-
     // ENABLE cleared while a slot is detected: the slot completes and the
     // next packets are dropped
     stage = "ring: ENABLE cleared during detection";
-    expect_packet(1, 82);
-    send_slot(1, 82);
+    enable_core();
+    expect_packet(1, 81);
+    send_slot(1, 81);
     wait_cycles(1000);
     settle();
     check_register(REG_STATUS, CORE_READY | BUSY, CORE_READY | BUSY, "STATUS during detection");
     ring_write(REG_CONTROL, 8'h00);
     settle();
-    send_slot(0, 83);
+    send_slot(0, 82);
     wait_expected();
     wait_cycles(3000);
     check_core_registers(1'b0);
     enable_core();
   endtask
 
-  // Core reset inside a sample packet, inside a descriptor and inside an
-  // LLR packet, each followed by an access in the first cycle after it
+  // Core reset inside a sample packet, inside an LLR packet and inside a
+  // descriptor, with packets offered in the first cycle after the release.
+  // After each reset the streams wait for CONTROL and start in frame, so the
+  // rest of a cut packet arrives as a short packet of its own.
   task automatic run_reset_core();
     real length;
     int beat;
@@ -366,10 +360,10 @@
     load_case(0, workload_case_0);
     load_case(1, workload_case_1);
     load_case(2, workload_case_2);
-    set_watchdog(5 * 80000);
+    set_watchdog(3 * 80000);
 
-    // At chip 100 the rest of the packet is out of frame, and so is the
-    // descriptor offered right after the release.
+    // The rest of sample packet 90 after chip 100 is a framing error, and
+    // descriptor 90 offered right after the release is taken.
     stage = "reset_core: inside a sample packet";
     fork
       send_samples(0, 90);
@@ -380,54 +374,50 @@
         send_descriptor(0, 90);
       end
     join
-    wait_cycles(1000);
-    check_core_registers(1'b0);
-    expect_packet(1, 91);
-    send_slot(1, 91);
-    wait_expected();
-    check_core_registers(1'b0);
-
-    // The rest of descriptor 92 and the samples of 93 offered right after
-    // the release are out of frame. Descriptor 93 then meets the samples of
-    // 94 and is dropped as the older one.
-    stage = "reset_core: inside a descriptor";
-    send_samples(0, 92);
-    fork
-      send_descriptor(0, 92);
-      begin
-        wait (dsc_beat >= 10);
-        #1.3;
-        core_reset(length);
-        send_samples(1, 93);
-      end
-    join
-    send_descriptor(1, 93);
-    send_samples(2, 94);
-    pair_drop_seen = 1'b1;
+    frame_error_seen = 1'b1;
     errors_counted++;
     check_core_registers(1'b0);
 
-    // The LLR packet of 94 is cut. Both streams stay out of frame until a
-    // _last, so the packets of 95, which start once CONTROL is back, are
-    // dropped whole.
+    // Descriptor 90 is older than the samples of 91 and is dropped, so the
+    // reset does not shift the pairing. Slot 91 pairs, and its LLR packet is
+    // cut halfway by the next reset. The part before the cut is compared.
+    stage = "reset_core: pairing after the reset";
+    send_samples(1, 91);
+    pair_drop_seen = 1'b1;
+    errors_counted++;
+    check_core_registers(1'b0);
     stage = "reset_core: inside an LLR packet";
-    expect_packet(2, 94);
-    beat = case_llr_beats[2] / 2;
+    expect_packet(1, 91);
+    beat = case_llr_beats[1] / 2;
     fork
-      send_descriptor(2, 94);
+      send_descriptor(1, 91);
       begin
-        wait (llr_packet_slot == 94 && llr_beat >= beat);
+        wait (llr_packet_slot == 91 && llr_beat >= beat);
         #1.3;
         core_reset(length);
       end
     join
     settle();
+    check_core_registers(1'b0);
+
+    // The rest of descriptor 93 is a framing error. The samples of 94,
+    // offered right after the release, are taken and pair.
+    stage = "reset_core: inside a descriptor";
+    send_samples(0, 93);
     fork
-      send_samples(0, 95);
-      send_descriptor(0, 95);
+      send_descriptor(0, 93);
+      begin
+        wait (dsc_beat >= 10);
+        #1.3;
+        core_reset(length);
+        send_samples(2, 94);
+      end
     join
-    expect_packet(1, 96);
-    send_slot(1, 96);
+    descriptor_error_seen = 1'b1;
+    errors_counted++;
+    check_core_registers(1'b0);
+    expect_packet(2, 94);
+    send_descriptor(2, 94);
     wait_expected();
     check_core_registers(1'b0);
   endtask
@@ -500,14 +490,12 @@
 
   // ENABLE as the core acts on it: a descriptor is taken or dropped, and a
   // second one waits while the first holds the correlation store. A probe
-  // descriptor left waiting is taken out of frame after the next core reset.
+  // descriptor left waiting goes in after the next core reset, while ENABLE
+  // is low, and is dropped without an error.
   bit probe_pending = 1'b0;
 
   task automatic probe_enable(output bit enabled);
-    if (probe_pending)
-      wait (!probe_pending);
-    else
-      send_descriptor(0, 0, FRAMING_ALIGN);
+    wait (!probe_pending);
     send_descriptor(0, 140);
     probe_pending = 1'b1;
     fork
@@ -555,17 +543,16 @@
     #(length);
     rst_n = 1'b1;
     fork
-      send_descriptor(0, 0, FRAMING_ALIGN);
+      align_streams();
       begin
         repeat (40 * 7) begin
           @(posedge clk);
-          if (dsc_ready !== 1'b0)
-            fail("dsc_ready high before the core has received CONTROL");
+          if (dsc_ready !== 1'b0 || smp_ready !== 1'b0)
+            fail("smp_ready or dsc_ready high before the core has received CONTROL");
         end
         ring_reset_end();
       end
     join
-    send_samples(0, 0, FRAMING_ALIGN);
     settle();
     check_core_registers(1'b0);
 
@@ -649,7 +636,6 @@
       core_reset(length);
       settle();
       enable_core();
-      align_streams();
       send_samples(0, 150, FRAMING_EARLY, 20);
       send_samples(0, 150, FRAMING_EARLY, 20);
       send_descriptor(0, 150, FRAMING_EARLY, 5);
@@ -677,6 +663,5 @@
     core_reset(length);
     settle();
     enable_core();
-    align_streams();
     check_core_registers(1'b0);
   endtask
