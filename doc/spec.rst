@@ -414,6 +414,30 @@ floorplan has 12 lane sites, so LANES stays at 12. It moves only if the area,
 the cell ceiling or the latency is missed at 12, and then only to a value that
 changes the pass count, with a new floorplan and slot map.
 
+Size budget
+~~~~~~~~~~~
+
+The plan puts the level at about 111,000 cells and 1.9 mm2 of standard cells
+at synthesis. Every flip-flop of the kit has a reset pin and takes about
+49 um2 (64 um2 after the scan swap), so registers dominate the area, and
+storage that is read one entry at a time belongs in a macro rather than in
+flip-flops. The synthesized netlist must stay under 150,000 cells, which is
+what the sign-off run can hold on the build machine at this node.
+
+========================  ==============  ======================================
+Unit                      Budget (cells)  First trial synthesis (cells, area)
+========================  ==============  ======================================
+mac_lane, each            6,000           about 14,000, 0.166 mm2 (1,300 flops)
+lane_array outside lanes  2,000           0.25 mm2
+detect_sequencer          8,000           0.49 mm2 (2,048 flops of vector banks)
+correlation_builder       16,000          43,000, 0.60 mm2 (2,048 flops of taps)
+pivot_unit                3,500           the slowest path: 5.5 ns over the
+                                          period, from its step counter
+                                          through variable shifts
+others                    8,000           0.15 mm2
+total                     111,000         267,000, 3.76 mm2, 31,000 flops
+========================  ==============  ======================================
+
 Units
 -----
 
