@@ -272,14 +272,29 @@ module sample_intake
     end
   end
 
-  // Ready is registered. It waits for CONTROL after a reset, leaves room for
-  // the beat that may be accepted in this cycle, and stays low while the next
-  // beat would need a region and none is free.
-  logic ready_next;
+  // Ready is registered. It waits for CONTROL after a reset and leaves room
+  // for the beat that may be accepted in this cycle. The beats of a packet are
+  // counted at the port, so that ready also stays low while the next beat may
+  // start a packet and no region is free.
+  logic [9:0] port_count;
+  logic [9:0] port_count_next;
+  logic       header_possible;
+  logic       ready_next;
+
+  assign port_count_next = !port_valid ? port_count : port_last ? 10'd0 : port_count + 10'd1;
+  assign header_possible = port_count_next == 10'd0 || (smp_ready && port_count_next == 10'(LAST_CHIP));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_count <= '0;
+    end else begin
+      port_count <= port_count_next;
+    end
+  end
 
   assign ready_next = config_valid
                       && 4'(count_next) + 4'(smp_ready) + 4'd1 <= 4'(DEPTH)
-                      && (region_busy_next != 2'b11 || state_next != HEADER);
+                      && !(region_busy_next == 2'b11 && header_possible);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

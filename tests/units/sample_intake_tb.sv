@@ -30,6 +30,8 @@ module sample_intake_tb;
   int errors = 0;
   int checks = 0;
   int frame_errors = 0;
+  int beats_taken = 0;
+  int taken_before;
   logic [63:0] chip_buffer [1536];
 
   task automatic check(input string what, input logic condition);
@@ -50,6 +52,9 @@ module sample_intake_tb;
     end
     if (frame_error) begin
       frame_errors++;
+    end
+    if (smp_valid && smp_ready) begin
+      beats_taken++;
     end
   end
 
@@ -154,15 +159,18 @@ module sample_intake_tb;
     repeat (30) @(negedge clk);
     check("disabled packet dropped quietly", frame_errors == 3 && slot_number == 8'd10);
 
-    // second region, then both in use: ready stays low until a release
-    send_packet(15, 735, 734);
-    repeat (30) @(negedge clk);
-    check_region(1, 15);
+    // Second region, then both in use: the next packet follows at once, and
+    // not even its header beat is taken until a release.
+    fork
+      send_packet(15, 735, 734);
+    join
+    taken_before = beats_taken;
     fork
       send_packet(16, 735, 734);
     join_none
     repeat (200) @(negedge clk);
-    check("smp_ready low with both regions in use", !smp_ready);
+    check("no beat taken with both regions in use", !smp_ready && beats_taken == taken_before);
+    check_region(1, 15);
     check("oldest slot is 10", slot_valid && slot_number == 8'd10 && slot_region == 1'b0);
     pop_and_release(0);
     check("slot 15 next", slot_valid && slot_number == 8'd15 && slot_region == 1'b1);
