@@ -714,15 +714,22 @@ module correlation_builder
 
   // ---------------------------------------------------------------- multiply-accumulate units
 
-  // operand stage
-  logic        unit_valid_0;
-  logic        unit_first_0;
-  logic        unit_last_0;
-  logic        unit_matrix_0;
-  logic [4:0]  unit_row_0;
-  logic [4:0]  unit_column_0;
-  logic [31:0] operand_x [4];
-  logic [31:0] operand_y [4];
+  // operand stage: conj(x) * y takes three products,
+  //   re = yr (xr - xi) + xi (yr + yi), im = yr (xr - xi) + xr (yi - yr)
+  logic               unit_valid_0;
+  logic               unit_first_0;
+  logic               unit_last_0;
+  logic               unit_matrix_0;
+  logic [4:0]         unit_row_0;
+  logic [4:0]         unit_column_0;
+  logic signed [15:0] factor_yr [4];
+  logic signed [15:0] factor_xr [4];
+  logic signed [15:0] factor_xi [4];
+  logic signed [16:0] factor_x_difference [4];
+  logic signed [16:0] factor_y_difference [4];
+  logic signed [16:0] factor_y_sum [4];
+  logic [31:0]        operand_x [4];
+  logic [31:0]        operand_y [4];
 
   logic [31:0] window [2][4];
 
@@ -736,6 +743,24 @@ module correlation_builder
   logic [1:0] window_start;
 
   assign window_start = tag.offset + 2'd1;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      logic [31:0] word_half;
+      logic        masked;
+
+      masked = m % 2 == 0 ? tag.mask_low : tag.mask_high;
+      word_half = masked ? 32'd0 : (m / 2 == 0 ? correlation_read_data[0][32 * (m % 2) +: 32]
+                                               : correlation_read_data[1][32 * (m % 2) +: 32]);
+      if (b_valid_3) begin
+        operand_x[m] = b_value_3[m];
+        operand_y[m] = b_value_3[m];
+      end else begin
+        operand_y[m] = word_half;
+        operand_x[m] = tag.mode == OPERAND_SQUARE ? word_half : window[m / 2][window_start + 2'(m % 2)];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -754,44 +779,33 @@ module correlation_builder
       unit_matrix_0 <= 1'b0;
       unit_row_0 <= '0;
       unit_column_0 <= '0;
-      for (int m = 0; m < 4; m++) begin
-        operand_x[m] <= b_value_3[m];
-        operand_y[m] <= b_value_3[m];
-      end
     end else begin
       unit_first_0 <= tag.first;
       unit_last_0 <= tag.last;
       unit_matrix_0 <= tag.matrix;
       unit_row_0 <= tag.row;
       unit_column_0 <= tag.column;
-      for (int m = 0; m < 4; m++) begin
-        logic [31:0] word_half;
-        logic        masked;
-
-        masked = m % 2 == 0 ? tag.mask_low : tag.mask_high;
-        word_half = masked ? 32'd0 : (m / 2 == 0 ? correlation_read_data[0][32 * (m % 2) +: 32]
-                                                 : correlation_read_data[1][32 * (m % 2) +: 32]);
-        operand_y[m] <= word_half;
-        if (tag.mode == OPERAND_SQUARE) begin
-          operand_x[m] <= word_half;
-        end else begin
-          operand_x[m] <= window[m / 2][window_start + 2'(m % 2)];
-        end
-      end
+    end
+    for (int m = 0; m < 4; m++) begin
+      factor_yr[m] <= operand_y[m][15:0];
+      factor_xr[m] <= operand_x[m][15:0];
+      factor_xi[m] <= operand_x[m][31:16];
+      factor_x_difference[m] <= 17'($signed(operand_x[m][15:0])) - 17'($signed(operand_x[m][31:16]));
+      factor_y_difference[m] <= 17'($signed(operand_y[m][31:16])) - 17'($signed(operand_y[m][15:0]));
+      factor_y_sum[m] <= 17'($signed(operand_y[m][15:0])) + 17'($signed(operand_y[m][31:16]));
     end
   end
 
-  // product stage: conj(x) * y
+  // product stage
   logic               unit_valid_1;
   logic               unit_first_1;
   logic               unit_last_1;
   logic               unit_matrix_1;
   logic [4:0]         unit_row_1;
   logic [4:0]         unit_column_1;
-  logic signed [31:0] product_rr [4];
-  logic signed [31:0] product_ii [4];
-  logic signed [31:0] product_ri [4];
-  logic signed [31:0] product_ir [4];
+  logic signed [32:0] product_common [4];
+  logic signed [32:0] product_real [4];
+  logic signed [32:0] product_imag [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -810,14 +824,13 @@ module correlation_builder
     unit_row_1 <= unit_row_0;
     unit_column_1 <= unit_column_0;
     for (int m = 0; m < 4; m++) begin
-      product_rr[m] <= $signed(operand_x[m][15:0]) * $signed(operand_y[m][15:0]);
-      product_ii[m] <= $signed(operand_x[m][31:16]) * $signed(operand_y[m][31:16]);
-      product_ri[m] <= $signed(operand_x[m][15:0]) * $signed(operand_y[m][31:16]);
-      product_ir[m] <= $signed(operand_x[m][31:16]) * $signed(operand_y[m][15:0]);
+      product_common[m] <= factor_yr[m] * factor_x_difference[m];
+      product_real[m] <= factor_xi[m] * factor_y_sum[m];
+      product_imag[m] <= factor_xr[m] * factor_y_difference[m];
     end
   end
 
-  // accumulate stage: conj(x) * y = (rr + ii) + j(ri - ir)
+  // accumulate stage
   logic               unit_done_3;
   logic               unit_matrix_3;
   logic [4:0]         unit_row_3;
@@ -841,8 +854,8 @@ module correlation_builder
       unit_row_3 <= unit_row_1;
       unit_column_3 <= unit_column_1;
       for (int m = 0; m < 4; m++) begin
-        accumulator_re[m] <= (unit_first_1 ? 40'sd0 : accumulator_re[m]) + 40'(product_rr[m]) + 40'(product_ii[m]);
-        accumulator_im[m] <= (unit_first_1 ? 40'sd0 : accumulator_im[m]) + 40'(product_ri[m]) - 40'(product_ir[m]);
+        accumulator_re[m] <= (unit_first_1 ? 40'sd0 : accumulator_re[m]) + 40'(product_common[m]) + 40'(product_real[m]);
+        accumulator_im[m] <= (unit_first_1 ? 40'sd0 : accumulator_im[m]) + 40'(product_common[m]) + 40'(product_imag[m]);
       end
     end
   end
