@@ -19,6 +19,10 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P
 CELL_MODELS := tb/models/sg13g2_slgcp_1.sv
 BENCH_MODELS := $(SRAM_MODELS) $(CELL_MODELS)
 
+# the kit's own cell models in four states
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+FOURSTATE_MODELS := $(SRAM_MODELS) $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v
+
 define BENCH_DEFAULT_RUNS
 +test=workload
 +test=codes
@@ -88,7 +92,7 @@ bench-4state: $(BENCH_RUNS_FILE)
 	  log=$(BENCH_DIR)/run4.$$name.log; \
 	  start=""; \
 	  case "$$plusargs" in *rand+reset*) start='$(call SIM4_RANDOM_START,7,lazarette_jd)';; esac; \
-	  timeout 1800 $(SIM4_COMMAND) $(SIM4_OPTIONS) $$start $(call SIM4_INCLUDE,tb) $(BENCH_RTL) $(SRAM_MODELS) \
+	  timeout 1800 $(SIM4_COMMAND) $(SIM4_OPTIONS) $$start $(call SIM4_INCLUDE,tb) $(call SIM4_INCLUDE,.) $(BENCH_RTL) $(FOURSTATE_MODELS) \
 	    $(BENCH_FILES) $(SIM4_TOP) $(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  code=$$?; \
 	  verdict=$$(grep -v '^\s*$$' $$log | grep -v '^poppy: note' | tail -1); \
@@ -101,7 +105,7 @@ bench-4state: $(BENCH_RUNS_FILE)
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-XPROP_FILES := $(BENCH_RTL) $(SRAM_MODELS) tests/xprop/lazarette_jd_xprop_tb.sv
+XPROP_FILES := $(BENCH_RTL) $(FOURSTATE_MODELS) tests/xprop/lazarette_jd_xprop_tb.sv
 
 xprop:
 	@mkdir -p $(BENCH_DIR)

@@ -123,9 +123,10 @@ module lazarette_jd_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (watchdog_cycle != 0 && cycle >= watchdog_cycle) begin
-      fail($sformatf({"watchdog: time-out after %0d cycles with %0d sample and %0d descriptor packets sent, %0d LLR ",
-                      "packets in, %0d owed, smp_ready %b, dsc_ready %b, llr_valid %b"}, cycle, smp_packets, dsc_packets,
-                     packets_done, expected_pending, smp_ready, dsc_ready, llr_valid));
+      fail({$sformatf("watchdog: time-out after %0d cycles with %0d sample and %0d descriptor packets sent, ", cycle,
+                      smp_packets, dsc_packets),
+            $sformatf("%0d LLR packets in, %0d owed, smp_ready %b, dsc_ready %b, llr_valid %b", packets_done,
+                      expected_pending, smp_ready, dsc_ready, llr_valid)});
       finish_run();
     end
   end

@@ -75,7 +75,7 @@ module lazarette_jd_xprop_tb;
       if (value[i] !== 1'b0 && value[i] !== 1'b1) begin
         failures++;
         if (failures <= 10)
-          $display("unknown %s at %0t ps: %b", name, $time, value);
+          $display("unknown %s at %0t ps: %h", name, $time, value & ((64'd1 << width) - 64'd1));
         break;
       end
   endtask
