@@ -370,8 +370,13 @@
       begin
         wait (smp_beat >= 101);
         #1.3;
-        core_reset(length);
-        send_descriptor(0, 90);
+        fork
+          core_reset(length);
+          begin
+            #(length - clk_period);
+            send_descriptor(0, 90);
+          end
+        join
       end
     join
     frame_error_seen = 1'b1;
@@ -409,8 +414,13 @@
       begin
         wait (dsc_beat >= 10);
         #1.3;
-        core_reset(length);
-        send_samples(2, 94);
+        fork
+          core_reset(length);
+          begin
+            #(length - clk_period);
+            send_samples(2, 94);
+          end
+        join
       end
     join
     descriptor_error_seen = 1'b1;
@@ -456,17 +466,19 @@
     @(negedge ring_clk);
     #3.1;
     ring_reset_start();
-    #(4.0 * RING_PERIOD - 0.1);
-    ring_reset_end();
 
     // An access in the first cycle after the release either completes or
-    // does nothing.
+    // does nothing. Its first byte is driven at the last falling edge before
+    // the release, so the first rising edge after it samples that byte.
+    #(4.0 * RING_PERIOD - 0.1 - 5.0);
     stage = "reset_ring: first access";
     start = ring_sent + ring_queue.size();
     ring_queue.push_back({1'b1, OP_READ, NODE});
     ring_queue.push_back({1'b0, REG_ID});
     ring_queue.push_back({1'b0, 8'h00});
     ring_queue.push_back({1'b0, 8'h00});
+    #5.0;
+    ring_reset_end();
     wait (ring_seen >= start + 3);
     value = ring_output[(start + 2) % 1024][7:0];
     status = ring_output[(start + 3) % 1024][7:0];
