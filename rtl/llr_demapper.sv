@@ -282,15 +282,20 @@ module llr_demapper (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_valid <= 1'b0;
-    end else if (!llr_valid || llr_ready) begin
-      llr_valid <= queue_count != 4'd0;
+      llr_last <= 1'b0;
+    end else begin
+      if (!llr_valid || llr_ready) begin
+        llr_valid <= queue_count != 4'd0;
+      end
+      if (pop) begin
+        llr_last <= queue_last[queue_head];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
       llr_data <= queue_data[queue_head];
-      llr_last <= queue_last[queue_head];
     end
   end
 
