@@ -402,12 +402,12 @@ module detect_sequencer
           issue_access.address = BASE_LAMBDA2 + 9'(32 * g_for_access) + 9'(x_for_access);
           issue_stall = !vector_valid[1][x_for_access[4:0]];
         end
-        LOOP_FORWARD_SUB,
+        LOOP_FORWARD_SUB: begin
+          issue_access.address = (symbol == 5'd1 ? BASE_L10 : BASE_L21) + 9'(32 * g_for_access) + 9'(x_for_access);
+          issue_stall = !vector_valid[0][x_for_access[4:0]];
+        end
         LOOP_BACK_SUB: begin
-          issue_access.address = (symbol <= 5'd1 ? BASE_L10 : BASE_L21) + 9'(32 * g_for_access) + 9'(x_for_access);
-          if (loop_kind == LOOP_FORWARD_SUB) begin
-            issue_stall = !vector_valid[0][x_for_access[4:0]];
-          end
+          issue_access.address = (symbol == 5'd0 ? BASE_L10 : BASE_L21) + 9'(32 * g_for_access) + 9'(x_for_access);
         end
         default: begin
           issue_access.address = (symbol == 5'd0 ? BASE_LAMBDA0 : symbol == 5'd1 ? BASE_LAMBDA1 : BASE_LAMBDA2)
@@ -572,13 +572,13 @@ module detect_sequencer
         issue.transfer_target = TARGET_VECTOR;
         issue.transfer_bank = 1'b0;
       end
-      if (match_post >= 10'd7 && match_post <= 10'd22) begin
+      if (match_post >= 10'd7 && match_post <= 10'd37 && match_post[0]) begin
         issue.collect = 1'b1;
-        issue.collect_pair = 4'(match_post - 10'd7);
+        issue.collect_pair = 4'(10'(match_post - 10'd7) >> 1);
         issue.collect_bank = 1'b0;
         issue_collect = 1'b1;
         issue_collect_route = ROUTE_CHIP;
-        issue_collect_address = match_post_base + 11'(match_post - 10'd7);
+        issue_collect_address = match_post_base + 11'(10'(match_post - 10'd7) >> 1);
       end
     end
 
@@ -709,15 +709,15 @@ module detect_sequencer
             issue.transfer_target = TARGET_VECTOR;
             issue.transfer_bank = 1'b0;
           end
-          if (post >= 10'd7 && post <= 10'd22) begin
+          if (post >= 10'd7 && post <= 10'd37 && post[0]) begin
             issue.collect = 1'b1;
-            issue.collect_pair = 4'(post - 10'd7);
+            issue.collect_pair = 4'(10'(post - 10'd7) >> 1);
             issue.collect_bank = 1'b0;
             issue_collect = 1'b1;
             issue_collect_route = ROUTE_X_CHIP;
             issue_collect_bank = 1'b0;
-            issue_collect_index = {4'(post - 10'd7), 1'b0};
-            issue_collect_address = field_base + 11'(16 * symbol) + 11'(post - 10'd7);
+            issue_collect_index = {4'(10'(post - 10'd7) >> 1), 1'b0};
+            issue_collect_address = field_base + 11'(16 * symbol) + 11'(10'(post - 10'd7) >> 1);
           end
         end
         default: begin
@@ -803,30 +803,31 @@ module detect_sequencer
   end
 
   // chip reads in flight
-  logic       chip_tag_valid [3];
-  route_t     chip_tag_route [3];
-  logic [4:0] chip_tag_index [3];
+  logic       chip_tag_valid [4];
+  route_t     chip_tag_route [4];
+  logic [4:0] chip_tag_index [4];
   logic [63:0] chip_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < 4; i++) begin
         chip_tag_valid[i] <= 1'b0;
       end
     end else begin
       chip_tag_valid[0] <= reader_grant;
-      chip_tag_valid[1] <= chip_tag_valid[0];
-      chip_tag_valid[2] <= chip_tag_valid[1];
+      for (int i = 1; i < 4; i++) begin
+        chip_tag_valid[i] <= chip_tag_valid[i - 1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     chip_tag_route[0] <= reader_route;
     chip_tag_index[0] <= reader_index;
-    chip_tag_route[1] <= chip_tag_route[0];
-    chip_tag_index[1] <= chip_tag_index[0];
-    chip_tag_route[2] <= chip_tag_route[1];
-    chip_tag_index[2] <= chip_tag_index[1];
+    for (int i = 1; i < 4; i++) begin
+      chip_tag_route[i] <= chip_tag_route[i - 1];
+      chip_tag_index[i] <= chip_tag_index[i - 1];
+    end
     chip_data <= chip_read_data;
   end
 
@@ -836,9 +837,9 @@ module detect_sequencer
 
   // ------------------------------------------------------------ correlation port
 
-  logic        corr_tag_valid [3];
-  logic [9:0]  corr_tag_word [3];
-  logic [1:0]  corr_tag_macro [3];
+  logic        corr_tag_valid [4];
+  logic [9:0]  corr_tag_word [4];
+  logic [1:0]  corr_tag_macro [4];
   logic [63:0] corr_data;
   logic        corr_want;
   logic [1:0]  corr_macro;
@@ -860,7 +861,7 @@ module detect_sequencer
     if (!rst_n) begin
       corr_enable <= '0;
       corr_write <= 1'b0;
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < 4; i++) begin
         corr_tag_valid[i] <= 1'b0;
       end
     end else begin
@@ -873,8 +874,9 @@ module detect_sequencer
         corr_enable[corr_macro] <= 1'b1;
       end
       corr_tag_valid[0] <= corr_want && !corr_write_now;
-      corr_tag_valid[1] <= corr_tag_valid[0];
-      corr_tag_valid[2] <= corr_tag_valid[1];
+      for (int i = 1; i < 4; i++) begin
+        corr_tag_valid[i] <= corr_tag_valid[i - 1];
+      end
     end
   end
 
@@ -889,11 +891,11 @@ module detect_sequencer
     end
     corr_tag_word[0] <= corr_tag_source;
     corr_tag_macro[0] <= corr_macro;
-    corr_tag_word[1] <= corr_tag_word[0];
-    corr_tag_macro[1] <= corr_tag_macro[0];
-    corr_tag_word[2] <= corr_tag_word[1];
-    corr_tag_macro[2] <= corr_tag_macro[1];
-    corr_data <= corr_read_data[corr_tag_macro[1]];
+    for (int i = 1; i < 4; i++) begin
+      corr_tag_word[i] <= corr_tag_word[i - 1];
+      corr_tag_macro[i] <= corr_tag_macro[i - 1];
+    end
+    corr_data <= corr_read_data[corr_tag_macro[2]];
   end
 
   // ------------------------------------------------------------ vector banks and broadcast
@@ -934,8 +936,8 @@ module detect_sequencer
 
   assign access_command = issued_access;
 
-  // collected words, five cycles after the command
-  localparam int COLLECT_DELAY = 5;
+  // collected words, six cycles after the command
+  localparam int COLLECT_DELAY = 6;
 
   logic        collect_tag_valid [COLLECT_DELAY];
   route_t      collect_tag_route [COLLECT_DELAY];
@@ -983,8 +985,8 @@ module detect_sequencer
   assign collect_index = collect_tag_index[COLLECT_DELAY - 1];
   assign collect_address = collect_tag_address[COLLECT_DELAY - 1];
 
-  // partial sums, ten cycles after the command
-  localparam int SUM_DELAY = 10;
+  // partial sums, eleven cycles after the command
+  localparam int SUM_DELAY = 11;
 
   logic       sum_tag_valid [SUM_DELAY];
   logic       sum_tag_first [SUM_DELAY];
@@ -1156,12 +1158,12 @@ module detect_sequencer
           vector_valid[collect_bank][collect_index + 5'd1] <= 1'b1;
         end
       end
-      if (chip_tag_valid[2] && chip_tag_route[2] == ROUTE_X_ENTRY) begin
-        vector_valid[0][chip_tag_index[2]] <= 1'b1;
+      if (chip_tag_valid[3] && chip_tag_route[3] == ROUTE_X_ENTRY) begin
+        vector_valid[0][chip_tag_index[3]] <= 1'b1;
       end
-      if (chip_tag_valid[2] && chip_tag_route[2] == ROUTE_X_PAIR) begin
-        vector_valid[1][chip_tag_index[2]] <= 1'b1;
-        vector_valid[1][chip_tag_index[2] + 5'd1] <= 1'b1;
+      if (chip_tag_valid[3] && chip_tag_route[3] == ROUTE_X_PAIR) begin
+        vector_valid[1][chip_tag_index[3]] <= 1'b1;
+        vector_valid[1][chip_tag_index[3] + 5'd1] <= 1'b1;
       end
       if (out3_valid && out3_kind != OUT_GRAM) begin
         vector_valid[out3_kind == OUT_D ? 0 : 1][out3_index] <= 1'b1;
@@ -1170,12 +1172,13 @@ module detect_sequencer
   end
 
   // chip words of the matched filter carry both antennas: bit 5 of the tag index picks one
-  logic chip_tag_half [3];
+  logic chip_tag_half [4];
 
   always_ff @(posedge clk) begin
     chip_tag_half[0] <= reader_half;
-    chip_tag_half[1] <= chip_tag_half[0];
-    chip_tag_half[2] <= chip_tag_half[1];
+    for (int i = 1; i < 4; i++) begin
+      chip_tag_half[i] <= chip_tag_half[i - 1];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1185,12 +1188,12 @@ module detect_sequencer
         vector_bank[collect_bank][collect_index + 5'd1] <= collect_word[63:32];
       end
     end
-    if (chip_tag_valid[2] && chip_tag_route[2] == ROUTE_X_ENTRY) begin
-      vector_bank[0][chip_tag_index[2]] <= chip_tag_half[2] ? chip_data[63:32] : chip_data[31:0];
+    if (chip_tag_valid[3] && chip_tag_route[3] == ROUTE_X_ENTRY) begin
+      vector_bank[0][chip_tag_index[3]] <= chip_tag_half[3] ? chip_data[63:32] : chip_data[31:0];
     end
-    if (chip_tag_valid[2] && chip_tag_route[2] == ROUTE_X_PAIR) begin
-      vector_bank[1][chip_tag_index[2]] <= chip_data[31:0];
-      vector_bank[1][chip_tag_index[2] + 5'd1] <= chip_data[63:32];
+    if (chip_tag_valid[3] && chip_tag_route[3] == ROUTE_X_PAIR) begin
+      vector_bank[1][chip_tag_index[3]] <= chip_data[31:0];
+      vector_bank[1][chip_tag_index[3] + 5'd1] <= chip_data[63:32];
     end
     if (out3_valid && out3_kind != OUT_GRAM) begin
       vector_bank[out3_kind == OUT_D ? 0 : 1][out3_index] <= out_value;
@@ -1283,7 +1286,7 @@ module detect_sequencer
   logic [12:0] copy_low_target;
   logic [12:0] copy_high_target;
 
-  assign copy_low_target = copy_target(corr_tag_macro[2], corr_tag_word[2], 1'b0);
+  assign copy_low_target = copy_target(corr_tag_macro[3], corr_tag_word[3], 1'b0);
   assign copy_high_target = copy_target(copy_high_macro, copy_high_word, 1'b1);
 
   always_comb begin
@@ -1294,7 +1297,7 @@ module detect_sequencer
 
     // copies of b and R1
     if (phase == PHASE_COPY_B || phase == PHASE_COPY_R1) begin
-      if (corr_tag_valid[2]) begin
+      if (corr_tag_valid[3]) begin
         distribution_next.valid = 2'b01;
         distribution_next.target = TARGET_WRITE;
         distribution_next.row_low = 5'(copy_low_target[12:9]);
@@ -1314,10 +1317,10 @@ module detect_sequencer
     end
 
     // R0 column of the next Cholesky column into the initial-value registers
-    if (phase == PHASE_CHOLESKY && corr_tag_valid[2]) begin
+    if (phase == PHASE_CHOLESKY && corr_tag_valid[3]) begin
       distribution_next.valid = 2'b01;
       distribution_next.target = TARGET_INIT;
-      distribution_next.row_low = 5'(corr_tag_word[2]);
+      distribution_next.row_low = 5'(corr_tag_word[3]);
       distribution_next.data = {32'd0, next_column[0] ? corr_data[63:32] : corr_data[31:0]};
     end
 
@@ -1334,11 +1337,11 @@ module detect_sequencer
     end
 
     // y of a symbol into the initial-value registers
-    if (chip_tag_valid[2] && chip_tag_route[2] == ROUTE_INIT) begin
+    if (chip_tag_valid[3] && chip_tag_route[3] == ROUTE_INIT) begin
       distribution_next.valid = 2'b11;
       distribution_next.target = TARGET_INIT;
-      distribution_next.row_low = {chip_tag_index[2][3:0], 1'b0};
-      distribution_next.row_high = {chip_tag_index[2][3:0], 1'b1};
+      distribution_next.row_low = {chip_tag_index[3][3:0], 1'b0};
+      distribution_next.row_high = {chip_tag_index[3][3:0], 1'b1};
       distribution_next.data = chip_data;
     end
 
@@ -1372,7 +1375,7 @@ module detect_sequencer
       distribution_valid <= distribution_next.valid;
       pending_write[0] <= pending_push;
       pending_write[1] <= pending_write[0];
-      copy_high_pending <= corr_tag_valid[2] && (phase == PHASE_COPY_B || phase == PHASE_COPY_R1);
+      copy_high_pending <= corr_tag_valid[3] && (phase == PHASE_COPY_B || phase == PHASE_COPY_R1);
     end
   end
 
@@ -1383,8 +1386,8 @@ module detect_sequencer
     pending_address[1] <= pending_address[0];
     pending_slot[1] <= pending_slot[0];
     copy_high <= corr_data[63:32];
-    copy_high_word <= corr_tag_word[2];
-    copy_high_macro <= corr_tag_macro[2];
+    copy_high_word <= corr_tag_word[3];
+    copy_high_macro <= corr_tag_macro[3];
   end
 
   // ------------------------------------------------------------ readers
@@ -1483,7 +1486,7 @@ module detect_sequencer
 
   logic estimate_push;
 
-  assign estimate_push = chip_tag_valid[2] && chip_tag_route[2] == ROUTE_ESTIMATE;
+  assign estimate_push = chip_tag_valid[3] && chip_tag_route[3] == ROUTE_ESTIMATE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1523,7 +1526,7 @@ module detect_sequencer
   logic [9:0] match_post;
   logic [10:0] match_post_base;
 
-  assign corr_last_arrived = corr_tag_valid[2] && (corr_tag_word[2] == 10'(corr_total - 11'd1)) && phase == PHASE_CHOLESKY;
+  assign corr_last_arrived = corr_tag_valid[3] && (corr_tag_word[3] == 10'(corr_total - 11'd1)) && phase == PHASE_CHOLESKY;
 
   function automatic logic [5:0] cholesky_steps(input logic [1:0] block_row, input logic [4:0] j);
     return (block_row == 2'd0 ? 6'd0 : 6'd32) + 6'(j);
@@ -1602,7 +1605,7 @@ module detect_sequencer
       end else if (corr_active && (phase == PHASE_COPY_B || phase == PHASE_COPY_R1) && corr_count[0]) begin
         corr_count <= corr_count + 11'd1;
       end
-      if (chip_tag_valid[2]) begin
+      if (chip_tag_valid[3]) begin
         chip_arrivals <= chip_arrivals + 5'd1;
       end
       if (corr_last_arrived) begin
@@ -1621,7 +1624,7 @@ module detect_sequencer
         end
       end
       if (loop_kind == LOOP_CHOLESKY) begin
-        if (loop_busy && lag_count != 4'(OWN_DELAY)) begin
+        if (lag_count != 4'(OWN_DELAY)) begin
           lag_count <= lag_count + 4'd1;
           if (lag_count == 4'(OWN_DELAY - 1)) begin
             lag_busy <= 1'b1;
@@ -1643,7 +1646,7 @@ module detect_sequencer
       // matched-filter results of the previous symbol
       if (match_post_busy) begin
         match_post <= match_post + 10'd1;
-        if (match_post == 10'd22) begin
+        if (match_post == 10'd37) begin
           match_post_busy <= 1'b0;
         end
       end
@@ -1906,6 +1909,7 @@ module detect_sequencer
                 step <= STEP_LOOP;
                 loop_busy <= 1'b1;
                 loop_kind <= LOOP_OFF;
+                loop_down <= 1'b0;
                 loop_first <= '0;
                 loop_last <= 6'(column);
                 loop_x <= '0;
@@ -1927,6 +1931,7 @@ module detect_sequencer
                   clear_bank <= 2'b01;
                   loop_busy <= 1'b1;
                   loop_kind <= LOOP_FETCH_ROW;
+                  loop_down <= 1'b0;
                   loop_first <= '0;
                   loop_last <= 6'(column) + 6'd1;
                   loop_x <= '0;
@@ -1955,6 +1960,7 @@ module detect_sequencer
                 step <= STEP_LOOP;
                 loop_busy <= 1'b1;
                 loop_kind <= LOOP_N;
+                loop_down <= 1'b0;
                 loop_first <= 6'(column);
                 loop_last <= 6'd31;
                 loop_x <= 6'(column);
@@ -1976,6 +1982,7 @@ module detect_sequencer
                 step <= STEP_SECOND;
                 loop_busy <= 1'b1;
                 loop_kind <= LOOP_M1;
+                loop_down <= 1'b0;
                 loop_first <= '0;
                 loop_last <= 6'd31;
                 loop_x <= '0;
@@ -1997,6 +2004,7 @@ module detect_sequencer
                   clear_bank <= 2'b01;
                   loop_busy <= 1'b1;
                   loop_kind <= LOOP_FETCH_COLUMN;
+                  loop_down <= 1'b0;
                   loop_first <= 6'(column) + 6'd1;
                   loop_last <= 6'd31;
                   loop_x <= 6'(column) + 6'd1;
@@ -2038,6 +2046,7 @@ module detect_sequencer
                 if (symbol != 5'd0) begin
                   loop_busy <= 1'b1;
                   loop_kind <= LOOP_FORWARD_SUB;
+                  loop_down <= 1'b0;
                   loop_first <= '0;
                   loop_last <= 6'd31;
                   loop_x <= '0;
@@ -2061,6 +2070,7 @@ module detect_sequencer
                 step <= STEP_SECOND;
                 loop_busy <= 1'b1;
                 loop_kind <= LOOP_FORWARD_INVERSE;
+                loop_down <= 1'b0;
                 loop_first <= '0;
                 loop_last <= 6'd31;
                 loop_x <= '0;
@@ -2078,7 +2088,7 @@ module detect_sequencer
               if (post == 10'd1) begin
                 clear_bank <= 2'b01;
               end
-              if (post == 10'd23) begin
+              if (post == 10'd38) begin
                 step <= STEP_LOAD;
                 post <= '0;
                 reader_active <= 1'b1;
@@ -2194,6 +2204,10 @@ module detect_sequencer
   assign header_pivot_floor = slot_floor;
 
   // ------------------------------------------------------------ assertions
+
+  // the chip write queue never overflows
+  chip_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+    chip_queue_push |-> chip_queue_count != 3'd4 || chip_queue_pop);
 
   // the detector leaves the chip buffer to the intake in chip phase 3
   chip_phase_three : assert property (@(posedge clk) disable iff (!rst_n)

@@ -102,6 +102,7 @@ module lazarette_jd
     .clk                (clk),
     .rst_n              (core_rst_n),
     .enable             (enable),
+    .config_valid       (config_valid),
     .smp_data           (smp_data),
     .smp_valid          (smp_valid),
     .smp_last           (smp_last),

@@ -35,13 +35,13 @@ module mac_lane
 
   // rows of this lane
   function automatic logic owns_row(input logic [4:0] row);
-    return (row == 5'(INDEX)) || (row == 5'(INDEX + 12)) || (row == 5'(INDEX + 24));
+    return (6'(row) == 6'(INDEX)) || (6'(row) == 6'(INDEX + 12)) || (6'(row) == 6'(INDEX + 24));
   endfunction
 
   function automatic logic [1:0] row_group(input logic [4:0] row);
-    if (row == 5'(INDEX + 24)) begin
+    if (6'(row) == 6'(INDEX + 24)) begin
       return 2'd2;
-    end else if (row == 5'(INDEX + 12)) begin
+    end else if (6'(row) == 6'(INDEX + 12)) begin
       return 2'd1;
     end
     return 2'd0;

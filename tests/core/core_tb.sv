@@ -1,0 +1,282 @@
+// Core bench: one case through the top level, with the factor store and the
+// chip buffer compared against the reference model's dump after each phase
+
+`timescale 1ns/1ps
+
+module core_tb;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        ring_rst_n = 1'b0;
+  logic [63:0] smp_data = '0;
+  logic        smp_valid = 1'b0;
+  logic        smp_last = 1'b0;
+  logic        smp_ready;
+  logic [63:0] dsc_data = '0;
+  logic        dsc_valid = 1'b0;
+  logic        dsc_last = 1'b0;
+  logic        dsc_ready;
+  logic [63:0] llr_data;
+  logic        llr_valid;
+  logic        llr_last;
+  logic        llr_ready = 1'b1;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  logic [16:0] scan_out;
+
+  always #3.90625 clk = ~clk;
+  always #25 ring_clk = ~ring_clk;
+
+  lazarette_jd dut (
+    .clk (clk), .rst_n (rst_n), .ring_clk (ring_clk), .ring_rst_n (ring_rst_n),
+    .smp_data (smp_data), .smp_valid (smp_valid), .smp_last (smp_last), .smp_ready (smp_ready),
+    .dsc_data (dsc_data), .dsc_valid (dsc_valid), .dsc_last (dsc_last), .dsc_ready (dsc_ready),
+    .llr_data (llr_data), .llr_valid (llr_valid), .llr_last (llr_last), .llr_ready (llr_ready),
+    .ring_in_data (8'd0), .ring_in_frame (1'b0), .ring_out_data (ring_out_data), .ring_out_frame (ring_out_frame),
+    .scan_en (1'b0), .test_mode (1'b0), .scan_in ('0), .scan_out (scan_out)
+  );
+
+  string dump;
+  string case_dir;
+  logic [63:0]  samples [735];
+  logic [63:0]  descriptor [34];
+  logic [63:0]  expected [706];
+  logic [383:0] factor_image [480];
+  logic [383:0] factor_b_image [186];
+  logic [63:0]  chip_image [734];
+  int errors = 0;
+  longint cycle = 0;
+  longint last_sample_cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic logic [383:0] factor_row(input int address);
+    logic [383:0] row;
+    row[63:0]    = dut.u_factor_mem_0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+    row[127:64]  = dut.u_factor_mem_1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+    row[191:128] = dut.u_factor_mem_2.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+    row[255:192] = dut.u_factor_mem_3.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+    row[319:256] = dut.u_factor_mem_4.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+    row[383:320] = dut.u_factor_mem_5.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+    return row;
+  endfunction
+
+  function automatic logic [63:0] chip_word(input int address);
+    case (address / 512)
+      0: return dut.u_chip_mem_0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address % 512];
+      1: return dut.u_chip_mem_1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address % 512];
+      default: return dut.u_chip_mem_2.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address % 512];
+    endcase
+  endfunction
+
+  // rows of the factor store, unused slots of group 2 masked
+  task automatic check_factor(input string name, input int base, input int rows, input int image_base);
+    int bad = 0;
+    $readmemh({dump, "/factor_", name, ".hex"}, factor_image, 0, rows - 1);
+    for (int r = 0; r < rows; r++) begin
+      logic [383:0] got;
+      logic [383:0] want;
+      got = factor_row(base + r);
+      want = factor_image[r];
+      for (int s = 0; s < 12; s++) begin
+        if (got[32 * s +: 32] !== want[32 * s +: 32] && !((r + image_base) % 96 >= 64 && s >= 8)) begin
+          if (bad < 5) $display("  %s row %0d slot %0d: got %h want %h", name, r, s, got[32 * s +: 32], want[32 * s +: 32]);
+          bad++;
+        end
+      end
+    end
+    $display("%0d check factor %s: %0d mismatches", cycle, name, bad);
+    errors += bad;
+  endtask
+
+  task automatic check_factor_b();
+    int bad = 0;
+    $readmemh({dump, "/factor_b.hex"}, factor_b_image);
+    for (int r = 0; r < 186; r++) begin
+      logic [383:0] got;
+      got = factor_row(r);
+      for (int s = 0; s < 12; s++) begin
+        if (got[32 * s +: 32] !== factor_b_image[r][32 * s +: 32] && !(r >= 124 && s >= 8)) begin
+          if (bad < 5) $display("  b row %0d slot %0d: got %h want %h", r, s, got[32 * s +: 32], factor_b_image[r][32 * s +: 32]);
+          bad++;
+        end
+      end
+    end
+    $display("%0d check factor b: %0d mismatches", cycle, bad);
+    errors += bad;
+  endtask
+
+  logic [63:0] corr_image [512];
+
+  function automatic logic [63:0] corr_word(input int macro, input int address);
+    case (macro)
+      0: return dut.u_corr_mem_0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      1: return dut.u_corr_mem_1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      2: return dut.u_corr_mem_2.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      default: return dut.u_corr_mem_3.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+    endcase
+  endfunction
+
+  task automatic check_corr(input int macro, input string name, input int words);
+    int bad = 0;
+    $readmemh({dump, "/", name, ".hex"}, corr_image);
+    for (int w = 0; w < words; w++) begin
+      if (corr_word(macro, w) !== corr_image[w]) begin
+        if (bad < 3) $display("  %s word %0d: got %h want %h", name, w, corr_word(macro, w), corr_image[w]);
+        bad++;
+      end
+    end
+    $display("%0d check %s: %0d mismatches", cycle, name, bad);
+    errors += bad;
+  endtask
+
+  task automatic check_chip(input string name, input int field);
+    int bad = 0;
+    $readmemh({dump, "/chip_", name, ".hex"}, chip_image);
+    for (int w = 367 * field; w < 367 * field + 352; w++) begin
+      if (chip_word(w) !== chip_image[w]) begin
+        if (bad < 50) $display("  chip %s word %0d: got %h want %h", name, w, chip_word(w), chip_image[w]);
+        bad++;
+      end
+    end
+    $display("%0d check chip %s field %0d: %0d mismatches", cycle, name, field, bad);
+    errors += bad;
+  endtask
+
+  // phase milestones
+  logic [4:0] last_phase = '0;
+  logic [1:0] last_block = '0;
+  logic       last_field = 1'b0;
+
+  always @(posedge clk) begin
+    automatic logic [4:0] phase_now = dut.u_detect_sequencer.phase;
+    if (phase_now != last_phase || dut.u_detect_sequencer.block != last_block || dut.u_detect_sequencer.field != last_field) begin
+      $display("%0d phase %0d block %0d field %0d (%0d cycles after the last sample)", cycle, phase_now,
+               dut.u_detect_sequencer.block, dut.u_detect_sequencer.field, cycle - last_sample_cycle);
+      if (phase_now == 5'd3) begin
+        check_corr(0, "corr_c0", 496);
+        check_corr(1, "corr_c1", 496);
+      end
+      if (phase_now == 5'd6 && dut.u_detect_sequencer.block == 2'd0) check_corr(2, "corr_c2", 512);
+      if (phase_now == 5'd8) check_corr(3, "corr_c3", 512);
+      if (last_phase == 5'd3 && phase_now == 5'd4) check_factor_b();
+      if (last_phase == 5'd4) begin
+        check_chip("y", 0);
+        check_chip("y", 1);
+      end
+      if (last_phase == 5'd6 && last_block == 2'd0) check_factor("lambda0", 0, 96, 0);
+      if (last_phase == 5'd6 && last_block == 2'd1) check_factor("l10", 96, 96, 0);
+      if (last_phase == 5'd6 && last_block == 2'd1) check_factor("lambda1", 192, 96, 0);
+      if (last_phase == 5'd6 && last_block == 2'd2) check_factor("l21", 288, 96, 0);
+      if (last_phase == 5'd6 && last_block == 2'd2) check_factor("lambda2", 384, 96, 0);
+      if (last_phase == 5'd11 && !last_field) check_chip("z", 0);
+      if (phase_now == 5'd11 && dut.u_detect_sequencer.field) check_chip("y", 1);
+      if (last_phase == 5'd12 && !last_field) check_chip("d", 0);
+      if (last_phase == 5'd11 && last_field) check_chip("z", 1);
+      if (last_phase == 5'd12 && last_field) check_chip("d", 1);
+    end
+    last_phase <= phase_now;
+    last_block <= dut.u_detect_sequencer.block;
+    last_field <= dut.u_detect_sequencer.field;
+  end
+
+  always @(posedge clk) begin
+    if (dut.u_detect_sequencer.phase == 5'd11 && dut.u_detect_sequencer.symbol == 0
+        && (dut.u_lane_array.g_lane[1].u_lane.distribution.valid != 0 || dut.u_lane_array.g_lane[1].u_lane.command.transfer
+            || dut.u_lane_array.g_lane[1].u_lane.term_valid))
+      $display("%0d lane1 f%0d dist %b tgt %0d rows %0d %0d data %h | q0 %h | xfer %b acc %0d sh %0d val %h | term %b start %b init %b acc0 %0d",
+        cycle, dut.u_detect_sequencer.field, dut.u_lane_array.g_lane[1].u_lane.distribution.valid,
+        dut.u_lane_array.g_lane[1].u_lane.distribution.target, dut.u_lane_array.g_lane[1].u_lane.distribution.row_low,
+        dut.u_lane_array.g_lane[1].u_lane.distribution.row_high, dut.u_lane_array.g_lane[1].u_lane.distribution.data,
+        dut.u_lane_array.g_lane[1].u_lane.init_value[0], dut.u_lane_array.g_lane[1].u_lane.command.transfer,
+        dut.u_lane_array.g_lane[1].u_lane.command.transfer_acc, dut.u_lane_array.g_lane[1].u_lane.command.transfer_shift,
+        dut.u_lane_array.g_lane[1].u_lane.transfer_value, dut.u_lane_array.g_lane[1].u_lane.term_valid,
+        dut.u_lane_array.g_lane[1].u_lane.term_start, dut.u_lane_array.g_lane[1].u_lane.term_init,
+        $signed(dut.u_lane_array.g_lane[1].u_lane.accumulator[0][39:0]));
+  end
+
+  // step trace
+  logic [3:0] last_step = '0;
+  logic [5:0] last_index = '0;
+  int trace = 0;
+  always @(posedge clk) begin
+    if (dut.u_detect_sequencer.step != last_step || dut.u_detect_sequencer.index != last_index) begin
+      if (trace < 60 && dut.u_detect_sequencer.phase == 5'd6)
+        $display("%0d   step %0d index %0d q_done %b", cycle, dut.u_detect_sequencer.step, dut.u_detect_sequencer.index, dut.u_detect_sequencer.q_done);
+      if (dut.u_detect_sequencer.phase == 5'd6) trace++;
+    end
+    last_step <= dut.u_detect_sequencer.step;
+    last_index <= dut.u_detect_sequencer.index;
+  end
+
+  // gram values
+  always @(posedge clk) begin
+    if (dut.gram_valid) $display("%0d gram %0d = %0d", cycle, dut.gram_channel, dut.gram_value);
+  end
+
+  int llr_count = 0;
+  int llr_errors = 0;
+  int llr_expected = 0;
+
+  always @(posedge clk) begin
+    if (llr_valid && llr_ready) begin
+      if (llr_data !== expected[llr_count]) begin
+        if (llr_errors < 10) $display("%0d llr beat %0d: got %h want %h", cycle, llr_count, llr_data, expected[llr_count]);
+        llr_errors++;
+      end
+      llr_count++;
+      if (llr_last) begin
+        $display("%0d last LLR beat, %0d beats, latency %0d cycles", cycle, llr_count, cycle - last_sample_cycle);
+        $display("%0d LLR beat mismatches, %0d memory mismatches", llr_errors, errors);
+        $finish;
+      end
+    end
+  end
+
+  initial begin
+    #20ms;
+    $display("watchdog: %0d LLR beats, %0d errors", llr_count, errors);
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_dir)) case_dir = "tests/cases/wl0";
+    if (!$value$plusargs("dump=%s", dump)) dump = "build/core/dump_wl0";
+    $readmemh({case_dir, "/samples.hex"}, samples);
+    $readmemh({case_dir, "/descriptor.hex"}, descriptor);
+    $readmemh({case_dir, "/llr.hex"}, expected);
+    force dut.enable = 1'b1;
+    force dut.config_valid = 1'b1;
+    repeat (20) @(posedge clk);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (20) @(posedge clk);
+    $display("%0d streams in frame", cycle);
+    $fflush;
+    for (int i = 0; i < 735; i++) begin
+      smp_data <= samples[i];
+      smp_valid <= 1'b1;
+      smp_last <= (i == 734);
+      @(posedge clk);
+      while (!smp_ready) @(posedge clk);
+    end
+    smp_valid <= 1'b0;
+    smp_last <= 1'b0;
+    last_sample_cycle = cycle;
+    for (int i = 0; i < 34; i++) begin
+      dsc_data <= descriptor[i];
+      dsc_valid <= 1'b1;
+      dsc_last <= (i == 33);
+      @(posedge clk);
+      while (!dsc_ready) @(posedge clk);
+    end
+    dsc_valid <= 1'b0;
+    dsc_last <= 1'b0;
+    $display("%0d inputs sent: slot_valid %b descriptor_valid %b enable %b config %b", cycle, dut.slot_valid, dut.descriptor_valid, dut.enable, dut.config_valid);
+    repeat (200000) @(posedge clk);
+    $display("time-out, %0d LLR beats, %0d errors", llr_count, errors);
+    $finish;
+  end
+
+endmodule
