@@ -225,6 +225,7 @@ module detect_sequencer
   logic [1:0]  lag_g;
   logic        lag_busy;
   logic [3:0]  lag_count;
+  logic        loop_bank;
   logic        loop_done;
 
   // column of the Cholesky, row of the inverse, and their block row
@@ -302,6 +303,52 @@ module detect_sequencer
   logic          pending_write [2];
   logic [8:0]    pending_address [2];
   logic [3:0]    pending_slot [2];
+
+  // substitution: product order, post engine, y loader and vector mover
+  logic [1:0]  part;
+  logic        load_busy;
+  logic        load_ready;
+  logic        load_field;
+  logic [4:0]  load_symbol;
+  logic        load_end;
+  logic [3:0]  load_wait;
+  logic [2:0]  q_hold;
+
+  typedef enum logic [2:0] {
+    MOVER_IDLE,
+    MOVER_WAIT,
+    MOVER_DISTRIBUTE,
+    MOVER_LOAD,
+    MOVER_LOADED
+  } mover_t;
+
+  typedef enum logic [1:0] {
+    JOB_Z,
+    JOB_W,
+    JOB_D
+  } job_t;
+
+  mover_t      mover_state;
+  job_t        mover_job;
+  logic        mover_bank;
+  logic [4:0]  mover_symbol;
+  logic [4:0]  mover_count;
+  logic        mover_distribute;
+  logic        job_valid [2];
+  job_t        job_kind [2];
+  logic        job_bank [2];
+  logic [4:0]  job_symbol [2];
+  logic        job_push;
+  job_t        job_push_kind;
+  logic        job_push_bank;
+  logic [4:0]  job_push_symbol;
+  logic [1:0]  w_ready;
+  logic [1:0]  p1_ready;
+  logic        sub_post_busy;
+  logic [9:0]  sub_post;
+  logic        sub_post_second;
+  logic        sub_post_bank;
+  logic [10:0] sub_post_base;
 
   // matched-filter broadcast: chip x of the symbol sits in bank 0 at x mod 32
   logic [4:0] match_entry;
@@ -404,7 +451,7 @@ module detect_sequencer
         end
         LOOP_FORWARD_SUB: begin
           issue_access.address = (symbol == 5'd1 ? BASE_L10 : BASE_L21) + 9'(32 * g_for_access) + 9'(x_for_access);
-          issue_stall = !vector_valid[0][x_for_access[4:0]];
+          issue_stall = !vector_valid[loop_bank][x_for_access[4:0]];
         end
         LOOP_BACK_SUB: begin
           issue_access.address = (symbol == 5'd0 ? BASE_L10 : BASE_L21) + 9'(32 * g_for_access) + 9'(x_for_access);
@@ -413,7 +460,7 @@ module detect_sequencer
           issue_access.address = (symbol == 5'd0 ? BASE_LAMBDA0 : symbol == 5'd1 ? BASE_LAMBDA1 : BASE_LAMBDA2)
                           + 9'(32 * g_for_access) + 9'(x_for_access);
           if (loop_kind == LOOP_FORWARD_INVERSE) begin
-            issue_stall = !vector_valid[1][x_for_access[4:0]];
+            issue_stall = !vector_valid[loop_bank][x_for_access[4:0]];
           end
         end
       endcase
@@ -493,6 +540,7 @@ module detect_sequencer
           issue.start = (x_for_compute == 6'd0);
           issue.init = 1'b1;
           issue_broadcast = 1'b1;
+          issue_broadcast_bank = loop_bank;
           issue_broadcast_index = 5'(x_for_compute);
         end
         LOOP_FORWARD_INVERSE: begin
@@ -500,14 +548,14 @@ module detect_sequencer
           issue.other = OTHER_BROADCAST;
           issue.start = (x_for_compute == 6'd0);
           issue_broadcast = 1'b1;
-          issue_broadcast_bank = 1'b1;
+          issue_broadcast_bank = loop_bank;
           issue_broadcast_index = 5'(x_for_compute);
         end
         LOOP_BACK_SUB: begin
           issue.own = OWN_FACTOR;
           issue.conj_own = 1'b1;
           issue.other = OTHER_VECTOR;
-          issue.bank = 1'b0;
+          issue.bank = loop_bank;
           issue.subtract = 1'b1;
           issue.to_sum = 1'b1;
           issue_sum = 1'b1;
@@ -520,7 +568,7 @@ module detect_sequencer
           issue.own = OWN_FACTOR;
           issue.conj_own = 1'b1;
           issue.other = OTHER_VECTOR;
-          issue.bank = 1'b1;
+          issue.bank = loop_bank;
           issue.to_sum = 1'b1;
           issue.row_low = x_for_compute;
           issue_sum = 1'b1;
@@ -553,7 +601,7 @@ module detect_sequencer
     end
 
     // forward substitution of symbol 0: v is y alone
-    if (phase == PHASE_FORWARD && step == STEP_LOOP && symbol == 5'd0 && count < 10'd3) begin
+    if (phase == PHASE_FORWARD && step == STEP_LOOP && symbol == 5'd0 && !part[1] && count < 10'd3) begin
       issue.mac = 1'b1;
       issue.plain = 1'b1;
       issue.start = 1'b1;
@@ -633,8 +681,7 @@ module detect_sequencer
             issue_access.slots = '1;
           end
         end
-        PHASE_BIAS,
-        PHASE_FORWARD: begin
+        PHASE_BIAS: begin
           if (post >= 10'd4 && post <= 10'd6) begin
             issue.transfer = 1'b1;
             issue.transfer_acc = 2'(post - 10'd4);
@@ -651,15 +698,6 @@ module detect_sequencer
             issue_collect_route = ROUTE_X_C0;
             issue_collect_bank = 1'b1;
             issue_collect_index = 5'(post - 10'd8);
-          end
-          if (phase == PHASE_FORWARD && post >= 10'd7 && post <= 10'd22) begin
-            issue.collect = 1'b1;
-            issue.collect_pair = 4'(post - 10'd7);
-            issue.collect_bank = 1'b0;
-            issue_collect = 1'b1;
-            issue_collect_route = ROUTE_X_PAIR;
-            issue_collect_bank = 1'b1;
-            issue_collect_index = {4'(post - 10'd7), 1'b0};
           end
         end
         default: begin
@@ -700,29 +738,40 @@ module detect_sequencer
             end
           end
         end
-        PHASE_FORWARD: begin
-          if (post >= 10'd4 && post <= 10'd6) begin
-            issue.transfer = 1'b1;
-            issue.transfer_acc = 2'(post - 10'd4);
-            issue.transfer_group = 2'(post - 10'd4);
-            issue.transfer_shift = 5'd9;
-            issue.transfer_target = TARGET_VECTOR;
-            issue.transfer_bank = 1'b0;
-          end
-          if (post >= 10'd7 && post <= 10'd37 && post[0]) begin
-            issue.collect = 1'b1;
-            issue.collect_pair = 4'(10'(post - 10'd7) >> 1);
-            issue.collect_bank = 1'b0;
-            issue_collect = 1'b1;
-            issue_collect_route = ROUTE_X_CHIP;
-            issue_collect_bank = 1'b0;
-            issue_collect_index = {4'(10'(post - 10'd7) >> 1), 1'b0};
-            issue_collect_address = field_base + 11'(16 * symbol) + 11'(10'(post - 10'd7) >> 1);
-          end
-        end
         default: begin
         end
       endcase
+    end
+
+    // substitution: y, w and z of the previous product
+    if (sub_post_busy) begin
+      if (sub_post >= 10'd4 && sub_post <= 10'd6) begin
+        issue.transfer = 1'b1;
+        issue.transfer_acc = 2'(sub_post - 10'd4);
+        issue.transfer_group = 2'(sub_post - 10'd4);
+        issue.transfer_shift = sub_post_second ? 5'd9 : 5'd14;
+        issue.transfer_target = TARGET_VECTOR;
+        issue.transfer_bank = sub_post_bank;
+      end
+      if (!sub_post_second && sub_post >= 10'd7 && sub_post <= 10'd22) begin
+        issue.collect = 1'b1;
+        issue.collect_pair = 4'(sub_post - 10'd7);
+        issue.collect_bank = sub_post_bank;
+        issue_collect = 1'b1;
+        issue_collect_route = ROUTE_X_PAIR;
+        issue_collect_bank = sub_post_bank;
+        issue_collect_index = {4'(sub_post - 10'd7), 1'b0};
+      end
+      if (sub_post_second && sub_post >= 10'd7 && sub_post <= 10'd37 && sub_post[0]) begin
+        issue.collect = 1'b1;
+        issue.collect_pair = 4'(10'(sub_post - 10'd7) >> 1);
+        issue.collect_bank = sub_post_bank;
+        issue_collect = 1'b1;
+        issue_collect_route = ROUTE_X_CHIP;
+        issue_collect_bank = sub_post_bank;
+        issue_collect_index = {4'(10'(sub_post - 10'd7) >> 1), 1'b0};
+        issue_collect_address = sub_post_base + 11'(10'(sub_post - 10'd7) >> 1);
+      end
     end
 
     // factor writes whose data goes through the distribution
@@ -989,6 +1038,8 @@ module detect_sequencer
   localparam int SUM_DELAY = 11;
 
   logic       sum_tag_valid [SUM_DELAY];
+  logic       sum_tag_bank [SUM_DELAY];
+  logic [4:0] sum_tag_symbol [SUM_DELAY];
   logic       sum_tag_first [SUM_DELAY];
   logic       sum_tag_last [SUM_DELAY];
   output_t    sum_tag_kind [SUM_DELAY];
@@ -1008,11 +1059,15 @@ module detect_sequencer
   end
 
   always_ff @(posedge clk) begin
+    sum_tag_bank[0] <= loop_bank;
+    sum_tag_symbol[0] <= symbol;
     sum_tag_first[0] <= issue_sum_first;
     sum_tag_last[0] <= issue_sum_last;
     sum_tag_kind[0] <= issue_sum_kind;
     sum_tag_index[0] <= issue_sum_index;
     for (int i = 1; i < SUM_DELAY; i++) begin
+      sum_tag_bank[i] <= sum_tag_bank[i - 1];
+      sum_tag_symbol[i] <= sum_tag_symbol[i - 1];
       sum_tag_first[i] <= sum_tag_first[i - 1];
       sum_tag_last[i] <= sum_tag_last[i - 1];
       sum_tag_kind[i] <= sum_tag_kind[i - 1];
@@ -1021,12 +1076,16 @@ module detect_sequencer
   end
 
   logic       sum_arrive;
+  logic       sum_bank;
+  logic [4:0] sum_symbol;
   logic       sum_first;
   logic       sum_last;
   output_t    sum_kind;
   logic [4:0] sum_index;
 
   assign sum_arrive = sum_tag_valid[SUM_DELAY - 1];
+  assign sum_bank = sum_tag_bank[SUM_DELAY - 1];
+  assign sum_symbol = sum_tag_symbol[SUM_DELAY - 1];
   assign sum_first = sum_tag_first[SUM_DELAY - 1];
   assign sum_last = sum_tag_last[SUM_DELAY - 1];
   assign sum_kind = sum_tag_kind[SUM_DELAY - 1];
@@ -1041,7 +1100,7 @@ module detect_sequencer
   logic signed [39:0] hub_next_imag;
   logic [31:0]        hub_init;
 
-  assign hub_init = vector_bank[1][sum_index];
+  assign hub_init = vector_bank[sum_bank][sum_index];
 
   always_comb begin
     if (!sum_first) begin
@@ -1080,6 +1139,12 @@ module detect_sequencer
   endfunction
 
   logic               out1_valid;
+  logic               out1_bank;
+  logic               out2_bank;
+  logic               out3_bank;
+  logic [4:0]         out1_symbol;
+  logic [4:0]         out2_symbol;
+  logic [4:0]         out3_symbol;
   output_t            out1_kind;
   logic [4:0]         out1_index;
   logic signed [39:0] out1_real;
@@ -1115,6 +1180,12 @@ module detect_sequencer
 
   always_ff @(posedge clk) begin
     out1_kind <= sum_kind;
+    out1_bank <= (sum_kind == OUT_LAMBDA) ? 1'b1 : sum_bank;
+    out1_symbol <= sum_symbol;
+    out2_bank <= out1_bank;
+    out2_symbol <= out1_symbol;
+    out3_bank <= out2_bank;
+    out3_symbol <= out2_symbol;
     out1_index <= sum_index;
     out1_real <= hub_next_real;
     out1_imag <= hub_next_imag;
@@ -1162,20 +1233,25 @@ module detect_sequencer
         vector_valid[0][chip_tag_index[3]] <= 1'b1;
       end
       if (chip_tag_valid[3] && chip_tag_route[3] == ROUTE_X_PAIR) begin
-        vector_valid[1][chip_tag_index[3]] <= 1'b1;
-        vector_valid[1][chip_tag_index[3] + 5'd1] <= 1'b1;
+        vector_valid[chip_tag_bank[3]][chip_tag_index[3]] <= 1'b1;
+        vector_valid[chip_tag_bank[3]][chip_tag_index[3] + 5'd1] <= 1'b1;
       end
-      if (out3_valid && out3_kind != OUT_GRAM) begin
-        vector_valid[out3_kind == OUT_D ? 0 : 1][out3_index] <= 1'b1;
+      if (out3_valid) begin
+        vector_valid[out3_bank][out3_index] <= 1'b1;
       end
     end
   end
 
   // chip words of the matched filter carry both antennas: bit 5 of the tag index picks one
   logic chip_tag_half [4];
+  logic chip_tag_bank [4];
 
   always_ff @(posedge clk) begin
     chip_tag_half[0] <= reader_half;
+    chip_tag_bank[0] <= reader_bank;
+    for (int i = 1; i < 4; i++) begin
+      chip_tag_bank[i] <= chip_tag_bank[i - 1];
+    end
     for (int i = 1; i < 4; i++) begin
       chip_tag_half[i] <= chip_tag_half[i - 1];
     end
@@ -1192,11 +1268,11 @@ module detect_sequencer
       vector_bank[0][chip_tag_index[3]] <= chip_tag_half[3] ? chip_data[63:32] : chip_data[31:0];
     end
     if (chip_tag_valid[3] && chip_tag_route[3] == ROUTE_X_PAIR) begin
-      vector_bank[1][chip_tag_index[3]] <= chip_data[31:0];
-      vector_bank[1][chip_tag_index[3] + 5'd1] <= chip_data[63:32];
+      vector_bank[chip_tag_bank[3]][chip_tag_index[3]] <= chip_data[31:0];
+      vector_bank[chip_tag_bank[3]][chip_tag_index[3] + 5'd1] <= chip_data[63:32];
     end
-    if (out3_valid && out3_kind != OUT_GRAM) begin
-      vector_bank[out3_kind == OUT_D ? 0 : 1][out3_index] <= out_value;
+    if (out3_valid) begin
+      vector_bank[out3_bank][out3_index] <= out_value;
     end
   end
 
@@ -1210,8 +1286,8 @@ module detect_sequencer
     end
     if (out3_valid && out3_kind == OUT_D && out3_index[0] == 1'b0) begin
       chip_queue_push = 1'b1;
-      chip_queue_push_data = {vector_bank[0][out3_index + 5'd1], out_value};
-      chip_queue_push_address = field_base + 11'(16 * symbol) + 11'(out3_index[4:1]);
+      chip_queue_push_data = {vector_bank[out3_bank][out3_index + 5'd1], out_value};
+      chip_queue_push_address = region_base + (out3_bank ? 11'(FIELD_CHIPS) : 11'd0) + 11'(16 * out3_symbol) + 11'(out3_index[4:1]);
     end
   end
 
@@ -1345,23 +1421,14 @@ module detect_sequencer
       distribution_next.data = chip_data;
     end
 
-    // z of the last symbol is its own w
-    if (phase == PHASE_BACK && step == STEP_LOOP && symbol == 5'(SYMBOLS - 1) && count < 10'd16) begin
+    // vector of a field into the lanes, two entries a cycle
+    if (mover_distribute) begin
       distribution_next.valid = 2'b11;
       distribution_next.target = TARGET_VECTOR;
-      distribution_next.bank = 1'b1;
-      distribution_next.row_low = {count[3:0], 1'b0};
-      distribution_next.row_high = {count[3:0], 1'b1};
-      distribution_next.data = {vector_bank[1][{count[3:0], 1'b1}], vector_bank[1][{count[3:0], 1'b0}]};
-    end
-
-    // w and d of the back substitution into the vector registers
-    if (out3_valid && (out3_kind == OUT_W || out3_kind == OUT_D)) begin
-      distribution_next.valid = 2'b01;
-      distribution_next.target = TARGET_VECTOR;
-      distribution_next.bank = (out3_kind == OUT_W);
-      distribution_next.row_low = out3_index;
-      distribution_next.data = {32'd0, out_value};
+      distribution_next.bank = mover_bank;
+      distribution_next.row_low = {mover_count[3:0], 1'b0};
+      distribution_next.row_high = {mover_count[3:0], 1'b1};
+      distribution_next.data = {vector_bank[mover_bank][{mover_count[3:0], 1'b1}], vector_bank[mover_bank][{mover_count[3:0], 1'b0}]};
     end
   end
 
@@ -1393,6 +1460,7 @@ module detect_sequencer
   // ------------------------------------------------------------ readers
 
   logic       reader_half;
+  logic       reader_bank;
   logic [2:0] estimate_count;
   logic [2:0] estimate_inflight;
   logic [9:0] drain_offset;
@@ -1407,6 +1475,7 @@ module detect_sequencer
     reader_route = ROUTE_X_ENTRY;
     reader_index = '0;
     reader_half = 1'b0;
+    reader_bank = 1'b0;
     if (reader_active) begin
       case (phase)
         PHASE_MATCH: begin
@@ -1417,16 +1486,17 @@ module detect_sequencer
           reader_index = reader_count[4:0];
         end
         PHASE_FORWARD: begin
-          reader_want = (reader_count < 10'd16);
-          reader_address = field_base + 11'(16 * symbol) + 11'(reader_count);
+          reader_want = load_busy && (reader_count < 10'd16);
+          reader_address = region_base + (load_field ? 11'(FIELD_CHIPS) : 11'd0) + 11'(16 * load_symbol) + 11'(reader_count);
           reader_route = ROUTE_INIT;
           reader_index = 5'(reader_count);
         end
         PHASE_BACK: begin
-          reader_want = (reader_count < 10'd16);
-          reader_address = field_base + 11'(16 * symbol) + 11'(reader_count);
+          reader_want = (mover_state == MOVER_LOAD) && (reader_count < 10'd16);
+          reader_address = region_base + (mover_bank ? 11'(FIELD_CHIPS) : 11'd0) + 11'(16 * mover_symbol) + 11'(reader_count);
           reader_route = ROUTE_X_PAIR;
-          reader_index = 5'(2 * reader_count);
+          reader_index = {reader_count[3:0], 1'b0};
+          reader_bank = mover_bank;
         end
         PHASE_DRAIN: begin
           reader_want = (reader_count < 10'd704) && (3'(estimate_count) + estimate_inflight < 3'd4);
@@ -1517,6 +1587,61 @@ module detect_sequencer
     end
   end
 
+  // ------------------------------------------------------------ mover jobs
+
+  logic [1:0] job_count;
+  logic       job_pop;
+
+  assign job_pop = (mover_state == MOVER_IDLE) && (job_count != 2'd0);
+  assign mover_distribute = (mover_state == MOVER_DISTRIBUTE);
+  assign load_end = (load_symbol == 5'(SYMBOLS));
+
+  always_comb begin
+    job_push = 1'b0;
+    job_push_kind = JOB_Z;
+    job_push_bank = part[0];
+    job_push_symbol = symbol;
+    if (phase == PHASE_BACK && step == STEP_LOOP && loop_end) begin
+      job_push = 1'b1;
+      job_push_kind = part[1] ? JOB_D : JOB_W;
+    end
+    if (phase == PHASE_BACK && step == STEP_LOAD && !part[1] && symbol == 5'(SYMBOLS - 1)) begin
+      job_push = 1'b1;
+      job_push_kind = JOB_Z;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_count <= '0;
+      job_valid[0] <= 1'b0;
+      job_valid[1] <= 1'b0;
+    end else begin
+      job_count <= job_count + 2'(job_push) - 2'(job_pop);
+      job_valid[0] <= (job_count + 2'(job_push) - 2'(job_pop)) != 2'd0;
+      job_valid[1] <= (job_count + 2'(job_push) - 2'(job_pop)) == 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_pop) begin
+      job_kind[0] <= job_kind[1];
+      job_bank[0] <= job_bank[1];
+      job_symbol[0] <= job_symbol[1];
+    end
+    if (job_push) begin
+      job_kind[1'(job_count - 2'(job_pop))] <= job_push_kind;
+      job_bank[1'(job_count - 2'(job_pop))] <= job_push_bank;
+      job_symbol[1'(job_count - 2'(job_pop))] <= job_push_symbol;
+    end
+  end
+
+  job_room : assert property (@(posedge clk) disable iff (!rst_n)
+    job_push |-> job_count != 2'd2 || job_pop);
+
+  post_free : assert property (@(posedge clk) disable iff (!rst_n)
+    (phase == PHASE_FORWARD && step == STEP_LOOP && loop_end) |-> !sub_post_busy);
+
   // ------------------------------------------------------------ slot sequence
 
   logic       q_done;
@@ -1578,6 +1703,26 @@ module detect_sequencer
       lag_g <= '0;
       column_reciprocal <= '0;
       next_column <= '0;
+      part <= '0;
+      loop_bank <= 1'b0;
+      sub_post_busy <= 1'b0;
+      sub_post <= '0;
+      sub_post_second <= 1'b0;
+      sub_post_bank <= 1'b0;
+      sub_post_base <= '0;
+      load_busy <= 1'b0;
+      load_ready <= 1'b0;
+      load_field <= 1'b0;
+      load_symbol <= '0;
+      load_wait <= '0;
+      q_hold <= '0;
+      mover_state <= MOVER_IDLE;
+      mover_job <= JOB_Z;
+      mover_bank <= 1'b0;
+      mover_symbol <= '0;
+      mover_count <= '0;
+      w_ready <= '0;
+      p1_ready <= '0;
     end else begin
       slot_pop <= 1'b0;
       region_release <= '0;
@@ -1642,6 +1787,105 @@ module detect_sequencer
           end
         end
       end
+
+      // substitution: post work of the previous product
+      if (sub_post_busy) begin
+        sub_post <= sub_post + 10'd1;
+        if (sub_post == (sub_post_second ? 10'd37 : 10'd22)) begin
+          sub_post_busy <= 1'b0;
+        end
+        if (sub_post == 10'd1) begin
+          clear_bank[sub_post_bank] <= 1'b1;
+        end
+      end
+
+      // y of the next forward product into the initial-value registers, once
+      // the running product has taken its own
+      if (q_hold != 3'd0) begin
+        q_hold <= q_hold - 3'd1;
+      end
+      if (phase == PHASE_FORWARD) begin
+        if (!load_busy && !load_ready && q_hold == 3'd0 && !load_end) begin
+          load_busy <= 1'b1;
+          reader_count <= '0;
+          chip_arrivals <= '0;
+          load_wait <= '0;
+        end
+        if (load_busy && chip_arrivals == 5'd16) begin
+          load_wait <= load_wait + 4'd1;
+          if (load_wait == 4'd3) begin
+            load_busy <= 1'b0;
+            load_ready <= 1'b1;
+          end
+        end
+        if (step == STEP_LOAD && load_ready && load_field == part[0] && load_symbol == symbol
+            && (!sub_post_busy || symbol != 5'd0)) begin
+          load_field <= !load_field;
+          if (load_field) begin
+            load_symbol <= load_symbol + 5'd1;
+          end
+        end
+      end
+
+      // back substitution: vectors between the hub and the lanes, and z loads
+      case (mover_state)
+        MOVER_IDLE: begin
+          if (job_pop) begin
+            mover_job <= job_kind[0];
+            mover_bank <= job_bank[0];
+            mover_symbol <= (job_kind[0] == JOB_D) ? job_symbol[0] - 5'd1 : job_symbol[0];
+            mover_count <= '0;
+            mover_state <= (job_kind[0] == JOB_Z) ? MOVER_LOAD : MOVER_WAIT;
+            if (job_kind[0] == JOB_Z) begin
+              clear_bank[job_bank[0]] <= 1'b1;
+              reader_count <= '0;
+              chip_arrivals <= '0;
+            end
+          end
+        end
+        MOVER_WAIT: begin
+          mover_count <= mover_count + 5'd1;
+          if (mover_count == 5'd16) begin
+            mover_count <= '0;
+            mover_state <= MOVER_DISTRIBUTE;
+          end
+        end
+        MOVER_DISTRIBUTE: begin
+          mover_count <= mover_count + 5'd1;
+          if (mover_count == 5'd15) begin
+            mover_count <= '0;
+            if (mover_job == JOB_D && mover_symbol != 5'd31) begin
+              mover_state <= MOVER_LOAD;
+              clear_bank[mover_bank] <= 1'b1;
+              reader_count <= '0;
+              chip_arrivals <= '0;
+            end else begin
+              mover_state <= MOVER_LOADED;
+            end
+          end
+        end
+        MOVER_LOAD: begin
+          if (chip_arrivals == 5'd16 && vector_valid[mover_bank] == '1) begin
+            if (mover_job == JOB_Z) begin
+              mover_job <= JOB_W;
+              mover_state <= MOVER_DISTRIBUTE;
+            end else begin
+              mover_state <= MOVER_LOADED;
+            end
+          end
+        end
+        default: begin
+          mover_count <= mover_count + 5'd1;
+          if (mover_count == 5'd3) begin
+            mover_state <= MOVER_IDLE;
+            if (mover_job == JOB_W) begin
+              w_ready[mover_bank] <= 1'b1;
+            end else begin
+              p1_ready[mover_bank] <= 1'b1;
+            end
+          end
+        end
+      endcase
 
       // matched-filter results of the previous symbol
       if (match_post_busy) begin
@@ -2021,28 +2265,30 @@ module detect_sequencer
                 correlation_release <= 1'b1;
                 phase <= PHASE_FORWARD;
                 step <= STEP_LOAD;
-                field <= 1'b0;
+                part <= 2'd0;
                 symbol <= '0;
                 reader_active <= 1'b1;
-                reader_count <= '0;
-                chip_arrivals <= '0;
+                load_field <= 1'b0;
+                load_symbol <= '0;
+                load_ready <= 1'b0;
+                load_busy <= 1'b0;
+                q_hold <= '0;
               end
             end
           endcase
         end
 
+        // both fields interleaved: part 0 and 1 are the first product of
+        // field 0 and 1, part 2 and 3 the second
         PHASE_FORWARD: begin
           case (step)
             STEP_LOAD: begin
-              if (chip_arrivals == 5'd16) begin
-                post <= post + 10'd1;
-              end else begin
-                post <= '0;
-              end
-              if (chip_arrivals == 5'd16 && post == 10'd4) begin
-                reader_active <= 1'b0;
-                step <= STEP_LOOP;
+              if (load_ready && load_field == part[0] && load_symbol == symbol && (!sub_post_busy || symbol != 5'd0)) begin
+                load_ready <= 1'b0;
+                q_hold <= 3'd6;
+                loop_bank <= part[0];
                 count <= '0;
+                step <= STEP_LOOP;
                 if (symbol != 5'd0) begin
                   loop_busy <= 1'b1;
                   loop_kind <= LOOP_FORWARD_SUB;
@@ -2056,50 +2302,49 @@ module detect_sequencer
             end
             STEP_LOOP: begin
               count <= count + 10'd1;
-              if ((symbol == 5'd0 && count == 10'd2) || (symbol != 5'd0 && loop_end)) begin
-                step <= STEP_POST;
-                post <= 10'd1;
-              end
-            end
-            STEP_POST: begin
-              post <= post + 10'd1;
-              if (post == 10'd1) begin
-                clear_bank <= 2'b10;
-              end
-              if (post == 10'd23) begin
-                step <= STEP_SECOND;
-                loop_busy <= 1'b1;
-                loop_kind <= LOOP_FORWARD_INVERSE;
-                loop_down <= 1'b0;
-                loop_first <= '0;
-                loop_last <= 6'd31;
-                loop_x <= '0;
-                loop_g <= '0;
+              if ((symbol == 5'd0 && !part[1] && count == 10'd2) || ((symbol != 5'd0 || part[1]) && loop_end)) begin
+                sub_post_busy <= 1'b1;
+                sub_post <= 10'd1;
+                sub_post_second <= part[1];
+                sub_post_bank <= part[0];
+                sub_post_base <= region_base + (part[0] ? 11'(FIELD_CHIPS) : 11'd0) + 11'(16 * symbol);
+                part <= part + 2'd1;
+                if (part == 2'd0) begin
+                  step <= STEP_LOAD;
+                end else if (part != 2'd3) begin
+                  step <= STEP_SECOND;
+                end else if (symbol != 5'(SYMBOLS - 1)) begin
+                  symbol <= symbol + 5'd1;
+                  step <= STEP_LOAD;
+                end else begin
+                  step <= STEP_WAIT;
+                  post <= '0;
+                end
               end
             end
             STEP_SECOND: begin
-              if (loop_end) begin
-                step <= STEP_SECOND_POST;
-                post <= 10'd1;
-              end
+              loop_bank <= part[0];
+              count <= '0;
+              step <= STEP_LOOP;
+              loop_busy <= 1'b1;
+              loop_kind <= LOOP_FORWARD_INVERSE;
+              loop_down <= 1'b0;
+              loop_first <= '0;
+              loop_last <= 6'd31;
+              loop_x <= '0;
+              loop_g <= '0;
             end
             default: begin
-              post <= post + 10'd1;
-              if (post == 10'd1) begin
-                clear_bank <= 2'b01;
+              // the last z words reach the chip buffer before the back substitution reads them
+              if (!sub_post_busy && chip_queue_count == 3'd0) begin
+                post <= post + 10'd1;
               end
-              if (post == 10'd38) begin
+              if (post == 10'd4) begin
+                phase <= PHASE_BACK;
                 step <= STEP_LOAD;
-                post <= '0;
-                reader_active <= 1'b1;
-                reader_count <= '0;
-                chip_arrivals <= '0;
-                if (symbol != 5'(SYMBOLS - 1)) begin
-                  symbol <= symbol + 5'd1;
-                end else begin
-                  phase <= PHASE_BACK;
-                  clear_bank <= 2'b10;
-                end
+                part <= 2'd0;
+                w_ready <= '0;
+                p1_ready <= '0;
               end
             end
           endcase
@@ -2108,32 +2353,23 @@ module detect_sequencer
         PHASE_BACK: begin
           case (step)
             STEP_LOAD: begin
-              if (chip_arrivals == 5'd16 && vector_valid[1] == '1) begin
-                reader_active <= 1'b0;
+              if (!part[1] && symbol == 5'(SYMBOLS - 1)) begin
+                part <= part + 2'd1;
+              end else if (!part[1] && p1_ready[part[0]]) begin
+                p1_ready[part[0]] <= 1'b0;
+                loop_bank <= part[0];
                 step <= STEP_LOOP;
-                count <= '0;
-                if (symbol != 5'(SYMBOLS - 1)) begin
-                  loop_busy <= 1'b1;
-                  loop_kind <= LOOP_BACK_SUB;
-                  loop_first <= 6'd31;
-                  loop_last <= '0;
-                  loop_down <= 1'b1;
-                  loop_x <= 6'd31;
-                  loop_g <= '0;
-                end
-              end
-            end
-            STEP_LOOP: begin
-              count <= count + 10'd1;
-              if ((symbol == 5'(SYMBOLS - 1) && count == 10'd15) || (symbol != 5'(SYMBOLS - 1) && loop_end)) begin
-                step <= STEP_POST;
-                post <= 10'd1;
-              end
-            end
-            STEP_POST: begin
-              post <= post + 10'd1;
-              if (post == 10'd18) begin
-                step <= STEP_SECOND;
+                loop_busy <= 1'b1;
+                loop_kind <= LOOP_BACK_SUB;
+                loop_first <= 6'd31;
+                loop_last <= '0;
+                loop_down <= 1'b1;
+                loop_x <= 6'd31;
+                loop_g <= '0;
+              end else if (part[1] && w_ready[part[0]]) begin
+                w_ready[part[0]] <= 1'b0;
+                loop_bank <= part[0];
+                step <= STEP_LOOP;
                 loop_busy <= 1'b1;
                 loop_kind <= LOOP_BACK_INVERSE;
                 loop_first <= 6'd31;
@@ -2143,33 +2379,28 @@ module detect_sequencer
                 loop_g <= 2'd2;
               end
             end
-            STEP_SECOND: begin
+            STEP_LOOP: begin
               if (loop_end) begin
-                step <= STEP_SECOND_POST;
-                post <= 10'd1;
+                part <= part + 2'd1;
+                step <= STEP_LOAD;
+                if (part == 2'd3) begin
+                  if (symbol != 5'd0) begin
+                    symbol <= symbol - 5'd1;
+                  end else begin
+                    step <= STEP_WAIT;
+                    post <= '0;
+                  end
+                end
               end
             end
             default: begin
-              post <= post + 10'd1;
-              if (post == 10'd18) begin
+              if (mover_state == MOVER_IDLE && !job_valid[0] && chip_queue_count == 3'd0 && !out3_valid) begin
+                post <= post + 10'd1;
+              end
+              if (post == 10'd20) begin
+                phase <= PHASE_DRAIN;
+                reader_active <= 1'b1;
                 reader_count <= '0;
-                chip_arrivals <= '0;
-                if (symbol != 5'd0) begin
-                  symbol <= symbol - 5'd1;
-                  step <= STEP_LOAD;
-                  reader_active <= 1'b1;
-                  clear_bank <= 2'b10;
-                end else if (!field) begin
-                  field <= 1'b1;
-                  phase <= PHASE_FORWARD;
-                  step <= STEP_LOAD;
-                  post <= '0;
-                  reader_active <= 1'b1;
-                  clear_bank <= 2'b01;
-                end else begin
-                  phase <= PHASE_DRAIN;
-                  reader_active <= 1'b1;
-                end
               end
             end
           endcase
