@@ -508,47 +508,39 @@ module correlation_builder
 
   assign tag = read_tag[2];
 
+  // Each buffer has a clock gate of its own, which stands in for the hold
+  // multiplexer of its 1,024 flip-flops.
   for (genvar a = 0; a < 2; a++) begin : g_buffer
     buffer_action_t action;
+    logic           buffer_on;
+    logic           buffer_clk;
 
     assign action = a == 0 ? tag.action_0 : tag.action_1;
     assign buffer_word[a] = correlation_read_data[tag.tap_load ? tag.tap_source : 1'(a)];
+    assign buffer_on = tag.valid && action != ACTION_HOLD;
+
+    clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (buffer_on),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
 
     for (genvar slot = 0; slot < 32; slot++) begin : g_slot
-      logic [31:0] shifted_in;
-      logic [31:0] middle_in;
+      logic [31:0] next_entry;
 
       if (slot >= 30) begin : g_top
-        assign shifted_in = buffer_word[a][32 * (slot - 30) +: 32];
-      end else begin : g_shift
-        assign shifted_in = buffer[a][slot + 2];
-      end
-
-      if (slot == 14 || slot == 15) begin : g_middle
-        assign middle_in = buffer_word[a][32 * (slot - 14) +: 32];
+        assign next_entry = action == ACTION_TOP ? buffer_word[a][32 * (slot - 30) +: 32]
+                          : action == ACTION_WRAP ? buffer[a][(slot + 18) % 32] : buffer[a][(slot + 2) % 32];
+      end else if (slot == 14 || slot == 15) begin : g_middle
+        assign next_entry = action == ACTION_MIDDLE ? buffer_word[a][32 * (slot - 14) +: 32]
+                          : action == ACTION_WRAP ? buffer[a][(slot + 18) % 32] : buffer[a][slot + 2];
       end else begin : g_rotate
-        assign middle_in = buffer[a][(slot + 2) % 32];
+        assign next_entry = action == ACTION_WRAP ? buffer[a][(slot + 18) % 32] : buffer[a][(slot + 2) % 32];
       end
 
-      always_ff @(posedge datapath_clk) begin
-        if (tag.valid) begin
-          case (action)
-            ACTION_TOP: begin
-              buffer[a][slot] <= shifted_in;
-            end
-            ACTION_MIDDLE: begin
-              buffer[a][slot] <= middle_in;
-            end
-            ACTION_ROTATE: begin
-              buffer[a][slot] <= buffer[a][(slot + 2) % 32];
-            end
-            ACTION_WRAP: begin
-              buffer[a][slot] <= buffer[a][(slot + 18) % 32];
-            end
-            default: begin
-            end
-          endcase
-        end
+      always_ff @(posedge buffer_clk) begin
+        buffer[a][slot] <= next_entry;
       end
     end
   end
