@@ -633,13 +633,23 @@ module correlation_builder
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
-    if (b_valid_1) begin
-      for (int m = 0; m < 4; m++) begin
-        b_sum_re[m] <= (b_first_1 ? 20'sd0 : b_sum_re[m]) + 20'(b_term_re[m]);
-        b_sum_im[m] <= (b_first_1 ? 20'sd0 : b_sum_im[m]) + 20'(b_term_im[m]);
-      end
+  logic b_sum_clk;
+
+  clock_gate u_b_sum_gate (
+    .clk         (clk),
+    .enable      (b_valid_1),
+    .test_enable (scan_en),
+    .gated_clk   (b_sum_clk)
+  );
+
+  always_ff @(posedge b_sum_clk) begin
+    for (int m = 0; m < 4; m++) begin
+      b_sum_re[m] <= (b_first_1 ? 20'sd0 : b_sum_re[m]) + 20'(b_term_re[m]);
+      b_sum_im[m] <= (b_first_1 ? 20'sd0 : b_sum_im[m]) + 20'(b_term_im[m]);
     end
+  end
+
+  always_ff @(posedge datapath_clk) begin
     b_chip_2 <= b_chip_1;
     b_pair_2 <= b_pair_1;
   end
@@ -668,16 +678,23 @@ module correlation_builder
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
-    if (b_valid_2) begin
-      b_chip_3 <= b_chip_2;
-      b_pair_3 <= b_pair_2;
-      for (int m = 0; m < 4; m++) begin
-        if (code_mask[{b_pair_2, 1'(m % 2)}]) begin
-          b_value_3[m] <= {saturate_20(b_sum_im[m]), saturate_20(b_sum_re[m])};
-        end else begin
-          b_value_3[m] <= '0;
-        end
+  logic b_value_clk;
+
+  clock_gate u_b_value_gate (
+    .clk         (clk),
+    .enable      (b_valid_2),
+    .test_enable (scan_en),
+    .gated_clk   (b_value_clk)
+  );
+
+  always_ff @(posedge b_value_clk) begin
+    b_chip_3 <= b_chip_2;
+    b_pair_3 <= b_pair_2;
+    for (int m = 0; m < 4; m++) begin
+      if (code_mask[{b_pair_2, 1'(m % 2)}]) begin
+        b_value_3[m] <= {saturate_20(b_sum_im[m]), saturate_20(b_sum_re[m])};
+      end else begin
+        b_value_3[m] <= '0;
       end
     end
   end
@@ -840,15 +857,22 @@ module correlation_builder
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
-    if (unit_valid_1) begin
-      unit_matrix_3 <= unit_matrix_1;
-      unit_row_3 <= unit_row_1;
-      unit_column_3 <= unit_column_1;
-      for (int m = 0; m < 4; m++) begin
-        accumulator_re[m] <= (unit_first_1 ? 40'sd0 : accumulator_re[m]) + 40'(product_common[m]) + 40'(product_real[m]);
-        accumulator_im[m] <= (unit_first_1 ? 40'sd0 : accumulator_im[m]) + 40'(product_common[m]) + 40'(product_imag[m]);
-      end
+  logic accumulate_clk;
+
+  clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (unit_valid_1),
+    .test_enable (scan_en),
+    .gated_clk   (accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk) begin
+    unit_matrix_3 <= unit_matrix_1;
+    unit_row_3 <= unit_row_1;
+    unit_column_3 <= unit_column_1;
+    for (int m = 0; m < 4; m++) begin
+      accumulator_re[m] <= (unit_first_1 ? 40'sd0 : accumulator_re[m]) + 40'(product_common[m]) + 40'(product_real[m]);
+      accumulator_im[m] <= (unit_first_1 ? 40'sd0 : accumulator_im[m]) + 40'(product_common[m]) + 40'(product_imag[m]);
     end
   end
 
