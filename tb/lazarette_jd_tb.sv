@@ -109,6 +109,7 @@ module lazarette_jd_tb;
   endtask
 
   task automatic finish_run();
+    $display("%s ends after %0d clk cycles", test_name, cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -375,7 +376,8 @@ module lazarette_jd_tb;
   endtask
 
   task automatic wait_expected();
-    wait (expected_pending == 0);
+    while (expected_pending != 0)
+      @(posedge clk);
   endtask
 
   always @(negedge clk)
@@ -566,7 +568,8 @@ module lazarette_jd_tb;
   task automatic ring_frame(input logic [7:0] first, input logic [7:0] address, input logic [7:0] data,
                             output logic [7:0] returned, output logic [7:0] status);
     int start;
-    wait (!ring_lock);
+    while (ring_lock)
+      @(posedge ring_clk);
     ring_lock = 1'b1;
     @(posedge ring_clk);
     start = ring_sent + ring_queue.size();
@@ -574,7 +577,8 @@ module lazarette_jd_tb;
     ring_queue.push_back({1'b0, address});
     ring_queue.push_back({1'b0, data});
     ring_queue.push_back({1'b0, 8'h00});
-    wait (ring_seen >= start + 3);
+    while (ring_seen < start + 3)
+      @(posedge ring_clk);
     returned = ring_output[(start + 2) % 1024][7:0];
     status = ring_output[(start + 3) % 1024][7:0];
     ring_lock = 1'b0;

@@ -26,7 +26,8 @@
       for (int i = 0; i < count; i++)
         send_samples(i, first_slot + i);
       for (int i = 0; i < count; i++) begin
-        wait (smp_packets >= base + i + 1);
+        while (smp_packets < base + i + 1)
+          @(posedge clk);
         send_descriptor(i, first_slot + i);
       end
     join
@@ -56,10 +57,12 @@
         send_samples(i, slot[i]);
       begin
         for (int i = 0; i < 2; i++) begin
-          wait (smp_packets == base + i && smp_beat >= MIDAMBLE_END_BEAT);
+          while (!(smp_packets == base + i && smp_beat >= MIDAMBLE_END_BEAT))
+            @(posedge clk);
           send_descriptor(i, slot[i]);
         end
-        wait (smp_packets == base + 2 && smp_beat >= SAMPLE_BEATS - 1);
+        while (!(smp_packets == base + 2 && smp_beat >= SAMPLE_BEATS - 1))
+          @(posedge clk);
         wait_cycles(100 - DESCRIPTOR_BEATS - 2);
         send_descriptor(2, slot[2]);
       end
@@ -147,7 +150,8 @@
     fork
       run_slots(1, 50);
       begin
-        wait (llr_valid === 1'b1);
+        while (llr_valid !== 1'b1)
+          @(posedge clk);
         llr_hold_off = 1'b1;
         wait_cycles(3000);
         llr_hold_off = 1'b0;
@@ -241,13 +245,15 @@
   // Raw ring bytes, for cut frames and frames without gaps
   task automatic ring_bytes(input logic [8:0] entries [$]);
     int start;
-    wait (!ring_lock);
+    while (ring_lock)
+      @(posedge ring_clk);
     ring_lock = 1'b1;
     @(posedge ring_clk);
     start = ring_sent + ring_queue.size();
     foreach (entries[i])
       ring_queue.push_back(entries[i]);
-    wait (ring_seen >= start + entries.size() - 1);
+    while (ring_seen < start + entries.size() - 1)
+      @(posedge ring_clk);
     ring_lock = 1'b0;
   endtask
 
@@ -368,7 +374,8 @@
     fork
       send_samples(0, 90);
       begin
-        wait (smp_beat >= 101);
+        while (smp_beat < 101)
+          @(posedge clk);
         #1.3;
         fork
           core_reset(length);
@@ -397,7 +404,8 @@
     fork
       send_descriptor(1, 91);
       begin
-        wait (llr_packet_slot == 91 && llr_beat >= beat);
+        while (!(llr_packet_slot == 91 && llr_beat >= beat))
+          @(posedge clk);
         #1.3;
         core_reset(length);
       end
@@ -412,7 +420,8 @@
     fork
       send_descriptor(0, 93);
       begin
-        wait (dsc_beat >= 10);
+        while (dsc_beat < 10)
+          @(posedge clk);
         #1.3;
         fork
           core_reset(length);
@@ -479,7 +488,8 @@
     ring_queue.push_back({1'b0, 8'h00});
     #5.0;
     ring_reset_end();
-    wait (ring_seen >= start + 3);
+    while (ring_seen < start + 3)
+      @(posedge ring_clk);
     value = ring_output[(start + 2) % 1024][7:0];
     status = ring_output[(start + 3) % 1024][7:0];
     $display("read in the first ring cycle after the release: data %h, status %h", value, status);
@@ -507,7 +517,8 @@
   bit probe_pending = 1'b0;
 
   task automatic probe_enable(output bit enabled);
-    wait (!probe_pending);
+    while (probe_pending)
+      @(posedge clk);
     send_descriptor(0, 140);
     probe_pending = 1'b1;
     fork
@@ -536,7 +547,8 @@
       send_samples(0, 130);
       send_descriptor(0, 130);
       begin
-        wait (smp_beat >= 50);
+        while (smp_beat < 50)
+          @(posedge clk);
         #2.2;
         both_resets(length);
       end
@@ -599,7 +611,8 @@
         ring_queue.push_back({1'b0, REG_CONTROL});
         ring_queue.push_back({1'b0, 7'h00, enable});
         ring_queue.push_back({1'b0, 8'h00});
-        wait (ring_sent >= start + 4);
+        while (ring_sent < start + 4)
+          @(negedge ring_clk);
         wait_ring_cycles(offset + 1);
         #(0.37 + phase * clk_period / 3.0);
         core_reset(length);
@@ -627,7 +640,8 @@
       ring_queue.push_back({1'b0, REG_CONTROL});
       ring_queue.push_back({1'b0, 8'h01});
       ring_queue.push_back({1'b0, 8'h00});
-      wait (ring_sent >= start + 4);
+      while (ring_sent < start + 4)
+        @(negedge ring_clk);
       wait_ring_cycles(offset);
       @(negedge ring_clk);
       #(1.1 + offset * 0.7);
