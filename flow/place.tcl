@@ -24,6 +24,8 @@ foreach inst [$block getInsts] {
         dict lappend unit_cells lane_[expr {$generated ne "" ? $generated : $plain}] $inst
     } elseif {[regexp {^(u_pivot_unit|u_detect_sequencer|u_correlation_builder|u_bias_removal|u_llr_demapper|u_register_ring)[./]} $name -> unit]} {
         dict lappend unit_cells $unit $inst
+    } elseif {[regexp {^(u_(?:chip|corr|factor)_mem_\d+)[./]} $name -> wrapper] && ![[$inst getMaster] isBlock]} {
+        dict lappend unit_cells $wrapper $inst
     }
 }
 
@@ -83,6 +85,65 @@ set east_edge [expr {[band east_strip_x] - $core_y + $core_x}]
 fence front_end [list [list $west_edge [expr {[band front_end_y] + $pin_strip}] $east_edge [expr {[band correlation_y] - $pin_strip}]]] {u_correlation_builder}
 fence east_strip [list [list $east_edge $core_y $core_right [ord::dbu_to_microns [$core yMax]]]] {u_bias_removal u_llr_demapper}
 
+# Memory read capture
+# The macro's clock-to-output leaves about 0.05 ns of the cycle at the slow
+# corner, so each wrapper's capture registers go into the strip along its
+# macro's pin edge, which the regions above leave open.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp {^(u_(?:chip|corr|factor)_mem_\d+)[./]} [$inst getName] -> wrapper]} continue
+    set box [$inst getBBox]
+    set pin [[$inst findITerm {A_DOUT[0]}] getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }] x1 y1 x2 y2
+    set pin_y [ord::dbu_to_microns [$pin yMin]]
+    set pin_x [ord::dbu_to_microns [$pin xMin]]
+    if {$pin_x > $x2 - 1.0} {
+        set strip [list $x2 $y1 [expr {$x2 + $pin_strip}] $y2]
+    } elseif {$pin_y > $y2 - 1.0} {
+        set strip [list $x1 $y2 $x2 [expr {$y2 + $pin_strip}]]
+    } else {
+        set strip [list $x1 [expr {$y1 - $pin_strip}] $x2 $y1]
+    }
+    fence $wrapper [list $strip] [list $wrapper]
+}
+
+# Each register that a macro output drives directly stands in front of that
+# pin, just outside the halo, and is held there while the rest is placed, so
+# that placement puts no buffer into the read path. Legalization later shifts
+# it by a few sites.
+set halo [expr {[band macro_halo] - $core_y}]
+set moved 0
+set captured {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set loads [lmap load [[$iterm getNet] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+        if {[llength $loads] != 1} continue
+        set register [[lindex $loads 0] getInst]
+        if {![[$register getMaster] isSequential] || [[lindex $loads 0] getMTerm] ne [[$register getMaster] findMTerm D]} continue
+        set pin [$iterm getBBox]
+        set width [[$register getMaster] getWidth]
+        set height [[$register getMaster] getHeight]
+        set gap [ord::microns_to_dbu $halo]
+        if {[$pin xMax] >= [$box xMax]} {
+            set x [expr {[$box xMax] + $gap}]
+            set y [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
+        } elseif {[$pin yMax] >= [$box yMax]} {
+            set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+            set y [expr {[$box yMax] + $gap}]
+        } else {
+            set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+            set y [expr {[$box yMin] - $gap - $height}]
+        }
+        $register setLocation $x $y
+        $register setPlacementStatus FIRM
+        lappend captured $register
+        incr moved
+    }
+}
+puts "Read capture: $moved registers placed in front of their macro pins"
+
 # Placement
 # The regions guide this first placement only. They are dropped afterwards, so
 # that repair and clock buffers can stand next to the cells they serve.
@@ -92,5 +153,6 @@ foreach region [$block getRegions] {
     foreach group [$region getGroups] { odb::dbGroup_destroy $group }
     odb::dbRegion_destroy $region
 }
+foreach register $captured { $register setPlacementStatus PLACED }
 
 write_stage 4_place
