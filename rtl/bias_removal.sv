@@ -176,19 +176,38 @@ module bias_removal (
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
-    if (gram_valid_3) begin
-      scale[gram_channel_3] <= denominator;
+  // Each channel's entry takes the denominator as G arrives and beta from
+  // the divider, through a clock gate of its own.
+  logic        scale_write;
+  logic [4:0]  scale_index;
+  logic [14:0] scale_input;
+
+  assign scale_write = gram_valid_3 || (divider_busy && divide_step == 5'd17);
+  assign scale_index = gram_valid_3 ? gram_channel_3 : divide_channel;
+  assign scale_input = gram_valid_3 ? denominator : quotient[15] ? 15'h7FFF : quotient[14:0];
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_scale
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (scale_write && scale_index == 5'(channel)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      scale[channel] <= scale_input;
     end
+  end
+
+  always_ff @(posedge datapath_clk) begin
     if (divider_busy) begin
       case (divide_step)
         5'd0: begin
           divisor <= scale[divide_channel];
           remainder <= 15'd1024;
           quotient <= '0;
-        end
-        5'd17: begin
-          scale[divide_channel] <= quotient[15] ? 15'h7FFF : quotient[14:0];
         end
         default: begin
           if (doubled >= {1'b0, divisor}) begin
@@ -275,11 +294,21 @@ module bias_removal (
   assign queue_count_next = queue_count + 4'(stage_valid[2]) - 4'(pop);
   assign scale_busy = stage_valid[0] || stage_valid[1] || stage_valid[2];
 
-  always_ff @(posedge datapath_clk) begin
-    if (stage_valid[2]) begin
-      queue_data[queue_tail] <= scaled;
-      queue_channel[queue_tail] <= stage_channel[2];
-      queue_last[queue_tail] <= stage_last[2];
+  // one clock gate an entry in place of the entries' load multiplexers
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (stage_valid[2] && queue_tail == 3'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_data[entry] <= scaled;
+      queue_channel[entry] <= stage_channel[2];
+      queue_last[entry] <= stage_last[2];
     end
   end
 

@@ -256,10 +256,20 @@ module llr_demapper (
   assign pop = queue_count != 4'd0 && (!llr_valid || llr_ready);
   assign queue_count_next = queue_count + 4'(push) - 4'(pop);
 
-  always_ff @(posedge datapath_clk) begin
-    if (push) begin
-      queue_data[queue_tail] <= push_data;
-      queue_last[queue_tail] <= push_last;
+  // one clock gate an entry in place of the entries' load multiplexers
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && queue_tail == 3'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_data[entry] <= push_data;
+      queue_last[entry] <= push_last;
     end
   end
 
