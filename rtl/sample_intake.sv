@@ -10,6 +10,7 @@ module sample_intake
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        config_valid,
 
@@ -70,10 +71,20 @@ module sample_intake
   assign head_valid = count != 3'd0;
   assign count_next = count + 3'(port_valid) - 3'(pop);
 
-  always_ff @(posedge clk) begin
-    if (port_valid) begin
-      fifo_data[write_pointer] <= port_data;
-      fifo_last[write_pointer] <= port_last;
+  // one clock gate an entry in place of the entries' load multiplexers
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (port_valid && write_pointer == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_data[entry] <= port_data;
+      fifo_last[entry] <= port_last;
     end
   end
 
@@ -234,10 +245,17 @@ module sample_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_chip) begin
-      chip_write_data <= head_data;
-    end
+  logic write_data_clk;
+
+  clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (write_chip),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    chip_write_data <= head_data;
   end
 
   // queue of complete slots

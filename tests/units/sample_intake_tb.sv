@@ -6,6 +6,7 @@ module sample_intake_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        enable = 1'b1;
   logic        config_valid = 1'b0;
   logic [63:0] smp_data = '0;

@@ -15,7 +15,7 @@ UNIT_VERILATOR := verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fata
 
 sram_512x64_SOURCES := rtl/sram_512x64.sv $(SRAM_MODEL)
 clock_gate_SOURCES := rtl/clock_gate.sv $(CELL_MODEL)
-sample_intake_SOURCES := rtl/lazarette_jd_pkg.sv rtl/sample_intake.sv
+sample_intake_SOURCES := rtl/lazarette_jd_pkg.sv rtl/clock_gate.sv rtl/sample_intake.sv $(CELL_MODEL)
 register_ring_SOURCES := rtl/lazarette_jd_pkg.sv rtl/sync_2ff.sv rtl/register_ring.sv
 correlation_builder_SOURCES := rtl/lazarette_jd_pkg.sv rtl/clock_gate.sv rtl/sram_512x64.sv \
                                rtl/correlation_builder.sv $(CELL_MODEL) $(SRAM_MODEL)
