@@ -612,10 +612,10 @@ module detect_sequencer
 
     // matched filter: y of the previous symbol goes to the chip buffer
     if (match_post_busy) begin
-      if (match_post >= 10'd4 && match_post <= 10'd6) begin
+      if (match_post >= 10'd3 && match_post <= 10'd5) begin
         issue.transfer = 1'b1;
-        issue.transfer_acc = 2'(match_post - 10'd4);
-        issue.transfer_group = 2'(match_post - 10'd4);
+        issue.transfer_acc = 2'(match_post - 10'd3);
+        issue.transfer_group = 2'(match_post - 10'd3);
         issue.transfer_shift = shift + 5'd2;
         issue.transfer_target = TARGET_VECTOR;
         issue.transfer_bank = 1'b0;
@@ -634,58 +634,60 @@ module detect_sequencer
     if (step == STEP_POST) begin
       case (phase)
         PHASE_CHOLESKY: begin
-          if (post == 10'd4) begin
+          if (post == 10'd3) begin
             issue.pivot = 1'b1;
             issue.pivot_row = column;
           end
-          if (post >= 10'd4 && post <= 10'd6) begin
+          if (post >= 10'd3 && post <= 10'd5) begin
             issue.transfer = 1'b1;
-            issue.transfer_acc = 2'(post - 10'd4);
-            issue.transfer_group = 2'(post - 10'd4);
+            issue.transfer_acc = 2'(post - 10'd3);
+            issue.transfer_group = 2'(post - 10'd3);
             issue.transfer_shift = 5'd14;
-            issue.transfer_target = TARGET_HOLD;
+            issue.transfer_target = TARGET_VECTOR;
+            issue.transfer_bank = 1'b0;
           end
-          if (post >= 10'd12 && post <= 10'd14) begin
+          if (post >= 10'd11 && post <= 10'd13) begin
             issue.mac = 1'b1;
-            issue.own = OWN_HOLD;
+            issue.own = OWN_VECTOR;
+            issue.bank = 1'b0;
             issue.other = OTHER_PIVOT;
-            issue.group = 2'(post - 10'd12);
-            issue.acc = 2'd3;
+            issue.group = 2'(post - 10'd11);
+            issue.acc = 2'(post - 10'd11);
             issue.start = 1'b1;
           end
-          if (post >= 10'd16 && post <= 10'd18) begin
+          if (post >= 10'd14 && post <= 10'd16) begin
             issue.transfer = 1'b1;
-            issue.transfer_acc = 2'd3;
-            issue.transfer_group = 2'(post - 10'd16);
+            issue.transfer_acc = 2'(post - 10'd14);
+            issue.transfer_group = 2'(post - 10'd14);
             issue.transfer_shift = 5'd10;
             issue.transfer_target = TARGET_WRITE;
             issue.transfer_row_low = 6'(column);
           end
-          if (post >= 10'd19 && post <= 10'd21) begin
+          if (post >= 10'd17 && post <= 10'd19) begin
             issue_access.write = 1'b1;
-            issue_access.address = base_lower + 9'(6'(post - 10'd19) << 5) + 9'(column);
+            issue_access.address = base_lower + 9'(6'(post - 10'd17) << 5) + 9'(column);
             issue_access.slots = '1;
           end
         end
         PHASE_OFF: begin
-          if (post >= 10'd4 && post <= 10'd6) begin
+          if (post >= 10'd3 && post <= 10'd5) begin
             issue.transfer = 1'b1;
-            issue.transfer_acc = 2'(post - 10'd4);
-            issue.transfer_group = 2'(post - 10'd4);
+            issue.transfer_acc = 2'(post - 10'd3);
+            issue.transfer_group = 2'(post - 10'd3);
             issue.transfer_shift = 5'd9;
             issue.transfer_target = TARGET_WRITE;
           end
-          if (post >= 10'd7 && post <= 10'd9) begin
+          if (post >= 10'd6 && post <= 10'd8) begin
             issue_access.write = 1'b1;
-            issue_access.address = (block == 2'd0 ? BASE_L10 : BASE_L21) + 9'(6'(post - 10'd7) << 5) + 9'(column);
+            issue_access.address = (block == 2'd0 ? BASE_L10 : BASE_L21) + 9'(6'(post - 10'd6) << 5) + 9'(column);
             issue_access.slots = '1;
           end
         end
         PHASE_BIAS: begin
-          if (post >= 10'd4 && post <= 10'd6) begin
+          if (post >= 10'd3 && post <= 10'd5) begin
             issue.transfer = 1'b1;
-            issue.transfer_acc = 2'(post - 10'd4);
-            issue.transfer_group = 2'(post - 10'd4);
+            issue.transfer_acc = 2'(post - 10'd3);
+            issue.transfer_group = 2'(post - 10'd3);
             issue.transfer_shift = 5'd14;
             issue.transfer_target = TARGET_VECTOR;
             issue.transfer_bank = 1'b0;
@@ -708,10 +710,10 @@ module detect_sequencer
     if (step == STEP_SECOND_POST) begin
       case (phase)
         PHASE_BIAS: begin
-          if (post >= 10'd4 && post <= 10'd6) begin
+          if (post >= 10'd3 && post <= 10'd5) begin
             issue.transfer = 1'b1;
-            issue.transfer_acc = 2'(post - 10'd4);
-            issue.transfer_group = 2'(post - 10'd4);
+            issue.transfer_acc = 2'(post - 10'd3);
+            issue.transfer_group = 2'(post - 10'd3);
             issue.transfer_shift = 5'd9;
             issue.transfer_target = TARGET_VECTOR;
             issue.transfer_bank = 1'b1;
@@ -745,10 +747,10 @@ module detect_sequencer
 
     // substitution: y, w and z of the previous product
     if (sub_post_busy) begin
-      if (sub_post >= 10'd4 && sub_post <= 10'd6) begin
+      if (sub_post >= 10'd3 && sub_post <= 10'd5) begin
         issue.transfer = 1'b1;
-        issue.transfer_acc = 2'(sub_post - 10'd4);
-        issue.transfer_group = 2'(sub_post - 10'd4);
+        issue.transfer_acc = 2'(sub_post - 10'd3);
+        issue.transfer_group = 2'(sub_post - 10'd3);
         issue.transfer_shift = sub_post_second ? 5'd9 : 5'd14;
         issue.transfer_target = TARGET_VECTOR;
         issue.transfer_bank = sub_post_bank;
@@ -979,11 +981,40 @@ module detect_sequencer
     issued_broadcast_bank <= issue_broadcast_bank;
     issued_broadcast_index <= issue_broadcast_index;
     if (issued_broadcast) begin
-      broadcast <= vector_bank[issued_broadcast_bank][issued_broadcast_index];
+      broadcast <= entry_read;
     end
   end
 
   assign access_command = issued_access;
+
+  // two read ports on the vector banks: one entry for the broadcast or the
+  // back substitution's z, one pair for the moves into the lanes
+  logic        entry_bank;
+  logic [4:0]  entry_index;
+  logic [31:0] entry_read;
+  logic        pair_bank;
+  logic [3:0]  pair_index;
+  logic [63:0] pair_read;
+
+  always_comb begin
+    if (phase == PHASE_BACK) begin
+      entry_bank = sum_bank;
+      entry_index = sum_index;
+    end else begin
+      entry_bank = issued_broadcast_bank;
+      entry_index = issued_broadcast_index;
+    end
+    if (phase == PHASE_CHOLESKY) begin
+      pair_bank = 1'b1;
+      pair_index = count[4:1];
+    end else begin
+      pair_bank = mover_bank;
+      pair_index = mover_count[3:0];
+    end
+  end
+
+  assign entry_read = vector_bank[entry_bank][entry_index];
+  assign pair_read = {vector_bank[pair_bank][{pair_index, 1'b1}], vector_bank[pair_bank][{pair_index, 1'b0}]};
 
   // collected words, six cycles after the command
   localparam int COLLECT_DELAY = 6;
@@ -1034,8 +1065,8 @@ module detect_sequencer
   assign collect_index = collect_tag_index[COLLECT_DELAY - 1];
   assign collect_address = collect_tag_address[COLLECT_DELAY - 1];
 
-  // partial sums, eleven cycles after the command
-  localparam int SUM_DELAY = 11;
+  // partial sums, ten cycles after the command
+  localparam int SUM_DELAY = 10;
 
   logic       sum_tag_valid [SUM_DELAY];
   logic       sum_tag_bank [SUM_DELAY];
@@ -1100,7 +1131,7 @@ module detect_sequencer
   logic signed [39:0] hub_next_imag;
   logic [31:0]        hub_init;
 
-  assign hub_init = vector_bank[sum_bank][sum_index];
+  assign hub_init = entry_read;
 
   always_comb begin
     if (!sum_first) begin
@@ -1257,24 +1288,55 @@ module detect_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // two write ports: a collected word or a chip word (one or two entries),
+  // and one result of the partial-sum path
+  logic        write_one;
+  logic        write_two;
+  logic        write_bank;
+  logic [4:0]  write_index;
+  logic [63:0] write_word;
+
+  always_comb begin
+    write_one = 1'b0;
+    write_two = 1'b0;
+    write_bank = collect_bank;
+    write_index = collect_index;
+    write_word = collect_word;
     if (collect_arrive && collect_route != ROUTE_CHIP) begin
-      vector_bank[collect_bank][collect_index] <= collect_word[31:0];
-      if (collect_route != ROUTE_X_ENTRY) begin
-        vector_bank[collect_bank][collect_index + 5'd1] <= collect_word[63:32];
-      end
+      write_one = 1'b1;
+      write_two = (collect_route != ROUTE_X_ENTRY);
     end
     if (chip_tag_valid[3] && chip_tag_route[3] == ROUTE_X_ENTRY) begin
-      vector_bank[0][chip_tag_index[3]] <= chip_tag_half[3] ? chip_data[63:32] : chip_data[31:0];
+      write_one = 1'b1;
+      write_bank = 1'b0;
+      write_index = chip_tag_index[3];
+      write_word = {32'd0, chip_tag_half[3] ? chip_data[63:32] : chip_data[31:0]};
     end
     if (chip_tag_valid[3] && chip_tag_route[3] == ROUTE_X_PAIR) begin
-      vector_bank[chip_tag_bank[3]][chip_tag_index[3]] <= chip_data[31:0];
-      vector_bank[chip_tag_bank[3]][chip_tag_index[3] + 5'd1] <= chip_data[63:32];
+      write_one = 1'b1;
+      write_two = 1'b1;
+      write_bank = chip_tag_bank[3];
+      write_index = chip_tag_index[3];
+      write_word = chip_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_one) begin
+      vector_bank[write_bank][write_index] <= write_word[31:0];
+    end
+    if (write_two) begin
+      vector_bank[write_bank][write_index + 5'd1] <= write_word[63:32];
     end
     if (out3_valid) begin
       vector_bank[out3_bank][out3_index] <= out_value;
     end
   end
+
+  // the collection and the chip reads never fill the banks in the same cycle
+  one_writer : assert property (@(posedge clk) disable iff (!rst_n)
+    !(collect_arrive && collect_route != ROUTE_CHIP && chip_tag_valid[3]
+      && (chip_tag_route[3] == ROUTE_X_ENTRY || chip_tag_route[3] == ROUTE_X_PAIR)));
 
   // chip writes: collected y and z pairs, and d pairs once the odd entry is in
   always_comb begin
@@ -1286,8 +1348,17 @@ module detect_sequencer
     end
     if (out3_valid && out3_kind == OUT_D && out3_index[0] == 1'b0) begin
       chip_queue_push = 1'b1;
-      chip_queue_push_data = {vector_bank[out3_bank][out3_index + 5'd1], out_value};
+      chip_queue_push_data = {odd_value, out_value};
       chip_queue_push_address = region_base + (out3_bank ? 11'(FIELD_CHIPS) : 11'd0) + 11'(16 * out3_symbol) + 11'(out3_index[4:1]);
+    end
+  end
+
+  // d of the odd channel comes just before the even one
+  logic [31:0] odd_value;
+
+  always_ff @(posedge clk) begin
+    if (out3_valid && out3_index[0]) begin
+      odd_value <= out_value;
     end
   end
 
@@ -1406,7 +1477,7 @@ module detect_sequencer
       distribution_next.target = TARGET_WRITE;
       distribution_next.row_low = 5'(column_slot);
       distribution_next.data = {32'd0, (count[5:0] == 6'(column)) ? {16'd0, 16'((column_reciprocal + 16'd1) >> 1)}
-                                                                  : vector_bank[1][count[4:0]]};
+                                                                  : (count[0] ? pair_read[63:32] : pair_read[31:0])};
       pending_push = 1'b1;
       pending_push_address = base_lower + 9'(32 * column_group) + 9'(count);
       pending_push_slot = column_slot;
@@ -1428,7 +1499,7 @@ module detect_sequencer
       distribution_next.bank = mover_bank;
       distribution_next.row_low = {mover_count[3:0], 1'b0};
       distribution_next.row_high = {mover_count[3:0], 1'b1};
-      distribution_next.data = {vector_bank[mover_bank][{mover_count[3:0], 1'b1}], vector_bank[mover_bank][{mover_count[3:0], 1'b0}]};
+      distribution_next.data = pair_read;
     end
   end
 
@@ -2040,7 +2111,7 @@ module detect_sequencer
                   q_done <= 1'b0;
                 end
               end
-              if (post == 10'd22) begin
+              if (post == 10'd20) begin
                 if (column != 5'd0) begin
                   step <= STEP_SUM;
                   loop_busy <= 1'b1;
@@ -2168,7 +2239,7 @@ module detect_sequencer
             end
             default: begin
               post <= post + 10'd1;
-              if (post == 10'd10) begin
+              if (post == 10'd9) begin
                 if (column != 5'd31) begin
                   index <= index + 6'd1;
                   step <= STEP_FETCH;

@@ -3,16 +3,12 @@
 package detector_pkg;
 
   // pipeline offsets from the cycle a command leaves the sequencer
-  parameter int READ_LATENCY = 3;
-  parameter int OPERAND_STAGE = 3;
-  parameter int ACCUMULATE_STAGE = 6;
   parameter int OWN_DELAY = 6;
 
   // own operand
   parameter logic [1:0] OWN_FACTOR = 2'd0;
   parameter logic [1:0] OWN_DELAYED = 2'd1;
-  parameter logic [1:0] OWN_HOLD = 2'd2;
-  parameter logic [1:0] OWN_VECTOR = 2'd3;
+  parameter logic [1:0] OWN_VECTOR = 2'd2;
 
   // second operand
   parameter logic [1:0] OTHER_BROADCAST = 2'd0;
@@ -21,7 +17,6 @@ package detector_pkg;
   parameter logic [1:0] OTHER_SELF = 2'd3;
 
   // transfer and distribution targets
-  parameter logic [1:0] TARGET_HOLD = 2'd0;
   parameter logic [1:0] TARGET_VECTOR = 2'd1;
   parameter logic [1:0] TARGET_WRITE = 2'd2;
   parameter logic [1:0] TARGET_INIT = 2'd3;
@@ -38,7 +33,7 @@ package detector_pkg;
     // collection of the factor read, in cycle 3
     logic        collect_read;
     logic [3:0]  collect_slot;
-    // multiply-accumulate, operands in cycle 3, accumulate in cycle 6
+    // multiply-accumulate, operands in cycle 3, accumulate in cycle 5
     logic        mac;
     logic [1:0]  own;
     logic [1:0]  other;
@@ -56,7 +51,7 @@ package detector_pkg;
     logic        plain;
     logic        latch;
     logic [4:0]  latch_row;
-    // accumulator transfer, pivot launch and collection, in cycle 6
+    // accumulator transfer, pivot launch and collection, in cycle 3
     logic        transfer;
     logic [1:0]  transfer_acc;
     logic [4:0]  transfer_shift;

@@ -68,12 +68,11 @@ module mac_lane
     return shifted[15:0];
   endfunction
 
-  logic [31:0] hold [3];
   logic [31:0] vector [2][3];
   logic [31:0] init_value [3];
   logic [15:0] pivot_reciprocal;
   logic [31:0] delayed [OWN_DELAY];
-  logic [79:0] accumulator [4];
+  logic [79:0] accumulator [3];
 
   // delayed copy of the factor read
   always_ff @(posedge clk) begin
@@ -96,7 +95,6 @@ module mac_lane
     case (command.own)
       OWN_FACTOR: own_value = read_data;
       OWN_DELAYED: own_value = delayed[OWN_DELAY - 1];
-      OWN_HOLD: own_value = hold[command.group];
       default: own_value = vector[command.bank][command.group];
     endcase
     case (command.other)
@@ -207,51 +205,31 @@ module mac_lane
     endcase
   end
 
-  logic               term_valid;
-  logic               term_sum;
-  logic               term_start;
-  logic               term_init;
-  logic [1:0]         term_acc;
-  logic [1:0]         term_group;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      term_valid <= 1'b0;
-    end else begin
-      term_valid <= product_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    term_sum <= product_sum;
-    term_start <= product_start;
-    term_init <= product_init;
-    term_acc <= product_acc;
-    term_group <= product_group;
+  always_comb begin
     if (product_plain) begin
-      term_real <= '0;
-      term_imag <= '0;
+      term_real = '0;
+      term_imag = '0;
     end else if (product_subtract) begin
-      term_real <= -combined_real;
-      term_imag <= -combined_imag;
+      term_real = -combined_real;
+      term_imag = -combined_imag;
     end else begin
-      term_real <= combined_real;
-      term_imag <= combined_imag;
+      term_real = combined_real;
+      term_imag = combined_imag;
     end
   end
 
-  // accumulate, cycle 6
+  // accumulate, cycle 5
   logic signed [39:0] base_real;
   logic signed [39:0] base_imag;
   logic [31:0]        init_entry;
 
-  assign init_entry = init_value[term_group];
+  assign init_entry = init_value[product_group];
 
   always_comb begin
-    if (!term_start) begin
-      base_real = accumulator[term_acc][39:0];
-      base_imag = accumulator[term_acc][79:40];
-    end else if (term_init) begin
+    if (!product_start) begin
+      base_real = accumulator[product_acc][39:0];
+      base_imag = accumulator[product_acc][79:40];
+    end else if (product_init) begin
       base_real = 40'(signed'(init_entry[15:0])) <<< 14;
       base_imag = 40'(signed'(init_entry[31:16])) <<< 14;
     end else begin
@@ -261,8 +239,8 @@ module mac_lane
   end
 
   always_ff @(posedge clk) begin
-    if (term_valid && !term_sum) begin
-      accumulator[term_acc] <= {base_imag + 40'(term_imag), base_real + 40'(term_real)};
+    if (product_valid && !product_sum) begin
+      accumulator[product_acc] <= {base_imag + 40'(term_imag), base_real + 40'(term_real)};
     end
   end
 
@@ -271,7 +249,7 @@ module mac_lane
     if (!rst_n) begin
       sum_real <= '0;
       sum_imag <= '0;
-    end else if (term_valid && term_sum) begin
+    end else if (product_valid && product_sum) begin
       sum_real <= term_real;
       sum_imag <= term_imag;
     end else begin
@@ -311,10 +289,6 @@ module mac_lane
   assign entry_high = distribution.data[63:32];
 
   always_ff @(posedge clk) begin
-    if (command.transfer && command.transfer_target == TARGET_HOLD) begin
-      hold[command.transfer_group] <= transfer_value;
-    end
-
     if (command.transfer && command.transfer_target == TARGET_VECTOR) begin
       vector[command.transfer_bank][command.transfer_group] <= transfer_value;
     end

@@ -181,21 +181,6 @@ module core_tb;
     last_field <= dut.u_detect_sequencer.field;
   end
 
-  always @(posedge clk) begin
-    if (dut.u_detect_sequencer.phase == 5'd11 && dut.u_detect_sequencer.symbol == 0
-        && (dut.u_lane_array.g_lane[1].u_lane.distribution.valid != 0 || dut.u_lane_array.g_lane[1].u_lane.command.transfer
-            || dut.u_lane_array.g_lane[1].u_lane.term_valid))
-      $display("%0d lane1 f%0d dist %b tgt %0d rows %0d %0d data %h | q0 %h | xfer %b acc %0d sh %0d val %h | term %b start %b init %b acc0 %0d",
-        cycle, dut.u_detect_sequencer.field, dut.u_lane_array.g_lane[1].u_lane.distribution.valid,
-        dut.u_lane_array.g_lane[1].u_lane.distribution.target, dut.u_lane_array.g_lane[1].u_lane.distribution.row_low,
-        dut.u_lane_array.g_lane[1].u_lane.distribution.row_high, dut.u_lane_array.g_lane[1].u_lane.distribution.data,
-        dut.u_lane_array.g_lane[1].u_lane.init_value[0], dut.u_lane_array.g_lane[1].u_lane.command.transfer,
-        dut.u_lane_array.g_lane[1].u_lane.command.transfer_acc, dut.u_lane_array.g_lane[1].u_lane.command.transfer_shift,
-        dut.u_lane_array.g_lane[1].u_lane.transfer_value, dut.u_lane_array.g_lane[1].u_lane.term_valid,
-        dut.u_lane_array.g_lane[1].u_lane.term_start, dut.u_lane_array.g_lane[1].u_lane.term_init,
-        $signed(dut.u_lane_array.g_lane[1].u_lane.accumulator[0][39:0]));
-  end
-
   // step trace
   logic [3:0] last_step = '0;
   logic [5:0] last_index = '0;
