@@ -216,6 +216,17 @@
     send_samples(1, 191);
     wait_expected();
     check_core_registers(1'b0);
+
+    // ERROR_COUNT saturates: 130 one-beat packets on each stream
+    stage = "framing: error count saturation";
+    fork
+      for (int i = 0; i < 130; i++)
+        send_samples(0, 192, FRAMING_EARLY, 0);
+      for (int i = 0; i < 130; i++)
+        send_descriptor(0, 192, FRAMING_EARLY, 0);
+    join
+    errors_counted = 255;
+    check_core_registers(1'b0);
   endtask
 
   // Every descriptor is offered as soon as the previous one is taken, so
