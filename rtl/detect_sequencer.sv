@@ -172,7 +172,8 @@ module detect_sequencer
     ROUTE_X_CHIP,
     ROUTE_X_C0,
     ROUTE_INIT,
-    ROUTE_ESTIMATE
+    ROUTE_ESTIMATE,
+    ROUTE_BROADCAST
   } route_t;
 
   // ------------------------------------------------------------ slot state
@@ -415,9 +416,7 @@ module detect_sequencer
             issue.collect_read = 1'b1;
             issue.collect_slot = column_slot;
             issue_collect = 1'b1;
-            issue_collect_route = ROUTE_X_ENTRY;
-            issue_collect_bank = (x_for_access >= above_count);
-            issue_collect_index = (x_for_access >= above_count) ? 5'(x_for_access - above_count) : 5'(x_for_access);
+            issue_collect_route = ROUTE_BROADCAST;
           end
         end
         LOOP_LAMBDA: begin
@@ -488,9 +487,6 @@ module detect_sequencer
           issue.conj_other = 1'b1;
           issue.subtract = 1'b1;
           issue.row_low = 6'(column);
-          issue_broadcast = 1'b1;
-          issue_broadcast_bank = (x_for_compute >= above_count);
-          issue_broadcast_index = (x_for_compute >= above_count) ? 5'(x_for_compute - above_count) : 5'(x_for_compute);
           if (x_for_compute >= above_count && g_for_compute == column_group) begin
             issue.latch = 1'b1;
             issue.latch_row = 5'(x_for_compute - above_count);
@@ -951,6 +947,15 @@ module detect_sequencer
 
   // ------------------------------------------------------------ vector banks and broadcast
 
+  localparam int COLLECT_DELAY = 6;
+
+  logic        collect_tag_valid [COLLECT_DELAY];
+  route_t      collect_tag_route [COLLECT_DELAY];
+  logic        collect_tag_bank [COLLECT_DELAY];
+  logic [4:0]  collect_tag_index [COLLECT_DELAY];
+  logic [10:0] collect_tag_address [COLLECT_DELAY];
+  logic [63:0] collect_word;
+
   factor_access_t issued_access;
   lane_command_t issued;
   lane_command_t compute_middle;
@@ -980,7 +985,11 @@ module detect_sequencer
   always_ff @(posedge clk) begin
     issued_broadcast_bank <= issue_broadcast_bank;
     issued_broadcast_index <= issue_broadcast_index;
-    if (issued_broadcast) begin
+    // A row element of the Cholesky goes from the collection straight to the
+    // broadcast, four cycles after its read, which is the lanes' own delay.
+    if (collect_tag_valid[COLLECT_DELAY - 2] && collect_tag_route[COLLECT_DELAY - 2] == ROUTE_BROADCAST) begin
+      broadcast <= collect_data[31:0];
+    end else if (issued_broadcast) begin
       broadcast <= entry_read;
     end
   end
@@ -1017,14 +1026,6 @@ module detect_sequencer
   assign pair_read = {vector_bank[pair_bank][{pair_index, 1'b1}], vector_bank[pair_bank][{pair_index, 1'b0}]};
 
   // collected words, six cycles after the command
-  localparam int COLLECT_DELAY = 6;
-
-  logic        collect_tag_valid [COLLECT_DELAY];
-  route_t      collect_tag_route [COLLECT_DELAY];
-  logic        collect_tag_bank [COLLECT_DELAY];
-  logic [4:0]  collect_tag_index [COLLECT_DELAY];
-  logic [10:0] collect_tag_address [COLLECT_DELAY];
-  logic [63:0] collect_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1065,8 +1066,8 @@ module detect_sequencer
   assign collect_index = collect_tag_index[COLLECT_DELAY - 1];
   assign collect_address = collect_tag_address[COLLECT_DELAY - 1];
 
-  // partial sums, ten cycles after the command
-  localparam int SUM_DELAY = 10;
+  // partial sums, nine cycles after the command
+  localparam int SUM_DELAY = 9;
 
   logic       sum_tag_valid [SUM_DELAY];
   logic       sum_tag_bank [SUM_DELAY];
@@ -1254,7 +1255,7 @@ module detect_sequencer
       if (issued_consume) begin
         vector_valid[0][issued_broadcast_index] <= 1'b0;
       end
-      if (collect_arrive && collect_route != ROUTE_CHIP) begin
+      if (collect_arrive && collect_route != ROUTE_CHIP && collect_route != ROUTE_BROADCAST) begin
         vector_valid[collect_bank][collect_index] <= 1'b1;
         if (collect_route != ROUTE_X_ENTRY) begin
           vector_valid[collect_bank][collect_index + 5'd1] <= 1'b1;
@@ -1302,7 +1303,7 @@ module detect_sequencer
     write_bank = collect_bank;
     write_index = collect_index;
     write_word = collect_word;
-    if (collect_arrive && collect_route != ROUTE_CHIP) begin
+    if (collect_arrive && collect_route != ROUTE_CHIP && collect_route != ROUTE_BROADCAST) begin
       write_one = 1'b1;
       write_two = (collect_route != ROUTE_X_ENTRY);
     end
@@ -1335,7 +1336,7 @@ module detect_sequencer
 
   // the collection and the chip reads never fill the banks in the same cycle
   one_writer : assert property (@(posedge clk) disable iff (!rst_n)
-    !(collect_arrive && collect_route != ROUTE_CHIP && chip_tag_valid[3]
+    !(collect_arrive && collect_route != ROUTE_CHIP && collect_route != ROUTE_BROADCAST && chip_tag_valid[3]
       && (chip_tag_route[3] == ROUTE_X_ENTRY || chip_tag_route[3] == ROUTE_X_PAIR)));
 
   // chip writes: collected y and z pairs, and d pairs once the odd entry is in

@@ -3,7 +3,7 @@
 package detector_pkg;
 
   // pipeline offsets from the cycle a command leaves the sequencer
-  parameter int OWN_DELAY = 6;
+  parameter int OWN_DELAY = 4;
 
   // own operand
   parameter logic [1:0] OWN_FACTOR = 2'd0;

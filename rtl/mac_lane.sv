@@ -244,19 +244,9 @@ module mac_lane
     end
   end
 
-  // partial-sum output
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_real <= '0;
-      sum_imag <= '0;
-    end else if (product_valid && product_sum) begin
-      sum_real <= term_real;
-      sum_imag <= term_imag;
-    end else begin
-      sum_real <= '0;
-      sum_imag <= '0;
-    end
-  end
+  // partial-sum output, registered at the column
+  assign sum_real = (product_valid && product_sum) ? term_real : '0;
+  assign sum_imag = (product_valid && product_sum) ? term_imag : '0;
 
   // transfer, cycle 3
   logic [79:0] transfer_source;

@@ -1,9 +1,10 @@
 // Reciprocal square root of a Cholesky pivot, g = floor(2**24 / sqrt(p)) for a
-// pivot already clamped to the floor 2**19. The result is built bit by bit from
-// bit 14 down, keeping A = g*g*p and B = g*p, so that trying bit b costs one
-// three-input sum: bit b is kept when A + 2**(b+1)*B + 2**(2b)*p <= 2**48. Three
-// bits are decided per cycle, five cycles in all, and g is registered at every
-// lane one cycle after it leaves here.
+// pivot already clamped to the floor 2**19, so the largest g with
+// g * g * p <= 2**48. The root is built from bit 14 down. For the bit b under
+// trial we keep the budget R = 2**48 - g*g*p, Q = 2**(b+1) * g * p and
+// P = 2**(2b) * p, so that the bit stays when Q + P <= R, and every update is a
+// fixed shift. Three bits are decided a cycle, in five cycles, and g is
+// registered at every lane one cycle after it leaves here.
 
 module pivot_unit (
   input  logic        clk,
@@ -19,37 +20,36 @@ module pivot_unit (
 );
 
   localparam int STEPS = 5;
-  localparam logic [59:0] LIMIT = 60'h1000000000000;
 
-  logic [28:0] pivot;
-  logic [48:0] square;
-  logic [39:0] product;
+  logic [48:0] budget;
+  logic [55:0] scaled_root;
+  logic [57:0] scaled_pivot;
   logic [14:0] root;
   logic [2:0]  step;
   logic        running;
 
-  // three trial bits, b = 14 - 3 * step down to 12 - 3 * step
-  logic [48:0] square_next [4];
-  logic [39:0] product_next [4];
+  // three trial bits
+  logic [48:0] budget_next [4];
+  logic [55:0] scaled_root_next [4];
+  logic [57:0] scaled_pivot_next [4];
   logic [14:0] root_next [4];
 
   always_comb begin
-    square_next[0] = square;
-    product_next[0] = product;
+    budget_next[0] = budget;
+    scaled_root_next[0] = scaled_root;
+    scaled_pivot_next[0] = scaled_pivot;
     root_next[0] = root;
     for (int t = 0; t < 3; t++) begin
-      int bit_index;
-      logic [59:0] trial;
-      bit_index = 14 - 3 * int'(step) - t;
-      trial = 60'(square_next[t]) + (60'(product_next[t]) << (bit_index + 1)) + (60'(pivot) << (2 * bit_index));
-      square_next[t + 1] = square_next[t];
-      product_next[t + 1] = product_next[t];
-      root_next[t + 1] = root_next[t];
-      if (trial <= LIMIT) begin
-        square_next[t + 1] = trial[48:0];
-        product_next[t + 1] = product_next[t] + (40'(pivot) << bit_index);
-        root_next[t + 1] = root_next[t] | (15'd1 << bit_index);
-      end
+      logic        oversize;
+      logic [50:0] remainder;
+      logic        keep;
+      oversize = (|scaled_root_next[t][55:49]) || (|scaled_pivot_next[t][57:49]);
+      remainder = 51'(budget_next[t]) - 51'(scaled_root_next[t][48:0]) - 51'(scaled_pivot_next[t][48:0]);
+      keep = !oversize && !remainder[50];
+      budget_next[t + 1] = keep ? remainder[48:0] : budget_next[t];
+      scaled_root_next[t + 1] = (scaled_root_next[t] >> 1) + (keep ? 56'(scaled_pivot_next[t]) : 56'd0);
+      scaled_pivot_next[t + 1] = scaled_pivot_next[t] >> 2;
+      root_next[t + 1] = {root_next[t][13:0], keep};
     end
   end
 
@@ -78,13 +78,14 @@ module pivot_unit (
 
   always_ff @(posedge clk) begin
     if (pivot_valid) begin
-      pivot <= pivot_value;
-      square <= '0;
-      product <= '0;
+      budget <= 49'h1000000000000;
+      scaled_root <= '0;
+      scaled_pivot <= {pivot_value, 28'd0};
       root <= '0;
     end else if (running) begin
-      square <= square_next[3];
-      product <= product_next[3];
+      budget <= budget_next[3];
+      scaled_root <= scaled_root_next[3];
+      scaled_pivot <= scaled_pivot_next[3];
       root <= root_next[3];
     end
   end
