@@ -1,0 +1,10 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
+synth_lanes9_2c1cb8f,2c1cb8f,synthesis,-5.18,,,,,3183108,224411,LANES=9; synthesis estimate; over the 216000-cell ceiling
+synth_lanes12_2c1cb8f,2c1cb8f,synthesis,-5.19,,,,,3735752,264946,LANES=12; synthesis estimate; over the ceiling
+synth_lanes16_2c1cb8f,2c1cb8f,synthesis,-6.42,,,,,4464750,317777,LANES=16; synthesis estimate; over the ceiling
+synth_lanes9_e0d7976,e0d7976,synthesis,-5.17,,,,,2914651,204079,LANES=9; smaller lane and hub
+synth_lanes12_e0d7976,e0d7976,synthesis,-5.28,,,,,3420624,241661,LANES=12; over the ceiling
+synth_lanes16_e0d7976,e0d7976,synthesis,-6.31,,,,,4069645,289613,LANES=16; over the ceiling
+place_2c1cb8f_pivot_relaxed,2c1cb8f,placement,-16.333,-5976.232,-0.560,,,4457611,309513,diagnostic: pivot unit given 30 ns in synthesis only; worst other path -2.084
+place_2c1cb8f,2c1cb8f,placement,-6.028,-12993.896,-0.572,,,4446842,306327,flow 6bf6bb3; outline grown to 2897 x 3863 um; pre-tree; no timing repair
+place_e0d7976,e0d7976,placement,-6.058,-13713.362,-0.574,,,4070922,280921,flow 6bf6bb3; outline 2883 x 3629 um; utilization 47.8%; pre-tree; no timing repair
