@@ -304,6 +304,9 @@ module detect_sequencer
   logic          pending_write [2];
   logic [8:0]    pending_address [2];
   logic [3:0]    pending_slot [2];
+  logic          pending_other [2];
+  logic [8:0]    pending_other_address [2];
+  logic [3:0]    pending_other_slot [2];
 
   // substitution: product order, post engine, y loader and vector mover
   logic [1:0]  part;
@@ -777,6 +780,11 @@ module detect_sequencer
       issue_access.write = 1'b1;
       issue_access.address = pending_address[1];
       issue_access.slots = 12'(1) << pending_slot[1];
+    end
+    if (pending_other[1]) begin
+      issue_access.write_other = 1'b1;
+      issue_access.address_other = pending_other_address[1];
+      issue_access.slot_other = pending_other_slot[1];
     end
   end
 
@@ -1409,6 +1417,9 @@ module detect_sequencer
   logic               pending_push;
   logic [8:0]         pending_push_address;
   logic [3:0]         pending_push_slot;
+  logic               pending_push_other;
+  logic [8:0]         pending_push_other_address;
+  logic [3:0]         pending_push_other_slot;
 
   // factor row and slot of entry e of a correlation word during the copies
   function automatic logic [12:0] copy_target(input logic [1:0] macro, input logic [9:0] word, input logic half);
@@ -1442,25 +1453,28 @@ module detect_sequencer
     pending_push = 1'b0;
     pending_push_address = '0;
     pending_push_slot = '0;
+    pending_push_other = 1'b0;
+    pending_push_other_address = '0;
+    pending_push_other_slot = '0;
 
-    // copies of b and R1
+    // copies of b and R1: the low entry of this word and the high entry of
+    // the previous one, which lies in another macro
     if (phase == PHASE_COPY_B || phase == PHASE_COPY_R1) begin
+      distribution_next.target = TARGET_WRITE;
+      distribution_next.row_low = 5'(copy_low_target[12:9]);
+      distribution_next.row_high = 5'(copy_high_target[12:9]);
+      distribution_next.data = {copy_high, corr_data[31:0]};
       if (corr_tag_valid[3]) begin
-        distribution_next.valid = 2'b01;
-        distribution_next.target = TARGET_WRITE;
-        distribution_next.row_low = 5'(copy_low_target[12:9]);
-        distribution_next.data = {32'd0, corr_data[31:0]};
+        distribution_next.valid[0] = 1'b1;
         pending_push = 1'b1;
         pending_push_address = copy_low_target[8:0];
         pending_push_slot = copy_low_target[12:9];
-      end else if (copy_high_pending) begin
-        distribution_next.valid = 2'b01;
-        distribution_next.target = TARGET_WRITE;
-        distribution_next.row_low = 5'(copy_high_target[12:9]);
-        distribution_next.data = {32'd0, copy_high};
-        pending_push = 1'b1;
-        pending_push_address = copy_high_target[8:0];
-        pending_push_slot = copy_high_target[12:9];
+      end
+      if (copy_high_pending) begin
+        distribution_next.valid[1] = 1'b1;
+        pending_push_other = 1'b1;
+        pending_push_other_address = copy_high_target[8:0];
+        pending_push_other_slot = copy_high_target[12:9];
       end
     end
 
@@ -1509,11 +1523,15 @@ module detect_sequencer
       distribution_valid <= '0;
       pending_write[0] <= 1'b0;
       pending_write[1] <= 1'b0;
+      pending_other[0] <= 1'b0;
+      pending_other[1] <= 1'b0;
       copy_high_pending <= 1'b0;
     end else begin
       distribution_valid <= distribution_next.valid;
       pending_write[0] <= pending_push;
       pending_write[1] <= pending_write[0];
+      pending_other[0] <= pending_push_other;
+      pending_other[1] <= pending_other[0];
       copy_high_pending <= corr_tag_valid[3] && (phase == PHASE_COPY_B || phase == PHASE_COPY_R1);
     end
   end
@@ -1524,6 +1542,10 @@ module detect_sequencer
     pending_slot[0] <= pending_push_slot;
     pending_address[1] <= pending_address[0];
     pending_slot[1] <= pending_slot[0];
+    pending_other_address[0] <= pending_push_other_address;
+    pending_other_slot[0] <= pending_push_other_slot;
+    pending_other_address[1] <= pending_other_address[0];
+    pending_other_slot[1] <= pending_other_slot[0];
     copy_high <= corr_data[63:32];
     copy_high_word <= corr_tag_word[3];
     copy_high_macro <= corr_tag_macro[3];
@@ -1581,7 +1603,28 @@ module detect_sequencer
     end
   end
 
-  // correlation reads: the b and R1 copies every other cycle, R0 columns every cycle
+  // Copy order: successive words of b alternate between the channel pairs
+  // 2P and 2P + 1 (macros P mod 6 and P + 1 mod 6), and successive words of R1
+  // between rows r and r + 2, so that each cycle writes two macros.
+  logic [8:0] copy_index;
+  logic [2:0] copy_pairs;
+  logic [5:0] copy_step;
+  logic [3:0] copy_channel_pair;
+  logic [8:0] copy_b_word;
+  logic [3:0] copy_rows;
+  logic [4:0] copy_row;
+  logic [8:0] copy_r1_word;
+
+  assign copy_index = 9'(corr_count >= 11'd496 ? corr_count - 11'd496 : corr_count);
+  assign copy_pairs = 3'(copy_index / 9'd62);
+  assign copy_step = 6'(copy_index - 9'(copy_pairs) * 9'd62);
+  assign copy_channel_pair = {copy_pairs, copy_step[0]};
+  assign copy_b_word = 9'(31 * copy_channel_pair) + 9'(copy_step[5:1]);
+  assign copy_rows = corr_count[8:5];
+  assign copy_row = {copy_rows[3:1], 2'b00} + {4'd0, copy_rows[0]} + {3'd0, corr_count[0], 1'b0};
+  assign copy_r1_word = {copy_row, corr_count[4:1]};
+
+  // correlation reads: the copies and R0 columns every cycle
   always_comb begin
     corr_want = 1'b0;
     corr_macro = MACRO_C0;
@@ -1589,14 +1632,14 @@ module detect_sequencer
     if (corr_active && !corr_write_now) begin
       case (phase)
         PHASE_COPY_B: begin
-          corr_want = !corr_count[0] && (corr_count < corr_total);
-          corr_macro = (corr_count >= 11'd992) ? MACRO_C1 : MACRO_C0;
-          corr_word = 9'((corr_count >= 11'd992 ? corr_count - 11'd992 : corr_count) >> 1);
+          corr_want = (corr_count < corr_total);
+          corr_macro = (corr_count >= 11'd496) ? MACRO_C1 : MACRO_C0;
+          corr_word = copy_b_word;
         end
         PHASE_COPY_R1: begin
-          corr_want = !corr_count[0] && (corr_count < corr_total);
+          corr_want = (corr_count < corr_total);
           corr_macro = MACRO_C3;
-          corr_word = 9'(corr_count >> 1);
+          corr_word = copy_r1_word;
         end
         default: begin
           corr_want = (corr_count < corr_total);
@@ -1819,8 +1862,6 @@ module detect_sequencer
       end
       if (corr_want) begin
         corr_count <= corr_count + 11'd1;
-      end else if (corr_active && (phase == PHASE_COPY_B || phase == PHASE_COPY_R1) && corr_count[0]) begin
-        corr_count <= corr_count + 11'd1;
       end
       if (chip_tag_valid[3]) begin
         chip_arrivals <= chip_arrivals + 5'd1;
@@ -2000,7 +2041,7 @@ module detect_sequencer
             slot_noise_load <= noise_load;
             corr_active <= 1'b1;
             corr_count <= '0;
-            corr_total <= 11'd1983;
+            corr_total <= 11'd992;
             phase <= PHASE_COPY_B;
             post <= '0;
           end
@@ -2192,7 +2233,7 @@ module detect_sequencer
             phase <= PHASE_COPY_R1;
             corr_active <= 1'b1;
             corr_count <= '0;
-            corr_total <= 11'd1023;
+            corr_total <= 11'd512;
             post <= '0;
           end
         end
@@ -2511,6 +2552,11 @@ module detect_sequencer
   // the chip write queue never overflows
   chip_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
     chip_queue_push |-> chip_queue_count != 3'd4 || chip_queue_pop);
+
+  // the two factor writes of a copy land in different macros
+  copy_macros : assert property (@(posedge clk) disable iff (!rst_n)
+    (issue_access.write && issue_access.write_other) |->
+      (issue_access.slots & (12'b11 << {issue_access.slot_other[3:1], 1'b0})) == 12'd0);
 
   // the detector leaves the chip buffer to the intake in chip phase 3
   chip_phase_three : assert property (@(posedge clk) disable iff (!rst_n)

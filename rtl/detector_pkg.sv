@@ -27,6 +27,10 @@ package detector_pkg;
     logic        write;
     logic [8:0]  address;
     logic [11:0] slots;
+    // a second single-slot write into another macro, for the copies
+    logic        write_other;
+    logic [8:0]  address_other;
+    logic [3:0]  slot_other;
   } factor_access_t;
 
   typedef struct packed {

@@ -44,22 +44,36 @@ module lane_array
   localparam int SLOTS = 12;
 
   // factor-store controls, registered beside each macro
+  logic [5:0] other_macro;
+
+  always_comb begin
+    for (int m = 0; m < 6; m++) begin
+      other_macro[m] = access_command.write_other && (access_command.slot_other[3:1] == 3'(m));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       factor_enable <= '0;
       factor_write <= '0;
     end else begin
       for (int m = 0; m < 6; m++) begin
-        factor_enable[m] <= access_command.read || (access_command.write && (access_command.slots[2 * m +: 2] != 2'b00));
-        factor_write[m] <= access_command.write;
+        factor_enable[m] <= access_command.read || other_macro[m]
+                            || (access_command.write && (access_command.slots[2 * m +: 2] != 2'b00));
+        factor_write[m] <= access_command.write || other_macro[m];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 6; m++) begin
-      factor_half_enable[m] <= access_command.slots[2 * m +: 2];
-      factor_address[m] <= access_command.address;
+      if (other_macro[m]) begin
+        factor_half_enable[m] <= access_command.slot_other[0] ? 2'b10 : 2'b01;
+        factor_address[m] <= access_command.address_other;
+      end else begin
+        factor_half_enable[m] <= access_command.slots[2 * m +: 2];
+        factor_address[m] <= access_command.address;
+      end
     end
   end
 

@@ -303,6 +303,8 @@ module mac_lane
       write_data <= transfer_value;
     end else if (distribution.valid[0] && distribution.target == TARGET_WRITE && distribution.row_low == 5'(INDEX)) begin
       write_data <= entry_low;
+    end else if (distribution.valid[1] && distribution.target == TARGET_WRITE && distribution.row_high == 5'(INDEX)) begin
+      write_data <= entry_high;
     end
 
     if (reciprocal_valid) begin
