@@ -15,21 +15,21 @@ STAGE_DB = $(FLOW_DIR)/$(1).odb
 
 synth: $(NETLIST)
 
-$(NETLIST): design.json tools/synth.tcl $(wildcard constraints/*.sdc)
+$(NETLIST): design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_COMMAND) $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 
 # One rule for each stage: the previous stage's database and the stage script
-$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/libraries.tcl
+$(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl
 $(FLOW_DIR)/2_scan_swap.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan_swap.odb flow/pdn.tcl
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl
 $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl
 
-$(FLOW_DIR)/%.odb:
+$(FLOW_DIR)/%.odb: flow/libraries.tcl $(FLOW_SDC) constraints/lazarette_jd.sdc
 	mkdir -p $(FLOW_DIR)
 	$(FLOW_ENV) $(LAYOUT_COMMAND) flow/$(shell echo $* | sed 's/^[0-9]_//').tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -n 30 $(FLOW_DIR)/$*.log; exit 1; }
 
