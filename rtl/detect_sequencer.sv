@@ -348,6 +348,8 @@ module detect_sequencer
   logic [4:0]  job_push_symbol;
   logic [1:0]  w_ready;
   logic [1:0]  p1_ready;
+  logic        n_post_busy;
+  logic [9:0]  n_post;
   logic        sub_post_busy;
   logic [9:0]  sub_post;
   logic        sub_post_second;
@@ -682,25 +684,6 @@ module detect_sequencer
             issue_access.slots = '1;
           end
         end
-        PHASE_BIAS: begin
-          if (post >= 10'd3 && post <= 10'd5) begin
-            issue.transfer = 1'b1;
-            issue.transfer_acc = 2'(post - 10'd3);
-            issue.transfer_group = 2'(post - 10'd3);
-            issue.transfer_shift = 5'd14;
-            issue.transfer_target = TARGET_VECTOR;
-            issue.transfer_bank = 1'b0;
-          end
-          if (phase == PHASE_BIAS && post >= 10'd8 && post <= 10'd38 && post[0] == 1'b0) begin
-            issue.collect = 1'b1;
-            issue.collect_pair = 4'(10'(post - 10'd8) >> 1);
-            issue.collect_bank = 1'b0;
-            issue_collect = 1'b1;
-            issue_collect_route = ROUTE_X_C0;
-            issue_collect_bank = 1'b1;
-            issue_collect_index = 5'(post - 10'd8);
-          end
-        end
         default: begin
         end
       endcase
@@ -742,6 +725,27 @@ module detect_sequencer
         default: begin
         end
       endcase
+    end
+
+    // bias: the column of N goes to C0 and to bank 1 under the M1 product
+    if (n_post_busy) begin
+      if (n_post >= 10'd3 && n_post <= 10'd5) begin
+        issue.transfer = 1'b1;
+        issue.transfer_acc = 2'(n_post - 10'd3);
+        issue.transfer_group = 2'(n_post - 10'd3);
+        issue.transfer_shift = 5'd14;
+        issue.transfer_target = TARGET_VECTOR;
+        issue.transfer_bank = 1'b0;
+      end
+      if (n_post >= 10'd8 && n_post <= 10'd38 && n_post[0] == 1'b0) begin
+        issue.collect = 1'b1;
+        issue.collect_pair = 4'(10'(n_post - 10'd8) >> 1);
+        issue.collect_bank = 1'b0;
+        issue_collect = 1'b1;
+        issue_collect_route = ROUTE_X_C0;
+        issue_collect_bank = 1'b1;
+        issue_collect_index = 5'(n_post - 10'd8);
+      end
     end
 
     // substitution: y, w and z of the previous product
@@ -1041,7 +1045,7 @@ module detect_sequencer
         collect_tag_valid[i] <= 1'b0;
       end
     end else begin
-      collect_tag_valid[0] <= issue_collect && !issue_stall;
+      collect_tag_valid[0] <= issue_collect;
       for (int i = 1; i < COLLECT_DELAY; i++) begin
         collect_tag_valid[i] <= collect_tag_valid[i - 1];
       end
@@ -1091,7 +1095,7 @@ module detect_sequencer
         sum_tag_valid[i] <= 1'b0;
       end
     end else begin
-      sum_tag_valid[0] <= issue_sum && !issue_stall;
+      sum_tag_valid[0] <= issue_sum;
       for (int i = 1; i < SUM_DELAY; i++) begin
         sum_tag_valid[i] <= sum_tag_valid[i - 1];
       end
@@ -1820,6 +1824,8 @@ module detect_sequencer
       next_column <= '0;
       part <= '0;
       loop_bank <= 1'b0;
+      n_post_busy <= 1'b0;
+      n_post <= '0;
       sub_post_busy <= 1'b0;
       sub_post <= '0;
       sub_post_second <= 1'b0;
@@ -1898,6 +1904,14 @@ module detect_sequencer
             lag_x <= lag_x + 6'd1;
             lag_g <= column_group;
           end
+        end
+      end
+
+      // bias: N of the previous column
+      if (n_post_busy) begin
+        n_post <= n_post + 10'd1;
+        if (n_post == 10'd38) begin
+          n_post_busy <= 1'b0;
         end
       end
 
@@ -2328,6 +2342,8 @@ module detect_sequencer
               if (loop_end) begin
                 step <= STEP_POST;
                 post <= 10'd1;
+                n_post_busy <= 1'b1;
+                n_post <= 10'd1;
               end
             end
             STEP_POST: begin
@@ -2335,7 +2351,8 @@ module detect_sequencer
               if (post == 10'd1) begin
                 clear_bank <= 2'b10;
               end
-              if (post == 10'd40) begin
+              // M1 waits on the bank-1 valid bits while the collection fills them
+              if (post == 10'd7) begin
                 step <= STEP_SECOND;
                 loop_busy <= 1'b1;
                 loop_kind <= LOOP_M1;
