@@ -350,6 +350,11 @@ module detect_sequencer
   logic [1:0]  p1_ready;
   logic        n_post_busy;
   logic [9:0]  n_post;
+  logic        chol_post_busy;
+  logic [9:0]  chol_post;
+  logic        init_done;
+  logic [1:0]  init_count;
+  logic        lambda_write_ready;
   logic        sub_post_busy;
   logic [9:0]  sub_post;
   logic        sub_post_second;
@@ -426,6 +431,8 @@ module detect_sequencer
         end
         LOOP_LAMBDA: begin
           issue_access.address = base_lower + 9'(32 * g_for_access) + 9'(x_for_access);
+          issue_stall = chol_post_busy && ((chol_post >= 10'd11 && chol_post <= 10'd13)
+                                           || (chol_post >= 10'd17 && chol_post <= 10'd19));
         end
         LOOP_FETCH_ROW: begin
           issue_access.address = base_lower + 9'(32 * column_group) + 9'(x_for_access);
@@ -592,13 +599,21 @@ module detect_sequencer
     end
 
     // Cholesky: initial accumulators, R0 times 2**14
-    if (phase == PHASE_CHOLESKY && step == STEP_LOAD && q_done && count < 10'd3) begin
+    if (phase == PHASE_CHOLESKY && step == STEP_LOAD && q_done && !init_done && count < 10'd3) begin
       issue.mac = 1'b1;
       issue.plain = 1'b1;
       issue.start = 1'b1;
       issue.init = 1'b1;
       issue.group = 2'(count);
       issue.acc = 2'(count);
+    end
+    if (phase == PHASE_CHOLESKY && (step == STEP_WRITE || step == STEP_WAIT) && init_count != 2'd3 && column != 5'd31) begin
+      issue.mac = 1'b1;
+      issue.plain = 1'b1;
+      issue.start = 1'b1;
+      issue.init = 1'b1;
+      issue.group = init_count;
+      issue.acc = init_count;
     end
 
     // forward substitution of symbol 0: v is y alone
@@ -634,42 +649,6 @@ module detect_sequencer
     // timed work after a loop
     if (step == STEP_POST) begin
       case (phase)
-        PHASE_CHOLESKY: begin
-          if (post == 10'd3) begin
-            issue.pivot = 1'b1;
-            issue.pivot_row = column;
-          end
-          if (post >= 10'd3 && post <= 10'd5) begin
-            issue.transfer = 1'b1;
-            issue.transfer_acc = 2'(post - 10'd3);
-            issue.transfer_group = 2'(post - 10'd3);
-            issue.transfer_shift = 5'd14;
-            issue.transfer_target = TARGET_VECTOR;
-            issue.transfer_bank = 1'b0;
-          end
-          if (post >= 10'd11 && post <= 10'd13) begin
-            issue.mac = 1'b1;
-            issue.own = OWN_VECTOR;
-            issue.bank = 1'b0;
-            issue.other = OTHER_PIVOT;
-            issue.group = 2'(post - 10'd11);
-            issue.acc = 2'(post - 10'd11);
-            issue.start = 1'b1;
-          end
-          if (post >= 10'd14 && post <= 10'd16) begin
-            issue.transfer = 1'b1;
-            issue.transfer_acc = 2'(post - 10'd14);
-            issue.transfer_group = 2'(post - 10'd14);
-            issue.transfer_shift = 5'd10;
-            issue.transfer_target = TARGET_WRITE;
-            issue.transfer_row_low = 6'(column);
-          end
-          if (post >= 10'd17 && post <= 10'd19) begin
-            issue_access.write = 1'b1;
-            issue_access.address = base_lower + 9'(6'(post - 10'd17) << 5) + 9'(column);
-            issue_access.slots = '1;
-          end
-        end
         PHASE_OFF: begin
           if (post >= 10'd3 && post <= 10'd5) begin
             issue.transfer = 1'b1;
@@ -725,6 +704,44 @@ module detect_sequencer
         default: begin
         end
       endcase
+    end
+
+    // Cholesky: pivot, g times the rounded accumulators, column writes
+    if (chol_post_busy) begin
+          if (chol_post == 10'd3) begin
+            issue.pivot = 1'b1;
+            issue.pivot_row = column;
+          end
+          if (chol_post >= 10'd3 && chol_post <= 10'd5) begin
+            issue.transfer = 1'b1;
+            issue.transfer_acc = 2'(chol_post - 10'd3);
+            issue.transfer_group = 2'(chol_post - 10'd3);
+            issue.transfer_shift = 5'd14;
+            issue.transfer_target = TARGET_VECTOR;
+            issue.transfer_bank = 1'b0;
+          end
+          if (chol_post >= 10'd11 && chol_post <= 10'd13) begin
+            issue.mac = 1'b1;
+            issue.own = OWN_VECTOR;
+            issue.bank = 1'b0;
+            issue.other = OTHER_PIVOT;
+            issue.group = 2'(chol_post - 10'd11);
+            issue.acc = 2'(chol_post - 10'd11);
+            issue.start = 1'b1;
+          end
+          if (chol_post >= 10'd14 && chol_post <= 10'd16) begin
+            issue.transfer = 1'b1;
+            issue.transfer_acc = 2'(chol_post - 10'd14);
+            issue.transfer_group = 2'(chol_post - 10'd14);
+            issue.transfer_shift = 5'd10;
+            issue.transfer_target = TARGET_WRITE;
+            issue.transfer_row_low = 6'(column);
+          end
+          if (chol_post >= 10'd17 && chol_post <= 10'd19) begin
+            issue_access.write = 1'b1;
+            issue_access.address = base_lower + 9'(6'(chol_post - 10'd17) << 5) + 9'(column);
+            issue_access.slots = '1;
+          end
     end
 
     // bias: the column of N goes to C0 and to bank 1 under the M1 product
@@ -1491,7 +1508,7 @@ module detect_sequencer
     end
 
     // inverse row into the lane slot of its row
-    if (phase == PHASE_CHOLESKY && step == STEP_WRITE) begin
+    if (phase == PHASE_CHOLESKY && step == STEP_WRITE && lambda_write_ready) begin
       distribution_next.valid = 2'b01;
       distribution_next.target = TARGET_WRITE;
       distribution_next.row_low = 5'(column_slot);
@@ -1706,6 +1723,8 @@ module detect_sequencer
     end
   end
 
+  assign lambda_write_ready = (count[5:0] == 6'(column)) || vector_valid[1][count[4:0]];
+
   // ------------------------------------------------------------ mover jobs
 
   logic [1:0] job_count;
@@ -1826,6 +1845,10 @@ module detect_sequencer
       loop_bank <= 1'b0;
       n_post_busy <= 1'b0;
       n_post <= '0;
+      chol_post_busy <= 1'b0;
+      chol_post <= '0;
+      init_done <= 1'b0;
+      init_count <= '0;
       sub_post_busy <= 1'b0;
       sub_post <= '0;
       sub_post_second <= 1'b0;
@@ -1904,6 +1927,19 @@ module detect_sequencer
             lag_x <= lag_x + 6'd1;
             lag_g <= column_group;
           end
+        end
+      end
+
+      // the next column's initial accumulators go out during the row writes
+      if (phase == PHASE_CHOLESKY && (step == STEP_WRITE || step == STEP_WAIT) && init_count != 2'd3) begin
+        init_count <= init_count + 2'd1;
+      end
+
+      // Cholesky: pivot, scaling and column writes after the column's products
+      if (chol_post_busy) begin
+        chol_post <= chol_post + 10'd1;
+        if (chol_post == 10'd20) begin
+          chol_post_busy <= 1'b0;
         end
       end
 
@@ -2127,13 +2163,23 @@ module detect_sequencer
         PHASE_CHOLESKY: begin
           case (step)
             STEP_LOAD: begin
-              if (q_done) begin
+              if (q_done || init_done) begin
                 count <= count + 10'd1;
-                if (count == 10'd2) begin
+                if (count == 10'd2 || init_done) begin
                   count <= '0;
+                  init_done <= 1'b0;
                   if (cholesky_steps(block, column) == 6'd0) begin
                     step <= STEP_POST;
-                    post <= 10'd1;
+                    chol_post_busy <= 1'b1;
+                    chol_post <= 10'd1;
+                    clear_bank <= 2'b10;
+                    if (column != 5'd31) begin
+                      next_column <= column + 5'd1;
+                      corr_active <= 1'b1;
+                      corr_count <= 11'(column + 5'd1);
+                      corr_total <= 11'd32;
+                      q_done <= 1'b0;
+                    end
                   end else begin
                     step <= STEP_LOOP;
                     loop_busy <= 1'b1;
@@ -2152,12 +2198,8 @@ module detect_sequencer
             STEP_LOOP: begin
               if (loop_done) begin
                 step <= STEP_POST;
-                post <= 10'd1;
-              end
-            end
-            STEP_POST: begin
-              post <= post + 10'd1;
-              if (post == 10'd1) begin
+                chol_post_busy <= 1'b1;
+                chol_post <= 10'd1;
                 clear_bank <= 2'b10;
                 if (column != 5'd31) begin
                   next_column <= column + 5'd1;
@@ -2167,7 +2209,10 @@ module detect_sequencer
                   q_done <= 1'b0;
                 end
               end
-              if (post == 10'd20) begin
+            end
+            // the inverse row starts once g has reached the hub's output stage
+            STEP_POST: begin
+              if (chol_post == 10'd3) begin
                 if (column != 5'd0) begin
                   step <= STEP_SUM;
                   loop_busy <= 1'b1;
@@ -2185,30 +2230,34 @@ module detect_sequencer
             STEP_SUM: begin
               if (loop_end) begin
                 step <= STEP_SUM_WAIT;
-                post <= 10'd1;
               end
             end
             STEP_SUM_WAIT: begin
-              post <= post + 10'd1;
-              if (post >= 10'd14 && (q_done || column == 5'd31)) begin
+              if (!chol_post_busy && (q_done || column == 5'd31)) begin
                 step <= STEP_WRITE;
                 count <= '0;
+                init_count <= '0;
               end
             end
+            // the row of the inverse, each entry once the hub has it, and the
+            // next column's initial accumulators meanwhile
             STEP_WRITE: begin
-              count <= count + 10'd1;
-              if (count == 10'(column)) begin
-                step <= STEP_WAIT;
-                post <= 10'd1;
+              if (lambda_write_ready) begin
+                count <= count + 10'd1;
+                if (count == 10'(column)) begin
+                  step <= STEP_WAIT;
+                  post <= 10'd1;
+                end
               end
             end
             default: begin
               post <= post + 10'd1;
-              if (post == 10'd4) begin
+              if (post >= 10'd4 && init_count == 2'd3) begin
                 count <= '0;
                 if (column != 5'd31) begin
                   index <= index + 6'd1;
                   step <= STEP_LOAD;
+                  init_done <= 1'b1;
                 end else if (block == 2'd0) begin
                   phase <= PHASE_WAIT_R1;
                 end else if (block == 2'd1) begin

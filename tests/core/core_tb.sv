@@ -81,7 +81,7 @@ module core_tb;
       want = factor_image[r];
       for (int s = 0; s < 12; s++) begin
         if (got[32 * s +: 32] !== want[32 * s +: 32] && !((r + image_base) % 96 >= 64 && s >= 8)) begin
-          if (bad < 5) $display("  %s row %0d slot %0d: got %h want %h", name, r, s, got[32 * s +: 32], want[32 * s +: 32]);
+          if (bad < 40) $display("  %s row %0d slot %0d: got %h want %h", name, r, s, got[32 * s +: 32], want[32 * s +: 32]);
           bad++;
         end
       end
