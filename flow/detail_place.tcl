@@ -1,4 +1,4 @@
-# Port buffers, electrical repair and legal placement
+# Port buffers, electrical and setup repair, legal placement
 
 source [file join [file dirname [info script]] libraries.tcl]
 read_stage 5_scan_stitch
@@ -12,6 +12,11 @@ buffer_ports -inputs -outputs
 # Slew, capacitance and fanout, scan enable included
 repair_design
 
+detailed_placement
+
+# Setup repair at the slow corner; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup -max_passes 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -157,6 +157,7 @@ result [expr {[llength $wrong] == 0 && $counted > 0}] "pin side" "$counted ports
 
 # Scan chains, traced from the scan_in ports through the scan data pins
 set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+set chain_problems {}
 
 proc clock_source {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -177,35 +178,61 @@ proc clock_source {inst} {
     return unknown
 }
 
-proc next_on_chain {net} {
+# Repair may put buffers and inverter pairs on the chain nets, so both are
+# followed; a scan input reached through an odd number of inverters counts as
+# a broken chain.
+proc is_repeater {inst} {
+    regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName] -> kind
+    expr {[info exists kind] ? $kind : ""}
+}
+
+# Scan data pins and ports reached from a net, with the inversion parity
+proc chain_loads {net {parity 0} {depth 0}} {
     set found {}
+    if {$depth > 32} { return $found }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName] $parity] }
+    }
     foreach iterm [$net getITerms] {
-        if {[$iterm getMTerm] eq [$::scan_master findMTerm SCD]} { lappend found [$iterm getInst] }
-        if {[[$iterm getMTerm] getName] eq "A" && [$iterm isInputSignal]} {
-            set buffer [$iterm getInst]
-            if {[string match "sg13g2_buf*" [[$buffer getMaster] getName]] || [string match "sg13g2_dly*" [[$buffer getMaster] getName]]} {
-                set out [[$buffer findITerm X] getNet]
-                if {$out ne "NULL"} { lappend found {*}[next_on_chain $out] }
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$iterm getMTerm] eq [$::scan_master findMTerm SCD]} {
+            lappend found [list register $inst $parity]
+            continue
+        }
+        set kind [is_repeater $inst]
+        if {$kind eq ""} continue
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend found {*}[chain_loads [$out getNet] [expr {$kind eq "inv" ? 1 - $parity : $parity}] [expr {$depth + 1}]]
             }
         }
     }
     return $found
 }
 
+proc next_on_chain {net} {
+    set registers {}
+    foreach load [chain_loads $net] {
+        lassign $load kind object parity
+        if {$kind ne "register"} continue
+        if {$parity} { lappend ::chain_problems "[$object getName] takes its scan input inverted" }
+        lappend registers $object
+    }
+    return $registers
+}
+
 proc reached_ports {net} {
-    set ports [lmap bterm [$net getBTerms] { $bterm getName }]
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "A" && [$iterm isInputSignal] && [string match "sg13g2_buf*" [[[$iterm getInst] getMaster] getName]]} {
-            set out [[[$iterm getInst] findITerm X] getNet]
-            if {$out ne "NULL"} { lappend ports {*}[reached_ports $out] }
-        }
+    set ports {}
+    foreach load [chain_loads $net] {
+        lassign $load kind object parity
+        if {$kind eq "port" && !$parity} { lappend ports $object }
     }
     return $ports
 }
 
 set on_chain {}
 set core_lengths {}
-set chain_problems {}
 for {set index 0} {$index <= 16} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
     set net [$port getNet]
