@@ -6,6 +6,10 @@ THREADS ?= 8
 SYNTH_COMMAND := gatesyn tools/synth.tcl
 SYNTH_VERSION := gatesyn --version
 
+# Lines of the synthesis log with the cell count, area and slack estimate, and
+# the self-check of its steps
+SYNTH_SUMMARY := grep -E 'FLOW-040|PROOF-001'
+
 # Layout: laypnr runs each stage's OpenROAD Tcl script and exits
 LAYOUT_COMMAND := laypnr -exit
 LAYOUT_VERSION := laypnr -version
