@@ -19,7 +19,7 @@ $(NETLIST): design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sd
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_COMMAND) $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
 
 # One rule for each stage: the previous stage's database and the stage script
 $(FLOW_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl
@@ -67,4 +67,4 @@ trial-synth:
 	mkdir -p $(SYNTH_DIR)/lanes_$(LANES)
 	sed 's/parameter int LANES = [0-9]*;/parameter int LANES = $(LANES);/' rtl/lazarette_jd_pkg.sv > $(SYNTH_DIR)/lanes_$(LANES)/lazarette_jd_pkg.sv
 	$(SYNTH_COMMAND) $(SYNTH_DIR)/lanes_$(LANES) $(FLOW_SDC) $(patsubst rtl/lazarette_jd_pkg.sv,$(SYNTH_DIR)/lanes_$(LANES)/lazarette_jd_pkg.sv,$(RTL_FILES)) > $(SYNTH_DIR)/lanes_$(LANES)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/lanes_$(LANES)/synth.log; exit 1; }
-	grep -E 'FLOW-040' $(SYNTH_DIR)/lanes_$(LANES)/synth.log
+	$(SYNTH_SUMMARY) $(SYNTH_DIR)/lanes_$(LANES)/synth.log

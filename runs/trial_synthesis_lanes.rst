@@ -128,7 +128,7 @@ Where the cells go at 12 lanes (``e0d7976``):
 
 The slack is the synthesis estimate. The pivot unit misses the clock by over
 5 ns (``step`` to ``square``, ``product`` and ``root``), so synthesis relaxes
-the whole clock (its note FLOW-042) and builds the rest of the design for the
+the whole clock and builds the rest of the design for the
 longer period as well. Every figure of area and slack above carries that
 relaxation, and the cell counts will move once the pivot path is pipelined.
 
