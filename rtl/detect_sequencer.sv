@@ -165,7 +165,7 @@ module detect_sequencer
   } output_t;
 
   // destinations of collected words and chip reads
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     ROUTE_X_ENTRY,
     ROUTE_X_PAIR,
     ROUTE_CHIP,
@@ -173,7 +173,8 @@ module detect_sequencer
     ROUTE_X_C0,
     ROUTE_INIT,
     ROUTE_ESTIMATE,
-    ROUTE_BROADCAST
+    ROUTE_BROADCAST,
+    ROUTE_X_SPLIT
   } route_t;
 
   // ------------------------------------------------------------ slot state
@@ -350,6 +351,9 @@ module detect_sequencer
   logic [1:0]  p1_ready;
   logic        n_post_busy;
   logic [9:0]  n_post;
+  logic        off_post_busy;
+  logic [9:0]  off_post;
+  logic [4:0]  off_post_column;
   logic        chol_post_busy;
   logic [9:0]  chol_post;
   logic        init_done;
@@ -437,9 +441,12 @@ module detect_sequencer
         LOOP_FETCH_ROW: begin
           issue_access.address = base_lower + 9'(32 * column_group) + 9'(x_for_access);
           issue.collect_read = 1'b1;
+          issue.collect_next = 1'b1;
           issue.collect_slot = column_slot;
           issue_collect = 1'b1;
+          issue_collect_route = ROUTE_X_SPLIT;
           issue_collect_index = 5'(x_for_access);
+          issue_stall = off_post_busy && off_post >= 10'd6 && off_post <= 10'd8;
         end
         LOOP_FETCH_COLUMN: begin
           issue_access.address = BASE_LAMBDA2 + 9'(32 * group_of(x_for_access)) + 9'(column);
@@ -450,7 +457,8 @@ module detect_sequencer
         end
         LOOP_OFF: begin
           issue_access.address = BASE_R1 + 9'(32 * g_for_access) + 9'(x_for_access);
-          issue_stall = !vector_valid[0][x_for_access[4:0]];
+          issue_stall = !vector_valid[loop_bank][x_for_access[4:0]]
+                        || (off_post_busy && off_post >= 10'd6 && off_post <= 10'd8);
         end
         LOOP_N: begin
           issue_access.address = BASE_L21 + 9'(32 * g_for_access) + 9'(x_for_access);
@@ -524,6 +532,7 @@ module detect_sequencer
           issue.conj_other = 1'b1;
           issue.start = (x_for_compute == 6'd0);
           issue_broadcast = 1'b1;
+          issue_broadcast_bank = loop_bank;
           issue_broadcast_index = 5'(x_for_compute);
         end
         LOOP_N: begin
@@ -649,20 +658,6 @@ module detect_sequencer
     // timed work after a loop
     if (step == STEP_POST) begin
       case (phase)
-        PHASE_OFF: begin
-          if (post >= 10'd3 && post <= 10'd5) begin
-            issue.transfer = 1'b1;
-            issue.transfer_acc = 2'(post - 10'd3);
-            issue.transfer_group = 2'(post - 10'd3);
-            issue.transfer_shift = 5'd9;
-            issue.transfer_target = TARGET_WRITE;
-          end
-          if (post >= 10'd6 && post <= 10'd8) begin
-            issue_access.write = 1'b1;
-            issue_access.address = (block == 2'd0 ? BASE_L10 : BASE_L21) + 9'(6'(post - 10'd6) << 5) + 9'(column);
-            issue_access.slots = '1;
-          end
-        end
         default: begin
         end
       endcase
@@ -742,6 +737,22 @@ module detect_sequencer
             issue_access.address = base_lower + 9'(6'(chol_post - 10'd17) << 5) + 9'(column);
             issue_access.slots = '1;
           end
+    end
+
+    // blocks below the diagonal: one column of L10 or L21 into the factor store
+    if (off_post_busy) begin
+      if (off_post >= 10'd3 && off_post <= 10'd5) begin
+        issue.transfer = 1'b1;
+        issue.transfer_acc = 2'(off_post - 10'd3);
+        issue.transfer_group = 2'(off_post - 10'd3);
+        issue.transfer_shift = 5'd9;
+        issue.transfer_target = TARGET_WRITE;
+      end
+      if (off_post >= 10'd6 && off_post <= 10'd8) begin
+        issue_access.write = 1'b1;
+        issue_access.address = (block == 2'd0 ? BASE_L10 : BASE_L21) + 9'(6'(off_post - 10'd6) << 5) + 9'(off_post_column);
+        issue_access.slots = '1;
+      end
     end
 
     // bias: the column of N goes to C0 and to bank 1 under the M1 product
@@ -1286,7 +1297,9 @@ module detect_sequencer
       end
       if (collect_arrive && collect_route != ROUTE_CHIP && collect_route != ROUTE_BROADCAST) begin
         vector_valid[collect_bank][collect_index] <= 1'b1;
-        if (collect_route != ROUTE_X_ENTRY) begin
+        if (collect_route == ROUTE_X_SPLIT) begin
+          vector_valid[1][collect_index] <= 1'b1;
+        end else if (collect_route != ROUTE_X_ENTRY) begin
           vector_valid[collect_bank][collect_index + 5'd1] <= 1'b1;
         end
       end
@@ -1322,6 +1335,7 @@ module detect_sequencer
   // and one result of the partial-sum path
   logic        write_one;
   logic        write_two;
+  logic        write_split;
   logic        write_bank;
   logic [4:0]  write_index;
   logic [63:0] write_word;
@@ -1329,12 +1343,14 @@ module detect_sequencer
   always_comb begin
     write_one = 1'b0;
     write_two = 1'b0;
+    write_split = 1'b0;
     write_bank = collect_bank;
     write_index = collect_index;
     write_word = collect_word;
     if (collect_arrive && collect_route != ROUTE_CHIP && collect_route != ROUTE_BROADCAST) begin
       write_one = 1'b1;
       write_two = (collect_route != ROUTE_X_ENTRY);
+      write_split = (collect_route == ROUTE_X_SPLIT);
     end
     if (chip_tag_valid[3] && chip_tag_route[3] == ROUTE_X_ENTRY) begin
       write_one = 1'b1;
@@ -1355,8 +1371,11 @@ module detect_sequencer
     if (write_one) begin
       vector_bank[write_bank][write_index] <= write_word[31:0];
     end
-    if (write_two) begin
+    if (write_two && !write_split) begin
       vector_bank[write_bank][write_index + 5'd1] <= write_word[63:32];
+    end
+    if (write_split) begin
+      vector_bank[1][write_index] <= write_word[63:32];
     end
     if (out3_valid) begin
       vector_bank[out3_bank][out3_index] <= out_value;
@@ -1845,6 +1864,9 @@ module detect_sequencer
       loop_bank <= 1'b0;
       n_post_busy <= 1'b0;
       n_post <= '0;
+      off_post_busy <= 1'b0;
+      off_post <= '0;
+      off_post_column <= '0;
       chol_post_busy <= 1'b0;
       chol_post <= '0;
       init_done <= 1'b0;
@@ -1940,6 +1962,14 @@ module detect_sequencer
         chol_post <= chol_post + 10'd1;
         if (chol_post == 10'd20) begin
           chol_post_busy <= 1'b0;
+        end
+      end
+
+      // blocks below the diagonal: the previous column
+      if (off_post_busy) begin
+        off_post <= off_post + 10'd1;
+        if (off_post == 10'd8) begin
+          off_post_busy <= 1'b0;
         end
       end
 
@@ -2264,11 +2294,11 @@ module detect_sequencer
                   phase <= PHASE_OFF;
                   step <= STEP_FETCH;
                   index <= '0;
-                  clear_bank <= 2'b01;
+                  clear_bank <= 2'b11;
                   loop_busy <= 1'b1;
                   loop_kind <= LOOP_FETCH_ROW;
                   loop_first <= '0;
-                  loop_last <= '0;
+                  loop_last <= 6'd1;
                   loop_down <= 1'b0;
                   loop_x <= '0;
                   loop_g <= '0;
@@ -2310,11 +2340,11 @@ module detect_sequencer
               step <= STEP_FETCH;
               block <= 2'd0;
               index <= '0;
-              clear_bank <= 2'b01;
+              clear_bank <= 2'b11;
               loop_busy <= 1'b1;
               loop_kind <= LOOP_FETCH_ROW;
               loop_first <= '0;
-              loop_last <= '0;
+              loop_last <= 6'd1;
               loop_down <= 1'b0;
               loop_x <= '0;
               loop_g <= '0;
@@ -2322,6 +2352,8 @@ module detect_sequencer
           end
         end
 
+        // Columns go in pairs: one read gives both rows of the inverse, and
+        // the second column's products run under the first one's writes.
         PHASE_OFF: begin
           case (step)
             STEP_FETCH: begin
@@ -2329,6 +2361,7 @@ module detect_sequencer
                 step <= STEP_LOOP;
                 loop_busy <= 1'b1;
                 loop_kind <= LOOP_OFF;
+                loop_bank <= 1'b0;
                 loop_down <= 1'b0;
                 loop_first <= '0;
                 loop_last <= 6'(column);
@@ -2338,36 +2371,47 @@ module detect_sequencer
             end
             STEP_LOOP: begin
               if (loop_end) begin
-                step <= STEP_POST;
-                post <= 10'd1;
-              end
-            end
-            default: begin
-              post <= post + 10'd1;
-              if (post == 10'd9) begin
-                if (column != 5'd31) begin
+                off_post_busy <= 1'b1;
+                off_post <= 10'd1;
+                off_post_column <= column;
+                if (!column[0]) begin
                   index <= index + 6'd1;
-                  step <= STEP_FETCH;
-                  clear_bank <= 2'b01;
                   loop_busy <= 1'b1;
-                  loop_kind <= LOOP_FETCH_ROW;
+                  loop_kind <= LOOP_OFF;
+                  loop_bank <= 1'b1;
                   loop_down <= 1'b0;
                   loop_first <= '0;
                   loop_last <= 6'(column) + 6'd1;
                   loop_x <= '0;
                   loop_g <= '0;
+                end else if (column != 5'd31) begin
+                  index <= index + 6'd1;
+                  step <= STEP_FETCH;
+                  clear_bank <= 2'b11;
+                  loop_busy <= 1'b1;
+                  loop_kind <= LOOP_FETCH_ROW;
+                  loop_down <= 1'b0;
+                  loop_first <= '0;
+                  loop_last <= 6'(column) + 6'd2;
+                  loop_x <= '0;
+                  loop_g <= '0;
                 end else begin
-                  phase <= PHASE_CHOLESKY;
-                  step <= STEP_LOAD;
-                  block <= block + 2'd1;
-                  index <= '0;
-                  count <= '0;
-                  next_column <= '0;
-                  corr_active <= 1'b1;
-                  corr_count <= '0;
-                  corr_total <= 11'd32;
-                  q_done <= 1'b0;
+                  step <= STEP_WAIT;
                 end
+              end
+            end
+            default: begin
+              if (!off_post_busy) begin
+                phase <= PHASE_CHOLESKY;
+                step <= STEP_LOAD;
+                block <= block + 2'd1;
+                index <= '0;
+                count <= '0;
+                next_column <= '0;
+                corr_active <= 1'b1;
+                corr_count <= '0;
+                corr_total <= 11'd32;
+                q_done <= 1'b0;
               end
             end
           endcase

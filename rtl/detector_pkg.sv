@@ -36,6 +36,7 @@ package detector_pkg;
   typedef struct packed {
     // collection of the factor read, in cycle 3
     logic        collect_read;
+    logic        collect_next;
     logic [3:0]  collect_slot;
     // multiply-accumulate, operands in cycle 3, accumulate in cycle 5
     logic        mac;

@@ -328,6 +328,9 @@ module mac_lane
     if (command.collect_read && command.collect_slot == 4'(INDEX)) begin
       collect_data[31:0] = read_data;
     end
+    if (command.collect_read && command.collect_next && command.collect_slot + 4'd1 == 4'(INDEX)) begin
+      collect_data[63:32] = read_data;
+    end
     if (command.collect && owns_row(pair_low)) begin
       collect_data[31:0] = pair_low_value;
     end
