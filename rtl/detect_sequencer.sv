@@ -1742,7 +1742,10 @@ module detect_sequencer
     end
   end
 
-  assign lambda_write_ready = (count[5:0] == 6'(column)) || vector_valid[1][count[4:0]];
+  // an inverse entry goes out once the hub has it, and not where its write
+  // would meet the column's own writes
+  assign lambda_write_ready = ((count[5:0] == 6'(column)) || vector_valid[1][count[4:0]])
+                              && !(chol_post_busy && chol_post >= 10'd15 && chol_post <= 10'd17);
 
   // ------------------------------------------------------------ mover jobs
 
@@ -2211,6 +2214,15 @@ module detect_sequencer
                       q_done <= 1'b0;
                     end
                   end else begin
+                    // R0 of the next column goes in while this column runs,
+                    // its initial accumulators being taken already
+                    if (column != 5'd31) begin
+                      next_column <= column + 5'd1;
+                      corr_active <= 1'b1;
+                      corr_count <= 11'(column + 5'd1);
+                      corr_total <= 11'd32;
+                      q_done <= 1'b0;
+                    end
                     step <= STEP_LOOP;
                     loop_busy <= 1'b1;
                     loop_kind <= LOOP_CHOLESKY;
@@ -2231,13 +2243,6 @@ module detect_sequencer
                 chol_post_busy <= 1'b1;
                 chol_post <= 10'd1;
                 clear_bank <= 2'b10;
-                if (column != 5'd31) begin
-                  next_column <= column + 5'd1;
-                  corr_active <= 1'b1;
-                  corr_count <= 11'(column + 5'd1);
-                  corr_total <= 11'd32;
-                  q_done <= 1'b0;
-                end
               end
             end
             // the inverse row starts once g has reached the hub's output stage
@@ -2263,7 +2268,7 @@ module detect_sequencer
               end
             end
             STEP_SUM_WAIT: begin
-              if (!chol_post_busy && (q_done || column == 5'd31)) begin
+              if ((!chol_post_busy || chol_post >= 10'd14) && (q_done || column == 5'd31)) begin
                 step <= STEP_WRITE;
                 count <= '0;
                 init_count <= '0;
