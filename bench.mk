@@ -95,7 +95,7 @@ bench-4state: $(BENCH_RUNS_FILE)
 	  timeout 1800 $(SIM4_COMMAND) $(SIM4_OPTIONS) $$start $(call SIM4_INCLUDE,tb) $(call SIM4_INCLUDE,.) $(BENCH_RTL) $(FOURSTATE_MODELS) \
 	    $(BENCH_FILES) $(SIM4_TOP) $(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  code=$$?; \
-	  verdict=$$(grep -v '^\s*$$' $$log | grep -v '^poppy: note' | tail -1); \
+	  verdict=$$(grep -v -e '^\s*$$' -e '^poppy:' -e ': warning:' $$log | tail -1); \
 	  if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); echo "pass  $$name"; \
 	  else \
