@@ -2664,6 +2664,29 @@ module detect_sequencer
 
   // ------------------------------------------------------------ assertions
 
+  // The factor store belongs to one slot from its Cholesky to the end of its
+  // back substitution, and the next slot's b copy only writes outside that.
+  logic factor_owned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_owned <= 1'b0;
+    end else if (phase == PHASE_CHOLESKY) begin
+      factor_owned <= 1'b1;
+    end else if (phase == PHASE_DRAIN || phase == PHASE_IDLE) begin
+      factor_owned <= 1'b0;
+    end
+  end
+
+  factor_ownership : assert property (@(posedge clk) disable iff (!rst_n)
+    (phase == PHASE_COPY_B && (issue_access.write || issue_access.write_other)) |-> !factor_owned);
+
+  // A chip word of the current field gets its y only once the matched filter
+  // has read it for the last time, which is before the symbol under way.
+  chip_word_order : assert property (@(posedge clk) disable iff (!rst_n)
+    (chip_queue_push && collect_arrive && collect_route == ROUTE_CHIP && phase == PHASE_MATCH)
+      |-> collect_address < field_base + 11'(16 * symbol));
+
   // the chip write queue never overflows
   chip_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
     chip_queue_push |-> chip_queue_count != 3'd4 || chip_queue_pop);

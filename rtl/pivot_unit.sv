@@ -2,9 +2,10 @@
 // pivot already clamped to the floor 2**19, so the largest g with
 // g * g * p <= 2**48. The root is built from bit 14 down. For the bit b under
 // trial we keep the budget R = 2**48 - g*g*p, Q = 2**(b+1) * g * p and
-// P = 2**(2b) * p, so that the bit stays when Q + P <= R, and every update is a
-// fixed shift. Three bits are decided a cycle, in five cycles, and g is
-// registered at every lane one cycle after it leaves here.
+// P = 2**(2b) * p, so that the bit stays when Q + P <= R, every update is a
+// fixed shift, and both updates of Q are formed before the decision. Three
+// bits are decided a cycle, in five cycles, and g is registered at every lane
+// one cycle after it leaves here.
 
 module pivot_unit (
   input  logic        clk,
@@ -43,11 +44,13 @@ module pivot_unit (
       logic        oversize;
       logic [50:0] remainder;
       logic        keep;
+      logic [55:0] root_kept;
       oversize = (|scaled_root_next[t][55:49]) || (|scaled_pivot_next[t][57:49]);
       remainder = 51'(budget_next[t]) - 51'(scaled_root_next[t][48:0]) - 51'(scaled_pivot_next[t][48:0]);
       keep = !oversize && !remainder[50];
+      root_kept = (scaled_root_next[t] >> 1) + 56'(scaled_pivot_next[t]);
       budget_next[t + 1] = keep ? remainder[48:0] : budget_next[t];
-      scaled_root_next[t + 1] = (scaled_root_next[t] >> 1) + (keep ? 56'(scaled_pivot_next[t]) : 56'd0);
+      scaled_root_next[t + 1] = keep ? root_kept : (scaled_root_next[t] >> 1);
       scaled_pivot_next[t + 1] = scaled_pivot_next[t] >> 2;
       root_next[t + 1] = {root_next[t][13:0], keep};
     end
