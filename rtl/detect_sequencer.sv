@@ -1028,7 +1028,7 @@ module detect_sequencer
     // A row element of the Cholesky goes from the collection straight to the
     // broadcast, four cycles after its read, which is the lanes' own delay.
     if (collect_tag_valid[COLLECT_DELAY - 2] && collect_tag_route[COLLECT_DELAY - 2] == ROUTE_BROADCAST) begin
-      broadcast <= collect_data[31:0];
+      broadcast <= column_slot[0] ? collect_data[63:32] : collect_data[31:0];
     end else if (issued_broadcast) begin
       broadcast <= entry_read;
     end
@@ -1351,6 +1351,10 @@ module detect_sequencer
       write_one = 1'b1;
       write_two = (collect_route != ROUTE_X_ENTRY);
       write_split = (collect_route == ROUTE_X_SPLIT);
+      // a single entry of row k comes on the half of k's parity
+      if (collect_route == ROUTE_X_ENTRY && collect_index[0]) begin
+        write_word = {32'd0, collect_word[63:32]};
+      end
     end
     if (chip_tag_valid[3] && chip_tag_route[3] == ROUTE_X_ENTRY) begin
       write_one = 1'b1;
@@ -1520,10 +1524,11 @@ module detect_sequencer
 
     // R0 column of the next Cholesky column into the initial-value registers
     if (phase == PHASE_CHOLESKY && corr_tag_valid[3]) begin
-      distribution_next.valid = 2'b01;
+      distribution_next.valid = corr_tag_word[3][0] ? 2'b10 : 2'b01;
       distribution_next.target = TARGET_INIT;
       distribution_next.row_low = 5'(corr_tag_word[3]);
-      distribution_next.data = {32'd0, next_column[0] ? corr_data[63:32] : corr_data[31:0]};
+      distribution_next.row_high = 5'(corr_tag_word[3]);
+      distribution_next.data = {2{next_column[0] ? corr_data[63:32] : corr_data[31:0]}};
     end
 
     // inverse row into the lane slot of its row

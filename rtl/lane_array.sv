@@ -130,7 +130,7 @@ module lane_array
 
   // lanes
   logic [31:0] lane_write_data [LANES];
-  logic [63:0] lane_collect [LANES];
+  logic [31:0] lane_collect [LANES];
   logic [32:0] lane_sum_real [LANES];
   logic [32:0] lane_sum_imag [LANES];
   logic [28:0] lane_pivot_value [LANES];
@@ -180,7 +180,7 @@ module lane_array
   end
 
   // column stage of the collection, the partial sums and the pivot
-  logic [63:0]        collect_column [COLUMNS];
+  logic [31:0]        collect_column [COLUMNS];
   logic signed [35:0] sum_column_real [COLUMNS];
   logic signed [35:0] sum_column_imag [COLUMNS];
   logic [28:0]        pivot_column [COLUMNS];
@@ -221,7 +221,7 @@ module lane_array
     pivot_value = '0;
     pivot_floor = 1'b0;
     for (int c = 0; c < COLUMNS; c++) begin
-      collect_data = collect_data | collect_column[c];
+      collect_data[32 * (c % 2) +: 32] = collect_data[32 * (c % 2) +: 32] | collect_column[c];
       pivot_value = pivot_value | pivot_column[c];
       pivot_floor = pivot_floor | floor_column[c];
     end

@@ -23,7 +23,7 @@ module mac_lane
   input  logic [15:0]        reciprocal,
 
   output logic [31:0]        write_data,
-  output logic [63:0]        collect_data,
+  output logic [31:0]        collect_data,
   output logic [32:0]        sum_real,
   output logic [32:0]        sum_imag,
   output logic [28:0]        pivot_value,
@@ -278,6 +278,18 @@ module mac_lane
   assign entry_low = distribution.data[31:0];
   assign entry_high = distribution.data[63:32];
 
+  // Rows of this lane have the parity of its index, so vector and initial
+  // values come on one half of the distribution.
+  localparam int PARITY = INDEX % 2;
+
+  logic        own_half_valid;
+  logic [4:0]  own_half_row;
+  logic [31:0] own_half_entry;
+
+  assign own_half_valid = distribution.valid[PARITY];
+  assign own_half_row = (PARITY == 1) ? distribution.row_high : distribution.row_low;
+  assign own_half_entry = (PARITY == 1) ? entry_high : entry_low;
+
   always_ff @(posedge clk) begin
     if (command.transfer && command.transfer_target == TARGET_VECTOR) begin
       vector[command.transfer_bank][command.transfer_group] <= transfer_value;
@@ -285,18 +297,12 @@ module mac_lane
     if (latch_here) begin
       vector[command.bank][latch_group] <= broadcast;
     end
-    if (distribution.valid[0] && distribution.target == TARGET_VECTOR && owns_row(distribution.row_low)) begin
-      vector[distribution.bank][row_group(distribution.row_low)] <= entry_low;
-    end
-    if (distribution.valid[1] && distribution.target == TARGET_VECTOR && owns_row(distribution.row_high)) begin
-      vector[distribution.bank][row_group(distribution.row_high)] <= entry_high;
+    if (own_half_valid && distribution.target == TARGET_VECTOR && owns_row(own_half_row)) begin
+      vector[distribution.bank][row_group(own_half_row)] <= own_half_entry;
     end
 
-    if (distribution.valid[0] && distribution.target == TARGET_INIT && owns_row(distribution.row_low)) begin
-      init_value[row_group(distribution.row_low)] <= entry_low;
-    end
-    if (distribution.valid[1] && distribution.target == TARGET_INIT && owns_row(distribution.row_high)) begin
-      init_value[row_group(distribution.row_high)] <= entry_high;
+    if (own_half_valid && distribution.target == TARGET_INIT && owns_row(own_half_row)) begin
+      init_value[row_group(own_half_row)] <= own_half_entry;
     end
 
     if (command.transfer && command.transfer_target == TARGET_WRITE) begin
@@ -312,30 +318,20 @@ module mac_lane
     end
   end
 
-  // collection of a factor read or a pair of vector entries, cycle 3
-  logic [4:0]  pair_low;
-  logic [4:0]  pair_high;
-  logic [31:0] pair_low_value;
-  logic [31:0] pair_high_value;
+  // collection of a factor read or of this lane's entry of a pair, cycle 3;
+  // the lane array puts it on the half of the lane's parity
+  logic [4:0] pair_row;
 
-  assign pair_low = {command.collect_pair, 1'b0};
-  assign pair_high = {command.collect_pair, 1'b1};
-  assign pair_low_value = vector[command.collect_bank][row_group(pair_low)];
-  assign pair_high_value = vector[command.collect_bank][row_group(pair_high)];
+  assign pair_row = {command.collect_pair, 1'(PARITY)};
 
   always_comb begin
     collect_data = '0;
-    if (command.collect_read && command.collect_slot == 4'(INDEX)) begin
-      collect_data[31:0] = read_data;
+    if (command.collect_read && (command.collect_slot == 4'(INDEX)
+                                 || (command.collect_next && command.collect_slot + 4'd1 == 4'(INDEX)))) begin
+      collect_data = read_data;
     end
-    if (command.collect_read && command.collect_next && command.collect_slot + 4'd1 == 4'(INDEX)) begin
-      collect_data[63:32] = read_data;
-    end
-    if (command.collect && owns_row(pair_low)) begin
-      collect_data[31:0] = pair_low_value;
-    end
-    if (command.collect && owns_row(pair_high)) begin
-      collect_data[63:32] = pair_high_value;
+    if (command.collect && owns_row(pair_row)) begin
+      collect_data = vector[command.collect_bank][row_group(pair_row)];
     end
   end
 
