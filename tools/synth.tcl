@@ -37,7 +37,7 @@ set_keep_hierarchy -all -across
 read_rtl -top lazarette_jd {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage
 report_checks -path_count 20 -format end
