@@ -22,3 +22,4 @@ optimize_mirroring
 check_placement -verbose
 
 write_stage 6_detail_place
+write_verilog $flow_dir/6_detail_place.v
