@@ -2184,7 +2184,7 @@ module detect_sequencer
 
         PHASE_WAIT_R0: begin
           post <= post + 10'd1;
-          if (r0_ready && core_owns[2] && post > 10'd40 && chip_queue_count == 3'd0) begin
+          if (r0_ready && core_owns[2] && post > 10'd48 && !match_post_busy && chip_queue_count == 3'd0) begin
             phase <= PHASE_CHOLESKY;
             step <= STEP_LOAD;
             block <= 2'd0;

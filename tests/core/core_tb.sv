@@ -81,7 +81,7 @@ module core_tb;
       want = factor_image[r];
       for (int s = 0; s < 12; s++) begin
         if (got[32 * s +: 32] !== want[32 * s +: 32] && !((r + image_base) % 96 >= 64 && s >= 8)) begin
-          if (bad < 40) $display("  %s row %0d slot %0d: got %h want %h", name, r, s, got[32 * s +: 32], want[32 * s +: 32]);
+          if (bad < 5) $display("  %s row %0d slot %0d: got %h want %h", name, r, s, got[32 * s +: 32], want[32 * s +: 32]);
           bad++;
         end
       end
@@ -136,7 +136,7 @@ module core_tb;
     $readmemh({dump, "/chip_", name, ".hex"}, chip_image);
     for (int w = 367 * field; w < 367 * field + 352; w++) begin
       if (chip_word(w) !== chip_image[w]) begin
-        if (bad < 50) $display("  chip %s word %0d: got %h want %h", name, w, chip_word(w), chip_image[w]);
+        if (bad < 5) $display("  chip %s word %0d: got %h want %h", name, w, chip_word(w), chip_image[w]);
         bad++;
       end
     end
@@ -147,57 +147,54 @@ module core_tb;
   // phase milestones
   logic [4:0] last_phase = '0;
   logic [1:0] last_block = '0;
-  logic       last_field = 1'b0;
 
   always @(posedge clk) begin
     automatic logic [4:0] phase_now = dut.u_detect_sequencer.phase;
-    if (phase_now != last_phase || dut.u_detect_sequencer.block != last_block || dut.u_detect_sequencer.field != last_field) begin
-      $display("%0d phase %0d block %0d field %0d (%0d cycles after the last sample)", cycle, phase_now,
-               dut.u_detect_sequencer.block, dut.u_detect_sequencer.field, cycle - last_sample_cycle);
+    if (phase_now != last_phase || dut.u_detect_sequencer.block != last_block) begin
+      $display("%0d phase %0d block %0d (%0d cycles after the last sample)", cycle, phase_now,
+               dut.u_detect_sequencer.block, cycle - last_sample_cycle);
       if (phase_now == 5'd3) begin
         check_corr(0, "corr_c0", 496);
         check_corr(1, "corr_c1", 496);
       end
-      if (phase_now == 5'd6 && dut.u_detect_sequencer.block == 2'd0) check_corr(2, "corr_c2", 512);
-      if (phase_now == 5'd8) check_corr(3, "corr_c3", 512);
       if (last_phase == 5'd3 && phase_now == 5'd4) check_factor_b();
-      if (last_phase == 5'd4) begin
+      if (phase_now == 5'd6 && dut.u_detect_sequencer.block == 2'd0) begin
+        check_corr(2, "corr_c2", 512);
         check_chip("y", 0);
         check_chip("y", 1);
       end
+      if (phase_now == 5'd8) check_corr(3, "corr_c3", 512);
       if (last_phase == 5'd6 && last_block == 2'd0) check_factor("lambda0", 0, 96, 0);
-      if (last_phase == 5'd6 && last_block == 2'd1) check_factor("l10", 96, 96, 0);
-      if (last_phase == 5'd6 && last_block == 2'd1) check_factor("lambda1", 192, 96, 0);
-      if (last_phase == 5'd6 && last_block == 2'd2) check_factor("l21", 288, 96, 0);
-      if (last_phase == 5'd6 && last_block == 2'd2) check_factor("lambda2", 384, 96, 0);
-      if (last_phase == 5'd11 && !last_field) check_chip("z", 0);
-      if (phase_now == 5'd11 && dut.u_detect_sequencer.field) check_chip("y", 1);
-      if (last_phase == 5'd12 && !last_field) check_chip("d", 0);
-      if (last_phase == 5'd11 && last_field) check_chip("z", 1);
-      if (last_phase == 5'd12 && last_field) check_chip("d", 1);
+      if (last_phase == 5'd6 && last_block == 2'd1) begin
+        check_factor("l10", 96, 96, 0);
+        check_factor("lambda1", 192, 96, 0);
+      end
+      if (last_phase == 5'd6 && last_block == 2'd2) begin
+        check_factor("l21", 288, 96, 0);
+        check_factor("lambda2", 384, 96, 0);
+      end
+      if (phase_now == 5'd12) begin
+        check_chip("z", 0);
+        check_chip("z", 1);
+      end
+      if (phase_now == 5'd13) begin
+        check_chip("d", 0);
+        check_chip("d", 1);
+      end
     end
     last_phase <= phase_now;
     last_block <= dut.u_detect_sequencer.block;
-    last_field <= dut.u_detect_sequencer.field;
   end
 
-  // step trace
-  logic [3:0] last_step = '0;
-  logic [5:0] last_index = '0;
-  int trace = 0;
+  // G against the model
+  longint gram_expected [32];
+  int gram_errors = 0;
+
   always @(posedge clk) begin
-    if (dut.u_detect_sequencer.step != last_step || dut.u_detect_sequencer.index != last_index) begin
-      if (trace < 60 && dut.u_detect_sequencer.phase == 5'd6)
-        $display("%0d   step %0d index %0d q_done %b", cycle, dut.u_detect_sequencer.step, dut.u_detect_sequencer.index, dut.u_detect_sequencer.q_done);
-      if (dut.u_detect_sequencer.phase == 5'd6) trace++;
+    if (dut.gram_valid && longint'(dut.gram_value) != gram_expected[dut.gram_channel]) begin
+      $display("%0d G[%0d]: got %0d want %0d", cycle, dut.gram_channel, dut.gram_value, gram_expected[dut.gram_channel]);
+      gram_errors++;
     end
-    last_step <= dut.u_detect_sequencer.step;
-    last_index <= dut.u_detect_sequencer.index;
-  end
-
-  // gram values
-  always @(posedge clk) begin
-    if (dut.gram_valid) $display("%0d gram %0d = %0d", cycle, dut.gram_channel, dut.gram_value);
   end
 
   int llr_count = 0;
@@ -213,7 +210,9 @@ module core_tb;
       llr_count++;
       if (llr_last) begin
         $display("%0d last LLR beat, %0d beats, latency %0d cycles", cycle, llr_count, cycle - last_sample_cycle);
-        $display("%0d LLR beat mismatches, %0d memory mismatches", llr_errors, errors);
+        $display("%0d LLR beat mismatches, %0d memory mismatches, %0d G mismatches", llr_errors, errors, gram_errors);
+        if (llr_errors == 0 && errors == 0 && gram_errors == 0) $display("1 passed, 0 failed");
+        else $display("0 passed, 1 failed");
         $finish;
       end
     end
@@ -231,14 +230,18 @@ module core_tb;
     $readmemh({case_dir, "/samples.hex"}, samples);
     $readmemh({case_dir, "/descriptor.hex"}, descriptor);
     $readmemh({case_dir, "/llr.hex"}, expected);
+    begin
+      int file;
+      file = $fopen({dump, "/gram.txt"}, "r");
+      for (int k = 0; k < 32; k++) void'($fscanf(file, "%d", gram_expected[k]));
+      $fclose(file);
+    end
     force dut.enable = 1'b1;
     force dut.config_valid = 1'b1;
     repeat (20) @(posedge clk);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     repeat (20) @(posedge clk);
-    $display("%0d streams in frame", cycle);
-    $fflush;
     for (int i = 0; i < 735; i++) begin
       smp_data <= samples[i];
       smp_valid <= 1'b1;
@@ -258,7 +261,6 @@ module core_tb;
     end
     dsc_valid <= 1'b0;
     dsc_last <= 1'b0;
-    $display("%0d inputs sent: slot_valid %b descriptor_valid %b enable %b config %b", cycle, dut.slot_valid, dut.descriptor_valid, dut.enable, dut.config_valid);
     repeat (200000) @(posedge clk);
     $display("time-out, %0d LLR beats, %0d errors", llr_count, errors);
     $finish;

@@ -1,0 +1,273 @@
+Detector core
+=============
+
+The detector core is the sequencer with its hub (``detect_sequencer``), twelve
+multiply-accumulate lanes with their register stages (``lane_array`` of
+``mac_lane``) and the pivot unit (``pivot_unit``). The sequencer sends one lane
+command a cycle. Every path between the hub and the lanes has a fixed
+latency, so the sequencer never waits for an answer: each result that comes
+back to the hub is met by a tag that went down a delay line of the same
+length. This document is the companion of the specification's Detector
+section and describes the microarchitecture as built at LANES = 12.
+
+Lane
+----
+
+Lane i owns rows i, i + 12 and i + 24 (groups 0 to 2) of every product and
+slot i of the factor store. A command picks an own operand and a second
+operand, and the exact complex product either goes to one of the
+accumulators or onto the partial-sum path. Conjugation of either operand and
+subtraction are flags of the command, and a row range masks rows outside the
+product (for example the rows above the column in the Cholesky).
+
+===================  =========  ================================================
+Register             Bits       Use
+===================  =========  ================================================
+accumulators 0 to 2  3 x 80     one per group, exact 40-bit real and imaginary
+vector banks 0, 1    2 x 3 x 32 vector entries of the lane's rows; held values
+                                and the row of L in the Cholesky
+initial values       3 x 32     R0 column or y, added as value x 2**14 at start
+delay line           4 x 32     the factor read, four cycles later
+g                    16         the last pivot reciprocal
+write data           32         the lane's half of a factor-store write
+===================  =========  ================================================
+
+The own operand is the factor read, its delayed copy, or a vector entry. The
+second operand is the broadcast, a vector entry (for the partial-sum path),
+g (real) or the own operand itself (for squared norms). Transfers round an
+accumulator to 16 bits (``sat16(rnd(x, s))``, s from the command) into a
+vector entry or into the write register, with rows below a limit written as
+zero.
+
+Pipeline
+~~~~~~~~
+
+Cycles count from the one in which the sequencer's registered command goes
+out (cycle 0). The access part (factor address, enables, write slots) is
+registered beside each macro in cycle 1; the compute part leaves the
+sequencer two cycles later, so that both meet in cycle 3.
+
+=====  =====================================================================
+Cycle  Work
+=====  =====================================================================
+1      factor-store request from the macro's own register
+3      read data in the wrapper's capture register; operand select, transfer,
+       pivot launch, collection, vector latch
+4      operands registered
+5      four real products registered
+5-6    complex sum and accumulate, accumulator valid in cycle 6
+6      partial sum registered at the lane column (lanes i and i + 6)
+9      partial sum at the hub (two halves of the strip, then the total)
+=====  =====================================================================
+
+A transfer or pivot launch reads an accumulator in its cycle 3, so it comes at
+least three cycles after the last product into that accumulator. The next
+product may then start right away: its first accumulate into the same
+accumulator lands in the same cycle as the read, and the register gives the
+old value. The substitution and matched-filter schedules rely on this, with
+the transfers of group g three to five cycles after the last product.
+
+Hub
+---
+
+The hub holds two vector banks of 32 entries with a valid bit each, a
+broadcast register, the end of the partial-sum path with a 40-bit complex
+accumulator and a three-stage output (round by 14 or 9, multiply by -g for
+the inverse, round by 10), the distribution register towards the lanes, the
+chip-buffer port with a four-word write queue, and the correlation-store
+port. A loop that broadcasts from a bank stalls while the entry it needs is
+not valid, which lets a product start while its vector is still arriving.
+
+========================  ========================================================
+Path                      Stages
+========================  ========================================================
+broadcast                 hub register, strip register, column register (3 cycles)
+distribution              same three stages; each entry names its row or slot
+collection                lane, column register (OR of lanes i and i + 6), hub
+partial sums              column adder, west and east halves, total (9 cycles)
+pivot                     column register, pivot unit input, 5 steps, lane g
+========================  ========================================================
+
+Every wire from the hub to a lane passes a register at the lane's column, so
+no path crosses more than one lane band and half the hub strip in a cycle.
+
+Pivot path
+~~~~~~~~~~
+
+The lane holding row j of the current column drives Re(acc), clamped to the
+floor 2**19, onto the pivot path when the pivot command reaches cycle 3. The
+column register and the pivot unit's input register follow, the unit decides
+three bits of g a cycle for five cycles, and every lane registers g in the
+next cycle: eight cycles from the accumulator to g at every lane. The unit
+keeps the remaining budget 2**48 - g*g*p and the scaled terms of the next
+trial bit, so each bit costs one subtraction and a select. It was checked
+against the definition of g on 26,000 pivots (``tests/core``).
+
+Schedule of a slot
+------------------
+
+A slot starts when the oldest complete sample slot and the oldest
+descriptor carry the same number. Otherwise the older one is dropped (the
+samples at a distance of exactly 128), PAIR_DROP pulses, and the pairing is
+tried again three cycles later. ENABLE and CONTROL received are needed to
+start. The sample slot leaves the intake's queue at the start, and its chip
+region is released after the drain.
+
+The figures are from the workload case at LANES = 12 with the descriptor
+sent right after the last sample beat, measured in cycles after the last
+sample beat. The correlation builder sets the pace up to R1.
+
+==================  ======  ======  =====================================================
+Phase               Start   Cycles  Lanes and hub
+==================  ======  ======  =====================================================
+wait for b          0       4,257   (builder forms b)
+copy b              4,257   1,005   one C0 or C1 word a cycle into two factor macros
+matched filter      5,262   8,445   chip x broadcast, 3 groups; y to the chip buffer
+                                    under the next symbol
+block row 0         13,750  2,969   Cholesky with the inverse, under the builder's R1
+wait for R1         16,719  5,492   (builder forms R1)
+copy R1             22,211  525     rows 384 to 479, one C3 word a cycle
+L10                 22,736  1,964   columns in pairs
+block row 1         24,700  5,109   P = L10
+L21                 29,809  1,964   columns in pairs
+block row 2         31,773  5,109   P = L21
+bias products       36,882  5,205   N, M1 and G per column; header and G to bias removal
+forward             42,087  7,229   both fields interleaved
+back                49,316  7,259   both fields interleaved
+drain               56,575  1,414   d in natural order to bias removal
+last LLR beat               57,996  the specification's limit is 58,333
+==================  ======  ======  =====================================================
+
+Copies
+~~~~~~
+
+A correlation word holds two entries for one factor macro, so consecutive
+words are taken from channel pairs 2P and 2P + 1 (b) or rows r and r + 2 (R1),
+which lie in different macros. Each cycle writes the low entry of the new
+word and the high entry of the previous one, over two write channels of the
+factor access. ``b_copied`` pulses when the last write has gone out.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+For each field and symbol m, x runs over 62 chip halves (antenna 0, chips 0
+to 30, then antenna 1) and over the three groups: the lane reads b at
+62g + x and accumulates conj(b) times the broadcast chip into accumulator g.
+The chip reader keeps chip x in bank 0 at x mod 32, at most 31 ahead of the
+loop. After the symbol, the transfers (shift sh + 2) and 16 collections of
+y pairs run under the next symbol's products, one pair every other cycle, and
+the pairs go to words 16m to 16m + 15 of the field.
+
+Block Cholesky and inverse
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Column j of a block row runs over the 32 entries of P (blocks 1 and 2) and
+the j entries of L already known, for the groups holding rows >= j. The read
+of the pivot row's group also carries the element of row j, which lane j
+mod 12 puts on the collection; the hub moves it straight to the broadcast,
+four cycles after the read, and the lanes take their own operand from the
+delay line for that column, so no read is spent on fetching row j. Lane k
+mod 12 latches element k of row j into vector bank 1 for the inverse.
+
+====  =========================================================================
+Post  Work after the last product of column j
+====  =========================================================================
+3     pivot launch; transfers of the accumulators (shift 14) to vector bank 0
+3     the inverse row j starts on the partial-sum path: for c < j, the rows
+      c to j - 1 of Lambda times row j of L, stalled in cycles 11 to 13 and
+      17 to 19
+11    g times the held values into the accumulators (g registered at post 14)
+14    transfers (shift 10, rows below j zero) to the write registers
+17    column j written to the three row groups
+14+   row j of Lambda written into slot j mod 12, each entry once the hub has
+      it; the next column's initial accumulators go out meanwhile
+====  =========================================================================
+
+The hub forms each Lambda entry as ``sat16(rnd(sat16(rnd(t, 14)) * -g, 10))``
+and writes ``rnd(g, 1)`` on the diagonal. R0 of the next column is read from
+C2 while the column runs, once its initial values have been taken.
+
+Blocks below the diagonal
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+L10 and L21 are formed from R1 in rows 384 to 479 and the inverse of the
+block above. Columns go in pairs: one read of the inverse gives rows c and
+c + 1 (slots c and c + 1 of one row group) into the two banks, and column
+c + 1's products run under the transfers and writes of column c.
+
+Bias products
+~~~~~~~~~~~~~
+
+For each column c the hub fetches column c of Lambda2 into bank 0, the lanes
+form N column c from L21 rows, and its rounded values go to C0 (entry
+32r + c) and to bank 1, while M1 column c already runs on bank 1's valid
+bits. The squared norms of M1 column c and of Lambda2 column c go over the
+partial-sum path, and the hub sends G to bias removal. The header goes out
+when the phase starts, with the pivot-floor flag of all three blocks.
+``correlation_release`` pulses at the end of the phase.
+
+Substitution
+~~~~~~~~~~~~
+
+Both fields are interleaved product by product, so that each field's
+rounding, collection and moves run under the other field's products. Field
+f uses bank f in the hub and vector bank f in the lanes.
+
+Forward, for each symbol: v (y times 2**14 minus L times z of the previous
+symbol) and z (Lambda times w). After each product the transfers and
+collections of the results run under the next product; z pairs also go to
+the chip buffer. y is loaded into the initial-value registers once the
+running product has taken its own.
+
+Back, for each symbol from 21 down: u on the partial-sum path with z from
+the hub bank as the initial value, then d from w. A mover waits for the
+results of a product, distributes the hub bank into the lanes' vector bank,
+and after d loads z of the next symbol from the chip buffer. d pairs go to
+the chip buffer as the even channel comes out.
+
+Hazards
+-------
+
+==========================================  ===================================================
+Hazard                                      How it is avoided
+==========================================  ===================================================
+chip buffer in phase 3                      requests go out only when the next cycle is not
+                                            phase 3 (assertion ``chip_phase_three``)
+y over chips still to be read               y of symbol m is written while symbol m + 1 runs,
+                                            below its first chip (assertion ``chip_word_order``)
+chip write queue overflow                   collections into the chip buffer every other cycle
+                                            (assertion ``chip_queue_room``)
+one access per factor macro                 writes of a post script stall the loop in those
+                                            cycles; the two copy writes use different macros
+                                            (assertion ``copy_macros``)
+next slot's b over a factor in use          a slot starts only after the previous drain
+                                            (assertion ``factor_ownership``)
+correlation macro not owned                 reads follow ``core_owns`` (assertion
+                                            ``correlation_owned``)
+accumulator reuse between products          transfers three to five cycles after the last
+                                            product, before the next one's first accumulate
+vector entry not yet there                  valid bits of the hub banks stall the loop
+two writers of a hub bank                   assertion ``one_writer``
+pivot latency                               assertion in every lane and in the pivot unit
+pivot beyond 2**29                          assertion ``pivot_range``
+==========================================  ===================================================
+
+Interface notes
+---------------
+
+``slot_pop`` pulses when a slot starts and ``region_release`` after its
+drain. ``b_copied``, ``correlation_release``, ``slot_header_valid`` and
+``gram_valid`` are one-cycle pulses. While C0 holds N, N[r][c] is entry
+32r + c. LANES is a package parameter; values from 9 to 16 elaborate for the
+trial synthesis, and the schedule and the factor-store layout are those of
+12 lanes.
+
+Verification
+------------
+
+``tests/core/core_tb.sv`` runs one case through the top level and compares
+the correlation store, the factor store after every block, and y, z and d in
+the chip buffer with the reference model's dump, then every LLR beat with
+the case's expected packet. All twelve cases with an LLR packet give
+bit-exact LLRs. ``tests/core/pivot_unit_tb.sv`` checks the pivot unit. See
+``tests/core/README.rst``.
