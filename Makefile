@@ -16,7 +16,7 @@ all: place
 -include tools/sim.mk
 -include model.mk
 -include bench.mk
--include units.mk
+-include tests/units/units.mk
 -include flow.mk
 
 # checks of the source only, as CI runs them
