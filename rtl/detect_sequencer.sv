@@ -2130,6 +2130,8 @@ module detect_sequencer
             corr_active <= 1'b1;
             corr_count <= '0;
             corr_total <= 11'd992;
+            // the matched filter's chip entries must not look valid when it starts
+            clear_bank <= 2'b11;
             phase <= PHASE_COPY_B;
             post <= '0;
           end

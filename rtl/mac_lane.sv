@@ -105,11 +105,23 @@ module mac_lane
     endcase
   end
 
-  // multiply stages
+  // Complex product with three real multipliers: with a = ar + j ai and
+  // b = br + j bi after any conjugation, k1 = br (ar + ai), k2 = ar (bi - br)
+  // and k3 = ai (br + bi) give re = k1 - k3 and im = k1 + k2. The conjugation
+  // and the three sums are formed before the operand registers.
+  logic signed [15:0] own_real_in;
+  logic signed [16:0] own_imag_in;
+  logic signed [15:0] other_real_in;
+  logic signed [16:0] other_imag_in;
+
+  assign own_real_in = own_value[15:0];
+  assign own_imag_in = command.conj_own ? -17'(signed'(own_value[31:16])) : 17'(signed'(own_value[31:16]));
+  assign other_real_in = other_value[15:0];
+  assign other_imag_in = command.conj_other ? -17'(signed'(other_value[31:16])) : 17'(signed'(other_value[31:16]));
+
+  // operand registers, cycle 4
   logic               multiply_valid;
   logic               multiply_sum;
-  logic               multiply_conj_own;
-  logic               multiply_conj_other;
   logic               multiply_subtract;
   logic               multiply_start;
   logic               multiply_init;
@@ -117,9 +129,11 @@ module mac_lane
   logic [1:0]         multiply_acc;
   logic [1:0]         multiply_group;
   logic signed [15:0] own_real;
-  logic signed [15:0] own_imag;
+  logic signed [16:0] own_imag;
   logic signed [15:0] other_real;
-  logic signed [15:0] other_imag;
+  logic signed [17:0] own_sum;
+  logic signed [17:0] other_difference;
+  logic signed [17:0] other_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,35 +145,32 @@ module mac_lane
 
   always_ff @(posedge clk) begin
     multiply_sum <= command.to_sum;
-    multiply_conj_own <= command.conj_own;
-    multiply_conj_other <= command.conj_other;
     multiply_subtract <= command.subtract;
     multiply_start <= command.start;
     multiply_init <= command.init;
     multiply_plain <= command.plain;
     multiply_acc <= command.acc;
     multiply_group <= command.group;
-    own_real <= own_value[15:0];
-    own_imag <= own_value[31:16];
-    other_real <= other_value[15:0];
-    other_imag <= other_value[31:16];
+    own_real <= own_real_in;
+    own_imag <= own_imag_in;
+    other_real <= other_real_in;
+    own_sum <= 18'(own_real_in) + 18'(own_imag_in);
+    other_difference <= 18'(other_imag_in) - 18'(other_real_in);
+    other_sum <= 18'(other_real_in) + 18'(other_imag_in);
   end
 
-  // four real products, cycle 4
+  // three real products, cycle 5
   logic               product_valid;
   logic               product_sum;
-  logic               product_conj_own;
-  logic               product_conj_other;
   logic               product_subtract;
   logic               product_start;
   logic               product_init;
   logic               product_plain;
   logic [1:0]         product_acc;
   logic [1:0]         product_group;
-  logic signed [31:0] real_real;
-  logic signed [31:0] imag_imag;
-  logic signed [31:0] real_imag;
-  logic signed [31:0] imag_real;
+  logic signed [33:0] product_first;
+  logic signed [33:0] product_second;
+  logic signed [34:0] product_third;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,39 +182,29 @@ module mac_lane
 
   always_ff @(posedge clk) begin
     product_sum <= multiply_sum;
-    product_conj_own <= multiply_conj_own;
-    product_conj_other <= multiply_conj_other;
     product_subtract <= multiply_subtract;
     product_start <= multiply_start;
     product_init <= multiply_init;
     product_plain <= multiply_plain;
     product_acc <= multiply_acc;
     product_group <= multiply_group;
-    real_real <= own_real * other_real;
-    imag_imag <= own_imag * other_imag;
-    real_imag <= own_real * other_imag;
-    imag_real <= own_imag * other_real;
+    product_first <= other_real * own_sum;
+    product_second <= own_real * other_difference;
+    product_third <= own_imag * other_sum;
   end
 
-  // complex combination, cycle 5
+  // complex combination and accumulate, cycle 5
+  logic signed [35:0] wide_real;
+  logic signed [35:0] wide_imag;
   logic signed [32:0] combined_real;
   logic signed [32:0] combined_imag;
   logic signed [32:0] term_real;
   logic signed [32:0] term_imag;
 
-  always_comb begin
-    if (product_conj_own == product_conj_other) begin
-      combined_real = 33'(real_real) - 33'(imag_imag);
-    end else begin
-      combined_real = 33'(real_real) + 33'(imag_imag);
-    end
-    case ({product_conj_own, product_conj_other})
-      2'b00: combined_imag = 33'(real_imag) + 33'(imag_real);
-      2'b10: combined_imag = 33'(real_imag) - 33'(imag_real);
-      2'b01: combined_imag = 33'(imag_real) - 33'(real_imag);
-      default: combined_imag = -33'(real_imag) - 33'(imag_real);
-    endcase
-  end
+  assign wide_real = 36'(product_first) - 36'(product_third);
+  assign wide_imag = 36'(product_first) + 36'(product_second);
+  assign combined_real = wide_real[32:0];
+  assign combined_imag = wide_imag[32:0];
 
   always_comb begin
     if (product_plain) begin
@@ -218,7 +219,6 @@ module mac_lane
     end
   end
 
-  // accumulate, cycle 5
   logic signed [39:0] base_real;
   logic signed [39:0] base_imag;
   logic [31:0]        init_entry;

@@ -135,8 +135,8 @@ module core_tb;
     int bad = 0;
     $readmemh({dump, "/chip_", name, ".hex"}, chip_image);
     for (int w = 367 * field; w < 367 * field + 352; w++) begin
-      if (chip_word(w) !== chip_image[w]) begin
-        if (bad < 5) $display("  chip %s word %0d: got %h want %h", name, w, chip_word(w), chip_image[w]);
+      if (chip_word(w + chip_base) !== chip_image[w]) begin
+        if (bad < 5) $display("  chip %s word %0d: got %h want %h", name, w, chip_word(w + chip_base), chip_image[w]);
         bad++;
       end
     end
@@ -151,53 +151,62 @@ module core_tb;
   always @(posedge clk) begin
     automatic logic [4:0] phase_now = dut.u_detect_sequencer.phase;
     if (phase_now != last_phase || dut.u_detect_sequencer.block != last_block) begin
-      $display("%0d phase %0d block %0d (%0d cycles after the last sample)", cycle, phase_now,
+      $display("%0d phase %0d block %0d region %0d (%0d cycles after the last sample)", cycle, phase_now, dut.u_detect_sequencer.region,
                dut.u_detect_sequencer.block, cycle - last_sample_cycle);
-      if (phase_now == 5'd3) begin
-        check_corr(0, "corr_c0", 496);
-        check_corr(1, "corr_c1", 496);
-      end
-      if (last_phase == 5'd3 && phase_now == 5'd4) check_factor_b();
-      if (phase_now == 5'd6 && dut.u_detect_sequencer.block == 2'd0) begin
-        check_corr(2, "corr_c2", 512);
-        check_chip("y", 0);
-        check_chip("y", 1);
-      end
-      if (phase_now == 5'd8) check_corr(3, "corr_c3", 512);
-      if (last_phase == 5'd6 && last_block == 2'd0) check_factor("lambda0", 0, 96, 0);
-      if (last_phase == 5'd6 && last_block == 2'd1) begin
-        check_factor("l10", 96, 96, 0);
-        check_factor("lambda1", 192, 96, 0);
-      end
-      if (last_phase == 5'd6 && last_block == 2'd2) begin
-        check_factor("l21", 288, 96, 0);
-        check_factor("lambda2", 384, 96, 0);
-      end
-      if (phase_now == 5'd12) begin
-        check_chip("z", 0);
-        check_chip("z", 1);
-      end
-      if (phase_now == 5'd13) begin
-        check_chip("d", 0);
-        check_chip("d", 1);
+      if (!second_active) begin
+        if (phase_now == 5'd3) begin
+          check_corr(0, "corr_c0", 496);
+          check_corr(1, "corr_c1", 496);
+        end
+        if (last_phase == 5'd3 && phase_now == 5'd4) check_factor_b();
+        if (phase_now == 5'd6 && dut.u_detect_sequencer.block == 2'd0) begin
+          check_corr(2, "corr_c2", 512);
+          check_chip("y", 0);
+          check_chip("y", 1);
+        end
+        if (phase_now == 5'd8) check_corr(3, "corr_c3", 512);
+        if (last_phase == 5'd6 && last_block == 2'd0) check_factor("lambda0", 0, 96, 0);
+        if (last_phase == 5'd6 && last_block == 2'd1) begin
+          check_factor("l10", 96, 96, 0);
+          check_factor("lambda1", 192, 96, 0);
+        end
+        if (last_phase == 5'd6 && last_block == 2'd2) begin
+          check_factor("l21", 288, 96, 0);
+          check_factor("lambda2", 384, 96, 0);
+        end
+        if (phase_now == 5'd12) begin
+          check_chip("z", 0);
+          check_chip("z", 1);
+        end
+        if (phase_now == 5'd13) begin
+          check_chip("d", 0);
+          check_chip("d", 1);
+        end
       end
     end
     last_phase <= phase_now;
     last_block <= dut.u_detect_sequencer.block;
   end
 
+  always @(posedge clk) if (dut.frame_error || dut.pair_drop || dut.descriptor_error) $display("%0d frame_error %b pair_drop %b descriptor_error %b state %0d index %0d", cycle, dut.frame_error, dut.pair_drop, dut.descriptor_error, dut.u_sample_intake.state, dut.u_sample_intake.chip_index);
+
   // G against the model
   longint gram_expected [32];
   int gram_errors = 0;
 
   always @(posedge clk) begin
-    if (dut.gram_valid && longint'(dut.gram_value) != gram_expected[dut.gram_channel]) begin
+    if (dut.gram_valid && !second_active && longint'(dut.gram_value) != gram_expected[dut.gram_channel]) begin
       $display("%0d G[%0d]: got %0d want %0d", cycle, dut.gram_channel, dut.gram_value, gram_expected[dut.gram_channel]);
       gram_errors++;
     end
   end
 
   int llr_count = 0;
+  bit second_pending = 1'b0;
+  bit second_active = 1'b0;
+  int chip_base = 0;
+  string second_case;
+  event second_start;
   int llr_errors = 0;
   int llr_expected = 0;
 
@@ -211,16 +220,22 @@ module core_tb;
       if (llr_last) begin
         $display("%0d last LLR beat, %0d beats, latency %0d cycles", cycle, llr_count, cycle - last_sample_cycle);
         $display("%0d LLR beat mismatches, %0d memory mismatches, %0d G mismatches", llr_errors, errors, gram_errors);
-        if (llr_errors == 0 && errors == 0 && gram_errors == 0) $display("1 passed, 0 failed");
-        else $display("0 passed, 1 failed");
-        $finish;
+        if (second_pending) begin
+          second_pending = 1'b0;
+          llr_count = 0;
+          -> second_start;
+        end else begin
+          if (llr_errors == 0 && errors == 0 && gram_errors == 0) $display("1 passed, 0 failed");
+          else $display("0 passed, 1 failed");
+          $finish;
+        end
       end
     end
   end
 
   initial begin
     #20ms;
-    $display("watchdog: %0d LLR beats, %0d errors", llr_count, errors);
+    $display("watchdog: %0d LLR beats, %0d errors; slot_valid %b descriptor_valid %b phase %0d smp_ready %b dsc_ready %b second %b", llr_count, errors, dut.slot_valid, dut.descriptor_valid, dut.u_detect_sequencer.phase, smp_ready, dsc_ready, second_active);
     $finish;
   end
 
@@ -243,24 +258,67 @@ module core_tb;
     ring_rst_n = 1'b1;
     repeat (20) @(posedge clk);
     for (int i = 0; i < 735; i++) begin
-      smp_data <= samples[i];
-      smp_valid <= 1'b1;
-      smp_last <= (i == 734);
-      @(posedge clk);
-      while (!smp_ready) @(posedge clk);
+      @(negedge clk);
+      smp_data = samples[i];
+      smp_valid = 1'b1;
+      smp_last = (i == 734);
+      while (!smp_ready) @(negedge clk);
     end
-    smp_valid <= 1'b0;
-    smp_last <= 1'b0;
+    @(negedge clk);
+    smp_valid = 1'b0;
+    smp_last = 1'b0;
     last_sample_cycle = cycle;
     for (int i = 0; i < 34; i++) begin
-      dsc_data <= descriptor[i];
-      dsc_valid <= 1'b1;
-      dsc_last <= (i == 33);
-      @(posedge clk);
-      while (!dsc_ready) @(posedge clk);
+      @(negedge clk);
+      dsc_data = descriptor[i];
+      dsc_valid = 1'b1;
+      dsc_last = (i == 33);
+      while (!dsc_ready) @(negedge clk);
     end
-    dsc_valid <= 1'b0;
-    dsc_last <= 1'b0;
+    @(negedge clk);
+    dsc_valid = 1'b0;
+    dsc_last = 1'b0;
+    // a second slot in the other chip region, LLRs only
+    if ($value$plusargs("second=%s", second_case)) begin
+      second_pending = 1'b1;
+      @(second_start);
+      if ($value$plusargs("dump2=%s", dump)) begin
+        chip_base = 0;
+        second_active = 1'b0;
+      end else begin
+        second_active = 1'b1;
+      end
+      $readmemh({second_case, "/samples.hex"}, samples);
+      $readmemh({second_case, "/descriptor.hex"}, descriptor);
+      $readmemh({second_case, "/llr.hex"}, expected);
+      begin
+        int file;
+        file = $fopen({dump, "/gram.txt"}, "r");
+        for (int k = 0; k < 32; k++) void'($fscanf(file, "%d", gram_expected[k]));
+        $fclose(file);
+      end
+      for (int i = 0; i < 735; i++) begin
+        @(negedge clk);
+        smp_data = samples[i];
+        smp_valid = 1'b1;
+        smp_last = (i == 734);
+        while (!smp_ready) @(negedge clk);
+      end
+      @(negedge clk);
+      smp_valid = 1'b0;
+      smp_last = 1'b0;
+      last_sample_cycle = cycle;
+      for (int i = 0; i < 34; i++) begin
+        @(negedge clk);
+        dsc_data = descriptor[i];
+        dsc_valid = 1'b1;
+        dsc_last = (i == 33);
+        while (!dsc_ready) @(negedge clk);
+      end
+      @(negedge clk);
+      dsc_valid = 1'b0;
+      dsc_last = 1'b0;
+    end
     repeat (200000) @(posedge clk);
     $display("time-out, %0d LLR beats, %0d errors", llr_count, errors);
     $finish;
