@@ -32,6 +32,11 @@ g                    16         the last pivot reciprocal
 write data           32         the lane's half of a factor-store write
 ===================  =========  ================================================
 
+The complex product uses three real multipliers. With a = ar + j ai and
+b = br + j bi after any conjugation, the lane registers ar, ai, br and the sums
+ar + ai, bi - br and br + bi, multiplies k1 = br (ar + ai), k2 = ar (bi - br)
+and k3 = ai (br + bi), and forms re = k1 - k3 and im = k1 + k2 exactly.
+
 The own operand is the factor read, its delayed copy, or a vector entry. The
 second operand is the broadcast, a vector entry (for the partial-sum path),
 g (real) or the own operand itself (for squared norms). Transfers round an
@@ -53,8 +58,8 @@ Cycle  Work
 1      factor-store request from the macro's own register
 3      read data in the wrapper's capture register; operand select, transfer,
        pivot launch, collection, vector latch
-4      operands registered
-5      four real products registered
+4      operands and their three sums registered
+5      three real products registered
 5-6    complex sum and accumulate, accumulator valid in cycle 6
 6      partial sum registered at the lane column (lanes i and i + 6)
 9      partial sum at the hub (two halves of the strip, then the total)
