@@ -3,10 +3,11 @@ First placement at full size
 
 The layout flow ran through global placement, scan stitching, port buffering,
 electrical repair and legalization on the full design at LANES = 12, for RTL
-commits ``2c1cb8f`` and ``e0d7976`` with the flow at ``6bf6bb3``. Timing is at
-the slow corner with ideal clocks, scan flops and clock gates in place, 5%
-derates and 0.25 ns of setup uncertainty. No timing repair, clock tree or
-routing has run yet.
+commits ``2c1cb8f`` and ``e0d7976`` with the flow at ``6bf6bb3``, and for
+``abd1615`` with the flow of that commit, which adds setup repair before
+legalization. Timing is at the slow corner with ideal clocks, scan flops and
+clock gates in place, 5% derates and 0.25 ns of setup uncertainty. No clock
+tree or routing has run yet.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +33,13 @@ routing has run yet.
      - 47.8%
      - -6.06
      - -13,713
+   * - abd1615, with setup repair
+     - 265,400
+     - 3.84
+     - 2,887 x 3,447
+     - 48.0%
+     - -1.91
+     - -3,186
 
 Outline
 -------
@@ -76,11 +84,38 @@ wrapper into the strip along its macro's pin edge.
      - 7 of 13 macros
      - none
 
+Setup repair
+------------
+
+At ``abd1615`` we placed the same netlist with and without the repair step
+(``repair_timing -setup``) ahead of legalization. It took about a minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``abd1615``
+     - WNS (ns)
+     - TNS (ns)
+     - Failing register families
+     - Cell area (mm2)
+   * - without repair
+     - -5.56
+     - -14,285
+     - 67
+     - 3.87
+   * - with repair
+     - -1.91
+     - -3,186
+     - 51
+     - 3.84
+
+The placed target is -0.39 ns, so the design is still 1.5 ns short, in the RTL.
+
 Worst paths
 -----------
 
-The worst failing path of each register family at ``e0d7976`` (logic depth in
-cells, placed, before timing repair):
+The worst failing path of each register family at ``abd1615`` after repair
+(logic depth in cells):
 
 .. list-table::
    :header-rows: 1
@@ -89,65 +124,69 @@ cells, placed, before timing repair):
      - Depth
      - Endpoint
      - Startpoint
-   * - -6.06
-     - 94
-     - ``u_pivot_unit.product``
-     - ``u_pivot_unit.step[1]``
-   * - -6.00
-     - 84
-     - ``u_pivot_unit.square``
-     - ``u_pivot_unit.step[1]``
-   * - -5.98
-     - 95
-     - ``u_pivot_unit.root``
-     - ``u_pivot_unit.step[1]``
-   * - -4.43
-     - 61
-     - ``u_lane_array.g_lane[*].u_lane.write_data``
-     - ``u_lane_array.command_column[3][23]``
-   * - -4.34
-     - 58
-     - ``u_lane_array.g_lane[*].u_lane.vector``
-     - ``u_lane_array.command_column[1][28]``
-   * - -3.73
-     - 60
-     - ``u_lane_array.g_lane[*].u_lane.accumulator``
-     - ``u_lane_array.g_lane[0].u_lane.real_imag[1]``
-   * - -3.60
+   * - -1.91
+     - 74
+     - ``u_pivot_unit.budget``
+     - ``u_pivot_unit.scaled_root[8]``
+   * - -1.85
+     - 76
+     - ``u_pivot_unit.scaled_root``
+     - ``u_pivot_unit.scaled_root[8]``
+   * - -1.77
      - 54
-     - ``u_lane_array.sum_imag``
-     - ``u_lane_array.sum_west_imag[2]``
-   * - -3.40
-     - 41
-     - ``u_correlation_builder.product_imag``
-     - ``u_correlation_builder.factor_y_difference[2][1]``
-   * - -3.29
-     - 50
-     - ``u_detect_sequencer.hub_imag``
-     - ``u_detect_sequencer.phase[3]``
-   * - -3.27
-     - 44
-     - ``u_lane_array.g_lane[*].u_lane.real_real``
-     - ``u_lane_array.g_lane[10].u_lane.own_real[3]``
-   * - -3.06
-     - 59
+     - ``u_lane_array.g_lane[*].u_lane.accumulator``
+     - ``u_lane_array.g_lane[2].u_lane.product_conj_own``
+   * - -1.75
+     - 57
      - ``u_correlation_builder.total_mirror_im``
      - ``u_correlation_builder.pair_im[0][1]``
-   * - -2.76
+   * - -1.73
+     - 54
+     - ``u_correlation_builder.total_im``
+     - ``u_correlation_builder.pair_im[0][0]``
+   * - -1.72
      - 48
+     - ``u_lane_array.sum_column_real``
+     - ``u_lane_array.g_lane[2].u_lane.product_conj_own``
+   * - -1.69
+     - 45
+     - ``u_bias_removal.product_high``
+     - ``u_bias_removal.noise_load[2]``
+   * - -1.68
+     - 45
+     - ``u_detect_sequencer.out3_product_imag``
+     - ``u_detect_sequencer.column_reciprocal[0]``
+   * - -1.64
+     - 44
      - ``u_bias_removal.product_low``
-     - ``u_bias_removal.gram_1[6]``
+     - ``u_bias_removal.noise_load[2]``
+   * - -1.61
+     - 43
+     - ``u_lane_array.g_lane[*].u_lane.real_real``
+     - ``u_lane_array.g_lane[9].u_lane.other_real[0]``
+   * - -1.59
+     - 63
+     - ``u_lane_array.sum_column_imag``
+     - ``u_lane_array.g_lane[11].u_lane.real_imag[1]``
+   * - -1.53
+     - 57
+     - ``u_correlation_builder.pair_re``
+     - ``u_correlation_builder.accumulator_re[2][0]``
+   * - -1.48
+     - 52
+     - ``u_detect_sequencer.hub_imag``
+     - ``u_detect_sequencer.phase[4]``
 
-The full list is ``reports/place_worst_families.rpt`` of each run. The pivot
-unit's reciprocal square root step is far out of reach, and synthesis then
-builds the whole clock domain for a longer period. In a diagnostic run on
-``2c1cb8f``, in which synthesis alone gave the pivot unit 30 ns (never a
-result, only to see the rest), the worst other path was -2.08 ns
-(``command_column`` to a lane's ``write_data``, depth 38), against -3.42 ns
-for the same family without it. The pivot path has to be pipelined first; the
-lane command fan-out, the lane multipliers and accumulators, the partial-sum
-chain, the builder's products and the sequencer's hub sums follow, all at 35 to
-60 cells of depth for a 7.8 ns clock that holds about 30.
+The full list is ``reports/place_worst_families.rpt`` of each run. Every one of
+these paths holds 40 to 76 cells, where a 7.8 ns cycle at the slow corner
+holds about 30: the pivot unit's recurrence step, the lane accumulate and
+partial-sum stages, the builder's complex sums, bias removal's products and
+the sequencer's hub sums each need another register stage. At the first two
+commits the pivot unit missed by 6 ns. In a diagnostic run on ``2c1cb8f``, in
+which synthesis alone gave the pivot unit 30 ns (never a result, only to see
+the rest), the worst other path was -2.08 ns against -3.42 ns for the same
+family without it, because synthesis relaxes the whole clock while one path
+is far out of reach.
 
 Power grid
 ----------
@@ -170,22 +209,25 @@ Scan and checks
 ---------------
 
 Scan stitching built 16 chains of 1,763 to 1,764 registers on ``clk`` and one of
-87 on ``ring_clk``, keeping each synchronizer's first stage followed by its
+87 on ``ring_clk`` at ``e0d7976`` (1,660 to 1,663 and 87 at ``abd1615``), keeping each synchronizer's first stage followed by its
 second. ``make check-floorplan`` passes on both runs and fails on the case with
 a pin moved to the wrong edge. ``make early`` (the sign-off command's early
 run) passed its sdc, constrained and exceptions checks on the placed DEF of the
-full design in 8 minutes.
+full design, in 8 minutes at ``e0d7976`` and 5 minutes at ``abd1615``.
 
 Run times
 ---------
 
-At 8 threads on ``e0d7976``: synthesis 40 s, floorplan 5 s, scan swap under
-1 s, grid 2 s, global placement 98 s, scan stitching 12 s, repair and
-legalization 10 s, timing report 4 s, floorplan check 4 s, early sign-off run
-8 minutes.
+At 8 threads on ``abd1615``: synthesis 50 s, floorplan 4 s, scan swap 1 s,
+grid 1 s, global placement 73 s, scan stitching 11 s, repair and legalization
+72 s, timing report 3 s, floorplan check 4 s, and the early sign-off run about
+5 minutes. ``make place check-floorplan check-floorplan-bad`` from a clean
+build takes about 4 minutes.
 
 Not run
 -------
 
-Timing repair, the clock tree, routing, hold repair, the fast corner and the
-sign-off drop analysis. The slack above is pre-tree and unrepaired.
+The clock tree, routing, hold repair, the fast corner and the sign-off drop
+analysis. The slack above is before the clock tree. An equivalence check of
+the placed netlist against the RTL was tried once and gave no answer after 6
+minutes, so it is not part of the flow yet.

@@ -8,3 +8,7 @@ synth_lanes16_e0d7976,e0d7976,synthesis,-6.31,,,,,4069645,289613,LANES=16; over 
 place_2c1cb8f_pivot_relaxed,2c1cb8f,placement,-16.333,-5976.232,-0.560,,,4457611,309513,diagnostic: pivot unit given 30 ns in synthesis only; worst other path -2.084
 place_2c1cb8f,2c1cb8f,placement,-6.028,-12993.896,-0.572,,,4446842,306327,flow 6bf6bb3; outline grown to 2897 x 3863 um; pre-tree; no timing repair
 place_e0d7976,e0d7976,placement,-6.058,-13713.362,-0.574,,,4070922,280921,flow 6bf6bb3; outline 2883 x 3629 um; utilization 47.8%; pre-tree; no timing repair
+synth_lanes9_abd1615,abd1615,synthesis,-5.62,,,,,2755106,193316,LANES=9; pivot unit as a fixed-shift recurrence; under the ceiling
+synth_lanes12_abd1615,abd1615,synthesis,-5.58,,,,,3202064,227046,LANES=12; over the ceiling by 11046
+synth_lanes16_abd1615,abd1615,synthesis,-5.88,,,,,3819155,274837,LANES=16; over the ceiling
+place_abd1615,abd1615,placement,-1.906,-3186.470,-0.557,,,3841032,265400,flow abd1615 with setup repair; outline 2887 x 3447 um; utilization 48.0%; pre-tree

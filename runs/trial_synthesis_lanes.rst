@@ -2,9 +2,10 @@ Trial synthesis at 9, 12 and 16 lanes
 =====================================
 
 We synthesized the full design at LANES = 9, 12 and 16 from a copy of the
-package with only the parameter changed, at two RTL commits: ``2c1cb8f``, the
-first complete RTL, and ``e0d7976``, which drops the hold registers and the
-fourth accumulator of each lane. Synthesis ran at the slow corner with the
+package with only the parameter changed, at three RTL commits: ``2c1cb8f``, the
+first complete RTL, ``e0d7976``, which drops the hold registers and the fourth
+accumulator of each lane, and ``abd1615``, with the pivot unit rebuilt as a
+fixed-shift recurrence and the lanes' 32-bit collection. Synthesis ran at the slow corner with the
 layout constraints, keeping every register of the RTL, as ``make synth`` does.
 Cell area excludes the 13 macros (1.95 mm2).
 
@@ -53,14 +54,35 @@ Cell area excludes the 13 macros (1.95 mm2).
      - 33,056
      - 4.07
      - -6.31
+   * - abd1615
+     - 9
+     - 193,316
+     - 23,512
+     - 2.76
+     - -5.62
+   * - abd1615
+     - 12
+     - 227,046
+     - 26,676
+     - 3.20
+     - -5.58
+   * - abd1615
+     - 16
+     - 274,837
+     - 30,853
+     - 3.82
+     - -5.88
 
-At ``e0d7976`` each lane costs about 12,200 cells with its share of the lane
-array (11,100 in ``mac_lane`` alone, against 6,000 planned), and the design
-without lanes about 94,000. At 12 lanes the block is 241,661 cells, over the
-specification's ceiling of 216,000 and 2.2 times the planned 108,000. Only
-LANES = 9 stays under the ceiling, and its pass count is four, not three.
+At ``abd1615`` each lane costs about 11,600 cells with its share of the lane
+array (9,400 in ``mac_lane`` alone, against 6,000 planned), and the design
+without lanes about 88,500. At 12 lanes the block is 227,046 cells, 11,046
+over the specification's ceiling of 216,000 and 2.1 times the planned 108,000.
+Only LANES = 9 stays under the ceiling, and its pass count is four, not three.
+At ``e0d7976`` the same figures were 12,200 cells a lane and 241,661 at 12
+lanes.
 
-Where the cells go at 12 lanes (``e0d7976``):
+Where the cells went at 12 lanes at ``e0d7976`` (at ``abd1615`` the pivot unit
+is 4,739 cells and the lane array outside the lanes 27,105):
 
 .. list-table::
    :header-rows: 1
@@ -126,11 +148,13 @@ Where the cells go at 12 lanes (``e0d7976``):
      - 3,420,624
      - 111,000
 
-The slack is the synthesis estimate. The pivot unit misses the clock by over
-5 ns (``step`` to ``square``, ``product`` and ``root``), so synthesis relaxes
-the whole clock and builds the rest of the design for the
-longer period as well. Every figure of area and slack above carries that
-relaxation, and the cell counts will move once the pivot path is pipelined.
+The slack is the synthesis estimate. At the first two commits the pivot unit
+missed the clock by over 5 ns (``step`` to ``square``, ``product`` and
+``root``). At ``abd1615`` the latest path runs from the lane array's
+``command_column`` to a lane's ``write_data``. While any path misses by that
+much, synthesis relaxes the whole clock and builds the rest of the design for
+the longer period as well, so every figure of area and slack above carries that
+relaxation, and the counts will move again once the long paths are pipelined.
 
 Not checked here: the detection latency at 9 or 16 lanes, and whether the
 counts hold after layout repair, which adds 15 to 20% of area.
