@@ -123,7 +123,7 @@ module detect_sequencer
     PHASE_FORWARD,
     PHASE_BACK,
     PHASE_DRAIN,
-    PHASE_DONE
+    PHASE_EMPTY
   } phase_t;
 
   // steps inside a phase
@@ -1246,7 +1246,8 @@ module detect_sequencer
       out1_valid <= sum_arrive && sum_last && sum_kind != OUT_GRAM;
       out2_valid <= out1_valid;
       out3_valid <= out2_valid;
-      gram_valid <= sum_arrive && sum_last && sum_kind == OUT_GRAM;
+      gram_valid <= (sum_arrive && sum_last && sum_kind == OUT_GRAM)
+                    || (phase == PHASE_EMPTY && count >= 10'd2 && count <= 10'd33);
     end
   end
 
@@ -1261,8 +1262,8 @@ module detect_sequencer
     out1_index <= sum_index;
     out1_real <= hub_next_real;
     out1_imag <= hub_next_imag;
-    gram_channel <= sum_index;
-    gram_value <= hub_next_real;
+    gram_channel <= (phase == PHASE_EMPTY) ? 5'(count - 10'd2) : sum_index;
+    gram_value <= (phase == PHASE_EMPTY) ? 40'd0 : hub_next_real;
     out2_kind <= out1_kind;
     out2_index <= out1_index;
     out2_value <= {hub_round16(out1_imag, out1_kind == OUT_D ? 5'd9 : 5'd14),
@@ -1708,8 +1709,13 @@ module detect_sequencer
   logic [10:0] estimate_position;
   logic        estimate_take;
 
-  assign estimate_valid = (estimate_count != 3'd0);
-  assign estimate_data = estimate_half ? estimate_words[estimate_head][63:32] : estimate_words[estimate_head][31:0];
+  // A slot without an active code still sends its stream of d, as zeros,
+  // after the slot has ended; the next header comes long after it.
+  logic [10:0] empty_left;
+
+  assign estimate_valid = (estimate_count != 3'd0) || (empty_left != 11'd0);
+  assign estimate_data = (empty_left != 11'd0) ? 32'd0
+                         : estimate_half ? estimate_words[estimate_head][63:32] : estimate_words[estimate_head][31:0];
   assign estimate_channel = estimate_position[4:0];
   assign estimate_last = (estimate_position == 11'd1407);
   assign estimate_take = estimate_valid && estimate_ready;
@@ -1725,18 +1731,26 @@ module detect_sequencer
       estimate_count <= '0;
       estimate_inflight <= '0;
       estimate_position <= '0;
+      empty_left <= '0;
     end else begin
       estimate_inflight <= estimate_inflight + 3'(reader_grant && reader_route == ROUTE_ESTIMATE) - 3'(estimate_push);
-      estimate_count <= estimate_count + 3'(estimate_push) - 3'(estimate_take && estimate_half);
-      if (estimate_take) begin
-        estimate_half <= !estimate_half;
-        estimate_position <= estimate_position + 11'd1;
-        if (estimate_half) begin
-          estimate_head <= estimate_head + 2'd1;
+      if (empty_left != 11'd0) begin
+        if (estimate_take) begin
+          empty_left <= empty_left - 11'd1;
+          estimate_position <= estimate_last ? 11'd0 : estimate_position + 11'd1;
+        end
+      end else begin
+        estimate_count <= estimate_count + 3'(estimate_push) - 3'(estimate_take && estimate_half);
+        if (estimate_take) begin
+          estimate_half <= !estimate_half;
+          estimate_position <= estimate_last ? 11'd0 : estimate_position + 11'd1;
+          if (estimate_half) begin
+            estimate_head <= estimate_head + 2'd1;
+          end
         end
       end
-      if (phase == PHASE_IDLE) begin
-        estimate_position <= '0;
+      if (phase == PHASE_EMPTY && count == 10'd34) begin
+        empty_left <= 11'd1408;
       end
     end
   end
@@ -2124,7 +2138,11 @@ module detect_sequencer
         end
 
         PHASE_WAIT_B: begin
-          if (b_ready && core_owns[0] && core_owns[1]) begin
+          if (b_ready && core_owns[0] && core_owns[1] && slot_code_mask == 16'd0) begin
+            slot_noise_load <= noise_load;
+            phase <= PHASE_EMPTY;
+            count <= '0;
+          end else if (b_ready && core_owns[0] && core_owns[1]) begin
             shift <= norm_shift;
             slot_noise_load <= noise_load;
             corr_active <= 1'b1;
@@ -2644,6 +2662,28 @@ module detect_sequencer
         PHASE_DRAIN: begin
           if (estimate_take && estimate_last) begin
             reader_active <= 1'b0;
+            region_release[region] <= 1'b1;
+            slot_done <= 1'b1;
+            busy <= 1'b0;
+            phase <= PHASE_IDLE;
+          end
+        end
+
+        // A slot without an active code gives its header alone. Every
+        // diagonal of R0 is then nl and every pivot nl * 2**14, so the floor
+        // flag is nl <= 32, and G goes out as zero.
+        PHASE_EMPTY: begin
+          count <= count + 10'd1;
+          if (count == 10'd0) begin
+            b_copied <= 1'b1;
+            slot_floor <= (slot_noise_load <= 16'd32);
+            pivot_floor <= (slot_noise_load <= 16'd32);
+          end
+          if (count == 10'd1) begin
+            correlation_release <= 1'b1;
+            slot_header_valid <= 1'b1;
+          end
+          if (count == 10'd34) begin
             region_release[region] <= 1'b1;
             slot_done <= 1'b1;
             busy <= 1'b0;
