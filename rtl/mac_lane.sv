@@ -193,32 +193,9 @@ module mac_lane
     product_third <= own_imag * other_sum;
   end
 
-  // complex combination and accumulate, cycle 5
-  logic signed [35:0] wide_real;
-  logic signed [35:0] wide_imag;
-  logic signed [32:0] combined_real;
-  logic signed [32:0] combined_imag;
-  logic signed [32:0] term_real;
-  logic signed [32:0] term_imag;
-
-  assign wide_real = 36'(product_first) - 36'(product_third);
-  assign wide_imag = 36'(product_first) + 36'(product_second);
-  assign combined_real = wide_real[32:0];
-  assign combined_imag = wide_imag[32:0];
-
-  always_comb begin
-    if (product_plain) begin
-      term_real = '0;
-      term_imag = '0;
-    end else if (product_subtract) begin
-      term_real = -combined_real;
-      term_imag = -combined_imag;
-    end else begin
-      term_real = combined_real;
-      term_imag = combined_imag;
-    end
-  end
-
+  // Complex combination and accumulate, cycle 5. Both signs of each sum are
+  // formed as three-operand additions next to each other and the subtract
+  // flag only selects, so that the stage holds one carry chain.
   logic signed [39:0] base_real;
   logic signed [39:0] base_imag;
   logic [31:0]        init_entry;
@@ -238,15 +215,49 @@ module mac_lane
     end
   end
 
+  logic signed [39:0] first;
+  logic signed [39:0] second;
+  logic signed [39:0] third;
+  logic signed [39:0] added_real;
+  logic signed [39:0] added_imag;
+  logic signed [39:0] taken_real;
+  logic signed [39:0] taken_imag;
+  logic signed [32:0] term_real;
+  logic signed [32:0] term_imag;
+
+  assign first = 40'(product_first);
+  assign second = 40'(product_second);
+  assign third = 40'(product_third);
+  assign added_real = base_real + first - third;
+  assign added_imag = base_imag + first + second;
+  assign taken_real = base_real - first + third;
+  assign taken_imag = base_imag - first - second;
+
   always_ff @(posedge clk) begin
     if (product_valid && !product_sum) begin
-      accumulator[product_acc] <= {base_imag + 40'(term_imag), base_real + 40'(term_real)};
+      if (product_plain) begin
+        accumulator[product_acc] <= {base_imag, base_real};
+      end else if (product_subtract) begin
+        accumulator[product_acc] <= {taken_imag, taken_real};
+      end else begin
+        accumulator[product_acc] <= {added_imag, added_real};
+      end
+    end
+  end
+
+  always_comb begin
+    if (product_subtract) begin
+      term_real = 33'(third - first);
+      term_imag = 33'(40'sd0 - first - second);
+    end else begin
+      term_real = 33'(first - third);
+      term_imag = 33'(first + second);
     end
   end
 
   // partial-sum output, registered at the column
-  assign sum_real = (product_valid && product_sum) ? term_real : '0;
-  assign sum_imag = (product_valid && product_sum) ? term_imag : '0;
+  assign sum_real = (product_valid && product_sum && !product_plain) ? term_real : '0;
+  assign sum_imag = (product_valid && product_sum && !product_plain) ? term_imag : '0;
 
   // transfer, cycle 3
   logic [79:0] transfer_source;

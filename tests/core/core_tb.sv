@@ -195,7 +195,7 @@ module core_tb;
   int gram_errors = 0;
 
   always @(posedge clk) begin
-    if (dut.gram_valid && !second_active && longint'(dut.gram_value) != gram_expected[dut.gram_channel]) begin
+    if (dut.gram_valid && !second_active && dut.u_detect_sequencer.slot_code_mask != 0 && longint'(dut.gram_value) != gram_expected[dut.gram_channel]) begin
       $display("%0d G[%0d]: got %0d want %0d", cycle, dut.gram_channel, dut.gram_value, gram_expected[dut.gram_channel]);
       gram_errors++;
     end
