@@ -1,10 +1,10 @@
 // The builder takes one descriptor into the correlation store and forms the
 // combined responses b, then R0 and R1, on four complex multiply-accumulate
-// units. For b the units only add rotated taps, while their multipliers
-// square each b to find the largest diagonal of R0raw, which sets the
-// normalization shift before any R0 entry is written. R0 and R1 keep one row
-// of b in two circular operand buffers and stream the other row from C0 and
-// C1, with each antenna's word split over two units by its halves.
+// units. b is formed one channel estimate at a time from its 16 taps, four
+// taps a cycle, and a pass over the diagonal of R0 then sets the shift. R0 and
+// R1 are formed in tiles of rows {p, p + 16} against rows {q, q + 16}, whose
+// four words a step are read in turn from C0 and C1, so that every word feeds
+// two entries and no row of b is held in registers.
 
 module correlation_builder
   import lazarette_jd_pkg::*;
@@ -43,19 +43,21 @@ module correlation_builder
 );
 
   localparam int TAP_WORD = 496;
-  localparam int DRAIN_CYCLES = 24;
+  localparam int DRAIN_CYCLES = 12;
 
   typedef enum logic [3:0] {
     IDLE,
-    B_TAPS,
+    B_LOAD,
     B_SWEEP,
     B_DRAIN,
+    D_RUN,
+    D_DRAIN,
     B_SHIFT,
     B_HOLD,
     R0_RUN,
-    R0_DRAIN,
     R1_RUN,
-    R1_DRAIN,
+    R_FLUSH,
+    R_DRAIN,
     DONE
   } phase_t;
 
@@ -172,53 +174,71 @@ module correlation_builder
 
   // ---------------------------------------------------------------- sequencing
 
-  logic       stream;
+  logic [1:0] estimate;
   logic [2:0] code_pair;
   logic [4:0] chip;
-  logic [3:0] tap;
-  logic [3:0] tap_low;
-  logic [3:0] tap_high;
-  logic [4:0] row;
-  logic [4:0] column;
+  logic [1:0] group;
+  logic [1:0] group_first;
+  logic [1:0] group_last;
   logic [4:0] step;
-  logic       loading;
+  logic [4:0] row;
+  logic [3:0] tile_p;
+  logic [3:0] tile_q;
+  logic [1:0] slot;
   logic [4:0] drain_count;
   logic       b_copied_seen;
-  logic       sweep_end;
-  logic       taps_end;
-  logic       r0_end;
-  logic       r1_end;
   logic       shift_done;
+  logic       tiles_done;
+  logic       sweep_end;
+  logic       diagonal_end;
+  logic       tile_diagonal;
+  logic       slot_end;
+  logic       step_end;
+  logic       tile_end;
 
-  // Chips 0 and 30 get a zero term, so that no two outputs finish one cycle apart.
-  assign tap_low = chip == 5'd30 ? 4'd14 : chip > 5'd15 ? 4'(chip - 5'd15) : 4'd0;
-  assign tap_high = chip == 5'd0 ? 4'd1 : chip > 5'd15 ? 4'd15 : chip[3:0];
-  assign taps_end = step == 5'd19;
-  assign sweep_end = code_pair == 3'd7 && chip == 5'd30 && tap == tap_high;
-  assign r0_end = row == 5'd31 && column == 5'd31 && step == 5'd15;
-  assign r1_end = row == 5'd31 && !loading && column == 5'd31 && step == 5'd7;
+  // Chips with one group of taps get a second group whose taps all fall
+  // outside the code, so that two b writes of one chip never meet the next.
+  assign group_first = chip <= 5'd15 ? 2'd0 : chip >= 5'd27 ? 2'd2 : 2'(5'(chip - 5'd15) >> 2);
+  assign group_last = chip > 5'd15 ? 2'd3 : chip < 5'd4 ? 2'd1 : chip[3:2];
+  assign sweep_end = code_pair == 3'd7 && chip == 5'd30 && group == group_last;
+  assign diagonal_end = row == 5'd31 && step == 5'd15;
+
+  assign tile_diagonal = phase == R0_RUN && tile_p == tile_q;
+  assign slot_end = tile_diagonal ? slot == 2'd2 : slot == 2'd3;
+  assign step_end = phase == R1_RUN ? step == 5'd7 : step == 5'd15;
+  assign tile_end = slot_end && step_end;
 
   always_comb begin
     phase_next = phase;
     case (phase)
       IDLE: begin
         if (accept_descriptor) begin
-          phase_next = B_TAPS;
+          phase_next = B_LOAD;
         end
       end
-      B_TAPS: begin
-        if (taps_end) begin
+      B_LOAD: begin
+        if (step == 5'd15) begin
           phase_next = B_SWEEP;
         end
       end
       B_SWEEP: begin
         if (sweep_end) begin
-          phase_next = B_DRAIN;
+          phase_next = estimate == 2'd3 ? B_DRAIN : B_LOAD;
         end
       end
       B_DRAIN: begin
         if (drain_count == 5'd0) begin
-          phase_next = stream ? B_SHIFT : B_TAPS;
+          phase_next = D_RUN;
+        end
+      end
+      D_RUN: begin
+        if (diagonal_end) begin
+          phase_next = D_DRAIN;
+        end
+      end
+      D_DRAIN: begin
+        if (drain_count == 5'd0) begin
+          phase_next = B_SHIFT;
         end
       end
       B_SHIFT: begin
@@ -232,22 +252,20 @@ module correlation_builder
         end
       end
       R0_RUN: begin
-        if (r0_end) begin
-          phase_next = R0_DRAIN;
-        end
-      end
-      R0_DRAIN: begin
-        if (drain_count == 5'd0) begin
+        if (tile_end && tile_p == 4'd15) begin
           phase_next = R1_RUN;
         end
       end
       R1_RUN: begin
-        if (r1_end) begin
-          phase_next = R1_DRAIN;
+        if (tile_end && tile_p == 4'd15 && tile_q == 4'd15) begin
+          phase_next = R_FLUSH;
         end
       end
-      R1_DRAIN: begin
-        if (drain_count == 5'd0) begin
+      R_FLUSH: begin
+        phase_next = R_DRAIN;
+      end
+      R_DRAIN: begin
+        if (tiles_done) begin
           phase_next = DONE;
         end
       end
@@ -262,20 +280,21 @@ module correlation_builder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
-      stream <= 1'b0;
+      estimate <= '0;
       code_pair <= '0;
       chip <= '0;
-      tap <= '0;
-      row <= '0;
-      column <= '0;
+      group <= '0;
       step <= '0;
-      loading <= 1'b0;
+      row <= '0;
+      tile_p <= '0;
+      tile_q <= '0;
+      slot <= '0;
       drain_count <= '0;
       b_copied_seen <= 1'b0;
     end else begin
       phase <= phase_next;
 
-      if (phase == B_SWEEP || phase == R0_RUN || phase == R1_RUN) begin
+      if (phase == B_SWEEP || phase == D_RUN) begin
         drain_count <= 5'(DRAIN_CYCLES);
       end else if (drain_count != 5'd0) begin
         drain_count <= drain_count - 5'd1;
@@ -287,69 +306,68 @@ module correlation_builder
 
       case (phase)
         IDLE: begin
-          stream <= 1'b0;
+          estimate <= '0;
           step <= '0;
           b_copied_seen <= 1'b0;
         end
-        B_TAPS: begin
+        B_LOAD: begin
           step <= step + 5'd1;
           code_pair <= '0;
           chip <= '0;
-          tap <= '0;
+          group <= '0;
         end
         B_SWEEP: begin
-          if (tap != tap_high) begin
-            tap <= tap + 4'd1;
-          end else if (chip != 5'd30) begin
-            chip <= chip + 5'd1;
-            tap <= chip == 5'd29 ? 4'd14 : chip >= 5'd15 ? 4'(chip - 5'd14) : 4'd0;
+          step <= '0;
+          if (group != group_last) begin
+            group <= group + 2'd1;
           end else begin
-            chip <= '0;
-            tap <= '0;
-            code_pair <= code_pair + 3'd1;
-          end
-        end
-        B_DRAIN: begin
-          step <= '0;
-          if (drain_count == 5'd0) begin
-            stream <= 1'b1;
-          end
-        end
-        B_HOLD: begin
-          row <= '0;
-          column <= '0;
-          step <= '0;
-        end
-        R0_RUN: begin
-          step <= step == 5'd15 ? 5'd0 : step + 5'd1;
-          if (step == 5'd15) begin
-            if (column != 5'd31) begin
-              column <= column + 5'd1;
-            end else begin
-              row <= row + 5'd1;
-              column <= row + 5'd1;
+            chip <= chip == 5'd30 ? 5'd0 : chip + 5'd1;
+            group <= chip == 5'd30 ? 2'd0 : chip >= 5'd15 ? 2'(chip >= 5'd26 ? 5'd2 : 5'(chip - 5'd14) >> 2) : 2'd0;
+            if (chip == 5'd30) begin
+              code_pair <= code_pair + 3'd1;
+              if (code_pair == 3'd7) begin
+                estimate <= estimate + 2'd1;
+              end
             end
           end
         end
-        R0_DRAIN: begin
+        B_DRAIN: begin
           row <= '0;
-          column <= '0;
           step <= '0;
-          loading <= 1'b1;
         end
-        R1_RUN: begin
-          if (step != 5'd7) begin
-            step <= step + 5'd1;
-          end else begin
-            step <= '0;
-            if (loading) begin
-              loading <= 1'b0;
-              column <= '0;
-            end else if (column != 5'd31) begin
-              column <= column + 5'd1;
+        D_RUN: begin
+          step <= step == 5'd15 ? 5'd0 : step + 5'd1;
+          if (step == 5'd15) begin
+            row <= row + 5'd1;
+          end
+        end
+        B_HOLD: begin
+          tile_p <= '0;
+          tile_q <= '0;
+          step <= '0;
+          slot <= '0;
+        end
+        R0_RUN, R1_RUN: begin
+          slot <= slot_end ? 2'd0 : slot + 2'd1;
+          if (slot_end) begin
+            step <= step_end ? 5'd0 : step + 5'd1;
+          end
+          if (tile_end) begin
+            if (phase == R0_RUN) begin
+              if (tile_p == 4'd15) begin
+                tile_p <= '0;
+                tile_q <= '0;
+              end else if (tile_q == 4'd15) begin
+                tile_p <= tile_p + 4'd1;
+                tile_q <= tile_p + 4'd1;
+              end else begin
+                tile_q <= tile_q + 4'd1;
+              end
             end else begin
-              loading <= 1'b1;
-              row <= row + 5'd1;
+              tile_q <= tile_q + 4'd1;
+              if (tile_q == 4'd15) begin
+                tile_p <= tile_p + 4'd1;
+              end
             end
           end
         end
@@ -383,106 +401,323 @@ module correlation_builder
     .gated_clk   (datapath_clk)
   );
 
+  // ---------------------------------------------------------------- tap registers
+
+  logic [63:0] tap_word [8];
+  logic [31:0] tap [16];
+
+  for (genvar t = 0; t < 16; t++) begin : g_tap
+    assign tap[t] = tap_word[t / 2][32 * (t % 2) +: 32];
+  end
+
+  // ---------------------------------------------------------------- combined responses
+
+  // four taps of the group against the chips of codes 2p and 2p + 1
+  logic signed [18:0] term_sum_re [2];
+  logic signed [18:0] term_sum_im [2];
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      term_sum_re[j] = '0;
+      term_sum_im[j] = '0;
+      for (int i = 0; i < 4; i++) begin
+        logic [3:0]         tap_index;
+        logic [4:0]         code_index;
+        logic [1:0]         rotation;
+        logic signed [16:0] tap_re;
+        logic signed [16:0] tap_im;
+        logic signed [16:0] term_re;
+        logic signed [16:0] term_im;
+
+        tap_index = {group, 2'(i)};
+        code_index = chip - {1'b0, tap_index};
+        rotation = code_index[1:0] + {^({code_pair, 1'(j)} & code_index[3:0]) ^ scrambling[code_index[3:0]], 1'b0};
+        tap_re = 17'($signed(tap[tap_index][15:0]));
+        tap_im = 17'($signed(tap[tap_index][31:16]));
+        case (rotation)
+          2'd0: begin
+            term_re = tap_re;
+            term_im = tap_im;
+          end
+          2'd1: begin
+            term_re = -tap_im;
+            term_im = tap_re;
+          end
+          2'd2: begin
+            term_re = -tap_re;
+            term_im = -tap_im;
+          end
+          default: begin
+            term_re = tap_im;
+            term_im = -tap_re;
+          end
+        endcase
+        if (code_index[4]) begin
+          term_re = '0;
+          term_im = '0;
+        end
+        term_sum_re[j] = term_sum_re[j] + 19'(term_re);
+        term_sum_im[j] = term_sum_im[j] + 19'(term_im);
+      end
+    end
+  end
+
+  logic signed [19:0] b_sum_re [2];
+  logic signed [19:0] b_sum_im [2];
+  logic               b_sum_clk;
+
+  clock_gate u_b_sum_gate (
+    .clk         (clk),
+    .enable      (phase == B_SWEEP),
+    .test_enable (scan_en),
+    .gated_clk   (b_sum_clk)
+  );
+
+  always_ff @(posedge b_sum_clk) begin
+    for (int j = 0; j < 2; j++) begin
+      b_sum_re[j] <= (group == group_first ? 20'sd0 : b_sum_re[j]) + 20'(term_sum_re[j]);
+      b_sum_im[j] <= (group == group_first ? 20'sd0 : b_sum_im[j]) + 20'(term_sum_im[j]);
+    end
+  end
+
+  function automatic logic [15:0] saturate_20(input logic signed [19:0] value);
+    if (value > 20'sd32767) begin
+      return 16'h7FFF;
+    end else if (value < -20'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  // b writes: code 2p in the cycle after its last group, code 2p + 1 in the next
+  logic        b_done;
+  logic        b_second;
+  logic [4:0]  b_done_chip;
+  logic [2:0]  b_done_pair;
+  logic [1:0]  b_done_estimate;
+  logic [31:0] b_value [2];
+  logic [31:0] b_held;
+  logic [9:0]  b_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_done <= 1'b0;
+      b_second <= 1'b0;
+    end else begin
+      b_done <= phase == B_SWEEP && group == group_last && !correlation_release;
+      b_second <= b_done && !correlation_release;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (phase == B_SWEEP && group == group_last) begin
+      b_done_chip <= chip;
+      b_done_pair <= code_pair;
+      b_done_estimate <= estimate;
+    end
+    if (b_done) begin
+      b_held <= b_value[1];
+    end
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : g_b_value
+    assign b_value[j] = code_mask[{b_done_pair, 1'(j)}] ? {saturate_20(b_sum_im[j]), saturate_20(b_sum_re[j])} : 32'd0;
+  end
+
+  always_comb begin
+    logic [4:0] channel;
+    channel = {b_done_pair, b_second, b_done_estimate[1]};
+    b_entry = 10'({channel, 5'd0} - {5'd0, channel}) + 10'(b_done_chip);
+  end
+
   // ---------------------------------------------------------------- correlation reads
 
-  // Read tags follow each request through the macro and its capture register.
-  typedef enum logic [2:0] {
-    ACTION_HOLD,
-    ACTION_TOP,
-    ACTION_MIDDLE,
-    ACTION_ROTATE,
-    ACTION_WRAP
-  } buffer_action_t;
-
+  // A read tag follows each request through the macro and its capture
+  // register. It also names the product formed in the cycle the data arrive.
   typedef enum logic [1:0] {
-    OPERAND_NONE,
-    OPERAND_SQUARE,
-    OPERAND_WINDOW
-  } operand_mode_t;
+    SOURCE_DATA,
+    SOURCE_FIRST,
+    SOURCE_REUSE
+  } source_t;
 
   typedef struct packed {
-    logic           valid;
-    buffer_action_t action_0;
-    buffer_action_t action_1;
-    logic           tap_load;
-    logic           tap_source;
-    operand_mode_t  mode;
-    logic [1:0]     offset;
-    logic           mask_low;
-    logic           mask_high;
-    logic           first;
-    logic           last;
-    logic           matrix;
-    logic [4:0]     row;
-    logic [4:0]     column;
+    logic       diagonal;
+    logic       first;
+    logic       last;
+    logic       mask_low;
+    logic       mask_high;
+    logic       first_even;
+    logic       second_even;
+  } step_info_t;
+
+  typedef struct packed {
+    logic       read;
+    logic       tap_load;
+    logic [2:0] tap_word;
+    logic       load_first;
+    logic       keep_first;
+    logic       keep_first_from_reuse;
+    logic       keep_second;
+    logic       product;
+    logic [1:0] accumulator;
+    logic       first;
+    logic       last;
+    logic       mask_low;
+    logic       mask_high;
+    source_t    x_source;
+    logic       x_align;
+    logic       x_second;
+    source_t    y_source;
+    logic       y_align;
+    logic       y_second;
   } read_tag_t;
 
-  read_tag_t issue_tag;
-  read_tag_t read_tag [3];
+  read_tag_t  issue_tag;
+  read_tag_t  read_tag [3];
+  read_tag_t  tag;
+  logic [1:0] issue_read;
   logic [8:0] read_address;
-  logic       row_odd;
-  logic       column_odd;
-  logic [8:0] row_word;
-  logic [9:0] column_base;
+  step_info_t step_info;
+  step_info_t held_info;
+  logic       held_valid;
+  logic [4:0] read_row;
+  logic [9:0] read_row_base;
+  logic       read_offset;
 
-  assign row_odd = row[0];
-  assign column_odd = column[0];
-  assign row_word = 9'(({row, 5'd0} - {5'd0, row}) >> 1);
-  assign column_base = 10'({column, 5'd0} - {5'd0, column});
+  function automatic logic [8:0] row_word(input logic [4:0] index);
+    logic [9:0] entry;
+    entry = 10'({index, 5'd0} - {5'd0, index});
+    return entry[9:1];
+  endfunction
+
+  // Rows {p, p + 16} and {q, q + 16} share their parity. Where the two pairs
+  // differ, a step covers entries 2i - 1 and 2i, and the even pair takes the
+  // upper entry of its previous word as its lower one.
+  always_comb begin
+    logic first_odd;
+    logic second_odd;
+    first_odd = tile_p[0];
+    second_odd = tile_q[0];
+    step_info.diagonal = tile_diagonal;
+    step_info.first = step == 5'd0;
+    step_info.last = step_end;
+    step_info.first_even = !tile_diagonal && !first_odd && second_odd;
+    step_info.second_even = !tile_diagonal && first_odd && !second_odd;
+    step_info.mask_low = step == 5'd0 && (first_odd || second_odd);
+    step_info.mask_high = step_end && !first_odd && !second_odd;
+  end
 
   always_comb begin
     issue_tag = '0;
+    issue_read = '0;
+    read_row = '0;
+    read_offset = 1'b0;
     read_address = '0;
-    issue_tag.row = row;
-    issue_tag.column = column;
-    issue_tag.offset = 2'(signed'({1'b0, row_odd}) - signed'({1'b0, column_odd}));
     case (phase)
-      B_TAPS: begin
-        issue_tag.valid = !step[4];
-        issue_tag.tap_load = 1'b1;
-        issue_tag.tap_source = stream;
-        issue_tag.action_0 = step[3] ? ACTION_HOLD : ACTION_TOP;
-        issue_tag.action_1 = step[3] ? ACTION_TOP : ACTION_HOLD;
-        read_address = 9'(TAP_WORD) + 9'(step[3:0]);
+      B_LOAD: begin
+        if (step >= 5'd4 && step < 5'd12) begin
+          issue_read[estimate[1]] = 1'b1;
+          issue_tag.tap_load = 1'b1;
+          issue_tag.tap_word = 3'(step - 5'd4);
+        end
+        read_address = 9'(TAP_WORD) + {5'd0, estimate[0], 3'(step - 5'd4)};
       end
-      R0_RUN: begin
-        issue_tag.valid = 1'b1;
+      D_RUN: begin
+        issue_read = 2'b11;
+        issue_tag.read = 1'b1;
+        issue_tag.product = 1'b1;
         issue_tag.first = step == 5'd0;
         issue_tag.last = step == 5'd15;
-        issue_tag.mask_low = step == 5'd0 && column_odd;
-        issue_tag.mask_high = step == 5'd15 && !column_odd;
-        if (row == column) begin
-          issue_tag.action_0 = ACTION_TOP;
-          issue_tag.action_1 = ACTION_TOP;
-          issue_tag.mode = OPERAND_SQUARE;
-        end else begin
-          issue_tag.action_0 = ACTION_ROTATE;
-          issue_tag.action_1 = ACTION_ROTATE;
-          issue_tag.mode = OPERAND_WINDOW;
-        end
-        read_address = 9'(column_base[9:1] + 9'(step));
+        issue_tag.mask_low = step == 5'd0 && row[0];
+        issue_tag.mask_high = step == 5'd15 && !row[0];
+        read_row = row;
       end
-      R1_RUN: begin
-        issue_tag.valid = 1'b1;
-        issue_tag.matrix = 1'b1;
-        if (loading) begin
-          issue_tag.action_0 = ACTION_MIDDLE;
-          issue_tag.action_1 = ACTION_MIDDLE;
-          read_address = row_word + 9'(step);
-        end else begin
-          issue_tag.first = step == 5'd0;
-          issue_tag.last = step == 5'd7;
-          issue_tag.mask_low = step == 5'd0 && column_odd;
-          issue_tag.mask_high = step == 5'd7 && !column_odd;
-          issue_tag.action_0 = step == 5'd7 ? ACTION_WRAP : ACTION_ROTATE;
-          issue_tag.action_1 = step == 5'd7 ? ACTION_WRAP : ACTION_ROTATE;
-          issue_tag.mode = OPERAND_WINDOW;
-          read_address = 9'((column_base + 10'd16) >> 1) + 9'(step);
+      R0_RUN, R1_RUN, R_FLUSH: begin
+        issue_tag.read = phase != R_FLUSH && !(tile_diagonal && slot == 2'd2);
+        issue_read = {2{issue_tag.read}};
+        issue_tag.accumulator = slot - 2'd1;
+        case (slot)
+          2'd0: begin
+            read_row = {1'b0, tile_p};
+            issue_tag.load_first = 1'b1;
+            issue_tag.keep_first = step_info.first_even;
+            issue_tag.keep_first_from_reuse = 1'b0;
+            issue_tag.keep_second = step_info.second_even;
+            issue_tag.product = held_valid;
+            issue_tag.first = held_info.first;
+            issue_tag.last = held_info.last;
+            issue_tag.mask_low = held_info.mask_low;
+            issue_tag.mask_high = held_info.mask_high;
+            issue_tag.x_source = SOURCE_FIRST;
+            issue_tag.x_align = held_info.first_even;
+            issue_tag.x_second = 1'b0;
+            issue_tag.y_source = held_info.diagonal ? SOURCE_FIRST : SOURCE_REUSE;
+            issue_tag.y_align = held_info.second_even;
+            issue_tag.y_second = 1'b1;
+          end
+          2'd1: begin
+            read_row = tile_diagonal ? {1'b1, tile_p} : {1'b0, tile_q};
+            read_offset = phase == R1_RUN;
+            issue_tag.x_source = SOURCE_FIRST;
+            issue_tag.x_align = step_info.first_even;
+            issue_tag.x_second = 1'b0;
+            issue_tag.y_source = SOURCE_DATA;
+            issue_tag.y_align = step_info.second_even;
+            issue_tag.y_second = 1'b0;
+          end
+          2'd2: begin
+            read_row = {1'b1, tile_p};
+            issue_tag.keep_first = step_info.second_even;
+            issue_tag.keep_first_from_reuse = 1'b1;
+            issue_tag.x_source = tile_diagonal ? SOURCE_REUSE : SOURCE_DATA;
+            issue_tag.x_align = step_info.first_even;
+            issue_tag.x_second = 1'b1;
+            issue_tag.y_source = SOURCE_REUSE;
+            issue_tag.y_align = step_info.second_even;
+            issue_tag.y_second = 1'b0;
+          end
+          default: begin
+            read_row = {1'b1, tile_q};
+            read_offset = phase == R1_RUN;
+            issue_tag.keep_second = step_info.first_even;
+            issue_tag.x_source = SOURCE_REUSE;
+            issue_tag.x_align = step_info.first_even;
+            issue_tag.x_second = 1'b1;
+            issue_tag.y_source = SOURCE_DATA;
+            issue_tag.y_align = step_info.second_even;
+            issue_tag.y_second = 1'b1;
+          end
+        endcase
+        if (slot != 2'd0) begin
+          issue_tag.product = 1'b1;
+          issue_tag.first = step_info.first;
+          issue_tag.last = step_info.last;
+          issue_tag.mask_low = step_info.mask_low;
+          issue_tag.mask_high = step_info.mask_high;
         end
       end
       default: begin
       end
     endcase
+    if (phase == D_RUN || phase == R0_RUN || phase == R1_RUN) begin
+      read_address = row_word(read_row) + {4'd0, read_offset, 3'd0} + 9'(step);
+    end
+  end
+
+  // the step whose last entry the next step's first slot forms
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_info <= '0;
+    end else if (phase == R0_RUN || phase == R1_RUN) begin
+      if (slot == 2'd1) begin
+        held_valid <= 1'b1;
+        held_info <= step_info;
+      end
+    end else begin
+      held_valid <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -497,229 +732,109 @@ module correlation_builder
     end
   end
 
-  // ---------------------------------------------------------------- operand buffers
-
-  // Each buffer holds 32 entries of one antenna's row of b (or 16 taps in
-  // slots 16 to 31). It rotates by two entries a step so that the window
-  // below always sits at slots 31, 0, 1 and 2.
-  logic [31:0] buffer [2][32];
-  logic [63:0] buffer_word [2];
-  read_tag_t   tag;
-
   assign tag = read_tag[2];
 
-  // Each buffer has a clock gate of its own, which stands in for the hold
-  // multiplexer of its 1,024 flip-flops.
-  for (genvar a = 0; a < 2; a++) begin : g_buffer
-    buffer_action_t action;
-    logic           buffer_on;
-    logic           buffer_clk;
+  // ---------------------------------------------------------------- operand words
 
-    assign action = a == 0 ? tag.action_0 : tag.action_1;
-    assign buffer_word[a] = correlation_read_data[tag.tap_load ? tag.tap_source : 1'(a)];
-    assign buffer_on = tag.valid && action != ACTION_HOLD;
+  // Words are {antenna 1, antenna 0}, each {upper entry, lower entry}.
+  logic [127:0] data_word;
+  logic [127:0] first_word;
+  logic [127:0] reuse_word;
+  logic [63:0]  first_upper;
+  logic [63:0]  second_upper;
 
-    clock_gate u_buffer_gate (
+  assign data_word = {correlation_read_data[1], correlation_read_data[0]};
+
+  logic first_clk;
+  logic reuse_clk;
+  logic first_upper_clk;
+  logic second_upper_clk;
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (tag.load_first),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  clock_gate u_reuse_gate (
+    .clk         (clk),
+    .enable      (tag.read),
+    .test_enable (scan_en),
+    .gated_clk   (reuse_clk)
+  );
+
+  clock_gate u_first_upper_gate (
+    .clk         (clk),
+    .enable      (tag.keep_first),
+    .test_enable (scan_en),
+    .gated_clk   (first_upper_clk)
+  );
+
+  clock_gate u_second_upper_gate (
+    .clk         (clk),
+    .enable      (tag.keep_second),
+    .test_enable (scan_en),
+    .gated_clk   (second_upper_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_word <= data_word;
+  end
+
+  always_ff @(posedge reuse_clk) begin
+    reuse_word <= data_word;
+  end
+
+  always_ff @(posedge first_upper_clk) begin
+    if (tag.keep_first_from_reuse) begin
+      first_upper <= {reuse_word[127:96], reuse_word[63:32]};
+    end else begin
+      first_upper <= {first_word[127:96], first_word[63:32]};
+    end
+  end
+
+  always_ff @(posedge second_upper_clk) begin
+    second_upper <= {reuse_word[127:96], reuse_word[63:32]};
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_tap_word
+    logic tap_clk;
+
+    clock_gate u_tap_gate (
       .clk         (clk),
-      .enable      (buffer_on),
+      .enable      (tag.tap_load && tag.tap_word == 3'(w)),
       .test_enable (scan_en),
-      .gated_clk   (buffer_clk)
+      .gated_clk   (tap_clk)
     );
 
-    for (genvar slot = 0; slot < 32; slot++) begin : g_slot
-      logic [31:0] next_entry;
-
-      if (slot >= 30) begin : g_top
-        assign next_entry = action == ACTION_TOP ? buffer_word[a][32 * (slot - 30) +: 32]
-                          : action == ACTION_WRAP ? buffer[a][(slot + 18) % 32] : buffer[a][(slot + 2) % 32];
-      end else if (slot == 14 || slot == 15) begin : g_middle
-        assign next_entry = action == ACTION_MIDDLE ? buffer_word[a][32 * (slot - 14) +: 32]
-                          : action == ACTION_WRAP ? buffer[a][(slot + 18) % 32] : buffer[a][slot + 2];
-      end else begin : g_rotate
-        assign next_entry = action == ACTION_WRAP ? buffer[a][(slot + 18) % 32] : buffer[a][(slot + 2) % 32];
-      end
-
-      always_ff @(posedge buffer_clk) begin
-        buffer[a][slot] <= next_entry;
-      end
+    always_ff @(posedge tap_clk) begin
+      tap_word[w] <= correlation_read_data[estimate[1]];
     end
   end
 
-  // ---------------------------------------------------------------- combined responses
-
-  // b stage 1: tap times code chip, a swap and negation, unit m = 2a + j
-  logic               b_valid_1;
-  logic               b_first_1;
-  logic               b_last_1;
-  logic [4:0]         b_chip_1;
-  logic [2:0]         b_pair_1;
-  logic signed [16:0] b_term_re [4];
-  logic signed [16:0] b_term_im [4];
-  logic [4:0]         code_index;
-  logic [31:0]        b_tap [2];
-  logic [1:0]         b_rotation [2];
-
-  assign code_index = chip - 5'(tap);
-
-  for (genvar a = 0; a < 2; a++) begin : g_b_tap
-    assign b_tap[a] = buffer[a][16 + 32'(tap)];
-  end
-
-  for (genvar j = 0; j < 2; j++) begin : g_b_rotation
-    assign b_rotation[j] = code_index[1:0] + {^({code_pair, 1'(j)} & code_index[3:0]) ^ scrambling[code_index[3:0]], 1'b0};
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      b_valid_1 <= 1'b0;
-    end else begin
-      b_valid_1 <= phase == B_SWEEP && !correlation_release;
+  function automatic logic [127:0] operand(input source_t source, input logic align, input logic second,
+                                           input logic [127:0] data, input logic [127:0] first,
+                                           input logic [127:0] reuse, input logic [63:0] first_previous,
+                                           input logic [63:0] second_previous, input logic mask_low,
+                                           input logic mask_high);
+    logic [127:0] word;
+    logic [63:0]  previous;
+    word = source == SOURCE_DATA ? data : source == SOURCE_FIRST ? first : reuse;
+    previous = second ? second_previous : first_previous;
+    if (align) begin
+      word = {word[95:64], previous[63:32], word[31:0], previous[31:0]};
     end
-  end
-
-  always_ff @(posedge datapath_clk) begin
-    b_first_1 <= tap == tap_low;
-    b_last_1 <= tap == tap_high;
-    b_chip_1 <= chip;
-    b_pair_1 <= code_pair;
-  end
-
-  for (genvar m = 0; m < 4; m++) begin : g_b_term
-    logic signed [16:0] tap_re;
-    logic signed [16:0] tap_im;
-
-    assign tap_re = 17'($signed(b_tap[m / 2][15:0]));
-    assign tap_im = 17'($signed(b_tap[m / 2][31:16]));
-
-    always_ff @(posedge datapath_clk) begin
-      if (code_index[4]) begin
-        b_term_re[m] <= '0;
-        b_term_im[m] <= '0;
-      end else begin
-        case (b_rotation[m % 2])
-          2'd0: begin
-            b_term_re[m] <= tap_re;
-            b_term_im[m] <= tap_im;
-          end
-          2'd1: begin
-            b_term_re[m] <= -tap_im;
-            b_term_im[m] <= tap_re;
-          end
-          2'd2: begin
-            b_term_re[m] <= -tap_re;
-            b_term_im[m] <= -tap_im;
-          end
-          default: begin
-            b_term_re[m] <= tap_im;
-            b_term_im[m] <= -tap_re;
-          end
-        endcase
+    for (int a = 0; a < 2; a++) begin
+      if (mask_low) begin
+        word[64 * a +: 32] = '0;
+      end
+      if (mask_high) begin
+        word[64 * a + 32 +: 32] = '0;
       end
     end
-  end
-
-  // b stage 2: accumulate
-  logic signed [19:0] b_sum_re [4];
-  logic signed [19:0] b_sum_im [4];
-  logic               b_valid_2;
-  logic [4:0]         b_chip_2;
-  logic [2:0]         b_pair_2;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      b_valid_2 <= 1'b0;
-    end else begin
-      b_valid_2 <= b_valid_1 && b_last_1 && !correlation_release;
-    end
-  end
-
-  logic b_sum_clk;
-
-  clock_gate u_b_sum_gate (
-    .clk         (clk),
-    .enable      (b_valid_1),
-    .test_enable (scan_en),
-    .gated_clk   (b_sum_clk)
-  );
-
-  always_ff @(posedge b_sum_clk) begin
-    for (int m = 0; m < 4; m++) begin
-      b_sum_re[m] <= (b_first_1 ? 20'sd0 : b_sum_re[m]) + 20'(b_term_re[m]);
-      b_sum_im[m] <= (b_first_1 ? 20'sd0 : b_sum_im[m]) + 20'(b_term_im[m]);
-    end
-  end
-
-  always_ff @(posedge datapath_clk) begin
-    b_chip_2 <= b_chip_1;
-    b_pair_2 <= b_pair_1;
-  end
-
-  // b stage 3: saturate, zero inactive codes
-  logic        b_valid_3;
-  logic [31:0] b_value_3 [4];
-  logic [4:0]  b_chip_3;
-  logic [2:0]  b_pair_3;
-
-  function automatic logic [15:0] saturate_20(input logic signed [19:0] value);
-    if (value > 20'sd32767) begin
-      return 16'h7FFF;
-    end else if (value < -20'sd32768) begin
-      return 16'h8000;
-    end else begin
-      return value[15:0];
-    end
+    return word;
   endfunction
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      b_valid_3 <= 1'b0;
-    end else begin
-      b_valid_3 <= b_valid_2 && !correlation_release;
-    end
-  end
-
-  logic b_value_clk;
-
-  clock_gate u_b_value_gate (
-    .clk         (clk),
-    .enable      (b_valid_2),
-    .test_enable (scan_en),
-    .gated_clk   (b_value_clk)
-  );
-
-  always_ff @(posedge b_value_clk) begin
-    b_chip_3 <= b_chip_2;
-    b_pair_3 <= b_pair_2;
-    for (int m = 0; m < 4; m++) begin
-      if (code_mask[{b_pair_2, 1'(m % 2)}]) begin
-        b_value_3[m] <= {saturate_20(b_sum_im[m]), saturate_20(b_sum_re[m])};
-      end else begin
-        b_value_3[m] <= '0;
-      end
-    end
-  end
-
-  // b writes: the entries of code 2p go out with the result, those of code
-  // 2p + 1 in the next cycle, before the next result two cycles later
-  logic       b_second_write;
-  logic [9:0] b_entry [2];
-
-  for (genvar j = 0; j < 2; j++) begin : g_b_entry
-    logic [4:0] channel;
-
-    assign channel = {b_pair_3, 1'(j), stream};
-    assign b_entry[j] = 10'({channel, 5'd0} - {5'd0, channel}) + 10'(b_chip_3);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      b_second_write <= 1'b0;
-    end else begin
-      b_second_write <= b_valid_3 && !correlation_release;
-    end
-  end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !(b_valid_3 && b_second_write));
 
   // ---------------------------------------------------------------- multiply-accumulate units
 
@@ -728,48 +843,20 @@ module correlation_builder
   logic               unit_valid_0;
   logic               unit_first_0;
   logic               unit_last_0;
-  logic               unit_matrix_0;
-  logic [4:0]         unit_row_0;
-  logic [4:0]         unit_column_0;
+  logic [1:0]         unit_accumulator_0;
   logic signed [15:0] factor_yr [4];
   logic signed [15:0] factor_xr [4];
   logic signed [15:0] factor_xi [4];
   logic signed [16:0] factor_x_difference [4];
   logic signed [16:0] factor_y_difference [4];
   logic signed [16:0] factor_y_sum [4];
-  logic [31:0]        operand_x [4];
-  logic [31:0]        operand_y [4];
+  logic [127:0]       operand_x;
+  logic [127:0]       operand_y;
 
-  logic [31:0] window [2][4];
-
-  for (genvar a = 0; a < 2; a++) begin : g_window
-    assign window[a][0] = buffer[a][31];
-    assign window[a][1] = buffer[a][0];
-    assign window[a][2] = buffer[a][1];
-    assign window[a][3] = buffer[a][2];
-  end
-
-  logic [1:0] window_start;
-
-  assign window_start = tag.offset + 2'd1;
-
-  always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      logic [31:0] word_half;
-      logic        masked;
-
-      masked = m % 2 == 0 ? tag.mask_low : tag.mask_high;
-      word_half = masked ? 32'd0 : (m / 2 == 0 ? correlation_read_data[0][32 * (m % 2) +: 32]
-                                               : correlation_read_data[1][32 * (m % 2) +: 32]);
-      if (b_valid_3) begin
-        operand_x[m] = b_value_3[m];
-        operand_y[m] = b_value_3[m];
-      end else begin
-        operand_y[m] = word_half;
-        operand_x[m] = tag.mode == OPERAND_SQUARE ? word_half : window[m / 2][window_start + 2'(m % 2)];
-      end
-    end
-  end
+  assign operand_x = operand(tag.x_source, tag.x_align, tag.x_second, data_word, first_word, reuse_word,
+                             first_upper, second_upper, tag.mask_low, tag.mask_high);
+  assign operand_y = operand(tag.y_source, tag.y_align, tag.y_second, data_word, first_word, reuse_word,
+                             first_upper, second_upper, tag.mask_low, tag.mask_high);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -777,31 +864,25 @@ module correlation_builder
     end else if (correlation_release) begin
       unit_valid_0 <= 1'b0;
     end else begin
-      unit_valid_0 <= (tag.valid && tag.mode != OPERAND_NONE) || b_valid_3;
+      unit_valid_0 <= tag.product;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    if (b_valid_3) begin
-      unit_first_0 <= b_chip_3 == 5'd0;
-      unit_last_0 <= b_chip_3 == 5'd30;
-      unit_matrix_0 <= 1'b0;
-      unit_row_0 <= '0;
-      unit_column_0 <= '0;
-    end else begin
-      unit_first_0 <= tag.first;
-      unit_last_0 <= tag.last;
-      unit_matrix_0 <= tag.matrix;
-      unit_row_0 <= tag.row;
-      unit_column_0 <= tag.column;
-    end
+    unit_first_0 <= tag.first;
+    unit_last_0 <= tag.last;
+    unit_accumulator_0 <= tag.accumulator;
     for (int m = 0; m < 4; m++) begin
-      factor_yr[m] <= operand_y[m][15:0];
-      factor_xr[m] <= operand_x[m][15:0];
-      factor_xi[m] <= operand_x[m][31:16];
-      factor_x_difference[m] <= 17'($signed(operand_x[m][15:0])) - 17'($signed(operand_x[m][31:16]));
-      factor_y_difference[m] <= 17'($signed(operand_y[m][31:16])) - 17'($signed(operand_y[m][15:0]));
-      factor_y_sum[m] <= 17'($signed(operand_y[m][15:0])) + 17'($signed(operand_y[m][31:16]));
+      logic [31:0] x;
+      logic [31:0] y;
+      x = operand_x[32 * m +: 32];
+      y = operand_y[32 * m +: 32];
+      factor_yr[m] <= y[15:0];
+      factor_xr[m] <= x[15:0];
+      factor_xi[m] <= x[31:16];
+      factor_x_difference[m] <= 17'($signed(x[15:0])) - 17'($signed(x[31:16]));
+      factor_y_difference[m] <= 17'($signed(y[31:16])) - 17'($signed(y[15:0]));
+      factor_y_sum[m] <= 17'($signed(y[15:0])) + 17'($signed(y[31:16]));
     end
   end
 
@@ -809,9 +890,7 @@ module correlation_builder
   logic               unit_valid_1;
   logic               unit_first_1;
   logic               unit_last_1;
-  logic               unit_matrix_1;
-  logic [4:0]         unit_row_1;
-  logic [4:0]         unit_column_1;
+  logic [1:0]         unit_accumulator_1;
   logic signed [32:0] product_common [4];
   logic signed [32:0] product_real [4];
   logic signed [32:0] product_imag [4];
@@ -829,9 +908,7 @@ module correlation_builder
   always_ff @(posedge datapath_clk) begin
     unit_first_1 <= unit_first_0;
     unit_last_1 <= unit_last_0;
-    unit_matrix_1 <= unit_matrix_0;
-    unit_row_1 <= unit_row_0;
-    unit_column_1 <= unit_column_0;
+    unit_accumulator_1 <= unit_accumulator_0;
     for (int m = 0; m < 4; m++) begin
       product_common[m] <= factor_yr[m] * factor_x_difference[m];
       product_real[m] <= factor_xi[m] * factor_y_sum[m];
@@ -839,90 +916,97 @@ module correlation_builder
     end
   end
 
-  // accumulate stage
-  logic               unit_done_3;
-  logic               unit_matrix_3;
-  logic [4:0]         unit_row_3;
-  logic [4:0]         unit_column_3;
-  logic signed [39:0] accumulator_re [4];
-  logic signed [39:0] accumulator_im [4];
+  // sum of the four units
+  logic               unit_valid_2;
+  logic               unit_first_2;
+  logic               unit_last_2;
+  logic [1:0]         unit_accumulator_2;
+  logic signed [35:0] unit_sum_re;
+  logic signed [35:0] unit_sum_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      unit_done_3 <= 1'b0;
+      unit_valid_2 <= 1'b0;
     end else if (correlation_release) begin
-      unit_done_3 <= 1'b0;
+      unit_valid_2 <= 1'b0;
     end else begin
-      unit_done_3 <= unit_valid_1 && unit_last_1;
-    end
-  end
-
-  logic accumulate_clk;
-
-  clock_gate u_accumulate_gate (
-    .clk         (clk),
-    .enable      (unit_valid_1),
-    .test_enable (scan_en),
-    .gated_clk   (accumulate_clk)
-  );
-
-  always_ff @(posedge accumulate_clk) begin
-    unit_matrix_3 <= unit_matrix_1;
-    unit_row_3 <= unit_row_1;
-    unit_column_3 <= unit_column_1;
-    for (int m = 0; m < 4; m++) begin
-      accumulator_re[m] <= (unit_first_1 ? 40'sd0 : accumulator_re[m]) + 40'(product_common[m]) + 40'(product_real[m]);
-      accumulator_im[m] <= (unit_first_1 ? 40'sd0 : accumulator_im[m]) + 40'(product_common[m]) + 40'(product_imag[m]);
-    end
-  end
-
-  // ---------------------------------------------------------------- entries
-
-  // pair sums: antennas of one half (R0, R1) or of one code (diagonal in b)
-  logic               entry_valid_1;
-  logic               entry_b_1;
-  logic               entry_matrix_1;
-  logic [4:0]         entry_row_1;
-  logic [4:0]         entry_column_1;
-  logic signed [40:0] pair_re [2];
-  logic signed [40:0] pair_im [2];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_valid_1 <= 1'b0;
-    end else if (correlation_release) begin
-      entry_valid_1 <= 1'b0;
-    end else begin
-      entry_valid_1 <= unit_done_3;
+      unit_valid_2 <= unit_valid_1;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    entry_b_1 <= phase == B_SWEEP || phase == B_DRAIN;
-    entry_matrix_1 <= unit_matrix_3;
-    entry_row_1 <= unit_row_3;
-    entry_column_1 <= unit_column_3;
-    for (int j = 0; j < 2; j++) begin
-      pair_re[j] <= 41'(accumulator_re[j]) + 41'(accumulator_re[2 + j]);
-      pair_im[j] <= 41'(accumulator_im[j]) + 41'(accumulator_im[2 + j]);
+    logic signed [35:0] sum_re;
+    logic signed [35:0] sum_im;
+    sum_re = '0;
+    sum_im = '0;
+    for (int m = 0; m < 4; m++) begin
+      sum_re = sum_re + 36'(product_common[m]) + 36'(product_real[m]);
+      sum_im = sum_im + 36'(product_common[m]) + 36'(product_imag[m]);
+    end
+    unit_first_2 <= unit_first_1;
+    unit_last_2 <= unit_last_1;
+    unit_accumulator_2 <= unit_accumulator_1;
+    unit_sum_re <= sum_re;
+    unit_sum_im <= sum_im;
+  end
+
+  // four entry accumulators
+  logic signed [39:0] accumulator_re [4];
+  logic signed [39:0] accumulator_im [4];
+  logic               complete;
+  logic [1:0]         complete_accumulator;
+
+  for (genvar j = 0; j < 4; j++) begin : g_accumulator
+    logic accumulate_clk;
+
+    clock_gate u_accumulate_gate (
+      .clk         (clk),
+      .enable      (unit_valid_2 && unit_accumulator_2 == 2'(j)),
+      .test_enable (scan_en),
+      .gated_clk   (accumulate_clk)
+    );
+
+    always_ff @(posedge accumulate_clk) begin
+      accumulator_re[j] <= (unit_first_2 ? 40'sd0 : accumulator_re[j]) + 40'(unit_sum_re);
+      accumulator_im[j] <= (unit_first_2 ? 40'sd0 : accumulator_im[j]) + 40'(unit_sum_im);
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete <= 1'b0;
+    end else if (correlation_release) begin
+      complete <= 1'b0;
+    end else begin
+      complete <= unit_valid_2 && unit_last_2;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    complete_accumulator <= unit_accumulator_2;
+  end
+
+  // ---------------------------------------------------------------- shift and noise loading
+
+  logic signed [39:0] complete_re;
+  logic signed [39:0] complete_im;
+
+  assign complete_re = accumulator_re[complete_accumulator];
+  assign complete_im = accumulator_im[complete_accumulator];
 
   // largest diagonal: only its bit length matters, so an OR of all diagonals serves
   logic [39:0] diagonal_bits;
 
   always_ff @(posedge datapath_clk) begin
-    if (phase == B_TAPS && !stream) begin
+    if (phase == B_LOAD && estimate == 2'd0) begin
       diagonal_bits <= '0;
-    end else if (entry_valid_1 && entry_b_1) begin
-      diagonal_bits <= diagonal_bits | pair_re[0][39:0] | pair_re[1][39:0];
+    end else if (complete && (phase == D_RUN || phase == D_DRAIN)) begin
+      diagonal_bits <= diagonal_bits | complete_re;
     end
   end
 
-  // shift and noise loading
   logic [5:0]  diagonal_length;
   logic [32:0] noise_rounded;
-  logic [39:0] round_constant;
   logic [1:0]  shift_step;
 
   always_comb begin
@@ -941,7 +1025,6 @@ module correlation_builder
       shift_step <= '0;
       norm_shift <= '0;
       noise_load <= '0;
-      round_constant <= '0;
       noise_rounded <= '0;
     end else if (phase == B_SHIFT) begin
       shift_step <= shift_step + 2'd1;
@@ -950,7 +1033,6 @@ module correlation_builder
           norm_shift <= diagonal_length > 6'd14 ? 5'(diagonal_length - 6'd14) : 5'd0;
         end
         2'd1: begin
-          round_constant <= norm_shift == 5'd0 ? 40'd0 : 40'd1 << (norm_shift - 5'd1);
           noise_rounded <= (33'(noise_variance) + (norm_shift == 5'd0 ? 33'd0 : 33'd1 << (norm_shift - 5'd1))) >> norm_shift;
         end
         default: begin
@@ -968,120 +1050,227 @@ module correlation_builder
     end
   end
 
-  // total, rounding and shift, saturation and noise loading
-  logic               entry_valid_2;
-  logic               entry_matrix_2;
-  logic [4:0]         entry_row_2;
-  logic [4:0]         entry_column_2;
-  logic signed [41:0] total_re;
-  logic signed [41:0] total_im;
-  logic signed [41:0] total_mirror_im;
-  logic               entry_valid_3;
-  logic               entry_matrix_3;
-  logic [4:0]         entry_row_3;
-  logic [4:0]         entry_column_3;
-  logic signed [41:0] shifted_re;
-  logic signed [41:0] shifted_im;
-  logic signed [41:0] shifted_mirror_im;
-  logic               entry_valid_4;
-  logic               entry_matrix_4;
-  logic [4:0]         entry_row_4;
-  logic [4:0]         entry_column_4;
-  logic signed [15:0] scaled_re;
-  logic signed [15:0] scaled_im;
-  logic signed [15:0] scaled_mirror_im;
-  logic               entry_valid_5;
-  logic               entry_matrix_5;
-  logic [4:0]         entry_row_5;
-  logic [4:0]         entry_column_5;
-  logic [31:0]        entry_value_5;
-  logic [15:0]        entry_mirror_im_5;
+  // ---------------------------------------------------------------- entries
 
-  function automatic logic signed [15:0] saturate_42(input logic signed [41:0] value);
-    if (value > 42'sd32767) begin
+  // Rounding: rnd(x, s) = (x >>> s) + x[s - 1], and the conjugate mirror
+  // rounds -x, which is -rnd(x, s) plus one where x lies exactly halfway.
+  // The shifted value is clipped to [-32769, 32768], which keeps both
+  // saturations exact.
+  function automatic logic signed [17:0] clip_18(input logic signed [39:0] value);
+    if (value > 40'sd32768) begin
+      return 18'sd32768;
+    end else if (value < -40'sd32769) begin
+      return -18'sd32769;
+    end else begin
+      return value[17:0];
+    end
+  endfunction
+
+  function automatic logic signed [15:0] saturate_19(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
       return 16'sh7FFF;
-    end else if (value < -42'sd32768) begin
+    end else if (value < -19'sd32768) begin
       return -16'sh8000;
     end else begin
       return value[15:0];
     end
   endfunction
 
+  logic               round_valid;
+  logic [1:0]         round_accumulator;
+  logic signed [17:0] round_re;
+  logic signed [17:0] round_im;
+  logic               round_re_bit;
+  logic               round_im_bit;
+  logic               round_im_half;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid_2 <= 1'b0;
-      entry_valid_3 <= 1'b0;
-      entry_valid_4 <= 1'b0;
-      entry_valid_5 <= 1'b0;
+      round_valid <= 1'b0;
     end else if (correlation_release) begin
-      entry_valid_2 <= 1'b0;
-      entry_valid_3 <= 1'b0;
-      entry_valid_4 <= 1'b0;
-      entry_valid_5 <= 1'b0;
+      round_valid <= 1'b0;
     end else begin
-      entry_valid_2 <= entry_valid_1 && !entry_b_1;
-      entry_valid_3 <= entry_valid_2;
-      entry_valid_4 <= entry_valid_3;
-      entry_valid_5 <= entry_valid_4;
+      round_valid <= complete && (phase == R0_RUN || phase == R1_RUN || phase == R_FLUSH || phase == R_DRAIN);
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    entry_matrix_2 <= entry_matrix_1;
-    entry_row_2 <= entry_row_1;
-    entry_column_2 <= entry_column_1;
-    total_re <= 42'(pair_re[0]) + 42'(pair_re[1]) + 42'(round_constant);
-    total_im <= 42'(pair_im[0]) + 42'(pair_im[1]) + 42'(round_constant);
-    total_mirror_im <= 42'(round_constant) - 42'(pair_im[0]) - 42'(pair_im[1]);
+    logic [39:0] below;
+    below = (40'd1 << norm_shift) - 40'd1;
+    round_accumulator <= complete_accumulator;
+    round_re <= clip_18(complete_re >>> norm_shift);
+    round_im <= clip_18(complete_im >>> norm_shift);
+    round_re_bit <= norm_shift != 5'd0 && complete_re[norm_shift - 5'd1];
+    round_im_bit <= norm_shift != 5'd0 && complete_im[norm_shift - 5'd1];
+    round_im_half <= norm_shift != 5'd0 && (complete_im & below) == (40'd1 << (norm_shift - 5'd1));
+  end
 
-    entry_matrix_3 <= entry_matrix_2;
-    entry_row_3 <= entry_row_2;
-    entry_column_3 <= entry_column_2;
-    shifted_re <= total_re >>> norm_shift;
-    shifted_im <= total_im >>> norm_shift;
-    shifted_mirror_im <= total_mirror_im >>> norm_shift;
+  // tile whose entries are in the result registers
+  logic [3:0] finish_p;
+  logic [3:0] finish_q;
+  logic       finish_diagonal;
+  logic       finish_matrix;
 
-    entry_matrix_4 <= entry_matrix_3;
-    entry_row_4 <= entry_row_3;
-    entry_column_4 <= entry_column_3;
-    scaled_re <= saturate_42(shifted_re);
-    scaled_im <= saturate_42(shifted_im);
-    scaled_mirror_im <= saturate_42(shifted_mirror_im);
-
-    entry_matrix_5 <= entry_matrix_4;
-    entry_row_5 <= entry_row_4;
-    entry_column_5 <= entry_column_4;
-    entry_mirror_im_5 <= scaled_mirror_im;
-    if (!entry_matrix_4 && entry_row_4 == entry_column_4) begin
-      entry_value_5 <= {scaled_im, saturate_42(42'(scaled_re) + 42'(noise_load))};
-    end else begin
-      entry_value_5 <= {scaled_im, scaled_re};
+  always_ff @(posedge clk) begin
+    if ((phase == R0_RUN || phase == R1_RUN) && slot == 2'd1 && step_end) begin
+      finish_p <= tile_p;
+      finish_q <= tile_q;
+      finish_diagonal <= tile_diagonal;
+      finish_matrix <= phase == R1_RUN;
     end
   end
 
-  // mirror write of R0 below the diagonal
-  logic        mirror_pending;
-  logic [4:0]  mirror_row;
-  logic [4:0]  mirror_column;
-  logic [31:0] mirror_value;
+  logic [47:0] result [4];
+  logic        result_diagonal;
+  logic        results_full;
+
+  assign result_diagonal = !finish_matrix && finish_diagonal && round_accumulator[0];
+
+  for (genvar j = 0; j < 4; j++) begin : g_result
+    logic result_clk;
+
+    clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (round_valid && round_accumulator == 2'(j)),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      logic signed [18:0] value_re;
+      logic signed [18:0] value_im;
+      logic signed [15:0] scaled_re;
+      value_re = 19'(round_re) + 19'(round_re_bit);
+      value_im = 19'(round_im) + 19'(round_im_bit);
+      scaled_re = saturate_19(value_re);
+      if (result_diagonal) begin
+        scaled_re = saturate_19(19'(scaled_re) + 19'(noise_load));
+      end
+      result[j] <= {saturate_19(19'(round_im_half) - value_im), saturate_19(value_im), scaled_re};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mirror_pending <= 1'b0;
+      results_full <= 1'b0;
     end else begin
-      mirror_pending <= entry_valid_5 && !entry_matrix_5 && entry_row_5 != entry_column_5 && !correlation_release;
+      results_full <= round_valid && round_accumulator == 2'd3 && !correlation_release;
     end
   end
 
-  always_ff @(posedge datapath_clk) begin
-    mirror_row <= entry_column_5;
-    mirror_column <= entry_row_5;
-    mirror_value <= {entry_mirror_im_5, entry_value_5[15:0]};
+  // writes of a tile: each entry, then its conjugate mirror in R0
+  logic       writing;
+  logic [2:0] write_index;
+  logic [3:0] write_p;
+  logic [3:0] write_q;
+  logic       write_diagonal;
+  logic       write_matrix;
+  logic       write_valid;
+  logic [4:0] write_row;
+  logic [4:0] write_column;
+  logic [31:0] write_value;
+  logic       write_last;
+  logic [1:0] ready_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writing <= 1'b0;
+      write_index <= '0;
+    end else if (correlation_release) begin
+      writing <= 1'b0;
+      write_index <= '0;
+    end else if (results_full) begin
+      writing <= 1'b1;
+      write_index <= '0;
+    end else if (writing) begin
+      write_index <= write_index + 3'd1;
+      if (write_index == 3'd7) begin
+        writing <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (results_full) begin
+      write_p <= finish_p;
+      write_q <= finish_q;
+      write_diagonal <= finish_diagonal;
+      write_matrix <= finish_matrix;
+    end
+  end
+
+  always_comb begin
+    logic [4:0]  entry_row;
+    logic [4:0]  entry_column;
+    logic [47:0] entry;
+    logic        present;
+    present = 1'b1;
+    entry = result[write_index[2:1]];
+    case (write_index[2:1])
+      2'd0: begin
+        entry_row = {1'b0, write_p};
+        entry_column = write_diagonal ? {1'b1, write_p} : {1'b0, write_q};
+      end
+      2'd1: begin
+        entry_row = {1'b1, write_p};
+        entry_column = write_diagonal ? {1'b1, write_p} : {1'b0, write_q};
+      end
+      2'd2: begin
+        entry_row = {1'b1, write_p};
+        entry_column = {1'b1, write_q};
+        present = !write_diagonal;
+      end
+      default: begin
+        entry_row = {1'b0, write_p};
+        entry_column = write_diagonal ? {1'b0, write_p} : {1'b1, write_q};
+      end
+    endcase
+    if (write_index[0]) begin
+      write_row = entry_column;
+      write_column = entry_row;
+      write_value = {entry[47:32], entry[15:0]};
+      write_valid = writing && present && !write_matrix && entry_row != entry_column;
+    end else begin
+      write_row = entry_row;
+      write_column = entry_column;
+      write_value = entry[31:0];
+      write_valid = writing && present;
+    end
+    write_last = writing && write_index == 3'd7 && write_p == 4'd15 && (write_matrix ? write_q == 4'd15 : write_diagonal);
+  end
+
+  // R0 and R1 are complete one cycle after their last write leaves
+  logic tiles_done_r0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_pending <= '0;
+      tiles_done_r0 <= 1'b0;
+      tiles_done <= 1'b0;
+    end else if (correlation_release || phase == IDLE) begin
+      ready_pending <= '0;
+      tiles_done_r0 <= 1'b0;
+      tiles_done <= 1'b0;
+    end else begin
+      ready_pending <= {write_last && write_matrix, write_last && !write_matrix};
+      if (ready_pending[0]) begin
+        tiles_done_r0 <= 1'b1;
+      end
+      if (ready_pending[1]) begin
+        tiles_done <= 1'b1;
+      end
+    end
   end
 
   // ---------------------------------------------------------------- correlation macro drive
 
-  logic [1:0] tap_macro;
+  logic [1:0]  tap_macro;
+  logic [8:0]  front_address;
+  logic [1:0]  front_half;
+  logic [63:0] front_data;
+  logic [8:0]  back_address;
+  logic [1:0]  back_half;
+  logic [31:0] back_data;
 
   assign tap_macro = {1'b0, beat_index >= 6'd18};
 
@@ -1089,55 +1278,35 @@ module correlation_builder
     if (!rst_n) begin
       correlation_enable <= '0;
       correlation_write <= '0;
-      correlation_half_enable <= '0;
-      correlation_address <= '0;
+      front_half <= '0;
+      front_address <= '0;
+      back_half <= '0;
+      back_address <= '0;
     end else begin
       correlation_enable <= '0;
       correlation_write <= '0;
-      correlation_half_enable <= '0;
       if (!correlation_release) begin
-        case (phase)
-          IDLE: begin
-            if (tap_beat) begin
-              correlation_enable[tap_macro] <= 1'b1;
-              correlation_write[tap_macro] <= 1'b1;
-              correlation_half_enable[tap_macro] <= 2'b11;
-              correlation_address[tap_macro] <= 9'(TAP_WORD) + 9'(4'(beat_index - 6'd2));
-            end
-          end
-          B_TAPS: begin
-            correlation_enable[2'(stream)] <= 1'b1;
-            correlation_address[2'(stream)] <= read_address;
-          end
-          R0_RUN, R1_RUN: begin
-            for (int a = 0; a < 2; a++) begin
-              correlation_enable[a] <= 1'b1;
-              correlation_address[a] <= read_address;
-            end
-          end
-          default: begin
-          end
-        endcase
-
-        if (b_valid_3 || b_second_write) begin
-          for (int a = 0; a < 2; a++) begin
-            correlation_enable[a] <= 1'b1;
-            correlation_write[a] <= 1'b1;
-            correlation_half_enable[a] <= b_entry[b_second_write][0] ? 2'b10 : 2'b01;
-            correlation_address[a] <= b_entry[b_second_write][9:1];
-          end
+        if (phase == IDLE && tap_beat) begin
+          correlation_enable[tap_macro] <= 1'b1;
+          correlation_write[tap_macro] <= 1'b1;
+          front_half <= 2'b11;
+          front_address <= 9'(TAP_WORD) + 9'(4'(beat_index - 6'd2));
         end
-
-        if (entry_valid_5) begin
-          correlation_enable[{1'b1, entry_matrix_5}] <= 1'b1;
-          correlation_write[{1'b1, entry_matrix_5}] <= 1'b1;
-          correlation_half_enable[{1'b1, entry_matrix_5}] <= entry_column_5[0] ? 2'b10 : 2'b01;
-          correlation_address[{1'b1, entry_matrix_5}] <= {entry_row_5, entry_column_5[4:1]};
-        end else if (mirror_pending) begin
-          correlation_enable[2] <= 1'b1;
-          correlation_write[2] <= 1'b1;
-          correlation_half_enable[2] <= mirror_column[0] ? 2'b10 : 2'b01;
-          correlation_address[2] <= {mirror_row, mirror_column[4:1]};
+        if (issue_read != 2'b00) begin
+          correlation_enable[1:0] <= issue_read;
+          front_address <= read_address;
+        end
+        if (b_done || b_second) begin
+          correlation_enable[b_done_estimate[0]] <= 1'b1;
+          correlation_write[b_done_estimate[0]] <= 1'b1;
+          front_half <= b_entry[0] ? 2'b10 : 2'b01;
+          front_address <= b_entry[9:1];
+        end
+        if (write_valid) begin
+          correlation_enable[{1'b1, write_matrix}] <= 1'b1;
+          correlation_write[{1'b1, write_matrix}] <= 1'b1;
+          back_half <= write_column[0] ? 2'b10 : 2'b01;
+          back_address <= {write_row, write_column[4:1]};
         end
       end
     end
@@ -1145,16 +1314,25 @@ module correlation_builder
 
   always_ff @(posedge clk) begin
     if (phase == IDLE) begin
-      correlation_write_data[0] <= port_data;
-      correlation_write_data[1] <= port_data;
+      front_data <= port_data;
     end else begin
-      for (int a = 0; a < 2; a++) begin
-        correlation_write_data[a] <= {2{b_value_3[2 * a + 32'(b_second_write)]}};
-      end
+      front_data <= {2{b_second ? b_held : b_value[0]}};
     end
-    correlation_write_data[2] <= entry_valid_5 ? {2{entry_value_5}} : {2{mirror_value}};
-    correlation_write_data[3] <= {2{entry_value_5}};
+    back_data <= write_value;
   end
+
+  assign correlation_half_enable[0] = front_half;
+  assign correlation_half_enable[1] = front_half;
+  assign correlation_half_enable[2] = back_half;
+  assign correlation_half_enable[3] = back_half;
+  assign correlation_address[0] = front_address;
+  assign correlation_address[1] = front_address;
+  assign correlation_address[2] = back_address;
+  assign correlation_address[3] = back_address;
+  assign correlation_write_data[0] = front_data;
+  assign correlation_write_data[1] = front_data;
+  assign correlation_write_data[2] = {2{back_data}};
+  assign correlation_write_data[3] = {2{back_data}};
 
   // ---------------------------------------------------------------- handshakes to the detector
 
@@ -1182,11 +1360,11 @@ module correlation_builder
       if (phase == B_HOLD && b_copied_seen) begin
         core_owns[1:0] <= 2'b00;
       end
-      if (phase == R0_DRAIN && drain_count == 5'd0) begin
+      if (tiles_done_r0 && !r0_ready) begin
         r0_ready <= 1'b1;
         core_owns[2] <= 1'b1;
       end
-      if (phase == R1_DRAIN && drain_count == 5'd0) begin
+      if (phase == R_DRAIN && tiles_done) begin
         r1_ready <= 1'b1;
         core_owns[1:0] <= 2'b11;
         core_owns[3] <= 1'b1;
@@ -1197,6 +1375,8 @@ module correlation_builder
   // checks
   assert property (@(posedge clk) disable iff (!rst_n) b_copied |-> b_ready && phase == B_HOLD);
   assert property (@(posedge clk) disable iff (!rst_n) (correlation_enable & core_owns) == 4'b0000);
-  assert property (@(posedge clk) disable iff (!rst_n) !(entry_valid_5 && mirror_pending));
+  assert property (@(posedge clk) disable iff (!rst_n) !(b_done && b_second));
+  assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && results_full));
+  assert property (@(posedge clk) disable iff (!rst_n) !((b_done || b_second) && issue_read != 2'b00));
 
 endmodule
