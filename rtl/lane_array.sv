@@ -157,6 +157,7 @@ module lane_array
     ) u_lane (
       .clk              (lane_clk),
       .rst_n            (rst_n),
+      .test_mode        (test_mode),
       .command          (lane_command[COLUMN]),
       .read_data        (lane_read_data),
       .broadcast        (broadcast_column[COLUMN]),

@@ -1,10 +1,10 @@
 // One lane of the detector's multiply-accumulate array. The lane owns rows
 // INDEX, INDEX + 12 and INDEX + 24 (groups 0 to 2) of every product and one
 // slot of the factor store. Each command picks an own operand (the factor read,
-// its delayed copy, a hold or vector register) and a second one (the broadcast,
+// its delayed copy or a vector register) and a second one (the broadcast,
 // a vector register, the pivot reciprocal or the own operand itself), and the
 // exact complex product goes to an accumulator or to the partial-sum path.
-// Transfers round an accumulator back to 16 bits into the hold, vector or
+// Transfers round an accumulator back to 16 bits into a vector entry or the
 // write register, and the pivot of the current column leaves from here.
 
 module mac_lane
@@ -14,6 +14,7 @@ module mac_lane
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   input  lane_command_t      command,
   input  logic [31:0]        read_data,
@@ -233,15 +234,32 @@ module mac_lane
   assign taken_real = base_real - first + third;
   assign taken_imag = base_imag - first - second;
 
-  always_ff @(posedge clk) begin
-    if (product_valid && !product_sum) begin
-      if (product_plain) begin
-        accumulator[product_acc] <= {base_imag, base_real};
-      end else if (product_subtract) begin
-        accumulator[product_acc] <= {taken_imag, taken_real};
-      end else begin
-        accumulator[product_acc] <= {added_imag, added_real};
-      end
+  logic [79:0] accumulated;
+
+  always_comb begin
+    if (product_plain) begin
+      accumulated = {base_imag, base_real};
+    end else if (product_subtract) begin
+      accumulated = {taken_imag, taken_real};
+    end else begin
+      accumulated = {added_imag, added_real};
+    end
+  end
+
+  // Each accumulator, vector entry and initial value sits behind a clock gate
+  // of its own, so that none needs a hold multiplexer.
+  for (genvar g = 0; g < 3; g++) begin : g_accumulator
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (product_valid && !product_sum && product_acc == 2'(g)),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      accumulator[g] <= accumulated;
     end
   end
 
@@ -301,21 +319,62 @@ module mac_lane
   assign own_half_row = (PARITY == 1) ? distribution.row_high : distribution.row_low;
   assign own_half_entry = (PARITY == 1) ? entry_high : entry_low;
 
+  logic       vector_transfer;
+  logic       vector_distribution;
+  logic       init_distribution;
+  logic [1:0] own_half_group;
+
+  assign vector_transfer = command.transfer && command.transfer_target == TARGET_VECTOR;
+  assign vector_distribution = own_half_valid && distribution.target == TARGET_VECTOR && owns_row(own_half_row);
+  assign init_distribution = own_half_valid && distribution.target == TARGET_INIT && owns_row(own_half_row);
+  assign own_half_group = row_group(own_half_row);
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar g = 0; g < 3; g++) begin : g_entry
+      logic from_transfer;
+      logic from_latch;
+      logic from_distribution;
+      logic gated_clk;
+
+      assign from_transfer = vector_transfer && command.transfer_bank == 1'(b) && command.transfer_group == 2'(g);
+      assign from_latch = latch_here && command.bank == 1'(b) && latch_group == 2'(g);
+      assign from_distribution = vector_distribution && distribution.bank == 1'(b) && own_half_group == 2'(g);
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (from_transfer || from_latch || from_distribution),
+        .test_enable (test_mode),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        if (from_distribution) begin
+          vector[b][g] <= own_half_entry;
+        end else if (from_latch) begin
+          vector[b][g] <= broadcast;
+        end else begin
+          vector[b][g] <= transfer_value;
+        end
+      end
+    end
+  end
+
+  for (genvar g = 0; g < 3; g++) begin : g_init
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (init_distribution && own_half_group == 2'(g)),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      init_value[g] <= own_half_entry;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (command.transfer && command.transfer_target == TARGET_VECTOR) begin
-      vector[command.transfer_bank][command.transfer_group] <= transfer_value;
-    end
-    if (latch_here) begin
-      vector[command.bank][latch_group] <= broadcast;
-    end
-    if (own_half_valid && distribution.target == TARGET_VECTOR && owns_row(own_half_row)) begin
-      vector[distribution.bank][row_group(own_half_row)] <= own_half_entry;
-    end
-
-    if (own_half_valid && distribution.target == TARGET_INIT && owns_row(own_half_row)) begin
-      init_value[row_group(own_half_row)] <= own_half_entry;
-    end
-
     if (command.transfer && command.transfer_target == TARGET_WRITE) begin
       write_data <= transfer_value;
     end else if (distribution.valid[0] && distribution.target == TARGET_WRITE && distribution.row_low == 5'(INDEX)) begin
