@@ -14,6 +14,7 @@ module detect_sequencer
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   // configuration and status
   input  logic               enable,
@@ -1372,18 +1373,35 @@ module detect_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_one) begin
-      vector_bank[write_bank][write_index] <= write_word[31:0];
-    end
-    if (write_two && !write_split) begin
-      vector_bank[write_bank][write_index + 5'd1] <= write_word[63:32];
-    end
-    if (write_split) begin
-      vector_bank[1][write_index] <= write_word[63:32];
-    end
-    if (out3_valid) begin
-      vector_bank[out3_bank][out3_index] <= out_value;
+  // each entry behind a clock gate of its own, without a hold multiplexer
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar e = 0; e < 32; e++) begin : g_entry
+      logic from_low;
+      logic from_high;
+      logic from_sum;
+      logic gated_clk;
+
+      assign from_low = write_one && write_bank == 1'(b) && write_index == 5'(e);
+      assign from_high = (write_two && !write_split && write_bank == 1'(b) && write_index + 5'd1 == 5'(e))
+                         || (write_split && b == 1 && write_index == 5'(e));
+      assign from_sum = out3_valid && out3_bank == 1'(b) && out3_index == 5'(e);
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (from_low || from_high || from_sum),
+        .test_enable (test_mode),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        if (from_sum) begin
+          vector_bank[b][e] <= out_value;
+        end else if (from_high) begin
+          vector_bank[b][e] <= write_word[63:32];
+        end else begin
+          vector_bank[b][e] <= write_word[31:0];
+        end
+      end
     end
   end
 

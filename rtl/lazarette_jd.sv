@@ -338,6 +338,7 @@ module lazarette_jd
   detect_sequencer u_detect_sequencer (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .test_mode           (test_mode),
     .enable              (enable),
     .config_valid        (config_valid),
     .busy                (busy),
