@@ -89,7 +89,6 @@ module correlation_builder
   logic [5:0]  beat_index;
   logic [5:0]  beat_index_next;
   logic        header_bad;
-  logic [31:0] noise_variance;
   logic [15:0] scrambling;
   logic        accept_descriptor;
   logic        descriptor_error_next;
@@ -139,7 +138,6 @@ module correlation_builder
       scrambling <= '0;
       descriptor_slot <= '0;
       modulation <= '0;
-      noise_variance <= '0;
     end else begin
       in_frame <= in_frame_next;
       beat_index <= beat_index_next;
@@ -150,9 +148,6 @@ module correlation_builder
         descriptor_slot <= port_data[39:32];
         modulation <= port_data[43:40];
         header_bad <= port_data[41] | port_data[43];
-      end
-      if (port_valid && in_frame && beat_index == 6'd1) begin
-        noise_variance <= port_data[31:0];
       end
     end
   end
@@ -403,27 +398,46 @@ module correlation_builder
 
   // ---------------------------------------------------------------- tap registers
 
-  logic [63:0] tap_word [8];
-  logic [31:0] tap [16];
+  // The taps of one estimate are shifted in, a word at a time, through the
+  // entry accumulators and result registers, which are idle while b is formed.
+  logic signed [39:0] accumulator_re [4];
+  logic signed [39:0] accumulator_im [4];
+  logic [47:0]        result [4];
+  logic [511:0]       tap_store;
+  logic [511:0]       tap_shifted;
+  logic [31:0]        tap [16];
+
+  assign tap_store = {result[3], result[2], result[1], result[0],
+                      accumulator_im[3], accumulator_re[3], accumulator_im[2], accumulator_re[2],
+                      accumulator_im[1], accumulator_re[1], accumulator_im[0], accumulator_re[0]};
+  assign tap_shifted = {correlation_read_data[estimate[1]], tap_store[511:64]};
 
   for (genvar t = 0; t < 16; t++) begin : g_tap
-    assign tap[t] = tap_word[t / 2][32 * (t % 2) +: 32];
+    assign tap[t] = tap_store[32 * t +: 32];
   end
 
   // ---------------------------------------------------------------- combined responses
 
-  // four taps of the group against the chips of codes 2p and 2p + 1
+  // Four taps of the group against the chips of codes 2p and 2p + 1. A code
+  // chip swaps and inverts a tap, and the ones that each inversion leaves out
+  // are added once to the sum.
   logic signed [18:0] term_sum_re [2];
   logic signed [18:0] term_sum_im [2];
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
+      logic [2:0] ones_re;
+      logic [2:0] ones_im;
       term_sum_re[j] = '0;
       term_sum_im[j] = '0;
+      ones_re = '0;
+      ones_im = '0;
       for (int i = 0; i < 4; i++) begin
         logic [3:0]         tap_index;
         logic [4:0]         code_index;
         logic [1:0]         rotation;
+        logic               invert_re;
+        logic               invert_im;
         logic signed [16:0] tap_re;
         logic signed [16:0] tap_im;
         logic signed [16:0] term_re;
@@ -434,31 +448,21 @@ module correlation_builder
         rotation = code_index[1:0] + {^({code_pair, 1'(j)} & code_index[3:0]) ^ scrambling[code_index[3:0]], 1'b0};
         tap_re = 17'($signed(tap[tap_index][15:0]));
         tap_im = 17'($signed(tap[tap_index][31:16]));
-        case (rotation)
-          2'd0: begin
-            term_re = tap_re;
-            term_im = tap_im;
-          end
-          2'd1: begin
-            term_re = -tap_im;
-            term_im = tap_re;
-          end
-          2'd2: begin
-            term_re = -tap_re;
-            term_im = -tap_im;
-          end
-          default: begin
-            term_re = tap_im;
-            term_im = -tap_re;
-          end
-        endcase
+        invert_re = !code_index[4] && (rotation[1] ^ rotation[0]);
+        invert_im = !code_index[4] && rotation[1];
+        term_re = rotation[0] ? tap_im : tap_re;
+        term_im = rotation[0] ? tap_re : tap_im;
         if (code_index[4]) begin
           term_re = '0;
           term_im = '0;
         end
-        term_sum_re[j] = term_sum_re[j] + 19'(term_re);
-        term_sum_im[j] = term_sum_im[j] + 19'(term_im);
+        term_sum_re[j] = term_sum_re[j] + 19'($signed(term_re ^ {17{invert_re}}));
+        term_sum_im[j] = term_sum_im[j] + 19'($signed(term_im ^ {17{invert_im}}));
+        ones_re = ones_re + 3'(invert_re);
+        ones_im = ones_im + 3'(invert_im);
       end
+      term_sum_re[j] = term_sum_re[j] + 19'(ones_re);
+      term_sum_im[j] = term_sum_im[j] + 19'(ones_im);
     end
   end
 
@@ -554,7 +558,6 @@ module correlation_builder
   typedef struct packed {
     logic       read;
     logic       tap_load;
-    logic [2:0] tap_word;
     logic       load_first;
     logic       keep_first;
     logic       keep_first_from_reuse;
@@ -582,7 +585,6 @@ module correlation_builder
   step_info_t held_info;
   logic       held_valid;
   logic [4:0] read_row;
-  logic [9:0] read_row_base;
   logic       read_offset;
 
   function automatic logic [8:0] row_word(input logic [4:0] index);
@@ -619,7 +621,6 @@ module correlation_builder
         if (step >= 5'd4 && step < 5'd12) begin
           issue_read[estimate[1]] = 1'b1;
           issue_tag.tap_load = 1'b1;
-          issue_tag.tap_word = 3'(step - 5'd4);
         end
         read_address = 9'(TAP_WORD) + {5'd0, estimate[0], 3'(step - 5'd4)};
       end
@@ -798,21 +799,6 @@ module correlation_builder
     second_upper <= {reuse_word[127:96], reuse_word[63:32]};
   end
 
-  for (genvar w = 0; w < 8; w++) begin : g_tap_word
-    logic tap_clk;
-
-    clock_gate u_tap_gate (
-      .clk         (clk),
-      .enable      (tag.tap_load && tag.tap_word == 3'(w)),
-      .test_enable (scan_en),
-      .gated_clk   (tap_clk)
-    );
-
-    always_ff @(posedge tap_clk) begin
-      tap_word[w] <= correlation_read_data[estimate[1]];
-    end
-  end
-
   function automatic logic [127:0] operand(input source_t source, input logic align, input logic second,
                                            input logic [127:0] data, input logic [127:0] first,
                                            input logic [127:0] reuse, input logic [63:0] first_previous,
@@ -950,26 +936,36 @@ module correlation_builder
     unit_sum_im <= sum_im;
   end
 
-  // four entry accumulators
-  logic signed [39:0] accumulator_re [4];
-  logic signed [39:0] accumulator_im [4];
+  // four entry accumulators on one adder
+  logic signed [39:0] accumulate_re;
+  logic signed [39:0] accumulate_im;
   logic               complete;
   logic [1:0]         complete_accumulator;
 
+  assign accumulate_re = (unit_first_2 ? 40'sd0 : accumulator_re[unit_accumulator_2]) + 40'(unit_sum_re);
+  assign accumulate_im = (unit_first_2 ? 40'sd0 : accumulator_im[unit_accumulator_2]) + 40'(unit_sum_im);
+
   for (genvar j = 0; j < 4; j++) begin : g_accumulator
-    logic accumulate_clk;
+    logic        accumulate_clk;
+    logic [79:0] value;
 
     clock_gate u_accumulate_gate (
       .clk         (clk),
-      .enable      (unit_valid_2 && unit_accumulator_2 == 2'(j)),
+      .enable      ((unit_valid_2 && unit_accumulator_2 == 2'(j)) || tag.tap_load),
       .test_enable (scan_en),
       .gated_clk   (accumulate_clk)
     );
 
     always_ff @(posedge accumulate_clk) begin
-      accumulator_re[j] <= (unit_first_2 ? 40'sd0 : accumulator_re[j]) + 40'(unit_sum_re);
-      accumulator_im[j] <= (unit_first_2 ? 40'sd0 : accumulator_im[j]) + 40'(unit_sum_im);
+      if (tag.tap_load) begin
+        value <= tap_shifted[80 * j +: 80];
+      end else begin
+        value <= {accumulate_im, accumulate_re};
+      end
     end
+
+    assign accumulator_re[j] = value[39:0];
+    assign accumulator_im[j] = value[79:40];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1006,8 +1002,11 @@ module correlation_builder
   end
 
   logic [5:0]  diagonal_length;
-  logic [32:0] noise_rounded;
+  logic [31:0] noise_variance;
+  logic        noise_round_bit;
+  logic [4:0]  shift_count;
   logic [1:0]  shift_step;
+  logic [32:0] noise_rounded;
 
   always_comb begin
     diagonal_length = '0;
@@ -1019,34 +1018,49 @@ module correlation_builder
   end
 
   assign shift_done = shift_step == 2'd2;
+  assign noise_rounded = 33'(noise_variance) + 33'(noise_round_bit);
 
+  // The noise variance is shifted one place a cycle, and the last bit out rounds it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_step <= '0;
+      shift_count <= '0;
       norm_shift <= '0;
       noise_load <= '0;
-      noise_rounded <= '0;
+      noise_variance <= '0;
+      noise_round_bit <= 1'b0;
     end else if (phase == B_SHIFT) begin
-      shift_step <= shift_step + 2'd1;
       case (shift_step)
         2'd0: begin
           norm_shift <= diagonal_length > 6'd14 ? 5'(diagonal_length - 6'd14) : 5'd0;
+          shift_count <= '0;
+          noise_round_bit <= 1'b0;
+          shift_step <= 2'd1;
         end
         2'd1: begin
-          noise_rounded <= (33'(noise_variance) + (norm_shift == 5'd0 ? 33'd0 : 33'd1 << (norm_shift - 5'd1))) >> norm_shift;
+          if (shift_count == norm_shift) begin
+            shift_step <= 2'd2;
+            if (noise_rounded < 33'(NOISE_FLOOR)) begin
+              noise_load <= 16'(NOISE_FLOOR);
+            end else if (noise_rounded > 33'd65535) begin
+              noise_load <= 16'hFFFF;
+            end else begin
+              noise_load <= noise_rounded[15:0];
+            end
+          end else begin
+            shift_count <= shift_count + 5'd1;
+            noise_variance <= noise_variance >> 1;
+            noise_round_bit <= noise_variance[0];
+          end
         end
         default: begin
-          if (noise_rounded < 33'(NOISE_FLOOR)) begin
-            noise_load <= 16'(NOISE_FLOOR);
-          end else if (noise_rounded > 33'd65535) begin
-            noise_load <= 16'hFFFF;
-          end else begin
-            noise_load <= noise_rounded[15:0];
-          end
         end
       endcase
     end else begin
       shift_step <= '0;
+      if (port_valid && in_frame && beat_index == 6'd1) begin
+        noise_variance <= port_data[31:0];
+      end
     end
   end
 
@@ -1120,33 +1134,46 @@ module correlation_builder
     end
   end
 
-  logic [47:0] result [4];
   logic        result_diagonal;
   logic        results_full;
 
   assign result_diagonal = !finish_matrix && finish_diagonal && round_accumulator[0];
 
+  // saturation and noise loading
+  logic [47:0] rounded_entry;
+
+  always_comb begin
+    logic signed [18:0] value_re;
+    logic signed [18:0] value_im;
+    logic signed [15:0] scaled_re;
+    value_re = 19'(round_re) + 19'(round_re_bit);
+    value_im = 19'(round_im) + 19'(round_im_bit);
+    scaled_re = saturate_19(value_re);
+    if (result_diagonal) begin
+      scaled_re = saturate_19(19'(scaled_re) + 19'(noise_load));
+    end
+    rounded_entry = {saturate_19(19'(round_im_half) - value_im), saturate_19(value_im), scaled_re};
+  end
+
   for (genvar j = 0; j < 4; j++) begin : g_result
-    logic result_clk;
+    logic        result_clk;
+    logic [47:0] value;
 
     clock_gate u_result_gate (
       .clk         (clk),
-      .enable      (round_valid && round_accumulator == 2'(j)),
+      .enable      ((round_valid && round_accumulator == 2'(j)) || tag.tap_load),
       .test_enable (scan_en),
       .gated_clk   (result_clk)
     );
 
+    assign result[j] = value;
+
     always_ff @(posedge result_clk) begin
-      logic signed [18:0] value_re;
-      logic signed [18:0] value_im;
-      logic signed [15:0] scaled_re;
-      value_re = 19'(round_re) + 19'(round_re_bit);
-      value_im = 19'(round_im) + 19'(round_im_bit);
-      scaled_re = saturate_19(value_re);
-      if (result_diagonal) begin
-        scaled_re = saturate_19(19'(scaled_re) + 19'(noise_load));
+      if (tag.tap_load) begin
+        value <= tap_shifted[320 + 48 * j +: 48];
+      end else begin
+        value <= rounded_entry;
       end
-      result[j] <= {saturate_19(19'(round_im_half) - value_im), saturate_19(value_im), scaled_re};
     end
   end
 
