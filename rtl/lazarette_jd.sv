@@ -101,6 +101,7 @@ module lazarette_jd
   sample_intake u_sample_intake (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .enable             (enable),
     .config_valid       (config_valid),
     .smp_data           (smp_data),
