@@ -170,11 +170,16 @@ Byte    Content
         unknown address or a write to a read-only register
 ======  =====================================================================
 
-The node address of Lazarette-JD is 0x15. A byte with ``ring_in_frame`` high
-always starts a new frame, so a frame cut short is forwarded as it came and
-has no effect. A write takes effect when byte 3 of its frame arrives. A read
-returns the register's value when byte 2 passes. While ``ring_rst_n`` is low,
-the node sends zero bytes with ``ring_out_frame`` low.
+The node address of Lazarette-JD is 0x15. Only read and write frames are
+addressed to the node. Any other frame, including one with operation 0 or 3
+and this node's address, is forwarded unchanged. A byte with
+``ring_in_frame`` high always starts a new frame, so a frame cut short is
+forwarded as it came and has no effect. A write takes effect when byte 3 of
+its frame arrives, and its byte 2 is forwarded unchanged. A read returns the
+register's value when byte 2 passes. While ``ring_rst_n`` is low, the node
+sends zero bytes with ``ring_out_frame`` low. A frame whose first byte
+arrives within two ``ring_clk`` cycles after the release has no effect, and
+whether its bytes are forwarded is not defined.
 
 Registers
 ~~~~~~~~~
@@ -197,8 +202,11 @@ acknowledge handshake, again and again, so the core's copy follows a write
 within about 10 ``ring_clk`` cycles. STATUS and the counters live in the core
 domain and are sent to the ring the same way, so a read returns a snapshot at
 most about 10 ``ring_clk`` cycles old. CORE_READY is high once the core is out
-of reset and has received CONTROL. BUSY is high while a slot is being
-detected. The sticky bits and the counters are cleared only by the core reset.
+of reset and has received CONTROL. BUSY is high from the start of a slot's
+detection until its last LLR beat has been transferred, and SLOT_COUNT and
+LAST_SLOT change at that same point. FRAME_ERR, DSC_ERR, PAIR_DROP and
+PIVOT_FLOOR are sticky (PIVOT_FLOOR is set with bit 28 of an LLR header). The
+sticky bits and the counters are cleared only by the core reset.
 ENABLE gates new work only: it is sampled when a packet starts and when a slot
 starts, and a slot in detection always completes.
 
