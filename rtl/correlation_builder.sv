@@ -559,9 +559,8 @@ module correlation_builder
     logic       read;
     logic       tap_load;
     logic       load_first;
-    logic       keep_first;
-    logic       keep_first_from_reuse;
-    logic       keep_second;
+    logic       align;
+    logic       align_second;
     logic       product;
     logic [1:0] accumulator;
     logic       first;
@@ -569,11 +568,7 @@ module correlation_builder
     logic       mask_low;
     logic       mask_high;
     source_t    x_source;
-    logic       x_align;
-    logic       x_second;
     source_t    y_source;
-    logic       y_align;
-    logic       y_second;
   } read_tag_t;
 
   read_tag_t  issue_tag;
@@ -642,52 +637,38 @@ module correlation_builder
           2'd0: begin
             read_row = {1'b0, tile_p};
             issue_tag.load_first = 1'b1;
-            issue_tag.keep_first = step_info.first_even;
-            issue_tag.keep_first_from_reuse = 1'b0;
-            issue_tag.keep_second = step_info.second_even;
+            issue_tag.align = step_info.first_even;
+            issue_tag.align_second = 1'b0;
             issue_tag.product = held_valid;
             issue_tag.first = held_info.first;
             issue_tag.last = held_info.last;
             issue_tag.mask_low = held_info.mask_low;
             issue_tag.mask_high = held_info.mask_high;
             issue_tag.x_source = SOURCE_FIRST;
-            issue_tag.x_align = held_info.first_even;
-            issue_tag.x_second = 1'b0;
             issue_tag.y_source = held_info.diagonal ? SOURCE_FIRST : SOURCE_REUSE;
-            issue_tag.y_align = held_info.second_even;
-            issue_tag.y_second = 1'b1;
           end
           2'd1: begin
             read_row = tile_diagonal ? {1'b1, tile_p} : {1'b0, tile_q};
             read_offset = phase == R1_RUN;
+            issue_tag.align = step_info.second_even;
+            issue_tag.align_second = 1'b0;
             issue_tag.x_source = SOURCE_FIRST;
-            issue_tag.x_align = step_info.first_even;
-            issue_tag.x_second = 1'b0;
             issue_tag.y_source = SOURCE_DATA;
-            issue_tag.y_align = step_info.second_even;
-            issue_tag.y_second = 1'b0;
           end
           2'd2: begin
             read_row = {1'b1, tile_p};
-            issue_tag.keep_first = step_info.second_even;
-            issue_tag.keep_first_from_reuse = 1'b1;
+            issue_tag.align = step_info.first_even;
+            issue_tag.align_second = 1'b1;
             issue_tag.x_source = tile_diagonal ? SOURCE_REUSE : SOURCE_DATA;
-            issue_tag.x_align = step_info.first_even;
-            issue_tag.x_second = 1'b1;
             issue_tag.y_source = SOURCE_REUSE;
-            issue_tag.y_align = step_info.second_even;
-            issue_tag.y_second = 1'b0;
           end
           default: begin
             read_row = {1'b1, tile_q};
             read_offset = phase == R1_RUN;
-            issue_tag.keep_second = step_info.first_even;
+            issue_tag.align = step_info.second_even;
+            issue_tag.align_second = 1'b1;
             issue_tag.x_source = SOURCE_REUSE;
-            issue_tag.x_align = step_info.first_even;
-            issue_tag.x_second = 1'b1;
             issue_tag.y_source = SOURCE_DATA;
-            issue_tag.y_align = step_info.second_even;
-            issue_tag.y_second = 1'b1;
           end
         endcase
         if (slot != 2'd0) begin
@@ -737,14 +718,25 @@ module correlation_builder
 
   // ---------------------------------------------------------------- operand words
 
-  // Words are {antenna 1, antenna 0}, each {upper entry, lower entry}.
+  // Words are {antenna 1, antenna 0}, each {upper entry, lower entry}. A word
+  // of the even pair in a mixed tile is aligned as it arrives, with the upper
+  // entries of the previous word of its row as its lower entries.
   logic [127:0] data_word;
   logic [127:0] first_word;
   logic [127:0] reuse_word;
   logic [63:0]  first_upper;
   logic [63:0]  second_upper;
+  logic [63:0]  previous_upper;
 
-  assign data_word = {correlation_read_data[1], correlation_read_data[0]};
+  assign previous_upper = tag.align_second ? second_upper : first_upper;
+
+  always_comb begin
+    data_word = {correlation_read_data[1], correlation_read_data[0]};
+    if (tag.align) begin
+      data_word = {correlation_read_data[1][31:0], previous_upper[63:32],
+                   correlation_read_data[0][31:0], previous_upper[31:0]};
+    end
+  end
 
   logic first_clk;
   logic reuse_clk;
@@ -767,14 +759,14 @@ module correlation_builder
 
   clock_gate u_first_upper_gate (
     .clk         (clk),
-    .enable      (tag.keep_first),
+    .enable      (tag.align && !tag.align_second),
     .test_enable (scan_en),
     .gated_clk   (first_upper_clk)
   );
 
   clock_gate u_second_upper_gate (
     .clk         (clk),
-    .enable      (tag.keep_second),
+    .enable      (tag.align && tag.align_second),
     .test_enable (scan_en),
     .gated_clk   (second_upper_clk)
   );
@@ -788,29 +780,18 @@ module correlation_builder
   end
 
   always_ff @(posedge first_upper_clk) begin
-    if (tag.keep_first_from_reuse) begin
-      first_upper <= {reuse_word[127:96], reuse_word[63:32]};
-    end else begin
-      first_upper <= {first_word[127:96], first_word[63:32]};
-    end
+    first_upper <= {correlation_read_data[1][63:32], correlation_read_data[0][63:32]};
   end
 
   always_ff @(posedge second_upper_clk) begin
-    second_upper <= {reuse_word[127:96], reuse_word[63:32]};
+    second_upper <= {correlation_read_data[1][63:32], correlation_read_data[0][63:32]};
   end
 
-  function automatic logic [127:0] operand(input source_t source, input logic align, input logic second,
-                                           input logic [127:0] data, input logic [127:0] first,
-                                           input logic [127:0] reuse, input logic [63:0] first_previous,
-                                           input logic [63:0] second_previous, input logic mask_low,
-                                           input logic mask_high);
+  function automatic logic [127:0] operand(input source_t source, input logic [127:0] data,
+                                           input logic [127:0] first, input logic [127:0] reuse,
+                                           input logic mask_low, input logic mask_high);
     logic [127:0] word;
-    logic [63:0]  previous;
     word = source == SOURCE_DATA ? data : source == SOURCE_FIRST ? first : reuse;
-    previous = second ? second_previous : first_previous;
-    if (align) begin
-      word = {word[95:64], previous[63:32], word[31:0], previous[31:0]};
-    end
     for (int a = 0; a < 2; a++) begin
       if (mask_low) begin
         word[64 * a +: 32] = '0;
@@ -839,10 +820,8 @@ module correlation_builder
   logic [127:0]       operand_x;
   logic [127:0]       operand_y;
 
-  assign operand_x = operand(tag.x_source, tag.x_align, tag.x_second, data_word, first_word, reuse_word,
-                             first_upper, second_upper, tag.mask_low, tag.mask_high);
-  assign operand_y = operand(tag.y_source, tag.y_align, tag.y_second, data_word, first_word, reuse_word,
-                             first_upper, second_upper, tag.mask_low, tag.mask_high);
+  assign operand_x = operand(tag.x_source, data_word, first_word, reuse_word, tag.mask_low, tag.mask_high);
+  assign operand_y = operand(tag.y_source, data_word, first_word, reuse_word, tag.mask_low, tag.mask_high);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -990,17 +969,8 @@ module correlation_builder
   assign complete_re = accumulator_re[complete_accumulator];
   assign complete_im = accumulator_im[complete_accumulator];
 
-  // largest diagonal: only its bit length matters, so an OR of all diagonals serves
-  logic [39:0] diagonal_bits;
-
-  always_ff @(posedge datapath_clk) begin
-    if (phase == B_LOAD && estimate == 2'd0) begin
-      diagonal_bits <= '0;
-    end else if (complete && (phase == D_RUN || phase == D_DRAIN)) begin
-      diagonal_bits <= diagonal_bits | complete_re;
-    end
-  end
-
+  // largest diagonal: only its bit length matters
+  logic [5:0]  entry_length;
   logic [5:0]  diagonal_length;
   logic [31:0] noise_variance;
   logic        noise_round_bit;
@@ -1009,11 +979,19 @@ module correlation_builder
   logic [32:0] noise_rounded;
 
   always_comb begin
-    diagonal_length = '0;
+    entry_length = '0;
     for (int bit_index = 0; bit_index < 40; bit_index++) begin
-      if (diagonal_bits[bit_index]) begin
-        diagonal_length = 6'(bit_index + 1);
+      if (complete_re[bit_index]) begin
+        entry_length = 6'(bit_index + 1);
       end
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (phase == B_LOAD && estimate == 2'd0) begin
+      diagonal_length <= '0;
+    end else if (complete && (phase == D_RUN || phase == D_DRAIN) && entry_length > diagonal_length) begin
+      diagonal_length <= entry_length;
     end
   end
 
