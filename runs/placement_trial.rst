@@ -229,5 +229,7 @@ Not run
 
 The clock tree, routing, hold repair, the fast corner and the sign-off drop
 analysis. The slack above is before the clock tree. An equivalence check of
-the placed netlist against the RTL was tried once and gave no answer after 6
-minutes, so it is not part of the flow yet.
+the placed netlist against the RTL, with scan enable held at 0 and both
+resets named, gave no answer within its 30-minute budget: it found no partner
+for 82 bits of ``u_detect_sequencer.out1_real`` and left the products of
+``u_bias_removal.product_high`` undecided. It is not part of the flow yet.
