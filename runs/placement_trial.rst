@@ -231,5 +231,6 @@ The clock tree, routing, hold repair, the fast corner and the sign-off drop
 analysis. The slack above is before the clock tree. An equivalence check of
 the placed netlist against the RTL, with scan enable held at 0 and both
 resets named, gave no answer within its 30-minute budget: it found no partner
-for 82 bits of ``u_detect_sequencer.out1_real`` and left the products of
+for 82 register bits of the RTL, the first of them in
+``u_detect_sequencer.out1_real``, and left the products of
 ``u_bias_removal.product_high`` undecided. It is not part of the flow yet.
