@@ -74,6 +74,7 @@ module correlation_builder_tb;
   string       dump_folder;
   int          expected_shift;
   int          expected_load;
+  int          abort_cycles [2] = '{1000, 3000};
 
   function automatic logic [63:0] stored_word(input int macro, input int word);
     case (macro)
@@ -253,9 +254,25 @@ module correlation_builder_tb;
       errors++;
     end
 
-    // A release in the middle of R0 aborts the slot of another case's
-    // descriptor; this case's descriptor is then built afresh over it.
+    // Releases while b is formed, during the pass over the diagonal and in
+    // the middle of R0 abort the slot of another case's descriptor; this
+    // case's descriptor is then built afresh over it.
     $readmemh({sibling(sibling("tail") == case_folder ? "code1" : "tail"), "/descriptor.hex"}, other);
+    foreach (abort_cycles[i]) begin
+      for (int beat = 0; beat < 34; beat++) begin
+        send_beat(other[beat], beat == 33);
+      end
+      repeat (abort_cycles[i]) @(negedge clk);
+      correlation_release = 1'b1;
+      @(negedge clk);
+      correlation_release = 1'b0;
+      repeat (3) @(negedge clk);
+      checks++;
+      if (b_ready || core_owns != 4'b0000 || !dsc_ready) begin
+        $display("FAIL abort %0d cycles after the descriptor", abort_cycles[i]);
+        errors++;
+      end
+    end
     for (int beat = 0; beat < 34; beat++) begin
       send_beat(other[beat], beat == 33);
       @(negedge clk);
