@@ -96,6 +96,15 @@ pivot                     column register, pivot unit input, 5 steps, lane g
 Every wire from the hub to a lane passes a register at the lane's column, so
 no path crosses more than one lane band and half the hub strip in a cycle.
 
+Clock gates
+~~~~~~~~~~~
+
+Each lane runs on a clock gate enabled while a slot is in detection. Inside
+it, every accumulator, vector entry and initial value has a gate of its own,
+enabled by the write that loads it, and so do the 64 entries of the hub
+banks; none of these registers needs a hold multiplexer. Every gate's test
+enable is ``test_mode``, so the gates are open in both scan modes.
+
 Pivot path
 ~~~~~~~~~~
 
@@ -125,23 +134,33 @@ sample beat. The correlation builder sets the pace up to R1.
 ==================  ======  ======  =====================================================
 Phase               Start   Cycles  Lanes and hub
 ==================  ======  ======  =====================================================
-wait for b          0       4,257   (builder forms b)
-copy b              4,257   1,005   one C0 or C1 word a cycle into two factor macros
-matched filter      5,262   8,445   chip x broadcast, 3 groups; y to the chip buffer
+wait for b          0       3,339   (builder forms b)
+copy b              3,339   1,005   one C0 or C1 word a cycle into two factor macros
+matched filter      4,344   8,446   chip x broadcast, 3 groups; y to the chip buffer
                                     under the next symbol
-block row 0         13,750  2,969   Cholesky with the inverse, under the builder's R1
-wait for R1         16,719  5,492   (builder forms R1)
-copy R1             22,211  525     rows 384 to 479, one C3 word a cycle
-L10                 22,736  1,964   columns in pairs
-block row 1         24,700  5,109   P = L10
-L21                 29,809  1,964   columns in pairs
-block row 2         31,773  5,109   P = L21
-bias products       36,882  5,205   N, M1 and G per column; header and G to bias removal
-forward             42,087  7,229   both fields interleaved
-back                49,316  7,259   both fields interleaved
-drain               56,575  1,414   d in natural order to bias removal
-last LLR beat               57,996  the specification's limit is 58,333
+block row 0         12,840  2,969   Cholesky with the inverse, under the builder's R1
+wait for R1         15,809  5,198   (builder forms R1)
+copy R1             21,007  525     rows 384 to 479, one C3 word a cycle
+L10                 21,532  1,964   columns in pairs
+block row 1         23,496  5,109   P = L10
+L21                 28,605  1,964   columns in pairs
+block row 2         30,569  5,109   P = L21
+bias products       35,678  5,205   N, M1 and G per column; header and G to bias removal
+forward             40,883  7,227   both fields interleaved
+back                48,110  7,260   both fields interleaved
+drain               55,370  1,414   d in natural order to bias removal
+last LLR beat               56,791  the specification's limit is 58,333
 ==================  ======  ======  =====================================================
+
+After the correlation builder's R1, the detector's own work takes 35,784
+cycles. The top-level testbench's workload run measures 56,756 cycles for
+its worst slot.
+
+A slot without an active code gives its header alone. Every diagonal of R0
+is then nl and every pivot nl x 2**14, so the sequencer skips the products,
+sends the header with the floor flag nl <= 32 and 32 values of G as zero,
+and ends the slot; the stream of d follows as zeros after it, so that bias
+removal and the demapper see the usual sequence.
 
 Copies
 ~~~~~~
@@ -267,12 +286,37 @@ drain. ``b_copied``, ``correlation_release``, ``slot_header_valid`` and
 trial synthesis, and the schedule and the factor-store layout are those of
 12 lanes.
 
+Size and timing
+---------------
+
+Synthesis at the slow corner (4 threads, every register kept) gives these
+counts; the block as a whole is under the specification's ceiling of 216,000
+cells, with the clock met by 0.04 ns in the synthesis estimate of the layout.
+
+=================================  =======  =========  ==============
+Unit                               Cells    Registers  Planned cells
+=================================  =======  =========  ==============
+one ``mac_lane``                   9,487    930        6,000
+``lane_array`` with 12 lanes       123,708  13,479     72,000
+``detect_sequencer``               26,527   4,686      5,000
+``pivot_unit``                     4,317    184        3,500
+whole block                        205,951  24,251     108,000
+=================================  =======  =========  ==============
+
+A lane is larger than planned because the complex product needs three
+16 x 18 multipliers, the transfer a rounding shifter for any shift up to 28
+(sh + 2 in the matched filter), and the Cholesky a four-deep delay line. The
+hub's two banks are 2,048 registers. The longest paths are the pivot unit's
+three trial bits a cycle (0.27 ns short when the unit is synthesized alone)
+and the lane multipliers, which each fill a cycle.
+
 Verification
 ------------
 
 ``tests/core/core_tb.sv`` runs one case through the top level and compares
 the correlation store, the factor store after every block, and y, z and d in
 the chip buffer with the reference model's dump, then every LLR beat with
-the case's expected packet. All twelve cases with an LLR packet give
-bit-exact LLRs. ``tests/core/pivot_unit_tb.sv`` checks the pivot unit. See
+the case's expected packet, and can send a second slot after the first. All
+twelve cases give bit-exact LLRs and memory images, and so does a second
+slot. ``tests/core/pivot_unit_tb.sv`` checks the pivot unit. See
 ``tests/core/README.rst``.
