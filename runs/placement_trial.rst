@@ -110,6 +110,12 @@ At ``abd1615`` we placed the same netlist with and without the repair step
      - 3.84
 
 The placed target is -0.39 ns, so the design is still 1.5 ns short, in the RTL.
+At ``9c3bf74`` (196,561 cells at synthesis) the same flow places 229,907 cells
+in a 2,896 x 3,119 um core at 48.2% utilization, with a worst slack of
+-1.80 ns and TNS of -1,820 ns. Its worst families are the lane partial-sum
+column (``sum_column_imag``, depth 54), the pivot unit's ``budget`` (71),
+the lanes' ``product_third`` (41), bias removal's ``product_high`` (46) and
+the sequencer's ``out3_product_real`` (44).
 
 Worst paths
 -----------

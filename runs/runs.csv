@@ -12,3 +12,5 @@ synth_lanes9_abd1615,abd1615,synthesis,-5.62,,,,,2755106,193316,LANES=9; pivot u
 synth_lanes12_abd1615,abd1615,synthesis,-5.58,,,,,3202064,227046,LANES=12; over the ceiling by 11046
 synth_lanes16_abd1615,abd1615,synthesis,-5.88,,,,,3819155,274837,LANES=16; over the ceiling
 place_abd1615,abd1615,placement,-1.906,-3186.470,-0.557,,,3841032,265400,flow abd1615 with setup repair; outline 2887 x 3447 um; utilization 48.0%; pre-tree
+place_9c3bf74,9c3bf74,placement,-1.797,-1820.372,-0.508,,,3414699,229907,196561 cells at synthesis (LANES=12) under the ceiling; outline 2896 x 3119 um; utilization 48.2%; pre-tree
+synth_lanes12_9c3bf74,9c3bf74,synthesis,-5.65,,,,,2832273,196561,LANES=12; under the 216000-cell ceiling

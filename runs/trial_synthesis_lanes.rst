@@ -79,7 +79,8 @@ without lanes about 88,500. At 12 lanes the block is 227,046 cells, 11,046
 over the specification's ceiling of 216,000 and 2.1 times the planned 108,000.
 Only LANES = 9 stays under the ceiling, and its pass count is four, not three.
 At ``e0d7976`` the same figures were 12,200 cells a lane and 241,661 at 12
-lanes.
+lanes. At ``9c3bf74`` (12 lanes only) the block is down to 196,561 cells,
+24,200 registers and 2.83 mm2, under the ceiling for the first time.
 
 Where the cells went at 12 lanes at ``e0d7976`` (at ``abd1615`` the pivot unit
 is 4,739 cells and the lane array outside the lanes 27,105):
