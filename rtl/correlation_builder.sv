@@ -418,51 +418,55 @@ module correlation_builder
 
   // ---------------------------------------------------------------- combined responses
 
-  // Four taps of the group against the chips of codes 2p and 2p + 1. A code
-  // chip swaps and inverts a tap, and the ones that each inversion leaves out
-  // are added once to the sum.
+  // Four taps of the group against the code chips of code 2p. A code chip
+  // swaps and inverts a tap, and the ones that each inversion leaves out are
+  // added once to the sum. The chips of code 2p + 1 differ from those of
+  // code 2p only in the sign of every odd chip, so the taps of even and odd
+  // index are summed apart, and the two codes take their sum and difference.
   logic signed [18:0] term_sum_re [2];
   logic signed [18:0] term_sum_im [2];
 
   always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      logic [2:0] ones_re;
-      logic [2:0] ones_im;
-      term_sum_re[j] = '0;
-      term_sum_im[j] = '0;
-      ones_re = '0;
-      ones_im = '0;
-      for (int i = 0; i < 4; i++) begin
-        logic [3:0]         tap_index;
-        logic [4:0]         code_index;
-        logic [1:0]         rotation;
-        logic               invert_re;
-        logic               invert_im;
-        logic signed [16:0] tap_re;
-        logic signed [16:0] tap_im;
-        logic signed [16:0] term_re;
-        logic signed [16:0] term_im;
+    logic [2:0] ones_re [2];
+    logic [2:0] ones_im [2];
+    for (int h = 0; h < 2; h++) begin
+      term_sum_re[h] = '0;
+      term_sum_im[h] = '0;
+      ones_re[h] = '0;
+      ones_im[h] = '0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0]         tap_index;
+      logic [4:0]         code_index;
+      logic [1:0]         rotation;
+      logic               invert_re;
+      logic               invert_im;
+      logic signed [16:0] tap_re;
+      logic signed [16:0] tap_im;
+      logic signed [16:0] term_re;
+      logic signed [16:0] term_im;
 
-        tap_index = {group, 2'(i)};
-        code_index = chip - {1'b0, tap_index};
-        rotation = code_index[1:0] + {^({code_pair, 1'(j)} & code_index[3:0]) ^ scrambling[code_index[3:0]], 1'b0};
-        tap_re = 17'($signed(tap[tap_index][15:0]));
-        tap_im = 17'($signed(tap[tap_index][31:16]));
-        invert_re = !code_index[4] && (rotation[1] ^ rotation[0]);
-        invert_im = !code_index[4] && rotation[1];
-        term_re = rotation[0] ? tap_im : tap_re;
-        term_im = rotation[0] ? tap_re : tap_im;
-        if (code_index[4]) begin
-          term_re = '0;
-          term_im = '0;
-        end
-        term_sum_re[j] = term_sum_re[j] + 19'($signed(term_re ^ {17{invert_re}}));
-        term_sum_im[j] = term_sum_im[j] + 19'($signed(term_im ^ {17{invert_im}}));
-        ones_re = ones_re + 3'(invert_re);
-        ones_im = ones_im + 3'(invert_im);
+      tap_index = {group, 2'(i)};
+      code_index = chip - {1'b0, tap_index};
+      rotation = code_index[1:0] + {^({code_pair, 1'b0} & code_index[3:0]) ^ scrambling[code_index[3:0]], 1'b0};
+      tap_re = 17'($signed(tap[tap_index][15:0]));
+      tap_im = 17'($signed(tap[tap_index][31:16]));
+      invert_re = !code_index[4] && (rotation[1] ^ rotation[0]);
+      invert_im = !code_index[4] && rotation[1];
+      term_re = rotation[0] ? tap_im : tap_re;
+      term_im = rotation[0] ? tap_re : tap_im;
+      if (code_index[4]) begin
+        term_re = '0;
+        term_im = '0;
       end
-      term_sum_re[j] = term_sum_re[j] + 19'(ones_re);
-      term_sum_im[j] = term_sum_im[j] + 19'(ones_im);
+      term_sum_re[i % 2] = term_sum_re[i % 2] + 19'($signed(term_re ^ {17{invert_re}}));
+      term_sum_im[i % 2] = term_sum_im[i % 2] + 19'($signed(term_im ^ {17{invert_im}}));
+      ones_re[i % 2] = ones_re[i % 2] + 3'(invert_re);
+      ones_im[i % 2] = ones_im[i % 2] + 3'(invert_im);
+    end
+    for (int h = 0; h < 2; h++) begin
+      term_sum_re[h] = term_sum_re[h] + 19'(ones_re[h]);
+      term_sum_im[h] = term_sum_im[h] + 19'(ones_im[h]);
     end
   end
 
@@ -478,16 +482,16 @@ module correlation_builder
   );
 
   always_ff @(posedge b_sum_clk) begin
-    for (int j = 0; j < 2; j++) begin
-      b_sum_re[j] <= (group == group_first ? 20'sd0 : b_sum_re[j]) + 20'(term_sum_re[j]);
-      b_sum_im[j] <= (group == group_first ? 20'sd0 : b_sum_im[j]) + 20'(term_sum_im[j]);
+    for (int h = 0; h < 2; h++) begin
+      b_sum_re[h] <= (group == group_first ? 20'sd0 : b_sum_re[h]) + 20'(term_sum_re[h]);
+      b_sum_im[h] <= (group == group_first ? 20'sd0 : b_sum_im[h]) + 20'(term_sum_im[h]);
     end
   end
 
-  function automatic logic [15:0] saturate_20(input logic signed [19:0] value);
-    if (value > 20'sd32767) begin
+  function automatic logic [15:0] saturate_21(input logic signed [20:0] value);
+    if (value > 21'sd32767) begin
       return 16'h7FFF;
-    end else if (value < -20'sd32768) begin
+    end else if (value < -21'sd32768) begin
       return 16'h8000;
     end else begin
       return value[15:0];
@@ -525,9 +529,18 @@ module correlation_builder
     end
   end
 
-  for (genvar j = 0; j < 2; j++) begin : g_b_value
-    assign b_value[j] = code_mask[{b_done_pair, 1'(j)}] ? {saturate_20(b_sum_im[j]), saturate_20(b_sum_re[j])} : 32'd0;
-  end
+  // the sum with the even taps first for an even chip, the odd taps for an odd one
+  logic signed [20:0] b_total_re;
+  logic signed [20:0] b_total_im;
+  logic signed [20:0] b_difference_re;
+  logic signed [20:0] b_difference_im;
+
+  assign b_total_re = 21'(b_sum_re[0]) + 21'(b_sum_re[1]);
+  assign b_total_im = 21'(b_sum_im[0]) + 21'(b_sum_im[1]);
+  assign b_difference_re = b_done_chip[0] ? 21'(b_sum_re[1]) - 21'(b_sum_re[0]) : 21'(b_sum_re[0]) - 21'(b_sum_re[1]);
+  assign b_difference_im = b_done_chip[0] ? 21'(b_sum_im[1]) - 21'(b_sum_im[0]) : 21'(b_sum_im[0]) - 21'(b_sum_im[1]);
+  assign b_value[0] = code_mask[{b_done_pair, 1'b0}] ? {saturate_21(b_total_im), saturate_21(b_total_re)} : 32'd0;
+  assign b_value[1] = code_mask[{b_done_pair, 1'b1}] ? {saturate_21(b_difference_im), saturate_21(b_difference_re)} : 32'd0;
 
   always_comb begin
     logic [4:0] channel;
@@ -1087,14 +1100,18 @@ module correlation_builder
   end
 
   always_ff @(posedge datapath_clk) begin
-    logic [39:0] below;
+    logic [39:0]        below;
+    logic signed [40:0] shifted_re;
+    logic signed [40:0] shifted_im;
     below = (40'd1 << norm_shift) - 40'd1;
+    shifted_re = $signed({complete_re, 1'b0}) >>> norm_shift;
+    shifted_im = $signed({complete_im, 1'b0}) >>> norm_shift;
     round_accumulator <= complete_accumulator;
-    round_re <= clip_18(complete_re >>> norm_shift);
-    round_im <= clip_18(complete_im >>> norm_shift);
-    round_re_bit <= norm_shift != 5'd0 && complete_re[norm_shift - 5'd1];
-    round_im_bit <= norm_shift != 5'd0 && complete_im[norm_shift - 5'd1];
-    round_im_half <= norm_shift != 5'd0 && (complete_im & below) == (40'd1 << (norm_shift - 5'd1));
+    round_re <= clip_18(shifted_re[40:1]);
+    round_im <= clip_18(shifted_im[40:1]);
+    round_re_bit <= shifted_re[0];
+    round_im_bit <= shifted_im[0];
+    round_im_half <= shifted_im[0] && (complete_im & (below >> 1)) == 40'd0;
   end
 
   // tile whose entries are in the result registers
