@@ -1393,15 +1393,19 @@ module detect_sequencer
         .gated_clk   (gated_clk)
       );
 
+      logic [31:0] value;
+
       always_ff @(posedge gated_clk) begin
         if (from_sum) begin
-          vector_bank[b][e] <= out_value;
+          value <= out_value;
         end else if (from_high) begin
-          vector_bank[b][e] <= write_word[63:32];
+          value <= write_word[63:32];
         end else begin
-          vector_bank[b][e] <= write_word[31:0];
+          value <= write_word[31:0];
         end
       end
+
+      assign vector_bank[b][e] = value;
     end
   end
 

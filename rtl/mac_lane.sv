@@ -258,9 +258,13 @@ module mac_lane
       .gated_clk   (gated_clk)
     );
 
+    logic [79:0] value;
+
     always_ff @(posedge gated_clk) begin
-      accumulator[g] <= accumulated;
+      value <= accumulated;
     end
+
+    assign accumulator[g] = value;
   end
 
   always_comb begin
@@ -347,15 +351,19 @@ module mac_lane
         .gated_clk   (gated_clk)
       );
 
+      logic [31:0] value;
+
       always_ff @(posedge gated_clk) begin
         if (from_distribution) begin
-          vector[b][g] <= own_half_entry;
+          value <= own_half_entry;
         end else if (from_latch) begin
-          vector[b][g] <= broadcast;
+          value <= broadcast;
         end else begin
-          vector[b][g] <= transfer_value;
+          value <= transfer_value;
         end
       end
+
+      assign vector[b][g] = value;
     end
   end
 
@@ -369,9 +377,13 @@ module mac_lane
       .gated_clk   (gated_clk)
     );
 
+    logic [31:0] value;
+
     always_ff @(posedge gated_clk) begin
-      init_value[g] <= own_half_entry;
+      value <= own_half_entry;
     end
+
+    assign init_value[g] = value;
   end
 
   always_ff @(posedge clk) begin

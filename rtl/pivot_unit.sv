@@ -83,7 +83,7 @@ module pivot_unit (
     if (pivot_valid) begin
       budget <= 49'h1000000000000;
       scaled_root <= '0;
-      scaled_pivot <= {pivot_value, 28'd0};
+      scaled_pivot <= {1'b0, pivot_value, 28'd0};
       root <= '0;
     end else if (running) begin
       budget <= budget_next[3];
