@@ -21,9 +21,9 @@ all: place
 
 # checks of the source only, as CI runs them
 signoff-ci:
-	signoff run $(CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS)
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 
 test:
 	bash scripts/run_tests.sh
