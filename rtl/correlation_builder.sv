@@ -1190,7 +1190,6 @@ module correlation_builder
   logic       write_valid;
   logic [4:0] write_row;
   logic [4:0] write_column;
-  logic [31:0] write_value;
   logic       write_last;
   logic [1:0] ready_pending;
 
@@ -1224,10 +1223,8 @@ module correlation_builder
   always_comb begin
     logic [4:0]  entry_row;
     logic [4:0]  entry_column;
-    logic [47:0] entry;
-    logic        present;
+      logic        present;
     present = 1'b1;
-    entry = result[write_index[2:1]];
     case (write_index[2:1])
       2'd0: begin
         entry_row = {1'b0, write_p};
@@ -1250,12 +1247,10 @@ module correlation_builder
     if (write_index[0]) begin
       write_row = entry_column;
       write_column = entry_row;
-      write_value = {entry[47:32], entry[15:0]};
       write_valid = writing && present && !write_matrix && entry_row != entry_column;
     end else begin
       write_row = entry_row;
       write_column = entry_column;
-      write_value = entry[31:0];
       write_valid = writing && present;
     end
     write_last = writing && write_index == 3'd7 && write_p == 4'd15 && (write_matrix ? write_q == 4'd15 : write_diagonal);
@@ -1293,6 +1288,8 @@ module correlation_builder
   logic [8:0]  back_address;
   logic [1:0]  back_half;
   logic [31:0] back_data;
+  logic [2:0]  back_index;
+  logic [47:0] back_entry;
 
   assign tap_macro = {1'b0, beat_index >= 6'd18};
 
@@ -1340,8 +1337,18 @@ module correlation_builder
     end else begin
       front_data <= {2{b_second ? b_held : b_value[0]}};
     end
-    back_data <= write_value;
   end
+
+  // The result registers hold still while their tile's writes go out, so
+  // the write data is selected from them by the index of the write.
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      back_index <= write_index;
+    end
+  end
+
+  assign back_entry = result[back_index[2:1]];
+  assign back_data = back_index[0] ? {back_entry[47:32], back_entry[15:0]} : back_entry[31:0];
 
   assign correlation_half_enable[0] = front_half;
   assign correlation_half_enable[1] = front_half;
