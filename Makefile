@@ -17,6 +17,7 @@ all: place
 -include model.mk
 -include bench.mk
 -include tests/units/units.mk
+-include tests/pivot/pivot.mk
 -include flow.mk
 
 # checks of the source only, as CI runs them
