@@ -641,3 +641,45 @@ straps, with Metal5 straps over every macro to meet its Metal4 supply pins.
 TopMetal2 is the chip's, and the block is fed where the chip's TopMetal2
 straps cross its TopMetal1 straps. The static drop is held to 3% per rail,
 which is the block's share of the chip's budget.
+
+Verification
+------------
+
+The reference model (``model/``) is the bit-exact statement of the
+arithmetic above, and the top-level testbench compares every LLR packet with
+the model's cases bit for bit. The testbench's runs, and what each checks, are
+listed in its README. The pivot latency is checked by an assertion in every
+lane, and measured at every lane by a probe in the workload run
+(``make pivot-latency``).
+
+Fixed-point loss
+~~~~~~~~~~~~~~~~
+
+``make model`` also solves every case with the exact MMSE block-linear
+equalizer in floating point (the full 704-symbol system of each field, loaded
+with N) and compares. The error vector magnitude of x against the unbiased
+exact estimate is split into the error of the detector's algorithm (three
+block rows, the third reused, the two-term bias, the clamped loading) and the
+error of the fixed-point arithmetic against that algorithm. The figures below
+are from ``make model`` at commit 9946dcb (in dB of unit symbol power).
+
+=========  =========  ======  =========  ============  ===========  ============
+Case       Codes      EVM     Algorithm  Fixed point   Bit errors   Bit errors
+                                                       (detector)   (exact MMSE)
+=========  =========  ======  =========  ============  ===========  ============
+wl0        16, 18 dB  -28.2   -33.8      -30.2         43 of 4224   39
+code8      8, 18 dB   -43.8   -69.7      -43.8         0 of 2112    0
+code16     16, 15 dB  -28.8   -31.0      -31.2         264 of 4224  268
+qpsk       16, 12 dB  -31.2   -35.5      -33.2         42 of 2816   43
+qam16      16, 22 dB  -23.7   -24.5      -28.1         57 of 5632   44
+qam16hi    16, 35 dB  -16.7   -16.6      -22.0         31 of 5632   0
+tail       16, clean  -54.6   exact      -54.6         0 of 5632    0
+=========  =========  ======  =========  ============  ===========  ============
+
+At high SNR with all codes active the detector has an error floor that exact
+MMSE does not have (``qam16hi``). It comes from the algorithm rather than the
+arithmetic: reusing the third block row costs -20 to -25 dB of EVM, and the
+noise-loading floor about -24 dB at 30 to 40 dB of SNR. Both are fixed by the
+requirements and the plan, so the floor stands and is on record here. In the
+bias case the two-term G leaves a bias error of 0.024 on an interior symbol and
+0.031 at the field's edge.
