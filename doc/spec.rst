@@ -661,7 +661,7 @@ with N) and compares. The error vector magnitude of x against the unbiased
 exact estimate is split into the error of the detector's algorithm (three
 block rows, the third reused, the two-term bias, the clamped loading) and the
 error of the fixed-point arithmetic against that algorithm. The figures below
-are from ``make model`` at commit 9946dcb (in dB of unit symbol power).
+are from ``make model`` at commit d94da8b (in dB of unit symbol power).
 
 =========  =========  ======  =========  ============  ===========  ============
 Case       Codes      EVM     Algorithm  Fixed point   Bit errors   Bit errors
