@@ -30,3 +30,27 @@ reason = "scan flops are swapped in and stitched by the layout flow after the fl
 
 [decks]
 extra_rules = false
+
+# Crossings between clk and ring_clk: toggle handshakes in both directions
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_ring.control_request", "u_register_ring.control_acknowledge", "u_register_ring.status_request", "u_register_ring.status_acknowledge"]
+reason = "request and acknowledge toggles of the CONTROL and status handshakes, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_ring.control_hold", "u_register_ring.status_hold"]
+reason = "holding registers, loaded only while their handshake is idle and sampled after the synchronized request toggles"
+
+# Asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture", "shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets static while it shifts and captures"
