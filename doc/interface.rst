@@ -215,7 +215,9 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own domain. Both clocks must run while a reset is
-asserted.
+asserted. In capture mode (``test_mode`` high, ``scan_en`` low) both
+synchronizers are bypassed, so a release takes effect at the next clock edge
+of its domain, two edges sooner than in functional mode.
 
 ==========  ===========================  ==================================================
 Reset       Minimum length               Effect
