@@ -1,4 +1,4 @@
-# Synthesis and the layout flow through placement, with the floorplan check.
+# Synthesis and the layout flow, with the floorplan and clock checks.
 # Each stage reads the database of the one before it from build/flow/.
 
 SYNTH_DIR := $(BUILD)/synth
@@ -11,7 +11,8 @@ STAGES := floorplan scan_swap pdn place scan_stitch detail_place
 STAGE_DB = $(FLOW_DIR)/$(1).odb
 
 .PHONY: synth floorplan scan-swap pdn place scan-stitch detail-place place-timing \
-        check-floorplan check-floorplan-bad early trial-synth
+        check-floorplan check-floorplan-bad early trial-synth cts \
+        check-clock check-clock-bad
 
 synth: $(NETLIST)
 
@@ -28,6 +29,7 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan_swap.odb flow/pdn.tcl
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl
 $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_detail_place.odb flow/cts.tcl
 
 $(FLOW_DIR)/%.odb: flow/libraries.tcl $(FLOW_SDC) constraints/lazarette_jd.sdc
 	mkdir -p $(FLOW_DIR)
@@ -38,6 +40,8 @@ scan-swap: $(FLOW_DIR)/2_scan_swap.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 scan-stitch: $(FLOW_DIR)/5_scan_stitch.odb
 detail-place: $(FLOW_DIR)/6_detail_place.odb
+
+cts: $(FLOW_DIR)/7_cts.odb
 
 place: $(FLOW_DIR)/reports/place_summary.txt
 
@@ -56,6 +60,17 @@ check-floorplan-bad: $(FLOW_DIR)/6_detail_place.odb
 	! $(FLOW_ENV) CHECK_EDIT=tests/cases/floorplan_bad/move_pin.tcl $(LAYOUT_COMMAND) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1
 	grep -q 'FAIL pin side' $(FLOW_DIR)/check_floorplan_bad.log
 	@echo "check-floorplan fails on the bad case as it should"
+
+# The project's own check of core clock insertion delay and skew after the tree
+check-clock: $(FLOW_DIR)/7_cts.odb
+	$(FLOW_ENV) $(LAYOUT_COMMAND) scripts/check_clock.tcl
+
+# The same check must fail once its limits are tightened below the built tree
+check-clock-bad: $(FLOW_DIR)/7_cts.odb
+	! $(FLOW_ENV) CLOCK_MAX_INSERTION=1.0 CLOCK_MAX_SKEW=0.05 $(LAYOUT_COMMAND) scripts/check_clock.tcl > $(FLOW_DIR)/check_clock_bad.log 2>&1
+	grep -q 'FAIL clock insertion' $(FLOW_DIR)/check_clock_bad.log
+	grep -q 'FAIL clock skew' $(FLOW_DIR)/check_clock_bad.log
+	@echo "check-clock fails on the bad case as it should"
 
 # Constraints and taps on the placed layout, before routing
 early: $(FLOW_DIR)/6_detail_place.odb
