@@ -1,7 +1,8 @@
 // Bias removal turns each channel's G into its scale beta while the detector
-// is still substituting: a short pipeline forms the denominator as G arrives,
-// and a serial divider then replaces every denominator by beta. The stream of
-// d is scaled into x and passed on with the slot header to the demapper.
+// is still substituting: the multipliers of the scaling form the denominator
+// as G arrives, and a serial divider then replaces every denominator by beta.
+// The stream of d is scaled into x and passed on with the slot header to the
+// demapper.
 // Ready towards the detector is registered and counts the entries in flight.
 
 module bias_removal (
@@ -87,46 +88,60 @@ module bias_removal (
 
   // ---------------------------------------------------------------- denominators
 
-  // den = max(2^14 - rnd(nl * G, 18), 2^11), with nl * G split at bit 24
+  // den = max(2^14 - rnd(nl * G, 18), 2^11). nl * G runs on the products of
+  // the scaling below, four bytes of G at a time, with G clamped to 32 bits:
+  // any G of 2^32 or more gives the floor for nl >= 1, and nl = 0 gives q = 0.
+  // Bits 15:0 of nl * G[15:0] never carry into the rounded result, so the
+  // sums stage keeps bits 31:16 of it beside nl * G[31:16].
   logic        gram_valid_1;
   logic        gram_valid_2;
   logic        gram_valid_3;
+  logic        gram_valid_4;
   logic [4:0]  gram_channel_1;
   logic [4:0]  gram_channel_2;
   logic [4:0]  gram_channel_3;
-  logic [39:0] gram_1;
-  logic [39:0] product_low;
-  logic [31:0] product_high;
-  logic [37:0] rounded;
+  logic [4:0]  gram_channel_4;
+  logic [31:0] gram_clamped;
+  logic [31:0] scaled;
+  logic        gram_overflow;
+  logic [17:0] gram_sum;
+  logic [13:0] rounded;
+  logic        floor_reached;
   logic [14:0] denominator;
 
-  assign gram_busy = gram_valid_1 || gram_valid_2 || gram_valid_3;
+  assign gram_busy = gram_valid_1 || gram_valid_2 || gram_valid_3 || gram_valid_4;
+  assign gram_clamped = gram_value[39:32] != 8'd0 ? 32'hFFFF_FFFF : gram_value[31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gram_valid_1 <= 1'b0;
       gram_valid_2 <= 1'b0;
       gram_valid_3 <= 1'b0;
+      gram_valid_4 <= 1'b0;
     end else begin
       gram_valid_1 <= gram_valid;
       gram_valid_2 <= gram_valid_1;
       gram_valid_3 <= gram_valid_2;
+      gram_valid_4 <= gram_valid_3;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    gram_1 <= gram_value;
     gram_channel_1 <= gram_channel;
-
-    product_low <= {16'd0, gram_1[23:0]} * {24'd0, noise_load};
-    product_high <= {16'd0, gram_1[39:24]} * {16'd0, noise_load};
     gram_channel_2 <= gram_channel_1;
-
-    rounded <= 38'(({24'd0, product_high} << 24) + {16'd0, product_low} + 56'd131072 >> 18);
     gram_channel_3 <= gram_channel_2;
+    gram_channel_4 <= gram_channel_3;
   end
 
-  assign denominator = rounded >= 38'd14336 ? 15'd2048 : 15'(38'd16384 - rounded);
+  // q from the sums stage, then den once q is registered
+  assign gram_sum = 18'(scaled[15:0]) + 18'(scaled[31:16]) + 18'd2;
+
+  always_ff @(posedge datapath_clk) begin
+    floor_reached <= gram_overflow || gram_sum[17:2] >= 16'd14336;
+    rounded <= gram_sum[15:2];
+  end
+
+  assign denominator = floor_reached ? 15'd2048 : 15'(15'd16384 - 15'(rounded));
 
   // ---------------------------------------------------------------- serial divider
 
@@ -141,11 +156,11 @@ module bias_removal (
   logic [15:0] quotient;
   logic [14:0] divisor;
   logic [15:0] doubled;
-  logic [14:0] difference;
+  logic [16:0] difference;
 
   assign divider_busy = grams_seen == 6'd32;
   assign doubled = {remainder, 1'b0};
-  assign difference = 15'(doubled - {1'b0, divisor});
+  assign difference = {1'b0, doubled} - {2'b0, divisor};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,7 +174,7 @@ module bias_removal (
       divide_channel <= '0;
       divide_step <= '0;
     end else begin
-      if (gram_valid_3) begin
+      if (gram_valid_4) begin
         grams_seen <= grams_seen + 6'd1;
       end
       if (divider_busy) begin
@@ -182,9 +197,9 @@ module bias_removal (
   logic [4:0]  scale_index;
   logic [14:0] scale_input;
 
-  assign scale_write = gram_valid_3 || (divider_busy && divide_step == 5'd17);
-  assign scale_index = gram_valid_3 ? gram_channel_3 : divide_channel;
-  assign scale_input = gram_valid_3 ? denominator : quotient[15] ? 15'h7FFF : quotient[14:0];
+  assign scale_write = gram_valid_4 || (divider_busy && divide_step == 5'd17);
+  assign scale_index = gram_valid_4 ? gram_channel_4 : divide_channel;
+  assign scale_input = gram_valid_4 ? denominator : quotient[15] ? 15'h7FFF : quotient[14:0];
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_scale
     logic entry_clk;
@@ -210,8 +225,8 @@ module bias_removal (
           quotient <= '0;
         end
         default: begin
-          if (doubled >= {1'b0, divisor}) begin
-            remainder <= difference;
+          if (!difference[16]) begin
+            remainder <= difference[14:0];
             quotient <= {quotient[14:0], 1'b1};
           end else begin
             remainder <= doubled[14:0];
@@ -224,26 +239,25 @@ module bias_removal (
 
   // ---------------------------------------------------------------- scaling
 
-  // x = sat16(rnd(d * beta, 12)) for each part
+  // x = sat16(rnd(d * beta, 12)) for each part. Each part of d meets beta on
+  // two 17 x 8 multipliers, one for each byte of beta, and the bytes are
+  // summed with the rounding in the next stage. G takes the same stages.
   logic               stage_valid [3];
   logic [4:0]         stage_channel [3];
   logic               stage_last [3];
-  logic signed [15:0] input_re;
-  logic signed [15:0] input_im;
-  logic [14:0]        input_scale;
-  logic signed [31:0] product_re;
-  logic signed [31:0] product_im;
-  logic [31:0]        scaled;
+  logic [14:0]        beta;
+  logic signed [16:0] operand_re;
+  logic signed [16:0] operand_im;
+  logic [31:0]        operand_bytes;
+  logic signed [24:0] partial [4];
+  logic signed [33:0] sum_re;
+  logic signed [33:0] sum_im;
 
-  function automatic logic [15:0] round_saturate(input logic signed [31:0] value);
-    logic signed [31:0] shifted;
-    shifted = (value + 32'sd2048) >>> 12;
-    if (shifted > 32'sd32767) begin
-      return 16'h7FFF;
-    end else if (shifted < -32'sd32768) begin
-      return 16'h8000;
+  function automatic logic [15:0] saturate(input logic signed [33:0] value);
+    if (value[33:27] != {7{value[33]}}) begin
+      return value[33] ? 16'h8000 : 16'h7FFF;
     end else begin
-      return shifted[15:0];
+      return value[27:12];
     end
   endfunction
 
@@ -257,19 +271,44 @@ module bias_removal (
     end
   end
 
+  assign beta = scale[estimate_channel];
+
+  // operands
   always_ff @(posedge datapath_clk) begin
-    input_re <= estimate_data[15:0];
-    input_im <= estimate_data[31:16];
-    input_scale <= scale[estimate_channel];
+    if (gram_valid) begin
+      operand_re <= {1'b0, noise_load};
+      operand_im <= {1'b0, noise_load};
+      operand_bytes <= gram_clamped;
+    end else begin
+      operand_re <= 17'(signed'(estimate_data[15:0]));
+      operand_im <= 17'(signed'(estimate_data[31:16]));
+      operand_bytes <= {1'b0, beta[14:8], beta[7:0], 1'b0, beta[14:8], beta[7:0]};
+    end
     stage_channel[0] <= estimate_channel;
     stage_last[0] <= estimate_last;
+  end
 
-    product_re <= input_re * $signed({1'b0, input_scale});
-    product_im <= input_im * $signed({1'b0, input_scale});
+  // byte products
+  always_ff @(posedge datapath_clk) begin
+    partial[0] <= operand_re * signed'({1'b0, operand_bytes[7:0]});
+    partial[1] <= operand_re * signed'({1'b0, operand_bytes[15:8]});
+    partial[2] <= operand_im * signed'({1'b0, operand_bytes[23:16]});
+    partial[3] <= operand_im * signed'({1'b0, operand_bytes[31:24]});
     stage_channel[1] <= stage_channel[0];
     stage_last[1] <= stage_last[0];
+  end
 
-    scaled <= {round_saturate(product_im), round_saturate(product_re)};
+  // sums, rounded and saturated for d
+  assign sum_re = 34'(partial[0]) + (34'(partial[1]) <<< 8) + {22'd0, !gram_valid_2, 11'd0};
+  assign sum_im = 34'(partial[2]) + (34'(partial[3]) <<< 8) + {22'd0, !gram_valid_2, 11'd0};
+
+  always_ff @(posedge datapath_clk) begin
+    if (gram_valid_2) begin
+      scaled <= {sum_im[15:0], sum_re[31:16]};
+    end else begin
+      scaled <= {saturate(sum_im), saturate(sum_re)};
+    end
+    gram_overflow <= sum_im[31:16] != 16'd0;
     stage_channel[2] <= stage_channel[1];
     stage_last[2] <= stage_last[1];
   end
