@@ -30,6 +30,7 @@ module llr_demapper (
 
   localparam int QUEUE_DEPTH = 8;
   localparam logic signed [17:0] INNER = 18'sd2591;
+  localparam logic signed [17:0] HALF = 18'sd64;
 
   // ---------------------------------------------------------------- datapath clock
 
@@ -58,7 +59,11 @@ module llr_demapper (
   logic [3:0]  modulation;
   logic [9:0]  beats_total;
   logic [9:0]  beats_pushed;
+  logic [4:0]  active_codes;
   logic [4:0]  code_count;
+  logic [7:0]  slot;
+  logic        pivot_floor;
+  logic        header_pending;
   logic [5:0]  beats_per_code;
   logic [9:0]  header_beats;
   logic [3:0]  queue_count;
@@ -68,14 +73,16 @@ module llr_demapper (
   logic        packet_end;
 
   always_comb begin
-    code_count = '0;
+    active_codes = '0;
     for (int c = 0; c < 16; c++) begin
-      code_count = code_count + 5'(packet_code_mask[c]);
+      active_codes = active_codes + 5'(packet_code_mask[c]);
     end
   end
 
+  // The header beat goes out the cycle after the header is taken, so that
+  // the count of active codes is registered before it is multiplied.
   // 22, 33 or 44 beats a code for two, one or no 16QAM streams
-  assign beats_per_code = 6'd22 + 6'd11 * (6'(packet_modulation[0]) + 6'(packet_modulation[2]));
+  assign beats_per_code = 6'd22 + 6'd11 * (6'(modulation[0]) + 6'(modulation[2]));
   assign header_beats = 10'(code_count * beats_per_code);
   assign packet_ready = !packet_open && queue_count < 4'(QUEUE_DEPTH - 2);
   assign take_header = packet_valid && packet_ready;
@@ -84,15 +91,19 @@ module llr_demapper (
     if (!rst_n) begin
       packet_open <= 1'b0;
       accepting <= 1'b0;
+      header_pending <= 1'b0;
       beats_total <= '0;
       beats_pushed <= '0;
     end else begin
+      header_pending <= take_header;
+      if (header_pending) begin
+        beats_total <= header_beats;
+      end
       if (take_header) begin
         packet_open <= 1'b1;
         accepting <= 1'b1;
-        beats_total <= header_beats;
         beats_pushed <= '0;
-      end else if (push) begin
+      end else if (push && !header_pending) begin
         beats_pushed <= beats_pushed + 10'd1;
       end
       if (take_symbol && symbol_last) begin
@@ -108,6 +119,9 @@ module llr_demapper (
     if (take_header) begin
       code_mask <= packet_code_mask;
       modulation <= packet_modulation;
+      code_count <= active_codes;
+      slot <= packet_slot;
+      pivot_floor <= packet_pivot_floor;
     end
   end
 
@@ -138,10 +152,13 @@ module llr_demapper (
     last_0 <= symbol_last;
   end
 
-  // stage 1: max-log LLRs, rounded by 2^7 and saturated to 8 bits
-  function automatic logic [7:0] round_saturate(input logic signed [17:0] value);
+  // stage 1: max-log LLRs, rounded by 2^7 and saturated to 8 bits. The
+  // rounding constant is folded into each candidate sum, and the comparisons
+  // with T run beside the sums, so that only a select and the saturation
+  // follow the adders.
+  function automatic logic [7:0] shift_saturate(input logic signed [17:0] value);
     logic signed [17:0] shifted;
-    shifted = (value + 18'sd64) >>> 7;
+    shifted = value >>> 7;
     if (shifted > 18'sd127) begin
       return 8'h7F;
     end else if (shifted < -18'sd128) begin
@@ -151,22 +168,30 @@ module llr_demapper (
     end
   endfunction
 
-  function automatic logic signed [17:0] soft_sign(input logic signed [15:0] value);
-    logic signed [17:0] wide;
-    wide = 18'(value);
-    if (wide > INNER) begin
-      return 18'(2 * wide - INNER);
-    end else if (wide < -INNER) begin
-      return 18'(2 * wide + INNER);
-    end else begin
-      return wide;
-    end
+  function automatic logic [7:0] plain(input logic signed [15:0] value);
+    return shift_saturate(18'(value) + HALF);
   endfunction
 
-  function automatic logic signed [17:0] distance(input logic signed [15:0] value);
+  function automatic logic [7:0] soft_sign(input logic signed [15:0] value);
     logic signed [17:0] wide;
+    logic signed [17:0] sum;
     wide = 18'(value);
-    return wide < 0 ? INNER + wide : INNER - wide;
+    if (wide > INNER) begin
+      sum = 2 * wide - INNER + HALF;
+    end else if (wide < -INNER) begin
+      sum = 2 * wide + INNER + HALF;
+    end else begin
+      sum = wide + HALF;
+    end
+    return shift_saturate(sum);
+  endfunction
+
+  function automatic logic [7:0] distance(input logic signed [15:0] value);
+    logic signed [17:0] wide;
+    logic signed [17:0] sum;
+    wide = 18'(value);
+    sum = wide < 0 ? INNER + HALF + wide : INNER + HALF - wide;
+    return shift_saturate(sum);
   endfunction
 
   logic [31:0] llr_bytes_1;
@@ -180,11 +205,10 @@ module llr_demapper (
       llr_bytes_1 <= '0;
     end else if (qam_0) begin
       llr_count_1 <= 3'd4;
-      llr_bytes_1 <= {round_saturate(distance(quadrature)), round_saturate(distance(in_phase)),
-                      round_saturate(soft_sign(quadrature)), round_saturate(soft_sign(in_phase))};
+      llr_bytes_1 <= {distance(quadrature), distance(in_phase), soft_sign(quadrature), soft_sign(in_phase)};
     end else begin
       llr_count_1 <= 3'd2;
-      llr_bytes_1 <= {16'd0, round_saturate(18'(quadrature)), round_saturate(18'(in_phase))};
+      llr_bytes_1 <= {16'd0, plain(quadrature), plain(in_phase)};
     end
   end
 
@@ -205,10 +229,10 @@ module llr_demapper (
     push = 1'b0;
     push_data = '0;
     push_last = 1'b0;
-    if (take_header) begin
+    if (header_pending) begin
       push = 1'b1;
-      push_data = {16'd0, 6'd0, header_beats, 3'd0, packet_pivot_floor, packet_modulation, packet_code_mask, packet_slot};
-      push_last = header_beats == 10'd0;
+      push_data = {16'd0, 6'd0, header_beats, 3'd0, pivot_floor, modulation, code_mask, slot};
+      push_last = code_count == 5'd0;
     end else if (stage_valid_1 && (merged_fill >= 4'd8 || flush)) begin
       push = 1'b1;
       push_data = merged[63:0];
@@ -309,8 +333,9 @@ module llr_demapper (
     end
   end
 
-  // Ready is registered and leaves a queue entry for every symbol in flight.
-  assign in_flight_next = queue_count_next + 4'(take_symbol) + 4'(stage_valid_0);
+  // Ready is registered and leaves a queue entry for every symbol in flight
+  // and for a header beat still to be pushed.
+  assign in_flight_next = queue_count_next + 4'(take_symbol) + 4'(stage_valid_0) + 4'(take_header);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -324,5 +349,6 @@ module llr_demapper (
   assert property (@(posedge clk) disable iff (!rst_n) !(push && queue_count == 4'(QUEUE_DEPTH) && !pop));
   assert property (@(posedge clk) disable iff (!rst_n) !(stage_valid_1 && last_1 && merged_fill > 4'd8));
   assert property (@(posedge clk) disable iff (!rst_n) !(take_header && stage_valid_1));
+  assert property (@(posedge clk) disable iff (!rst_n) !(header_pending && stage_valid_1));
 
 endmodule
