@@ -473,10 +473,12 @@ module lazarette_jd_tb;
   end
 
   // llr_last is judged only with llr_valid here. The four-state check
-  // after reset in tests/xprop holds it known at all times.
+  // after reset in tests/xprop holds it known at all times. scan_out is
+  // defined only in func mode, and a netlist drives its chains there in
+  // capture mode.
   always @(posedge clk)
-    if (reset_applied && (scan_out !== '0 || $isunknown(smp_ready) || $isunknown(dsc_ready)
-                          || (llr_valid === 1'b1 && $isunknown(llr_last))))
+    if (reset_applied && ((scan_out !== '0 && test_mode === 1'b0 && scan_en === 1'b0) || $isunknown(smp_ready)
+                          || $isunknown(dsc_ready) || (llr_valid === 1'b1 && $isunknown(llr_last))))
       fail($sformatf("handshake output unknown or scan_out not low: scan_out %h, smp_ready %b, dsc_ready %b, llr_last %b",
                      scan_out, smp_ready, dsc_ready, llr_last));
 

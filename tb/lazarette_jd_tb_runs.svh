@@ -214,6 +214,14 @@
     stage = "framing: good slot after the errors";
     expect_packet(1, 191);
     send_samples(1, 191);
+
+    // Slot 191 holds the first region while it is detected. A packet cut in
+    // the second region frees only that region, so the next sample packet
+    // goes there and slot 191 keeps its chips. Slot 193 is left unpaired.
+    stage = "framing: packet dropped beside a slot in detection";
+    send_samples(0, 192, FRAMING_EARLY, 50);
+    errors_counted++;
+    send_samples(0, 193);
     wait_expected();
     check_core_registers(1'b0);
 
@@ -542,12 +550,33 @@
     enabled = probe_pending;
   endtask
 
+  // Clock edges from the release of a long core reset to smp_ready, in
+  // func mode or in capture mode (test_mode high, scan_en low)
+  task automatic release_edges(input bit capture, output int edges);
+    drop_core_work();
+    rst_n = 1'b0;
+    #(core_reset_length());
+    test_mode = capture;
+    wait_ring_cycles(40);
+    @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b1;
+    edges = 0;
+    while (smp_ready !== 1'b1 && edges < 400) begin
+      @(posedge clk);
+      edges++;
+    end
+    settle();
+  endtask
+
   task automatic run_reset_sweep();
     real length;
     bit enable;
     bit enabled;
     logic [7:0] value;
     int start;
+    int func_edges;
+    int capture_edges;
     length = core_reset_length();
     load_case(0, workload_case_0);
     set_watchdog(400000);
@@ -697,6 +726,26 @@
       check_core_registers(1'b0);
     end
     $display("core reset in 8 points of STATUS transfers: %0d errors so far", errors);
+
+    // In capture mode the reset synchronizers are bypassed, so the core
+    // leaves reset two clk edges sooner than in func mode. The ring holds
+    // CONTROL ready through a long core reset, which makes the count from the
+    // release to smp_ready exact in both modes.
+    stage = "reset_sweep: core reset released in capture mode";
+    release_edges(1'b0, func_edges);
+    release_edges(1'b1, capture_edges);
+    $display("smp_ready %0d clk edges after the core reset's release in func mode, %0d in capture mode", func_edges,
+             capture_edges);
+    if (func_edges - capture_edges != 2)
+      fail($sformatf("release of rst_n in capture mode takes %0d clk edges to smp_ready, %0d in func mode: not bypassed",
+                     capture_edges, func_edges));
+    drop_core_work();
+    rst_n = 1'b0;
+    #(length);
+    test_mode = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+    settle();
     core_reset(length);
     settle();
     enable_core();
