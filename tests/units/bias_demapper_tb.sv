@@ -1,6 +1,7 @@
 // Bias removal and demapper against the reference model: beta and x from its
-// dump, the LLR packet from the case. Run with +case=tests/cases/NAME
-// +dump=FOLDER; +stall=N holds llr_ready low N percent of the cycles.
+// dump, the LLR packet from the case, and a third slot of chosen G values
+// against the formula of beta. Run with +case=tests/cases/NAME +dump=FOLDER;
+// +stall=N holds llr_ready low N percent of the cycles.
 
 module bias_demapper_tb;
 
@@ -45,7 +46,7 @@ module bias_demapper_tb;
   int errors = 0;
   int checks = 0;
   int stall_percent = 0;
-  int slots = 2;
+  int slots = 3;
 
   task automatic fail(input string message);
     if (errors < 10) begin
@@ -118,22 +119,57 @@ module bias_demapper_tb;
     end
   endtask
 
+  // Edge slot: G at and beyond 2^32, around the floor of den and at random,
+  // one QPSK code, and d of zero, so that x and every LLR are zero.
+  localparam int EDGE_NOISE_LOAD = 1000;
+  localparam longint FLOOR_PRODUCT = 64'd14336 * 64'd262144 - 64'd131072;
+  longint      edge_gram [32];
+  int          edge_beta [32];
+  logic [63:0] edge_packet [23];
+
+  task automatic make_edge_slot();
+    longint q;
+    longint den;
+    edge_gram[0] = 0;
+    edge_gram[1] = 64'hFF_FFFF_FFFF;
+    edge_gram[2] = 64'h1_0000_0000;
+    edge_gram[3] = 64'hFFFF_FFFF;
+    edge_gram[4] = 64'h1_0000_0001;
+    edge_gram[5] = FLOOR_PRODUCT / EDGE_NOISE_LOAD;
+    edge_gram[6] = FLOOR_PRODUCT / EDGE_NOISE_LOAD + 1;
+    edge_gram[7] = FLOOR_PRODUCT / EDGE_NOISE_LOAD - 1;
+    edge_gram[8] = 64'd65536 * 64'd65536 / EDGE_NOISE_LOAD;
+    edge_gram[9] = 64'd131072 / EDGE_NOISE_LOAD;
+    for (int k = 10; k < 32; k++) begin
+      edge_gram[k] = {$urandom, $urandom} >> $urandom_range(63, 24);
+    end
+    for (int k = 0; k < 32; k++) begin
+      q = (EDGE_NOISE_LOAD * edge_gram[k] + 131072) >>> 18;
+      den = 16384 - q < 2048 ? 2048 : 16384 - q;
+      edge_beta[k] = 67108864 / den > 32767 ? 32767 : int'(67108864 / den);
+    end
+    edge_packet[0] = {16'd0, 16'd22, 3'd0, 1'b0, 4'd0, 16'h0001, 8'd77};
+    for (int b = 1; b < 23; b++) begin
+      edge_packet[b] = '0;
+    end
+  endtask
+
   // detector side: header, G in scrambled order, then d
-  task automatic send_slot();
+  task automatic send_slot(input bit edge_slot);
     @(negedge clk);
     slot_header_valid = 1'b1;
-    header_slot = descriptor[0][39:32];
-    header_code_mask = descriptor[0][15:0];
-    header_modulation = descriptor[0][43:40];
-    header_noise_load = 16'(noise_load);
-    header_pivot_floor = 1'(pivot_floor);
+    header_slot = edge_slot ? 8'd77 : descriptor[0][39:32];
+    header_code_mask = edge_slot ? 16'h0001 : descriptor[0][15:0];
+    header_modulation = edge_slot ? 4'd0 : descriptor[0][43:40];
+    header_noise_load = 16'(edge_slot ? EDGE_NOISE_LOAD : noise_load);
+    header_pivot_floor = edge_slot ? 1'b0 : 1'(pivot_floor);
     @(negedge clk);
     slot_header_valid = 1'b0;
     repeat (5) @(negedge clk);
     for (int i = 0; i < 32; i++) begin
       gram_valid = 1'b1;
       gram_channel = 5'((i * 13 + 7) % 32);
-      gram_value = 40'(gram[(i * 13 + 7) % 32]);
+      gram_value = 40'(edge_slot ? edge_gram[(i * 13 + 7) % 32] : gram[(i * 13 + 7) % 32]);
       @(negedge clk);
       if (i % 5 == 0) begin
         gram_valid = 1'b0;
@@ -146,7 +182,7 @@ module bias_demapper_tb;
         for (int k = 0; k < 32; k++) begin
           logic taken;
           estimate_valid = 1'b1;
-          estimate_data = {16'(estimate_im[f][m][k]), 16'(estimate_re[f][m][k])};
+          estimate_data = edge_slot ? 32'd0 : {16'(estimate_im[f][m][k]), 16'(estimate_re[f][m][k])};
           estimate_channel = 5'(k);
           estimate_last = f == 1 && m == 21 && k == 31;
           do begin
@@ -171,14 +207,14 @@ module bias_demapper_tb;
       int f;
       int m;
       int k;
+      logic [31:0] expected;
       f = (symbols_seen % 1408) / 704;
       m = ((symbols_seen % 1408) % 704) / 32;
       k = symbols_seen % 32;
+      expected = symbols_seen >= 2816 ? 32'd0 : {16'(scaled_im[f][m][k]), 16'(scaled_re[f][m][k])};
       checks++;
-      if (symbol_channel != 5'(k) || symbol_data !== {16'(scaled_im[f][m][k]), 16'(scaled_re[f][m][k])}
-          || symbol_last != (f == 1 && m == 21 && k == 31)) begin
-        fail($sformatf("x field %0d symbol %0d channel %0d: %h, expected %h", f, m, k, symbol_data,
-                       {16'(scaled_im[f][m][k]), 16'(scaled_re[f][m][k])}));
+      if (symbol_channel != 5'(k) || symbol_data !== expected || symbol_last != (f == 1 && m == 21 && k == 31)) begin
+        fail($sformatf("x field %0d symbol %0d channel %0d: %h, expected %h", f, m, k, symbol_data, expected));
       end
       symbols_seen++;
     end
@@ -216,9 +252,13 @@ module bias_demapper_tb;
       held = 1'b0;
     end
     if (llr_valid && llr_ready) begin
+      logic [63:0] expected;
+      int          beats;
+      expected = packets_seen == 2 ? edge_packet[beats_seen] : expected_packet[beats_seen];
+      beats = packets_seen == 2 ? 23 : expected_beats;
       checks++;
-      if (llr_data !== expected_packet[beats_seen] || llr_last != (beats_seen == expected_beats - 1)) begin
-        fail($sformatf("LLR beat %0d: %h last %b, expected %h", beats_seen, llr_data, llr_last, expected_packet[beats_seen]));
+      if (llr_data !== expected || llr_last != (beats_seen == beats - 1)) begin
+        fail($sformatf("LLR beat %0d: %h last %b, expected %h", beats_seen, llr_data, llr_last, expected));
       end
       beats_seen++;
       if (llr_last) begin
@@ -238,6 +278,7 @@ module bias_demapper_tb;
     end
     void'($value$plusargs("stall=%d", stall_percent));
     read_case();
+    make_edge_slot();
 
     repeat (3) @(negedge clk);
     checks++;
@@ -247,12 +288,14 @@ module bias_demapper_tb;
     rst_n = 1'b1;
 
     for (int slot = 0; slot < slots; slot++) begin
-      send_slot();
-      if (slot == 0) begin
+      send_slot(slot == 2);
+      if (slot != 1) begin
         for (int k = 0; k < 32; k++) begin
+          int expected;
+          expected = slot == 2 ? edge_beta[k] : beta[k];
           checks++;
-          if (u_bias.scale[k] != 15'(beta[k])) begin
-            fail($sformatf("beta %0d: %0d, expected %0d", k, u_bias.scale[k], beta[k]));
+          if (u_bias.scale[k] != 15'(expected)) begin
+            fail($sformatf("slot %0d beta %0d: %0d, expected %0d", slot, k, u_bias.scale[k], expected));
           end
         end
       end
