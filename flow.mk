@@ -11,7 +11,7 @@ STAGES := floorplan scan_swap pdn place scan_stitch detail_place
 STAGE_DB = $(FLOW_DIR)/$(1).odb
 
 .PHONY: synth floorplan scan-swap pdn place scan-stitch detail-place place-timing \
-        check-floorplan check-floorplan-bad early trial-synth cts \
+        check-floorplan check-floorplan-bad early trial-synth cts grt \
         check-clock check-clock-bad
 
 synth: $(NETLIST)
@@ -30,6 +30,7 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl
 $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_detail_place.odb flow/cts.tcl
+$(FLOW_DIR)/8_grt.odb: $(FLOW_DIR)/7_cts.odb flow/grt.tcl
 
 $(FLOW_DIR)/%.odb: flow/libraries.tcl $(FLOW_SDC) constraints/lazarette_jd.sdc
 	mkdir -p $(FLOW_DIR)
@@ -42,6 +43,7 @@ scan-stitch: $(FLOW_DIR)/5_scan_stitch.odb
 detail-place: $(FLOW_DIR)/6_detail_place.odb
 
 cts: $(FLOW_DIR)/7_cts.odb
+grt: $(FLOW_DIR)/8_grt.odb
 
 place: $(FLOW_DIR)/reports/place_summary.txt
 
