@@ -14,3 +14,7 @@ synth_lanes16_abd1615,abd1615,synthesis,-5.88,,,,,3819155,274837,LANES=16; over 
 place_abd1615,abd1615,placement,-1.906,-3186.470,-0.557,,,3841032,265400,flow abd1615 with setup repair; outline 2887 x 3447 um; utilization 48.0%; pre-tree
 place_9c3bf74,9c3bf74,placement,-1.797,-1820.372,-0.508,,,3414699,229907,196561 cells at synthesis (LANES=12) under the ceiling; outline 2896 x 3119 um; utilization 48.2%; pre-tree
 synth_lanes12_9c3bf74,9c3bf74,synthesis,-5.65,,,,,2832273,196561,LANES=12; under the 216000-cell ceiling
+cts_9c3bf74_first,9c3bf74,clock tree,-1.718,-1393.236,0.069,,,3565868,240263,flow 85ef3c5; 16x 8x 4x buffers; insertion 2.908 ns; skew 0.278 ns; hold at the fast corner
+cts_9c3bf74,9c3bf74,clock tree,-1.579,-1330.153,0.062,,,3562159,236210,flow 38b8984; 16x 8x buffers; clock nets above the leaves on Metal4 and Metal5; insertion 2.629 ns; skew 0.254 ns; hold at the fast corner
+grt_9c3bf74,9c3bf74,global route,-2.309,,-0.454,302232,,3562159,236210,flow 38b8984; 95% of the tracks on Metal2 to Metal5; 74% of the vertical overflow on the Metal5 strap rows
+grt_9c3bf74_no_strap_vias,9c3bf74,global route,,,,101541,,,,diagnostic: scratch copy without 320 of the 352 via rows along the Metal5 straps; not a valid grid
