@@ -10,7 +10,7 @@ import numpy as np
 from casefiles import GENERATED, write_beats, write_keys
 from detector import QAM16, QAM64, QPSK, STREAMS, TAPS
 from ports import DESCRIPTOR_BEATS, SAMPLE_BEATS, Detector, descriptor_packet, sample_packet
-from scenario import make_slot
+from scenario import make_slot, typical_channel
 
 FIRST_SLOT = 252
 MODULATION_NAMES = {QPSK: "qpsk", QAM16: "16qam", QAM64: "64qam", 3: "reserved"}
@@ -34,6 +34,15 @@ def bias_taps():
     return taps
 
 
+def strong_stream_taps(seed, stream):
+    # A typical channel with the other stream's estimates at a quarter of the
+    # amplitude, so that one stream's channel holds the largest R0 diagonal
+    taps = typical_channel(np.random.RandomState(seed))
+    weak = 1 - stream
+    taps[2 * weak:2 * weak + 2] /= 4
+    return taps
+
+
 CASES = [
     dict(name="wl0", seed=101, code_mask=0xFFFF, modulation=(QAM16, QPSK), snr_db=18.0),
     dict(name="wl1", seed=102, code_mask=0xFFFF, modulation=(QPSK, QAM16), snr_db=18.0),
@@ -53,6 +62,10 @@ CASES = [
     dict(name="qam64", seed=304, code_mask=0xFFFF, modulation=(QAM64, QPSK), snr_db=20.0),
     dict(name="empty", seed=305, code_mask=0x0000, modulation=(QPSK, QPSK), snr_db=10.0),
     dict(name="qam16hi", seed=306, code_mask=0xFFFF, modulation=(QAM16, QAM16), snr_db=35.0),
+    dict(name="strong0", seed=401, code_mask=0x1000, modulation=(QPSK, QPSK), snr_db=18.0,
+         taps=strong_stream_taps(401, 0)),
+    dict(name="strong1", seed=402, code_mask=0x8000, modulation=(QPSK, QPSK), snr_db=18.0,
+         taps=strong_stream_taps(402, 1)),
 ]
 
 

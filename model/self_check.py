@@ -142,7 +142,7 @@ def check_cases():
         if files["llr"]:
             expected.append(files["llr"])
     check(block.packets == expected, "back-to-back cases give every expected packet")
-    check((block.slot_count, block.last_slot, block.error_count) == (14, 10, 2)
+    check((block.slot_count, block.last_slot, block.error_count) == (16, 12, 2)
           and block.status == {"frame_err": 0, "dsc_err": 1, "pair_drop": 1, "pivot_floor": 1},
           "status after the back-to-back cases")
 
