@@ -7,7 +7,7 @@ BUILD := build
 NAME := lazarette_jd
 CONFIG := signoff/$(NAME).toml
 
-.PHONY: all test signoff signoff-ci early clean
+.PHONY: all test signoff signoff-ci early clean picture
 
 all: place
 
@@ -31,3 +31,9 @@ test:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Layout picture for the README, from the last placed or routed DEF
+LAYOUT_DEF ?= $(BUILD)/flow/6_detail_place.def
+picture:
+	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+	convert $(BUILD)/layout.png -resize 700x doc/layout.png
