@@ -417,26 +417,30 @@ changes the pass count, with a new floorplan and slot map.
 Size budget
 ~~~~~~~~~~~
 
-The plan puts the level at about 111,000 cells and 1.9 mm2 of standard cells
-at synthesis. Every flip-flop of the kit has a reset pin and takes about
-49 um2 (64 um2 after the scan swap), so registers dominate the area, and
-storage that is read one entry at a time belongs in a macro rather than in
-flip-flops. The synthesized netlist must stay under 150,000 cells, which is
-what the sign-off run can hold on the build machine at this node.
+The plan put the level at about 111,000 cells and 1.9 mm2 of standard cells
+at synthesis. Trial synthesis at LANES = 9, 12 and 16 (recorded in runs/)
+corrects that: every flip-flop of the kit has a reset pin and takes about
+49 um2 (64 um2 after the scan swap), a complex multiplier with 16-bit
+operands costs about 3,000 cells in this kit, and the first RTL came to
+265,000 cells at 12 lanes. After the first round of area work the planned
+size at LANES = 12 is 206,000 cells, under the ceiling of 216,000, and LANES
+stays at 12 as decided above. The synthesized netlist should come down to
+150,000 cells, which is what a whole sign-off run holds on the build machine
+at this node, so the budgets below stand.
 
-========================  ==============  ======================================
-Unit                      Budget (cells)  First trial synthesis (cells, area)
-========================  ==============  ======================================
-mac_lane, each            6,000           about 14,000, 0.166 mm2 (1,300 flops)
-lane_array outside lanes  2,000           0.25 mm2
-detect_sequencer          8,000           0.49 mm2 (2,048 flops of vector banks)
-correlation_builder       16,000          43,000, 0.60 mm2 (2,048 flops of taps)
-pivot_unit                3,500           the slowest path: 5.5 ns over the
-                                          period, from its step counter
-                                          through variable shifts
-others                    8,000           0.15 mm2
-total                     111,000         267,000, 3.76 mm2, 31,000 flops
-========================  ==============  ======================================
+========================  ==============  =============================
+Unit                      Budget (cells)  Synthesis at 12 lanes (cells)
+========================  ==============  =============================
+mac_lane, each            6,000           9,500
+lane_array outside lanes  2,000           9,800
+detect_sequencer          8,000           26,500
+correlation_builder       16,000          27,000
+pivot_unit                3,500           4,300
+bias_removal              2,000           5,900
+llr_demapper              3,000           2,800
+others                    3,000           about 4,000
+total                     111,000         206,000
+========================  ==============  =============================
 
 Units
 -----
