@@ -442,6 +442,10 @@ others                    3,000           about 4,000
 total                     111,000         206,000
 ========================  ==============  =============================
 
+The total is the whole level at commit 43f39ef. The unit figures come from
+synthesis of each unit alone, some at later commits, so they do not add up to
+it exactly.
+
 Units
 -----
 
