@@ -15,6 +15,8 @@
   string rank_one_case = "rank1";
   string tail_chip_case = "tail";
   string bias_case = "bias";
+  string strong_stream0_case = "strong0";
+  string strong_stream1_case = "strong1";
 
   // Samples at the given spacing, each descriptor once its samples are in
   task automatic run_slots(input int count, input int first_slot);
@@ -128,13 +130,16 @@
     check_core_registers(1'b0);
   endtask
 
+  // Loading floor, tail chips, bias removal, shift set by one channel
   task automatic run_numerics();
     stage = "numerics";
     load_case(0, rank_one_case);
     load_case(1, tail_chip_case);
     load_case(2, bias_case);
-    set_watchdog(3 * 80000);
-    run_slots(3, 40);
+    load_case(3, strong_stream0_case);
+    load_case(4, strong_stream1_case);
+    set_watchdog(5 * 80000);
+    run_slots(5, 40);
     check_core_registers(1'b0);
   endtask
 
