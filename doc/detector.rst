@@ -42,7 +42,16 @@ second operand is the broadcast, a vector entry (for the partial-sum path),
 g (real) or the own operand itself (for squared norms). Transfers round an
 accumulator to 16 bits (``sat16(rnd(x, s))``, s from the command) into a
 vector entry or into the write register, with rows below a limit written as
-zero.
+zero. The transfer shifts first and then adds the last bit shifted out, which
+is the same rounding with an incrementer in place of a 41-bit adder in front
+of the shifter.
+
+A product on the partial-sum path leaves the lane as its three real products
+rather than as re and im. Each goes out inverted where the sign asks for it,
+with the carries that complete the negations: re = k1 - k3 is sent as k1,
+~k3 and a carry of 1, and a subtracted term as ~k1, k3 and 1 for re and ~k1,
+~k2 and 2 for im. The column register then adds both lanes' terms as one
+carry-save sum of four operands and the carries, with one carry chain.
 
 Pipeline
 ~~~~~~~~
@@ -78,9 +87,13 @@ Hub
 The hub holds two vector banks of 32 entries with a valid bit each, a
 broadcast register, the end of the partial-sum path with a 40-bit complex
 accumulator and a three-stage output (round by 14 or 9, multiply by -g for
-the inverse, round by 10), the distribution register towards the lanes, the
+the inverse, saturate), the distribution register towards the lanes, the
 chip-buffer port with a four-word write queue, and the correlation-store
-port. A loop that broadcasts from a bank stalls while the entry it needs is
+port. The multiplier forms x * -g + 2**9 as ~x * g + g + 2**9, so the
+negation and the rounding constant of ``rnd(x * -g, 10)`` are rows of its
+sum and only the shift and the saturation follow it. In the back
+substitution the initial value z of each partial sum is read from its bank
+one cycle before the sum arrives and registered. A loop that broadcasts from a bank stalls while the entry it needs is
 not valid, which lets a product start while its vector is still arriving.
 
 ========================  ========================================================
@@ -112,10 +125,21 @@ The lane holding row j of the current column drives Re(acc), clamped to the
 floor 2**19, onto the pivot path when the pivot command reaches cycle 3. The
 column register and the pivot unit's input register follow, the unit decides
 three bits of g a cycle for five cycles, and every lane registers g in the
-next cycle: eight cycles from the accumulator to g at every lane. The unit
-keeps the remaining budget 2**48 - g*g*p and the scaled terms of the next
-trial bit, so each bit costs one subtraction and a select. It was checked
-against the definition of g on 26,000 pivots (``tests/core``).
+next cycle: eight cycles from the accumulator to g at every lane.
+
+For the first bit b under trial in a cycle the unit holds the budget
+R = 2**48 - g*g*p, Q = 2**(b+1) g p and P = 2**(2b) p. Bit b stays when
+Q + P <= R. The trials of bits b - 1 and b - 2 depend on the bits above them,
+but for each outcome they are R less a fixed sum of shifted copies of Q and P
+(for example R - Q - Q/2 - Q/4 - 3P - P/16 for bit b - 2 after two kept
+bits). The unit forms all seven trials side by side, each as one carry-save
+sum with one carry chain, and the three decisions only select among them.
+The new Q is Q/8 + c P/16 for the three new bits c, and its eight values are
+formed beside the trials. Every shift is exact because Q is a multiple of
+2**(2b+2) and P of 2**(2b), with b at least 2. The unit's testbench checks g
+against its definition on the floor, both range ends, every step of g from
+724 to 23170 with the pivots on either side of it, and 100,000 random
+pivots, 167,342 in all (``tests/core``).
 
 Schedule of a slot
 ------------------

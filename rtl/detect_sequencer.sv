@@ -1037,6 +1037,8 @@ module detect_sequencer
 
   assign access_command = issued_access;
 
+  localparam int SUM_DELAY = 9;
+
   // two read ports on the vector banks: one entry for the broadcast or the
   // back substitution's z, one pair for the moves into the lanes
   logic        entry_bank;
@@ -1048,8 +1050,8 @@ module detect_sequencer
 
   always_comb begin
     if (phase == PHASE_BACK) begin
-      entry_bank = sum_bank;
-      entry_index = sum_index;
+      entry_bank = sum_tag_bank[SUM_DELAY - 2];
+      entry_index = sum_tag_index[SUM_DELAY - 2];
     end else begin
       entry_bank = issued_broadcast_bank;
       entry_index = issued_broadcast_index;
@@ -1108,7 +1110,6 @@ module detect_sequencer
   assign collect_address = collect_tag_address[COLLECT_DELAY - 1];
 
   // partial sums, nine cycles after the command
-  localparam int SUM_DELAY = 9;
 
   logic       sum_tag_valid [SUM_DELAY];
   logic       sum_tag_bank [SUM_DELAY];
@@ -1173,7 +1174,10 @@ module detect_sequencer
   logic signed [39:0] hub_next_imag;
   logic [31:0]        hub_init;
 
-  assign hub_init = entry_read;
+  // z of the back substitution, read from the bank one cycle ahead of its sum
+  always_ff @(posedge clk) begin
+    hub_init <= entry_read;
+  end
 
   always_comb begin
     if (!sum_first) begin
@@ -1197,15 +1201,32 @@ module detect_sequencer
     end
   end
 
-  // output pipeline: round, scale by -g for the inverse, round again
+  // Output pipeline: round, scale by -g for the inverse, round again. Each
+  // rounding shifts first and adds the last bit shifted out, an increment in
+  // place of a full adder.
   function automatic logic [15:0] hub_round16(input logic signed [39:0] value, input logic [4:0] amount);
-    logic signed [40:0] biased;
+    logic signed [40:0] extended;
     logic signed [40:0] shifted;
-    biased = 41'(value) + (41'sd1 <<< (amount - 5'd1));
-    shifted = biased >>> amount;
-    if (shifted > 41'sd32767) begin
+    logic signed [40:0] rounded;
+    extended = {value, 1'b0};
+    extended = extended >>> amount;
+    shifted = extended >>> 1;
+    rounded = shifted + 41'(extended[0]);
+    if (rounded > 41'sd32767) begin
       return 16'h7fff;
-    end else if (shifted < -41'sd32768) begin
+    end else if (rounded < -41'sd32768) begin
+      return 16'h8000;
+    end
+    return rounded[15:0];
+  endfunction
+
+  // Saturate a value already rounded by its multiplier, shifted by 10
+  function automatic logic [15:0] hub_saturate16(input logic signed [39:0] value);
+    logic signed [29:0] shifted;
+    shifted = 30'(value >>> 10);
+    if (shifted > 30'sd32767) begin
+      return 16'h7fff;
+    end else if (shifted < -30'sd32768) begin
       return 16'h8000;
     end
     return shifted[15:0];
@@ -1233,9 +1254,14 @@ module detect_sequencer
   logic signed [39:0] out3_product_real;
   logic signed [39:0] out3_product_imag;
   logic [31:0]        out_value;
-  logic signed [16:0] negative_reciprocal;
+  logic signed [16:0] reciprocal_operand;
 
-  assign negative_reciprocal = -17'(column_reciprocal);
+  logic signed [15:0] inverse_real;
+  logic signed [15:0] inverse_imag;
+
+  assign reciprocal_operand = signed'({1'b0, column_reciprocal});
+  assign inverse_real = ~out2_value[15:0];
+  assign inverse_imag = ~out2_value[31:16];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1272,12 +1298,14 @@ module detect_sequencer
     out3_kind <= out2_kind;
     out3_index <= out2_index;
     out3_value <= out2_value;
-    out3_product_real <= 40'(signed'(out2_value[15:0]) * negative_reciprocal);
-    out3_product_imag <= 40'(signed'(out2_value[31:16]) * negative_reciprocal);
+    // x * -g + 2**9 as ~x * g + g + 2**9, so that the negation and the
+    // rounding constant are two more rows of the multiplier
+    out3_product_real <= 40'(inverse_real * reciprocal_operand) + 40'(reciprocal_operand) + 40'sd512;
+    out3_product_imag <= 40'(inverse_imag * reciprocal_operand) + 40'(reciprocal_operand) + 40'sd512;
   end
 
   assign out_value = (out3_kind == OUT_LAMBDA)
-                     ? {hub_round16(out3_product_imag, 5'd10), hub_round16(out3_product_real, 5'd10)}
+                     ? {hub_saturate16(out3_product_imag), hub_saturate16(out3_product_real)}
                      : out3_value;
 
   // ------------------------------------------------------------ hub writes

@@ -131,8 +131,11 @@ module lane_array
   // lanes
   logic [31:0] lane_write_data [LANES];
   logic [31:0] lane_collect [LANES];
-  logic [32:0] lane_sum_real [LANES];
-  logic [32:0] lane_sum_imag [LANES];
+  logic [35:0] lane_sum_first [LANES];
+  logic [35:0] lane_sum_second [LANES];
+  logic [35:0] lane_sum_third [LANES];
+  logic        lane_carry_real [LANES];
+  logic        lane_carry_imag [LANES];
   logic [28:0] lane_pivot_value [LANES];
   logic        lane_pivot_floor [LANES];
 
@@ -166,8 +169,11 @@ module lane_array
       .reciprocal       (reciprocal),
       .write_data       (lane_write_data[i]),
       .collect_data     (lane_collect[i]),
-      .sum_real         (lane_sum_real[i]),
-      .sum_imag         (lane_sum_imag[i]),
+      .sum_first        (lane_sum_first[i]),
+      .sum_second       (lane_sum_second[i]),
+      .sum_third        (lane_sum_third[i]),
+      .sum_carry_real   (lane_carry_real[i]),
+      .sum_carry_imag   (lane_carry_imag[i]),
       .pivot_value      (lane_pivot_value[i]),
       .pivot_floor      (lane_pivot_floor[i])
     );
@@ -202,14 +208,18 @@ module lane_array
       pivot_launch <= control_column[0][2];
       for (int c = 0; c < COLUMNS; c++) begin
         collect_column[c] <= lane_collect[c];
-        sum_column_real[c] <= 36'(signed'(lane_sum_real[c]));
-        sum_column_imag[c] <= 36'(signed'(lane_sum_imag[c]));
+        sum_column_real[c] <= lane_sum_first[c] + lane_sum_third[c] + 36'(lane_carry_real[c]);
+        sum_column_imag[c] <= lane_sum_first[c] + lane_sum_second[c] + {34'd0, lane_carry_imag[c], 1'b0};
         pivot_column[c] <= lane_pivot_value[c];
         floor_column[c] <= lane_pivot_floor[c];
         if (c + COLUMNS < LANES) begin
           collect_column[c] <= lane_collect[c] | lane_collect[c + COLUMNS];
-          sum_column_real[c] <= 36'(signed'(lane_sum_real[c])) + 36'(signed'(lane_sum_real[c + COLUMNS]));
-          sum_column_imag[c] <= 36'(signed'(lane_sum_imag[c])) + 36'(signed'(lane_sum_imag[c + COLUMNS]));
+          sum_column_real[c] <= lane_sum_first[c] + lane_sum_third[c] + lane_sum_first[c + COLUMNS]
+                                + lane_sum_third[c + COLUMNS]
+                                + 36'(lane_carry_real[c]) + 36'(lane_carry_real[c + COLUMNS]);
+          sum_column_imag[c] <= lane_sum_first[c] + lane_sum_second[c] + lane_sum_first[c + COLUMNS]
+                                + lane_sum_second[c + COLUMNS]
+                                + {34'd0, lane_carry_imag[c], 1'b0} + {34'd0, lane_carry_imag[c + COLUMNS], 1'b0};
           pivot_column[c] <= lane_pivot_value[c] | lane_pivot_value[c + COLUMNS];
           floor_column[c] <= lane_pivot_floor[c] | lane_pivot_floor[c + COLUMNS];
         end

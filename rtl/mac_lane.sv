@@ -25,8 +25,11 @@ module mac_lane
 
   output logic [31:0]        write_data,
   output logic [31:0]        collect_data,
-  output logic [32:0]        sum_real,
-  output logic [32:0]        sum_imag,
+  output logic [35:0]        sum_first,
+  output logic [35:0]        sum_second,
+  output logic [35:0]        sum_third,
+  output logic               sum_carry_real,
+  output logic               sum_carry_imag,
   output logic [28:0]        pivot_value,
   output logic               pivot_floor
 );
@@ -52,21 +55,23 @@ module mac_lane
     return 6'(INDEX) + 6'(12) * 6'(group);
   endfunction
 
-  // round half up and saturate to 16 bits
+  // Round half up and saturate to 16 bits. The value is shifted first and the
+  // last bit shifted out is added, which gives the same result as adding
+  // 2**(s-1) before the shift with an increment in place of a 41-bit adder.
   function automatic logic [15:0] round16(input logic signed [39:0] value, input logic [4:0] shift);
-    logic signed [40:0] biased;
+    logic signed [40:0] extended;
     logic signed [40:0] shifted;
-    biased = 41'(value);
-    if (shift != 5'd0) begin
-      biased = biased + (41'sd1 <<< (shift - 5'd1));
-    end
-    shifted = biased >>> shift;
-    if (shifted > 41'sd32767) begin
+    logic signed [40:0] rounded;
+    extended = {value, 1'b0};
+    extended = extended >>> shift;
+    shifted = extended >>> 1;
+    rounded = shifted + 41'(extended[0]);
+    if (rounded > 41'sd32767) begin
       return 16'h7fff;
-    end else if (shifted < -41'sd32768) begin
+    end else if (rounded < -41'sd32768) begin
       return 16'h8000;
     end
-    return shifted[15:0];
+    return rounded[15:0];
   endfunction
 
   logic [31:0] vector [2][3];
@@ -223,8 +228,6 @@ module mac_lane
   logic signed [39:0] added_imag;
   logic signed [39:0] taken_real;
   logic signed [39:0] taken_imag;
-  logic signed [32:0] term_real;
-  logic signed [32:0] term_imag;
 
   assign first = 40'(product_first);
   assign second = 40'(product_second);
@@ -267,19 +270,21 @@ module mac_lane
     assign accumulator[g] = value;
   end
 
-  always_comb begin
-    if (product_subtract) begin
-      term_real = 33'(third - first);
-      term_imag = 33'(40'sd0 - first - second);
-    end else begin
-      term_real = 33'(first - third);
-      term_imag = 33'(first + second);
-    end
-  end
+  // Partial-sum output, added at the column. The three products go out with
+  // their signs as inversions and the carries that complete the negations, so
+  // that the column forms both lanes' terms in one carry-save sum: re = k1 - k3
+  // is k1 + ~k3 + 1, and a subtracted term is ~k1 + k3 + 1 and ~k1 + ~k2 + 2.
+  logic        sum_enable;
+  logic [35:0] subtract_mask;
 
-  // partial-sum output, registered at the column
-  assign sum_real = (product_valid && product_sum && !product_plain) ? term_real : '0;
-  assign sum_imag = (product_valid && product_sum && !product_plain) ? term_imag : '0;
+  assign sum_enable = product_valid && product_sum && !product_plain;
+  assign subtract_mask = {36{product_subtract}};
+
+  assign sum_first = sum_enable ? (36'(first) ^ subtract_mask) : '0;
+  assign sum_second = sum_enable ? (36'(second) ^ subtract_mask) : '0;
+  assign sum_third = sum_enable ? (36'(third) ^ ~subtract_mask) : '0;
+  assign sum_carry_real = sum_enable;
+  assign sum_carry_imag = sum_enable && product_subtract;
 
   // transfer, cycle 3
   logic [79:0] transfer_source;

@@ -1,4 +1,4 @@
-// Pivot unit against the definition of g, on the floor, the range ends and random pivots
+// Pivot unit against the definition of g, on the floor, the range ends, every step of g and random pivots
 
 `timescale 1ns/1ps
 
@@ -53,13 +53,19 @@ module pivot_unit_tb;
     check(524289);
     check(536870911);
     check(268435456);
-    for (int i = 0; i < 20000; i++) begin
-      longint p = 524288 + longint'($urandom_range(0, 536870911 - 524288));
+    // Declarations in a loop of an initial block are static, so each value is
+    // assigned rather than initialized.
+    for (int i = 0; i < 100000; i++) begin
+      longint p;
+      p = 524288 + longint'($urandom_range(0, 536870911 - 524288));
       check(p);
     end
-    for (int i = 0; i < 2000; i++) begin
-      longint g = longint'($urandom_range(724, 23170));
-      longint p = (longint'(1) << 48) / (g * g);
+    // every step of g in the range: the last pivot that still gives g, and its neighbours
+    for (int step = 724; step <= 23170; step++) begin
+      longint g;
+      longint p;
+      g = longint'(step);
+      p = (longint'(1) << 48) / (g * g);
       if (p >= 524288 && p < 536870912) begin
         check(p);
         check(p + 1);
