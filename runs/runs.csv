@@ -18,3 +18,5 @@ cts_9c3bf74_first,9c3bf74,clock tree,-1.718,-1393.236,0.069,,,3565868,240263,flo
 cts_9c3bf74,9c3bf74,clock tree,-1.579,-1330.153,0.062,,,3562159,236210,flow 38b8984; 16x 8x buffers; clock nets above the leaves on Metal4 and Metal5; insertion 2.629 ns; skew 0.254 ns; hold at the fast corner
 grt_9c3bf74,9c3bf74,global route,-2.309,,-0.454,302232,,3562159,236210,flow 38b8984; 95% of the tracks on Metal2 to Metal5; 74% of the vertical overflow on the Metal5 strap rows
 grt_9c3bf74_no_strap_vias,9c3bf74,global route,,,,101541,,,,diagnostic: scratch copy without 320 of the 352 via rows along the Metal5 straps; not a valid grid
+cts_9c3bf74_chains,9c3bf74,clock tree,-1.548,-931.408,0.062,,,3587983,240016,flow 44c1522; placement's rebuffer chains removed before setup repair; insertion 2.630 ns; skew 0.255 ns; hold at the fast corner
+grt_9c3bf74_chains,9c3bf74,global route,-2.526,,-0.876,277447,,3587983,240016,flow 44c1522; 95% of the tracks on Metal2 to Metal5; 74% of the vertical overflow on the Metal5 strap rows
