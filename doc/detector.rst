@@ -46,12 +46,14 @@ zero. The transfer shifts first and then adds the last bit shifted out, which
 is the same rounding with an incrementer in place of a 41-bit adder in front
 of the shifter.
 
-A product on the partial-sum path leaves the lane as its three real products
-rather than as re and im. Each goes out inverted where the sign asks for it,
-with the carries that complete the negations: re = k1 - k3 is sent as k1,
-~k3 and a carry of 1, and a subtracted term as ~k1, k3 and 1 for re and ~k1,
-~k2 and 2 for im. The column register then adds both lanes' terms as one
-carry-save sum of four operands and the carries, with one carry chain.
+The products are never combined into re and im on their own. Each enters the
+next sum inverted where the sign asks for it, with the carries that complete
+the negations: re = k1 - k3 is taken as k1, ~k3 and a carry of 1, and a
+subtracted term as ~k1, k3 and 1 for re and ~k1, ~k2 and 2 for im. The
+accumulate adds these to the accumulator (or the initial value) in one
+carry-save sum with one carry chain a part. On the partial-sum path the lane
+sends the same three operands and carries, and the column register adds both
+lanes' terms as one sum of four operands and the carries.
 
 Pipeline
 ~~~~~~~~

@@ -199,9 +199,12 @@ module mac_lane
     product_third <= own_imag * other_sum;
   end
 
-  // Complex combination and accumulate, cycle 5. Both signs of each sum are
-  // formed as three-operand additions next to each other and the subtract
-  // flag only selects, so that the stage holds one carry chain.
+  // Complex combination and accumulate, cycle 5. The products enter the sum
+  // inverted where the sign asks for it, with the carries that complete the
+  // negations: re = k1 - k3 is k1 + ~k3 + 1, and a subtracted term is
+  // ~k1 + k3 + 1 for re and ~k1 + ~k2 + 2 for im. A plain command adds
+  // nothing. Each part is then one carry-save sum with one carry chain, and
+  // the partial-sum path sends the same operands to its column.
   logic signed [39:0] base_real;
   logic signed [39:0] base_imag;
   logic [31:0]        init_entry;
@@ -221,33 +224,30 @@ module mac_lane
     end
   end
 
-  logic signed [39:0] first;
-  logic signed [39:0] second;
-  logic signed [39:0] third;
-  logic signed [39:0] added_real;
-  logic signed [39:0] added_imag;
-  logic signed [39:0] taken_real;
-  logic signed [39:0] taken_imag;
+  logic [39:0] first;
+  logic [39:0] second;
+  logic [39:0] third;
+  logic [39:0] subtract_mask;
+  logic [39:0] take_first;
+  logic [39:0] take_second;
+  logic [39:0] take_third;
+  logic        carry_real;
+  logic        carry_imag;
 
   assign first = 40'(product_first);
   assign second = 40'(product_second);
   assign third = 40'(product_third);
-  assign added_real = base_real + first - third;
-  assign added_imag = base_imag + first + second;
-  assign taken_real = base_real - first + third;
-  assign taken_imag = base_imag - first - second;
+  assign subtract_mask = {40{product_subtract}};
+  assign take_first = product_plain ? '0 : (first ^ subtract_mask);
+  assign take_second = product_plain ? '0 : (second ^ subtract_mask);
+  assign take_third = product_plain ? '0 : (third ^ ~subtract_mask);
+  assign carry_real = !product_plain;
+  assign carry_imag = !product_plain && product_subtract;
 
   logic [79:0] accumulated;
 
-  always_comb begin
-    if (product_plain) begin
-      accumulated = {base_imag, base_real};
-    end else if (product_subtract) begin
-      accumulated = {taken_imag, taken_real};
-    end else begin
-      accumulated = {added_imag, added_real};
-    end
-  end
+  assign accumulated[39:0] = base_real + take_first + take_third + 40'(carry_real);
+  assign accumulated[79:40] = base_imag + take_first + take_second + {38'd0, carry_imag, 1'b0};
 
   // Each accumulator, vector entry and initial value sits behind a clock gate
   // of its own, so that none needs a hold multiplexer.
@@ -270,21 +270,16 @@ module mac_lane
     assign accumulator[g] = value;
   end
 
-  // Partial-sum output, added at the column. The three products go out with
-  // their signs as inversions and the carries that complete the negations, so
-  // that the column forms both lanes' terms in one carry-save sum: re = k1 - k3
-  // is k1 + ~k3 + 1, and a subtracted term is ~k1 + k3 + 1 and ~k1 + ~k2 + 2.
-  logic        sum_enable;
-  logic [35:0] subtract_mask;
+  // partial-sum output, added at the column
+  logic sum_enable;
 
-  assign sum_enable = product_valid && product_sum && !product_plain;
-  assign subtract_mask = {36{product_subtract}};
+  assign sum_enable = product_valid && product_sum;
 
-  assign sum_first = sum_enable ? (36'(first) ^ subtract_mask) : '0;
-  assign sum_second = sum_enable ? (36'(second) ^ subtract_mask) : '0;
-  assign sum_third = sum_enable ? (36'(third) ^ ~subtract_mask) : '0;
-  assign sum_carry_real = sum_enable;
-  assign sum_carry_imag = sum_enable && product_subtract;
+  assign sum_first = sum_enable ? 36'(take_first) : '0;
+  assign sum_second = sum_enable ? 36'(take_second) : '0;
+  assign sum_third = sum_enable ? 36'(take_third) : '0;
+  assign sum_carry_real = sum_enable && carry_real;
+  assign sum_carry_imag = sum_enable && carry_imag;
 
   // transfer, cycle 3
   logic [79:0] transfer_source;
