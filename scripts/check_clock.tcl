@@ -11,7 +11,7 @@ set max_skew [expr {[info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW)
 
 set ::clock_tree_built 1
 read_stage $stage
-set_routing_layers -signal Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 estimate_parasitics -placement
 
 # Sinks are the clock pins of registers and macros. Clock gates are nodes of
@@ -33,6 +33,13 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     if {[get_property $cell is_memory] || [get_property $cell is_macro]} { incr macro_count }
 }
 if {[dict size $arrivals] == 0} { error "no sinks found on clk" }
+set sink_count 0
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_clock_gate]} { incr sink_count }
+}
+if {$sink_count != [dict size $arrivals]} {
+    error "[expr {$sink_count - [dict size $arrivals]}] sinks of clk take no rising edge and were not read"
+}
 if {$macro_count == 0} { error "no macro clock pins found on clk" }
 
 set sorted [lsort -real -stride 2 -index 1 $arrivals]
@@ -43,6 +50,15 @@ set skew [expr {$last_time - $first_time}]
 puts [format "clk sinks %d, of which %d macro clock pins" [dict size $arrivals] $macro_count]
 puts [format "earliest %.3f ns at %s" $first_time $first_pin]
 puts [format "latest   %.3f ns at %s" $last_time $last_pin]
+
+# The ring clock has no limit of its own and is printed for the record
+set ring_times [lmap pin [all_registers -rise_clock ring_clk -edge_triggered -clock_pins] {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}]
+if {[llength $ring_times]} {
+    set ring_times [lsort -real $ring_times]
+    puts [format "ring_clk sinks %d, insertion %.3f ns, skew %.3f ns" [llength $ring_times] [lindex $ring_times end] [expr {[lindex $ring_times end] - [lindex $ring_times 0]}]]
+}
 
 set failures 0
 foreach {item value limit} [list insertion $last_time $max_insertion skew $skew $max_skew] {
