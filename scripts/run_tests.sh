@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-steps=(${TEST_STEPS:-model signoff-ci xprop units pivot-latency pivot-latency-bad synth place check-floorplan check-floorplan-bad early})
+steps=(${TEST_STEPS:-model signoff-ci xprop units pivot-latency pivot-latency-bad synth place check-floorplan check-floorplan-bad cts check-clock check-clock-bad early})
 passed=0
 failed=0
 
