@@ -315,26 +315,35 @@ trial synthesis, and the schedule and the factor-store layout are those of
 Size and timing
 ---------------
 
-Synthesis at the slow corner (4 threads, every register kept) gives these
-counts; the block as a whole is under the specification's ceiling of 216,000
-cells, with the clock met by 0.04 ns in the synthesis estimate of the layout.
+Each unit was synthesized alone at the slow corner with the core clock,
+4 threads and every register kept, and the whole block with the layout
+constraints. The block is under the specification's ceiling of 216,000 cells.
 
-=================================  =======  =========  ==============
-Unit                               Cells    Registers  Planned cells
-=================================  =======  =========  ==============
-one ``mac_lane``                   9,487    930        6,000
-``lane_array`` with 12 lanes       123,708  13,479     72,000
-``detect_sequencer``               26,527   4,686      5,000
-``pivot_unit``                     4,317    184        3,500
-whole block                        205,951  24,251     108,000
-=================================  =======  =========  ==============
+=================================  =======  =========  ==============  =========================
+Unit                               Cells    Registers  Planned cells   Estimated slack, alone
+=================================  =======  =========  ==============  =========================
+one ``mac_lane``                   9,071    930        6,000           met, 0.15 ns to spare
+``detect_sequencer``               26,763   4,716      5,000           met, 0.13 ns to spare
+``pivot_unit``                     10,075   184        3,500           met, 0.01 ns to spare
+whole block                        197,481  24,176     108,000         2.65 ns short
+=================================  =======  =========  ==============  =========================
 
-A lane is larger than planned because the complex product needs three
-16 x 18 multipliers, the transfer a rounding shifter for any shift up to 28
-(sh + 2 in the matched filter), and the Cholesky a four-deep delay line. The
-hub's two banks are 2,048 registers. The longest paths are the pivot unit's
-three trial bits a cycle (0.27 ns short when the unit is synthesized alone)
-and the lane multipliers, which each fill a cycle.
+In the whole block the twelve lanes with the lane array take 119,700 cells
+and 1.67 mm2. A lane is larger than planned because the complex product needs
+three 16 x 18 multipliers, the transfer a rounding shifter for any shift up
+to 28 (sh + 2 in the matched filter), and the Cholesky a four-deep delay
+line. The hub's two banks are 2,048 registers. The pivot unit is 2.5 times
+its earlier size because it forms seven trials and eight values of Q a cycle
+instead of three chained trials. The accumulate with one carry chain saves
+more than that in the lanes (122,700 um2 a lane alone, against 128,700).
+
+The longest path of the whole block runs through a lane multiplier (44 cells,
+2.65 ns short in the estimate), level with the correlation builder's
+products. Synthesis relaxes the whole clock while such a path is out of
+reach, so the other figures of the block carry that relaxation. Alone, the
+longest paths are the transfer into the write register in the lane
+(27 cells), the hub's product by g (31 cells) and the pivot unit's trials
+(40 cells, met only just).
 
 Verification
 ------------
