@@ -639,7 +639,10 @@ over both lane rows and factor rows, with a branch up the west passage to the
 front end. The longest route is about 4.5 mm, so the trunk uses the strongest
 clock buffers on Metal4 and Metal5 to keep the insertion delay under 3.0 ns and
 the skew under 0.6 ns at the slow corner. The kit's fanout limit of 8 binds
-every level of the tree.
+every level of the tree. The first trees are the tree builder's own, bounded
+in skew, on the strongest buffers with the upper levels on Metal4 and Metal5.
+They meet both limits on the placed design (runs/), so the hand-placed trunk
+stays the plan for the case where the routed figures do not.
 
 Power grid
 ~~~~~~~~~~
