@@ -20,3 +20,5 @@ grt_9c3bf74,9c3bf74,global route,-2.309,,-0.454,302232,,3562159,236210,flow 38b8
 grt_9c3bf74_no_strap_vias,9c3bf74,global route,,,,101541,,,,diagnostic: scratch copy without 320 of the 352 via rows along the Metal5 straps; not a valid grid
 cts_9c3bf74_chains,9c3bf74,clock tree,-1.548,-931.408,0.062,,,3587983,240016,flow 44c1522; placement's rebuffer chains removed before setup repair; insertion 2.630 ns; skew 0.255 ns; hold at the fast corner
 grt_9c3bf74_chains,9c3bf74,global route,-2.526,,-0.876,277447,,3587983,240016,flow 44c1522; 95% of the tracks on Metal2 to Metal5; 74% of the vertical overflow on the Metal5 strap rows
+place_6b8e090,6b8e090,placement,-0.137,-1.452,-0.646,,,3462488,234086,CI run of make test at 6b8e090; outline 2882 x 3149 um; utilization 48.6%; pre-tree
+cts_6b8e090,6b8e090,clock tree,-0.080,,0.100,,,,,CI run at 6b8e090; insertion 2.504 ns; skew 0.259 ns; hold 0.226 ns slow and 0.100 ns fast
