@@ -19,6 +19,9 @@ all: place
 -include tests/units/units.mk
 -include tests/pivot/pivot.mk
 -include flow.mk
+-include flow/gds.mk
+-include tests/scan/scan.mk
+-include tools/equiv.mk
 
 # checks of the source only, as CI runs them
 signoff-ci:
