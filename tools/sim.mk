@@ -9,3 +9,6 @@ SIM4_DEFINE = -D$(1)
 
 # random start state of every register of one module
 SIM4_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
+
+# gate-level runs take the kit's cell models as libraries
+SIM4_LIBRARY = -v $(1)
