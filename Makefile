@@ -27,7 +27,7 @@ all: place
 signoff-ci:
 	signoff run $(CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS)
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 test:
 	bash scripts/run_tests.sh
