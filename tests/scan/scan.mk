@@ -22,7 +22,7 @@ $(SCAN_DIR)/netlist.v: $(FLOW_DIR)/$(SCAN_STAGE).odb tests/scan/write_netlist.tc
 
 # Recorded length of each chain, from the stitch stage's chain order. Chain 16
 # must be the ring_clk chain and the others clk chains.
-$(SCAN_DIR)/lengths.txt: $(FLOW_DIR)/$(SCAN_STAGE).odb
+$(SCAN_DIR)/lengths.txt: $(FLOW_DIR)/$(SCAN_STAGE).odb $(FLOW_DIR)/scan_chains.txt
 	mkdir -p $(SCAN_DIR)
 	awk '{ count[$$1]++; if ($$2 != ($$1 == 16 ? "ring_clk" : "clk")) wrong++ } \
 	     END { for (chain = 0; chain < 17; chain++) { if (!count[chain]) wrong++; printf "+scan_length_%d=%d\n", chain, count[chain] } exit (wrong > 0) }' \
@@ -64,3 +64,28 @@ scan-flush-bad: $(SCAN_DIR)/netlist.v $(SCAN_DIR)/lengths.txt
 	  grep -E '^chain|^FAIL chain' $(SCAN_DIR)/bad_$$case.log; \
 	  echo "scan-flush-bad: $$case fails on chain $$failed as it should"; \
 	done
+
+# Utilization by floorplan region, failing above UTILIZATION_LIMIT percent in
+# any region
+UTILIZATION_STAGE ?= 6_detail_place
+UTILIZATION_LIMIT ?= 75
+UTILIZATION_RUN = $(FLOW_ENV) THREADS=$(SCAN_THREADS) UTILIZATION_STAGE=$(UTILIZATION_STAGE) $(1) \
+    $(LAYOUT_COMMAND) scripts/utilization.tcl
+
+utilization: $(FLOW_DIR)/$(UTILIZATION_STAGE).odb
+	@mkdir -p $(SCAN_DIR)
+	@$(call UTILIZATION_RUN,UTILIZATION_LIMIT=$(UTILIZATION_LIMIT)) > $(SCAN_DIR)/utilization.log 2>&1; \
+	code=$$?; \
+	sed -n '/^Utilization of/,$$p' $(SCAN_DIR)/utilization.log; \
+	[ $$code -eq 0 ] && grep -q '^UTILIZATION PASS' $(SCAN_DIR)/utilization.log \
+	  || { tail -n 5 $(SCAN_DIR)/utilization.log; exit 1; }
+
+# The same script must fail once the limit is set below the fullest regions
+utilization-bad: $(FLOW_DIR)/$(UTILIZATION_STAGE).odb
+	@mkdir -p $(SCAN_DIR)
+	@if $(call UTILIZATION_RUN,UTILIZATION_LIMIT=50) > $(SCAN_DIR)/utilization_bad.log 2>&1; then \
+	  echo "utilization-bad: the check passed at a limit of 50%"; exit 1; \
+	fi; \
+	grep '^FAIL utilization' $(SCAN_DIR)/utilization_bad.log \
+	  || { echo "utilization-bad: failed without the expected report"; tail -n 20 $(SCAN_DIR)/utilization_bad.log; exit 1; }; \
+	echo "utilization-bad: fails as it should"
