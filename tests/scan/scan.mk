@@ -16,9 +16,9 @@ SCAN_NETLIST = $(FLOW_ENV) THREADS=$(SCAN_THREADS) SCAN_STAGE=$(SCAN_STAGE) SCAN
 
 .PHONY: scan-flush scan-flush-bad utilization utilization-bad
 
-$(SCAN_DIR)/netlist.v: $(FLOW_DIR)/$(SCAN_STAGE).odb tests/scan/write_netlist.tcl
+$(SCAN_DIR)/$(SCAN_STAGE).v: $(FLOW_DIR)/$(SCAN_STAGE).odb tests/scan/write_netlist.tcl
 	mkdir -p $(SCAN_DIR)
-	$(call SCAN_NETLIST,$@) > $(SCAN_DIR)/netlist.log 2>&1 || { tail -n 20 $(SCAN_DIR)/netlist.log; exit 1; }
+	$(call SCAN_NETLIST,$@) > $(SCAN_DIR)/$(SCAN_STAGE).log 2>&1 || { tail -n 20 $(SCAN_DIR)/$(SCAN_STAGE).log; exit 1; }
 
 # Recorded length of each chain, from the stitch stage's chain order. Chain 16
 # must be the ring_clk chain and the others clk chains.
@@ -28,9 +28,9 @@ $(SCAN_DIR)/lengths.txt: $(FLOW_DIR)/$(SCAN_STAGE).odb $(FLOW_DIR)/scan_chains.t
 	     END { for (chain = 0; chain < 17; chain++) { if (!count[chain]) wrong++; printf "+scan_length_%d=%d\n", chain, count[chain] } exit (wrong > 0) }' \
 	  $(FLOW_DIR)/scan_chains.txt > $@ || { echo "scan_chains.txt does not record 16 clk chains and one ring_clk chain"; rm -f $@; exit 1; }
 
-scan-flush: $(SCAN_DIR)/netlist.v $(SCAN_DIR)/lengths.txt
+scan-flush: $(SCAN_DIR)/$(SCAN_STAGE).v $(SCAN_DIR)/lengths.txt
 	@start=$$(date +%s.%N); \
-	$(call SCAN_SIM,$(SCAN_DIR)/netlist.v) > $(SCAN_DIR)/flush.log 2>&1; \
+	$(call SCAN_SIM,$(SCAN_DIR)/$(SCAN_STAGE).v) > $(SCAN_DIR)/flush.log 2>&1; \
 	code=$$?; \
 	grep -E '^(PASS|FAIL) chain|^SCAN FLUSH' $(SCAN_DIR)/flush.log; \
 	printf 'scan-flush: %.1f s to build and simulate\n' "$$(echo "$$(date +%s.%N) - $$start" | bc)"; \
@@ -39,10 +39,10 @@ scan-flush: $(SCAN_DIR)/netlist.v $(SCAN_DIR)/lengths.txt
 
 # The flush must fail, and only on the chains broken, for a chain cut in the
 # middle, two swapped scan inputs, and a recorded length one longer than chain 6
-scan-flush-bad: $(SCAN_DIR)/netlist.v $(SCAN_DIR)/lengths.txt
+scan-flush-bad: $(SCAN_DIR)/$(SCAN_STAGE).v $(SCAN_DIR)/lengths.txt
 	@awk -F= -v OFS== '$$1 == "+scan_length_6" { $$2 += 1 } { print }' $(SCAN_DIR)/lengths.txt > $(SCAN_DIR)/bad_length.txt
 	@for case in cut_link swap_inputs length; do \
-	  netlist=$(SCAN_DIR)/netlist.v; \
+	  netlist=$(SCAN_DIR)/$(SCAN_STAGE).v; \
 	  lengths=$(SCAN_DIR)/lengths.txt; \
 	  case $$case in \
 	    cut_link) broken='5';; \
