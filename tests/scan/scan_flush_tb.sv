@@ -144,10 +144,12 @@ module scan_flush_tb;
     int longest;
     int edges;
     string name;
+    int found;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       name = $sformatf("scan_length_%0d=%%d", chain);
-      if (!$value$plusargs(name, length[chain]) || length[chain] <= 0) begin
+      found = $value$plusargs(name, length[chain]);
+      if (!found || length[chain] <= 0) begin
         $display("SCAN FLUSH FAIL: no recorded length for chain %0d", chain);
         $fatal(1, "scan flush stopped");
       end
