@@ -51,31 +51,63 @@ set total_area [tcl::mathop::+ {*}[dict values $areas]]
 set lane_area 0.0
 dict for {unit area} $areas { if {[string match lane_* $unit] && $area > $lane_area} { set lane_area $area } }
 
-# Bands and strips of the floorplan, in um
-# The first floorplan's figures are the least sizes. A band grows where its
-# units, with scan flops and 15% for the clock tree and repair, would fill it
-# beyond the local density that routing allows: 65% in the lane bands, 60% in
-# the hub and the front end, and in the east strip also room for the Release 8
-# logic (8% of the block).
-set growth 1.15
+# Outline
+# The core is sized so that the routed standard-cell area fills 58% of the area
+# outside the macros and their halos, at 1.3:1 east-west. Scan flops are counted
+# at their own size above, and the tree, repair and buffers add about 18%.
+set growth 1.18
+set target_utilization 0.58
+set aspect 1.3
+set halo 5.04
+set macro_count 13
+set macro_area [expr {$macro_count * $macro_width * $macro_height}]
+set core_area [expr {$growth * $total_area / $target_utilization + $macro_area}]
+set core_height [expr {sqrt($core_area / $aspect)}]
+set core_width [expr {$aspect * $core_height}]
+
+# Strips, channels and lane slices
+# Only Metal5 crosses a macro, and it runs east-west, so every north-south wire
+# between the front end and the hub passes the wall of the north factor and
+# chip rows through the west passage beside C3, the two channels between the
+# macro columns or the east strip. The east strip holds bias removal and the
+# demapper with room for the Release 8 logic (8% of the block). The lanes share
+# the rest of the width in six equal slices a band, each over or under its
+# macro half, give or take the channels and strips.
 set pin_strip 25.0
-set row_width [expr {3 * $macro_width}]
-set west_strip 250.0
-set lane_band [expr {max(450.0, $growth * $lane_area / (0.65 * $macro_width / 2) + $pin_strip)}]
-set hub_band [expr {max(230.0, $growth * [area_of u_pivot_unit u_detect_sequencer u_lane_array] / (0.60 * $row_width))}]
-set front_end_band [expr {max(270.0, $growth * [area_of u_correlation_builder] / (0.60 * $row_width) + 2 * $pin_strip)}]
+set passage 110.0
+set west_strip [snap [expr {$macro_height + $passage}] $site_width]
+set east_strip [snap [expr {$growth * ([area_of u_bias_removal u_llr_demapper] + 0.08 * $total_area) / (0.60 * $core_height)}] $site_width]
+set channel [expr {min(100.0, max(40.0, ($core_width - $west_strip - 3 * $macro_width - $east_strip) / 2))}]
+set channel [snap $channel $site_width]
+set east_strip_x [expr {max([snap [expr {$core_width - $east_strip}] $site_width], $west_strip + 3 * $macro_width + 2 * $channel)}]
+set lane_slice [expr {$east_strip_x / 6}]
+
+# Bands
+# The macro rows are fixed. The lane bands take the height that their lanes
+# need at 65% density, and the hub strip and the front-end channel share the
+# rest in proportion to their areas. The hub's own logic has no region, so it
+# may also use the strips at its height.
+set row_gap [snap 2.0 $row_height]
+set free_height [expr {$core_height - 4 * $macro_height - $row_gap}]
+set row_width [expr {3 * $macro_width + 2 * $channel}]
+set lane_band [expr {$growth * $lane_area / (0.65 * $lane_slice) + $pin_strip}]
+set hub_need [expr {$growth * [area_of u_pivot_unit u_detect_sequencer u_lane_array] / (0.60 * $core_width)}]
+set front_end_need [expr {$growth * [area_of u_correlation_builder] / (0.60 * ($east_strip_x - $west_strip)) + 2 * $pin_strip}]
+set scale [expr {($free_height - 2 * $lane_band) / ($hub_need + $front_end_need)}]
+if {$scale < 0.7} { error [format "the lane bands leave the hub and front end only %.0f%% of their height" [expr {100 * $scale}]] }
+set hub_band [expr {$scale * $hub_need}]
+set front_end_band [expr {$scale * $front_end_need}]
 set standing_offset 0.0
 puts [format "Unit areas: lane %.0f, hub %.0f, front end %.0f, east %.0f, all %.0f um2" $lane_area [area_of u_pivot_unit u_detect_sequencer u_lane_array] [area_of u_correlation_builder] [area_of u_bias_removal u_llr_demapper] $total_area]
+puts [format "Hub and front end at %.2f of their height at the target density" $scale]
 
 # Macros keep 2 um apart at least, because each macro's Metal2 stops 0.025 um
 # inside its edge and abutted macros would break the 0.21 um spacing rule.
-set column_gap [snap 2.0 $site_width]
-set row_gap [snap 2.0 $row_height]
 
 # Columns of the three macro rows
 set column_x {}
 for {set column 0} {$column < 3} {incr column} {
-    lappend column_x [snap [expr {$west_strip + $column * ($macro_width + $column_gap)}] $site_width]
+    lappend column_x [snap [expr {$west_strip + $column * ($macro_width + $channel)}] $site_width]
 }
 
 # Rows from the south edge up
@@ -90,20 +122,26 @@ set core_height [snap [expr {$front_end_y + $front_end_band + $macro_height}] $r
 set correlation_y [expr {$core_height - $macro_height}]
 set standing_y [expr {$core_height - $macro_width}]
 
-# East strip, from the height just found
-set east_strip_x [expr {[lindex $column_x end] + $macro_width}]
-set east_strip [expr {max(220.0, $growth * ([area_of u_bias_removal u_llr_demapper] + 0.08 * $total_area) / (0.60 * $core_height))}]
-set core_width [snap [expr {$east_strip_x + $east_strip}] $site_width]
+set core_width [snap $core_width $site_width]
+set east_strip [expr {$core_width - $east_strip_x}]
 
 set margin_x [snap 5.0 $site_width]
 set margin_y [snap 5.0 $row_height]
 
-puts [format "Floorplan: core %.2f x %.2f um (%.2f:1), lane band %.1f, hub %.1f, front end %.1f, east strip %.1f um" $core_width $core_height [expr {$core_width / $core_height}] $lane_band $hub_band $front_end_band $east_strip]
+puts [format "Floorplan: core %.2f x %.2f um (%.2f:1), lane band %.1f, hub %.1f, front end %.1f, west strip %.1f, channels %.1f, east strip %.1f um" $core_width $core_height [expr {$core_width / $core_height}] $lane_band $hub_band $front_end_band $west_strip $channel $east_strip]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
     -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]
-source $platform/make_tracks.tcl
+# Tracks
+# The platform's tracks swap the pitches of the horizontal and vertical layers,
+# so they miss the cells' pins. Metal1 to Metal5 take the technology's pitches,
+# 0.48 um across vertical wires and 0.42 um across horizontal ones.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Macro placement
 # Each factor macro faces its two lanes, the chip buffer faces the front end from
@@ -134,14 +172,13 @@ for {set column 0} {$column < 3} {incr column} {
 put_macro "u_corr_mem_3*u_macro" $standing_offset $standing_y R90
 
 # Bands for the placement stages, in core coordinates
-foreach {name value} [list pin_strip $pin_strip west_strip $west_strip east_strip_x $east_strip_x lower_lanes_y $lower_lanes_y hub_y $hub_y upper_lanes_y $upper_lanes_y north_factor_y $north_factor_y front_end_y $front_end_y correlation_y $correlation_y standing_y $standing_y] {
+foreach {name value} [list pin_strip $pin_strip west_strip $west_strip channel $channel lane_slice $lane_slice east_strip_x $east_strip_x lower_lanes_y $lower_lanes_y hub_y $hub_y upper_lanes_y $upper_lanes_y north_factor_y $north_factor_y front_end_y $front_end_y correlation_y $correlation_y standing_y $standing_y] {
     odb::dbDoubleProperty_create $block $name $value
 }
 
 # Keep-outs
-# Rows are cut around every macro with a halo, which also closes the 2 um channels
-# between neighbouring macros.
-set halo 5.04
+# Rows are cut around every macro with a halo, which also closes the 2 um gap
+# between the stacked factor and chip rows.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 odb::dbDoubleProperty_create $block macro_halo $halo
 

@@ -37,6 +37,7 @@ report_clock_latency -scene slow -digits 3 > $report_dir/grt_latency.rpt
 report_clock_skew -scene slow -digits 3 > $report_dir/grt_skew.rpt
 report_checks -path_delay max -scene slow -group_path_count 10 -format end > $report_dir/grt_setup_ends.rpt
 report_checks -path_delay min -scene fast -group_path_count 10 -format end > $report_dir/grt_hold_ends.rpt
+report_checks -path_delay max -scene slow -path_count 3 -fields {slew cap fanout} -digits 3 > $report_dir/grt_setup_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/grt_electrical.rpt
 
 set summary [open $report_dir/grt_summary.txt w]
@@ -51,6 +52,7 @@ close $summary
 # A die that overflows is kept for viewing under another name, so that the
 # detailed route never starts from it.
 if {$overflow > 0} {
+    write_db $flow_dir/8_grt_overflow.odb
     write_def $flow_dir/8_grt_overflow.def
     puts "GLOBAL ROUTE FAIL: overflow $overflow"
     exit 1

@@ -1,4 +1,4 @@
-# Power grid: Metal1 rails, Metal5 and TopMetal1 straps, macro connections
+# Power grid: Metal1 rails, TopMetal1 straps, Metal5 straps over the macros
 
 source [file join [file dirname [info script]] libraries.tcl]
 read_stage 2_scan_swap
@@ -15,83 +15,68 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standing macro
-# After R90 its Metal4 supply columns run east-west, parallel to Metal5, so it
-# is fed only where a Metal5 strap lies over a column of the same net. Collect
-# the columns as y ranges in place.
+# Macros by orientation
+set upright {}
 set standing {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R90"} { lappend standing $inst }
+    if {![[$inst getMaster] isBlock]} continue
+    if {[$inst getOrient] eq "R90"} { lappend standing $inst } else { lappend upright $inst }
 }
 if {[llength $standing] != 1} { error "expected one standing macro, found [llength $standing]" }
-set standing_y [ord::dbu_to_microns [lindex [$standing getLocation] 1]]
-set columns {}
-foreach {pin net} {VDD! VDD VDDARRAY! VDD VSS! VSS} {
-    foreach mpin [[[$standing getMaster] findMTerm $pin] getMPins] {
-        foreach box [$mpin getGeometry] {
-            if {[[$box getTechLayer] getName] ne "Metal4"} continue
-            dict lappend columns $net [list [expr {$standing_y + [ord::dbu_to_microns [$box xMin]]}] [expr {$standing_y + [ord::dbu_to_microns [$box xMax]]}]]
-        }
-    }
-}
 
-proc overlap {low high ranges} {
-    set best 0.0
-    foreach range $ranges {
-        set shared [expr {min($high, [lindex $range 1]) - max($low, [lindex $range 0])}]
-        if {$shared > $best} { set best $shared }
-    }
-    return $best
-}
-
-# Metal5 straps
-# A Metal1 rail next to a Metal5 strap gets no stacked via to TopMetal1, so each
-# strap lies right over a rail of its own net and feeds it through Metal1 to
-# Metal5 vias: VDD on an odd row edge, VSS on the next one. Of the twelve phases
-# that keep this, take the one whose straps land best on the standing macro's
-# columns (a strap counts if it shares 1 um with a column of its net).
-set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
-set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
-set strap_width 2.4
-set strap_rows 24
-set strap_pitch [expr {$strap_rows * $row_height}]
-set best_score -1
-for {set row 1} {$row < $strap_rows} {incr row 2} {
-    set hits {VDD 0 VSS 0}
-    for {set y [expr {$core_y + $row * $row_height}]} {$y < $core_top} {set y [expr {$y + $strap_pitch}]} {
-        foreach net {VDD VSS} center [list $y [expr {$y + $row_height}]] {
-            if {[overlap [expr {$center - $strap_width / 2}] [expr {$center + $strap_width / 2}] [dict get $columns $net]] >= 1.0} {
-                dict incr hits $net
-            }
-        }
-    }
-    set score [expr {min([dict get $hits VDD], [dict get $hits VSS])}]
-    if {$score > $best_score} {
-        set best_score $score
-        set strap_row $row
+# TopMetal1 straps
+# The standing macro's Metal4 supply columns run east-west, so TopMetal1 meets
+# them directly. Its periphery supply (VDD!) lies on columns only 38.8 um long,
+# so the straps are shifted until a VDD strap lies inside that band.
+set strap_width 3.0
+set strap_pitch 50.0
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set periphery {}
+foreach mpin [[[$standing getMaster] findMTerm VDD!] getMPins] {
+    foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "Metal4"} continue
+        set length [ord::dbu_to_microns [expr {[$box yMax] - [$box yMin]}]]
+        if {$length < 100.0} { lappend periphery [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
     }
 }
-if {$best_score < 2} { error "Metal5 straps reach the standing macro's columns only $best_score times a net" }
-set strap_offset [expr {$strap_row * $row_height - $strap_width / 2}]
-puts [format "Metal5 straps: pitch %.2f um from row %d, %d joints a net on the standing macro" $strap_pitch $strap_row $best_score]
+set transform [$standing getTransform]
+set band_low 1e9
+set band_high -1e9
+foreach rect $periphery {
+    set box [odb::Rect {*}$rect]
+    $transform apply $box
+    set band_low [expr {min($band_low, [ord::dbu_to_microns [$box xMin]])}]
+    set band_high [expr {max($band_high, [ord::dbu_to_microns [$box xMax]])}]
+}
+set band_middle [expr {($band_low + $band_high) / 2}]
+set strap_offset [expr {fmod($band_middle - $strap_width / 2 - $core_x, $strap_pitch)}]
+if {$strap_offset < 0} { set strap_offset [expr {$strap_offset + $strap_pitch}] }
+set strap_offset [expr {round($strap_offset * 100) / 100.0}]
+puts [format "TopMetal1 straps: pitch %.1f um, VDD at %.2f um from the core edge, standing macro periphery %.1f to %.1f um" $strap_pitch $strap_offset $band_low $band_high]
 
 # Core grid
 # The block is fed where the chip's TopMetal2 straps cross its TopMetal1 straps,
-# so TopMetal1 carries the pins and TopMetal2 stays free.
+# so TopMetal1 carries the pins and TopMetal2 stays free. The rails meet
+# TopMetal1 through stacked vias only under the straps, which leaves Metal2 to
+# Metal5 open between them.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width $strap_width -spacing [expr {$row_height - $strap_width}] -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 60.0 -offset 15.0
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# Macros
-# Every macro meets the Metal5 straps with its Metal4 columns: across them when
-# upright, along them when standing.
-define_pdn_grid -name macros -macro -cells $sram -voltage_domains CORE
-add_pdn_connect -grid macros -layers {Metal4 Metal5}
+# Upright macros
+# Their Metal4 columns run north-south, so Metal5 straps cross them at a pitch
+# that puts a VDD strap inside the 38.8 um periphery band, and TopMetal1 meets
+# the Metal5 straps.
+define_pdn_grid -name upright -macro -instances [lmap inst $upright { $inst getName }] -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid upright -layer Metal5 -width 2.0 -pitch 30.0 -offset 4.0
+add_pdn_connect -grid upright -layers {Metal4 Metal5}
+add_pdn_connect -grid upright -layers {Metal5 TopMetal1}
+
+# Standing macro
+define_pdn_grid -name standing -macro -instances [$standing getName] -voltage_domains CORE
+add_pdn_connect -grid standing -layers {Metal4 TopMetal1}
+
 pdngen -failed_via_report $flow_dir/pdn_failed_vias.rpt
 
 check_power_grid -net VDD

@@ -47,25 +47,17 @@ proc fence {name boxes members} {
 }
 
 # Lanes
-# Factor macro m serves lanes 2m and 2m + 1 with its west and east halves. Each
-# lane sits in its band right beside the half that feeds it: lanes 0 to 5 above
-# the south row, lanes 6 to 11 below the north row. A region is closed to every
-# cell outside its group, so a strip along the macro pins stays open for the
-# read capture registers of the memory wrappers.
+# Lanes 0 to 5 sit above the south factor row and lanes 6 to 11 below the north
+# row, each in its slice of the band, which lies over or under the macro half
+# that feeds it (factor macro m serves lanes 2m and 2m + 1). A region is closed
+# to every cell outside its group, so a strip along the macro pins stays open
+# for the read capture registers of the memory wrappers.
 set pin_strip [expr {[band pin_strip] - $core_y}]
-set factor_macros {}
-foreach inst [$block getInsts] {
-    if {[regexp {^u_factor_mem_(\d+)[./]} [$inst getName] -> index] && [[$inst getMaster] isBlock]} {
-        dict set factor_macros $index [$inst getBBox]
-    }
-}
+set lane_slice [expr {[band lane_slice] - $core_y}]
 set lane_count [llength [lsearch -all -regexp [dict keys $unit_cells] {^lane_}]]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set box [dict get $factor_macros [expr {$lane / 2}]]
-    set west [ord::dbu_to_microns [$box xMin]]
-    set middle [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set east [ord::dbu_to_microns [$box xMax]]
-    lassign [expr {$lane % 2 ? [list $middle $east] : [list $west $middle]}] x1 x2
+    set x1 [expr {$core_x + ($lane % 6) * $lane_slice}]
+    set x2 [expr {$x1 + $lane_slice}]
     if {$lane < 6} {
         set y1 [expr {[band lower_lanes_y] + $pin_strip}]
         set y2 [band hub_y]

@@ -52,6 +52,14 @@ foreach inst [$block getInsts] {
     lappend registers $inst
 }
 
+# Scan enable, on every register
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    set scan_enable [odb::dbNet_create $block scan_en]
+    [$block findBTerm scan_en] connect $scan_enable
+}
+foreach inst $registers { [$inst findITerm SCE] connect $scan_enable }
+
 # Shift pairs
 # Where a register's output feeds only the data input of another register of
 # its clock, the two stay next to each other in the chain, in that order. This
@@ -117,7 +125,7 @@ proc snake {units} {
         set band [expr {int([lindex $unit 1] / 40.0)}]
         list $band [expr {$band % 2 ? -[lindex $unit 0] : [lindex $unit 0]}] $unit
     }]
-    lmap item [lsort -real -index 1 [lsort -real -index 0 $keyed]] { lindex $item 2 }
+    lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }
 }
 
 # Chains

@@ -9,12 +9,8 @@ set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
 
 # Every register is rebuilt as its mux-D twin under the same name, with the same
 # D, CLK, RESET_B and Q nets. The pin counts differ, so swapMaster can't do it.
-# The scan enable is wired now, the scan data pins when the chains are stitched.
-set scan_enable [[$block findBTerm scan_en] getNet]
-if {$scan_enable eq "NULL"} {
-    set scan_enable [odb::dbNet_create $block scan_en]
-    [$block findBTerm scan_en] connect $scan_enable
-}
+# The scan pins are wired when the chains are stitched after placement, since
+# a scan enable net with every register on it pulls them all towards its pin.
 
 set swapped 0
 set other_registers {}
@@ -29,7 +25,6 @@ foreach inst [$block getInsts] {
         dict for {pin net} $nets {
             if {$net ne "NULL"} { [$inst findITerm $pin] connect $net }
         }
-        [$inst findITerm SCE] connect $scan_enable
         incr swapped
     } elseif {[$master isSequential] && ![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1"} {
         lappend other_registers "[$inst getName] ([$master getName])"
