@@ -10,9 +10,9 @@ module scan_flush_tb;
   localparam int RING_CHAIN = 16;
   localparam real HALF_PERIOD = 20.0;
 
-  // 0s, a marker with the chain number, 1s, 0s and alternating bits
-  localparam int LEAD = 4;
-  localparam int PATTERN_BITS = 36;
+  // After a lead of 0s that clears every chain of the clock: a marker with the
+  // chain number, 1s, 0s and alternating bits
+  localparam int PATTERN_BITS = 32;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -71,6 +71,7 @@ module scan_flush_tb;
   );
 
   int length [CHAINS];
+  int lead [CHAINS];
   int measured [CHAINS];
   int compared [CHAINS];
   int mismatches [CHAINS];
@@ -78,9 +79,9 @@ module scan_flush_tb;
   int failures = 0;
 
   function automatic logic pattern_bit(int chain, int index);
-    if (index < LEAD)
+    if (index < lead[chain])
       return 1'b0;
-    index -= LEAD;
+    index -= lead[chain];
     if (index == 0)
       return 1'b1;
     if (index == 1)
@@ -93,7 +94,7 @@ module scan_flush_tb;
       return 1'b1;
     if (index < 24)
       return 1'b0;
-    if (index < PATTERN_BITS - LEAD)
+    if (index < PATTERN_BITS)
       return index[0];
     return 1'b0;
   endfunction
@@ -122,10 +123,11 @@ module scan_flush_tb;
     logic seen;
     int position;
     seen = scan_out[chain];
-    if (seen === 1'b1 && measured[chain] < 0)
-      measured[chain] = edge_count - LEAD;
+    // the first 1 once the start state has left is the marker
+    if (seen === 1'b1 && measured[chain] < 0 && edge_count >= lead[chain])
+      measured[chain] = edge_count - lead[chain];
     position = edge_count - length[chain];
-    if (position < 0 || position >= PATTERN_BITS)
+    if (position < 0 || position >= lead[chain] + PATTERN_BITS)
       return;
     expected = pattern_bit(chain, position);
     compared[chain]++;
@@ -156,28 +158,32 @@ module scan_flush_tb;
       measured[chain] = -1;
     end
 
+    // The lead is as long as the longest chain of the clock, so every chain
+    // holds only 0s when its marker enters, whatever its start state.
+    longest = 0;
+    for (int chain = 0; chain < RING_CHAIN; chain++)
+      longest = (length[chain] > longest) ? length[chain] : longest;
+    for (int chain = 0; chain < CHAINS; chain++)
+      lead[chain] = (chain == RING_CHAIN ? length[chain] : longest) + 4;
     for (int chain = 0; chain < CHAINS; chain++)
       scan_in[chain] = pattern_bit(chain, 0);
 
     // core chains on clk
-    longest = 0;
-    for (int chain = 0; chain < RING_CHAIN; chain++)
-      longest = (length[chain] > longest) ? length[chain] : longest;
-    edges = longest + PATTERN_BITS + LEAD;
+    edges = longest + lead[0] + PATTERN_BITS;
     for (int edge_count = 1; edge_count <= edges; edge_count++)
       shift(1'b1, edge_count);
 
     // ring chain on ring_clk
-    edges = length[RING_CHAIN] + PATTERN_BITS + LEAD;
+    edges = length[RING_CHAIN] + lead[RING_CHAIN] + PATTERN_BITS;
     for (int edge_count = 1; edge_count <= edges; edge_count++)
       shift(1'b0, edge_count);
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       bit ok;
-      ok = compared[chain] == PATTERN_BITS && mismatches[chain] == 0 && unknowns[chain] == 0 && measured[chain] == length[chain];
+      ok = compared[chain] == lead[chain] + PATTERN_BITS && mismatches[chain] == 0 && unknowns[chain] == 0 && measured[chain] == length[chain];
       if (!ok)
         failures++;
-      $display("%s chain %2d on %s length %5d recorded, %5s measured, %2d bits compared, %0d wrong, %0d unknown",
+      $display("%s chain %2d on %s length %5d recorded, %5s measured, %4d bits compared, %0d wrong, %0d unknown",
                ok ? "PASS" : "FAIL", chain, chain == RING_CHAIN ? "ring_clk" : "clk     ", length[chain],
                measured[chain] < 0 ? "none" : $sformatf("%0d", measured[chain]), compared[chain],
                mismatches[chain], unknowns[chain]);
