@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Copy of a flat netlist with some ports of its top module turned into plain wires
+# Copy of a flat netlist with some outputs of its top module turned into plain wires
 # Usage: tclsh scripts/drop_ports.tcl IN.v OUT.v PORT..
 
 lassign $argv in_file out_file
@@ -11,28 +11,27 @@ if {$out_file eq "" || [llength $ports] == 0} {
 
 set in [open $in_file r]
 set out [open $out_file w]
-set in_header 0
+set header ""
 set header_done 0
 set dropped {}
 
 while {[gets $in line] >= 0} {
 
-    # Port list of the first module
-    if {!$header_done && [regexp {^\s*module\s} $line]} {
-        set in_header 1
-    }
-    if {$in_header} {
-        foreach port $ports {
-            regsub -all "(\[(,\\s\])$port\\s*,\\s*" $line {\1} line
-            regsub -all ",\\s*$port\\s*\\)" $line ")" line
-            regsub -all "^\\s*$port\\s*,\\s*$" $line "" line
+    # Port list of the first module, rewritten once it is complete
+    if {!$header_done && ($header ne "" || [regexp {^\s*module\s} $line])} {
+        append header $line "\n"
+        if {[string first ";" $line] < 0} continue
+        if {![regexp {^(\s*module\s+\S+\s*)\((.*)\)\s*;\s*$} $header -> start list]} {
+            puts stderr "drop_ports: can't read the port list of $in_file"
+            exit 1
         }
-        if {[string first ";" $line] >= 0} {
-            set in_header 0
-            set header_done 1
+        set kept {}
+        foreach port [split $list ","] {
+            set port [string trim $port]
+            if {$port ni $ports} { lappend kept $port }
         }
-        if {[string trim $line] eq ""} continue
-        puts $out $line
+        puts $out "$start\([join $kept ",\n    "]);"
+        set header_done 1
         continue
     }
 
