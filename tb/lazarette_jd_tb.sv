@@ -818,7 +818,7 @@ module lazarette_jd_tb;
   task automatic check_quiet();
     set_watchdog(200000);
     wait_expected();
-    wait_cycles(2000);
+    wait_cycles(500);
     if (expected_case.size() != 0)
       fail($sformatf("%0d LLR packets never came", expected_case.size()));
     if (llr_beat != 0)

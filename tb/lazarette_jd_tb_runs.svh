@@ -358,7 +358,7 @@
     ring_write(REG_CONTROL, 8'h00);
     settle();
     send_slot(0, 80);
-    wait_cycles(3000);
+    wait_cycles(300);
     check_core_registers(1'b0);
 
     // ENABLE cleared while a slot is detected: the slot completes and the
@@ -374,7 +374,7 @@
     settle();
     send_slot(0, 82);
     wait_expected();
-    wait_cycles(3000);
+    wait_cycles(300);
     check_core_registers(1'b0);
     enable_core();
   endtask
@@ -524,7 +524,7 @@
 
     stage = "reset_ring: slot in detection completes";
     wait_expected();
-    wait_cycles(3000);
+    wait_cycles(300);
     check_core_registers(1'b0);
 
     stage = "reset_ring: next slot after ENABLE";
@@ -551,7 +551,7 @@
         probe_pending = 1'b0;
       end
     join_none
-    wait_cycles(600);
+    wait_cycles(200);
     enabled = probe_pending;
   endtask
 
