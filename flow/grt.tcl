@@ -21,6 +21,20 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.05
 
 set report_dir $flow_dir/reports
 file mkdir $report_dir
+global_route -allow_congestion
+
+# Repair on the routes
+# Wires that placement estimated straight can come out longer on their
+# routes, and a small driver then breaks the slew limit by far. Slew,
+# capacitance, setup and hold are repaired on the routed parasitics, the new
+# cells legalized and the design routed again.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement
+
 utl::teeStringBegin
 global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose -allow_congestion
 set route_log [utl::teeStringEnd]
@@ -37,7 +51,7 @@ report_clock_latency -scene slow -digits 3 > $report_dir/grt_latency.rpt
 report_clock_skew -scene slow -digits 3 > $report_dir/grt_skew.rpt
 report_checks -path_delay max -scene slow -group_path_count 10 -format end > $report_dir/grt_setup_ends.rpt
 report_checks -path_delay min -scene fast -group_path_count 10 -format end > $report_dir/grt_hold_ends.rpt
-report_checks -path_delay max -scene slow -path_count 3 -fields {slew cap fanout} -digits 3 > $report_dir/grt_setup_paths.rpt
+report_checks -path_delay max -scene slow -group_path_count 3 -fields {slew cap fanout} -digits 3 > $report_dir/grt_setup_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/grt_electrical.rpt
 
 set summary [open $report_dir/grt_summary.txt w]

@@ -136,6 +136,33 @@ foreach inst [$block getInsts] {
 }
 puts "Read capture: $moved registers placed in front of their macro pins"
 
+# Channels
+# The gaps between the macro columns and the west strip beside the south row
+# are kept for wires: logic placed there sits in a dead end between macros
+# and crowds the few tracks that lead out. Soft blockages keep global
+# placement out, while repair and clock buffers may still stand there.
+set macro_rows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst getOrient] eq "R90"} continue
+    set box [$inst getBBox]
+    dict lappend macro_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+set blocked {}
+dict for {row_y columns} $macro_rows {
+    set columns [lsort -integer -index 0 $columns]
+    set row_top [lindex $columns 0 2]
+    for {set index 1} {$index < [llength $columns]} {incr index} {
+        lappend blocked [list [lindex $columns [expr {$index - 1}] 1] $row_y [lindex $columns $index 0] $row_top]
+    }
+}
+set south_row_top [ord::microns_to_dbu [band lower_lanes_y]]
+lappend blocked [list [$core xMin] [$core yMin] [ord::microns_to_dbu [expr {[band west_strip] - $core_y + $core_x}]] $south_row_top]
+foreach box $blocked {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setSoft
+}
+puts "Soft blockages: [llength $blocked]"
+
 # Placement
 # The regions guide this first placement only. They are dropped afterwards, so
 # that repair and clock buffers can stand next to the cells they serve.
