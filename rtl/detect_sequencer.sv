@@ -968,11 +968,16 @@ module detect_sequencer
     end
   end
 
+  // one entry goes to both halves of the word, the half enables pick one
+  logic [31:0] corr_write_word;
+
+  assign corr_write_data = {corr_write_word, corr_write_word};
+
   always_ff @(posedge clk) begin
     if (corr_write_now) begin
       corr_address <= corr_write_address_now;
       corr_half_enable <= column[0] ? 2'b10 : 2'b01;
-      corr_write_data <= {corr_write_value_now, corr_write_value_now};
+      corr_write_word <= corr_write_value_now;
     end else begin
       corr_address <= corr_word;
       corr_half_enable <= 2'b11;
@@ -1039,8 +1044,11 @@ module detect_sequencer
 
   localparam int SUM_DELAY = 9;
 
-  // two read ports on the vector banks: one entry for the broadcast or the
-  // back substitution's z, one pair for the moves into the lanes
+  // Reads of the vector banks: one entry for the broadcast or the back
+  // substitution's z, one pair for the moves into the lanes. Each bank has a
+  // single pair port, so the two reads share it. This works because an entry
+  // is never needed from the bank whose pair is being moved in that cycle
+  // (assertion bank_read_apart).
   logic        entry_bank;
   logic [4:0]  entry_index;
   logic [31:0] entry_read;
@@ -1065,8 +1073,28 @@ module detect_sequencer
     end
   end
 
-  assign entry_read = vector_bank[entry_bank][entry_index];
-  assign pair_read = {vector_bank[pair_bank][{pair_index, 1'b1}], vector_bank[pair_bank][{pair_index, 1'b0}]};
+  logic        pair_wanted;
+  logic        entry_wanted;
+  logic [63:0] bank_pair [2];
+
+  assign pair_wanted = mover_distribute
+                       || (phase == PHASE_CHOLESKY && step == STEP_WRITE && lambda_write_ready
+                           && count[5:0] != 6'(column));
+  assign entry_wanted = issued_broadcast
+                        || (sum_tag_first[SUM_DELAY - 2] && sum_tag_kind[SUM_DELAY - 2] == OUT_W);
+
+  for (genvar b = 0; b < 2; b++) begin : g_read
+    logic [3:0] read_pair;
+
+    assign read_pair = (pair_wanted && pair_bank == 1'(b)) ? pair_index : entry_index[4:1];
+    assign bank_pair[b] = {vector_bank[b][{read_pair, 1'b1}], vector_bank[b][{read_pair, 1'b0}]};
+  end
+
+  assign pair_read = bank_pair[pair_bank];
+  assign entry_read = entry_index[0] ? bank_pair[entry_bank][63:32] : bank_pair[entry_bank][31:0];
+
+  bank_read_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    !(pair_wanted && entry_wanted && pair_bank == entry_bank));
 
   // collected words, six cycles after the command
 
@@ -1401,6 +1429,37 @@ module detect_sequencer
     end
   end
 
+  // Write data of each bank and entry parity. The upper word goes to the
+  // entry after the index of a pair, or to bank 1 for a split. A result of
+  // the partial-sum path never meets a collected or chip word in the same bank
+  // and parity (assertion bank_write_apart), so the data is chosen once per
+  // bank and parity and the entries need no multiplexer of their own.
+  logic [31:0] bank_word [2][2];
+  logic        sum_write [2][2];
+  logic        port_write [2][2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_port
+    for (genvar p = 0; p < 2; p++) begin : g_parity
+      logic take_high;
+
+      assign take_high = (write_split && b == 1)
+                         || (write_two && !write_split && write_bank == 1'(b) && write_index[0] != 1'(p));
+      assign sum_write[b][p] = out3_valid && out3_bank == 1'(b) && out3_index[0] == 1'(p);
+      assign port_write[b][p] = (write_one && write_bank == 1'(b) && write_index[0] == 1'(p))
+                                || (write_two && !write_split && write_bank == 1'(b) && write_index[0] != 1'(p))
+                                || (write_split && b == 1 && write_index[0] == 1'(p));
+      assign bank_word[b][p] = sum_write[b][p] ? out_value
+                               : take_high ? write_word[63:32] : write_word[31:0];
+    end
+  end
+
+  // a sum and a port write to the same entry may meet, and the sum wins
+  bank_write_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    !(out3_valid && port_write[out3_bank][out3_index[0]]
+      && !(write_one && write_bank == out3_bank && write_index == out3_index)
+      && !(write_two && !write_split && write_bank == out3_bank && write_index + 5'd1 == out3_index)
+      && !(write_split && out3_bank && write_index == out3_index)));
+
   // each entry behind a clock gate of its own, without a hold multiplexer
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar e = 0; e < 32; e++) begin : g_entry
@@ -1424,13 +1483,7 @@ module detect_sequencer
       logic [31:0] value;
 
       always_ff @(posedge gated_clk) begin
-        if (from_sum) begin
-          value <= out_value;
-        end else if (from_high) begin
-          value <= write_word[63:32];
-        end else begin
-          value <= write_word[31:0];
-        end
+        value <= bank_word[b][e % 2];
       end
 
       assign vector_bank[b][e] = value;
