@@ -98,6 +98,13 @@ substitution the initial value z of each partial sum is read from its bank
 one cycle before the sum arrives and registered. A loop that broadcasts from a bank stalls while the entry it needs is
 not valid, which lets a product start while its vector is still arriving.
 
+Each bank has a single read port that delivers an entry pair. The moves into
+the lanes take the pair, and the broadcast and z take one half of it. This
+works because the schedule never needs an entry from the bank whose pair is
+moving in the same cycle. The write data is chosen once per bank and entry
+parity, not at every entry, because a result of the partial-sum path never
+meets a collected or chip word in the same bank and parity.
+
 ========================  ========================================================
 Path                      Stages
 ========================  ========================================================
@@ -298,6 +305,9 @@ accumulator reuse between products          transfers three to five cycles after
                                             product, before the next one's first accumulate
 vector entry not yet there                  valid bits of the hub banks stall the loop
 two writers of a hub bank                   assertion ``one_writer``
+a move and an entry read in one bank        z reads and moves use different fields' banks, and
+                                            broadcasts never meet a move (``bank_read_apart``)
+a sum and a port write in one bank parity   assertion ``bank_write_apart``
 pivot latency                               assertion in every lane and in the pivot unit
 pivot beyond 2**29                          assertion ``pivot_range``
 ==========================================  ===================================================
@@ -323,7 +333,7 @@ constraints. The block is under the specification's ceiling of 216,000 cells.
 Unit                               Cells    Registers  Planned cells   Estimated slack, alone
 =================================  =======  =========  ==============  =========================
 one ``mac_lane``                   9,071    930        6,000           met, 0.15 ns to spare
-``detect_sequencer``               26,763   4,716      5,000           met, 0.13 ns to spare
+``detect_sequencer``               18,885   4,684      5,000           met, 0.13 ns to spare
 ``pivot_unit``                     10,075   184        3,500           met, 0.01 ns to spare
 whole block                        197,481  24,176     108,000         2.65 ns short
 =================================  =======  =========  ==============  =========================
