@@ -840,12 +840,14 @@ module detect_sequencer
 
   // ------------------------------------------------------------ chip buffer port
 
-  // reads go out only when the next cycle is not phase 3, writes first
+  // Reads go out only when the next cycle is not phase 3, writes first. Two
+  // queue entries are enough, because words are pushed at most every other
+  // cycle and only one cycle in four holds a pop back (chip_queue_room).
   logic        chip_slot_free;
-  logic [63:0] chip_queue_data [4];
-  logic [10:0] chip_queue_address [4];
-  logic [1:0]  chip_queue_head;
-  logic [2:0]  chip_queue_count;
+  logic [63:0] chip_queue_data [2];
+  logic [10:0] chip_queue_address [2];
+  logic        chip_queue_head;
+  logic [1:0]  chip_queue_count;
   logic        chip_queue_push;
   logic [63:0] chip_queue_push_data;
   logic [10:0] chip_queue_push_address;
@@ -858,8 +860,8 @@ module detect_sequencer
   logic        reader_grant;
 
   assign chip_slot_free = (chip_phase != 2'd2);
-  assign chip_queue_pop = chip_slot_free && (chip_queue_count != 3'd0);
-  assign reader_grant = chip_slot_free && (chip_queue_count == 3'd0) && reader_want;
+  assign chip_queue_pop = chip_slot_free && (chip_queue_count != 2'd0);
+  assign reader_grant = chip_slot_free && (chip_queue_count == 2'd0) && reader_want;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -871,9 +873,9 @@ module detect_sequencer
       chip_request <= chip_queue_pop || reader_grant;
       chip_write_enable <= chip_queue_pop;
       if (chip_queue_pop) begin
-        chip_queue_head <= chip_queue_head + 2'd1;
+        chip_queue_head <= !chip_queue_head;
       end
-      chip_queue_count <= chip_queue_count + 3'(chip_queue_push) - 3'(chip_queue_pop);
+      chip_queue_count <= chip_queue_count + 2'(chip_queue_push) - 2'(chip_queue_pop);
     end
   end
 
@@ -885,8 +887,8 @@ module detect_sequencer
       chip_address <= reader_address;
     end
     if (chip_queue_push) begin
-      chip_queue_data[2'(chip_queue_head + 2'(chip_queue_count))] <= chip_queue_push_data;
-      chip_queue_address[2'(chip_queue_head + 2'(chip_queue_count))] <= chip_queue_push_address;
+      chip_queue_data[chip_queue_head ^ chip_queue_count[0]] <= chip_queue_push_data;
+      chip_queue_address[chip_queue_head ^ chip_queue_count[0]] <= chip_queue_push_address;
     end
   end
 
@@ -2307,7 +2309,7 @@ module detect_sequencer
 
         PHASE_WAIT_R0: begin
           post <= post + 10'd1;
-          if (r0_ready && core_owns[2] && post > 10'd48 && !match_post_busy && chip_queue_count == 3'd0) begin
+          if (r0_ready && core_owns[2] && post > 10'd48 && !match_post_busy && chip_queue_count == 2'd0) begin
             phase <= PHASE_CHOLESKY;
             step <= STEP_LOAD;
             block <= 2'd0;
@@ -2692,7 +2694,7 @@ module detect_sequencer
             end
             default: begin
               // the last z words reach the chip buffer before the back substitution reads them
-              if (!sub_post_busy && chip_queue_count == 3'd0) begin
+              if (!sub_post_busy && chip_queue_count == 2'd0) begin
                 post <= post + 10'd1;
               end
               if (post == 10'd4) begin
@@ -2750,7 +2752,7 @@ module detect_sequencer
               end
             end
             default: begin
-              if (mover_state == MOVER_IDLE && !job_valid[0] && chip_queue_count == 3'd0 && !out3_valid) begin
+              if (mover_state == MOVER_IDLE && !job_valid[0] && chip_queue_count == 2'd0 && !out3_valid) begin
                 post <= post + 10'd1;
               end
               if (post == 10'd20) begin
@@ -2839,7 +2841,7 @@ module detect_sequencer
 
   // the chip write queue never overflows
   chip_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
-    chip_queue_push |-> chip_queue_count != 3'd4 || chip_queue_pop);
+    chip_queue_push |-> chip_queue_count != 2'd2 || chip_queue_pop);
 
   // the two factor writes of a copy land in different macros
   copy_macros : assert property (@(posedge clk) disable iff (!rst_n)
