@@ -90,7 +90,7 @@ The hub holds two vector banks of 32 entries with a valid bit each, a
 broadcast register, the end of the partial-sum path with a 40-bit complex
 accumulator and a three-stage output (round by 14 or 9, multiply by -g for
 the inverse, saturate), the distribution register towards the lanes, the
-chip-buffer port with a four-word write queue, and the correlation-store
+chip-buffer port with a two-word write queue, and the correlation-store
 port. The multiplier forms x * -g + 2**9 as ~x * g + g + 2**9, so the
 negation and the rounding constant of ``rnd(x * -g, 10)`` are rows of its
 sum and only the shift and the saturation follow it. In the back
@@ -333,7 +333,7 @@ constraints. The block is under the specification's ceiling of 216,000 cells.
 Unit                               Cells    Registers  Planned cells   Estimated slack, alone
 =================================  =======  =========  ==============  =========================
 one ``mac_lane``                   9,071    930        6,000           met, 0.15 ns to spare
-``detect_sequencer``               18,885   4,684      5,000           met, 0.13 ns to spare
+``detect_sequencer``               18,050   4,532      5,000           met, 0.11 ns to spare
 ``pivot_unit``                     10,075   184        3,500           met, 0.01 ns to spare
 whole block                        197,481  24,176     108,000         2.65 ns short
 =================================  =======  =========  ==============  =========================
