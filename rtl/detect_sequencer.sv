@@ -840,12 +840,14 @@ module detect_sequencer
 
   // ------------------------------------------------------------ chip buffer port
 
-  // reads go out only when the next cycle is not phase 3, writes first
+  // Reads go out only when the next cycle is not phase 3, writes first. Two
+  // queue entries are enough, because words are pushed at most every other
+  // cycle and only one cycle in four holds a pop back (chip_queue_room).
   logic        chip_slot_free;
-  logic [63:0] chip_queue_data [4];
-  logic [10:0] chip_queue_address [4];
-  logic [1:0]  chip_queue_head;
-  logic [2:0]  chip_queue_count;
+  logic [63:0] chip_queue_data [2];
+  logic [10:0] chip_queue_address [2];
+  logic        chip_queue_head;
+  logic [1:0]  chip_queue_count;
   logic        chip_queue_push;
   logic [63:0] chip_queue_push_data;
   logic [10:0] chip_queue_push_address;
@@ -858,8 +860,8 @@ module detect_sequencer
   logic        reader_grant;
 
   assign chip_slot_free = (chip_phase != 2'd2);
-  assign chip_queue_pop = chip_slot_free && (chip_queue_count != 3'd0);
-  assign reader_grant = chip_slot_free && (chip_queue_count == 3'd0) && reader_want;
+  assign chip_queue_pop = chip_slot_free && (chip_queue_count != 2'd0);
+  assign reader_grant = chip_slot_free && (chip_queue_count == 2'd0) && reader_want;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -871,9 +873,9 @@ module detect_sequencer
       chip_request <= chip_queue_pop || reader_grant;
       chip_write_enable <= chip_queue_pop;
       if (chip_queue_pop) begin
-        chip_queue_head <= chip_queue_head + 2'd1;
+        chip_queue_head <= !chip_queue_head;
       end
-      chip_queue_count <= chip_queue_count + 3'(chip_queue_push) - 3'(chip_queue_pop);
+      chip_queue_count <= chip_queue_count + 2'(chip_queue_push) - 2'(chip_queue_pop);
     end
   end
 
@@ -885,8 +887,8 @@ module detect_sequencer
       chip_address <= reader_address;
     end
     if (chip_queue_push) begin
-      chip_queue_data[2'(chip_queue_head + 2'(chip_queue_count))] <= chip_queue_push_data;
-      chip_queue_address[2'(chip_queue_head + 2'(chip_queue_count))] <= chip_queue_push_address;
+      chip_queue_data[chip_queue_head ^ chip_queue_count[0]] <= chip_queue_push_data;
+      chip_queue_address[chip_queue_head ^ chip_queue_count[0]] <= chip_queue_push_address;
     end
   end
 
@@ -968,11 +970,16 @@ module detect_sequencer
     end
   end
 
+  // one entry goes to both halves of the word, the half enables pick one
+  logic [31:0] corr_write_word;
+
+  assign corr_write_data = {corr_write_word, corr_write_word};
+
   always_ff @(posedge clk) begin
     if (corr_write_now) begin
       corr_address <= corr_write_address_now;
       corr_half_enable <= column[0] ? 2'b10 : 2'b01;
-      corr_write_data <= {corr_write_value_now, corr_write_value_now};
+      corr_write_word <= corr_write_value_now;
     end else begin
       corr_address <= corr_word;
       corr_half_enable <= 2'b11;
@@ -1039,8 +1046,11 @@ module detect_sequencer
 
   localparam int SUM_DELAY = 9;
 
-  // two read ports on the vector banks: one entry for the broadcast or the
-  // back substitution's z, one pair for the moves into the lanes
+  // Reads of the vector banks: one entry for the broadcast or the back
+  // substitution's z, one pair for the moves into the lanes. Each bank has a
+  // single pair port, so the two reads share it. This works because an entry
+  // is never needed from the bank whose pair is being moved in that cycle
+  // (assertion bank_read_apart).
   logic        entry_bank;
   logic [4:0]  entry_index;
   logic [31:0] entry_read;
@@ -1065,8 +1075,28 @@ module detect_sequencer
     end
   end
 
-  assign entry_read = vector_bank[entry_bank][entry_index];
-  assign pair_read = {vector_bank[pair_bank][{pair_index, 1'b1}], vector_bank[pair_bank][{pair_index, 1'b0}]};
+  logic        pair_wanted;
+  logic        entry_wanted;
+  logic [63:0] bank_pair [2];
+
+  assign pair_wanted = mover_distribute
+                       || (phase == PHASE_CHOLESKY && step == STEP_WRITE && lambda_write_ready
+                           && count[5:0] != 6'(column));
+  assign entry_wanted = issued_broadcast
+                        || (sum_tag_first[SUM_DELAY - 2] && sum_tag_kind[SUM_DELAY - 2] == OUT_W);
+
+  for (genvar b = 0; b < 2; b++) begin : g_read
+    logic [3:0] read_pair;
+
+    assign read_pair = (pair_wanted && pair_bank == 1'(b)) ? pair_index : entry_index[4:1];
+    assign bank_pair[b] = {vector_bank[b][{read_pair, 1'b1}], vector_bank[b][{read_pair, 1'b0}]};
+  end
+
+  assign pair_read = bank_pair[pair_bank];
+  assign entry_read = entry_index[0] ? bank_pair[entry_bank][63:32] : bank_pair[entry_bank][31:0];
+
+  bank_read_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    !(pair_wanted && entry_wanted && pair_bank == entry_bank));
 
   // collected words, six cycles after the command
 
@@ -1401,6 +1431,37 @@ module detect_sequencer
     end
   end
 
+  // Write data of each bank and entry parity. The upper word goes to the
+  // entry after the index of a pair, or to bank 1 for a split. A result of
+  // the partial-sum path never meets a collected or chip word in the same bank
+  // and parity (assertion bank_write_apart), so the data is chosen once per
+  // bank and parity and the entries need no multiplexer of their own.
+  logic [31:0] bank_word [2][2];
+  logic        sum_write [2][2];
+  logic        port_write [2][2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_port
+    for (genvar p = 0; p < 2; p++) begin : g_parity
+      logic take_high;
+
+      assign take_high = (write_split && b == 1)
+                         || (write_two && !write_split && write_bank == 1'(b) && write_index[0] != 1'(p));
+      assign sum_write[b][p] = out3_valid && out3_bank == 1'(b) && out3_index[0] == 1'(p);
+      assign port_write[b][p] = (write_one && write_bank == 1'(b) && write_index[0] == 1'(p))
+                                || (write_two && !write_split && write_bank == 1'(b) && write_index[0] != 1'(p))
+                                || (write_split && b == 1 && write_index[0] == 1'(p));
+      assign bank_word[b][p] = sum_write[b][p] ? out_value
+                               : take_high ? write_word[63:32] : write_word[31:0];
+    end
+  end
+
+  // a sum and a port write to the same entry may meet, and the sum wins
+  bank_write_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    !(out3_valid && port_write[out3_bank][out3_index[0]]
+      && !(write_one && write_bank == out3_bank && write_index == out3_index)
+      && !(write_two && !write_split && write_bank == out3_bank && write_index + 5'd1 == out3_index)
+      && !(write_split && out3_bank && write_index == out3_index)));
+
   // each entry behind a clock gate of its own, without a hold multiplexer
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar e = 0; e < 32; e++) begin : g_entry
@@ -1424,13 +1485,7 @@ module detect_sequencer
       logic [31:0] value;
 
       always_ff @(posedge gated_clk) begin
-        if (from_sum) begin
-          value <= out_value;
-        end else if (from_high) begin
-          value <= write_word[63:32];
-        end else begin
-          value <= write_word[31:0];
-        end
+        value <= bank_word[b][e % 2];
       end
 
       assign vector_bank[b][e] = value;
@@ -2254,7 +2309,7 @@ module detect_sequencer
 
         PHASE_WAIT_R0: begin
           post <= post + 10'd1;
-          if (r0_ready && core_owns[2] && post > 10'd48 && !match_post_busy && chip_queue_count == 3'd0) begin
+          if (r0_ready && core_owns[2] && post > 10'd48 && !match_post_busy && chip_queue_count == 2'd0) begin
             phase <= PHASE_CHOLESKY;
             step <= STEP_LOAD;
             block <= 2'd0;
@@ -2639,7 +2694,7 @@ module detect_sequencer
             end
             default: begin
               // the last z words reach the chip buffer before the back substitution reads them
-              if (!sub_post_busy && chip_queue_count == 3'd0) begin
+              if (!sub_post_busy && chip_queue_count == 2'd0) begin
                 post <= post + 10'd1;
               end
               if (post == 10'd4) begin
@@ -2697,7 +2752,7 @@ module detect_sequencer
               end
             end
             default: begin
-              if (mover_state == MOVER_IDLE && !job_valid[0] && chip_queue_count == 3'd0 && !out3_valid) begin
+              if (mover_state == MOVER_IDLE && !job_valid[0] && chip_queue_count == 2'd0 && !out3_valid) begin
                 post <= post + 10'd1;
               end
               if (post == 10'd20) begin
@@ -2786,7 +2841,7 @@ module detect_sequencer
 
   // the chip write queue never overflows
   chip_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
-    chip_queue_push |-> chip_queue_count != 3'd4 || chip_queue_pop);
+    chip_queue_push |-> chip_queue_count != 2'd2 || chip_queue_pop);
 
   // the two factor writes of a copy land in different macros
   copy_macros : assert property (@(posedge clk) disable iff (!rst_n)
