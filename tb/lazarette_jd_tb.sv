@@ -380,8 +380,12 @@ module lazarette_jd_tb;
       @(posedge clk);
   endtask
 
+  // llr_hold_last stalls a packet's last beat once it is on the bus.
+  bit llr_hold_last = 1'b0;
+
   always @(negedge clk)
-    llr_ready = !llr_hold_off && (llr_stall_percent == 0 || draw(100) >= llr_stall_percent);
+    llr_ready = !llr_hold_off && !(llr_hold_last && llr_valid === 1'b1 && llr_last === 1'b1)
+                && (llr_stall_percent == 0 || draw(100) >= llr_stall_percent);
 
   task automatic end_llr_packet();
     if (llr_packet_case >= 0) begin

@@ -120,12 +120,22 @@
     check_core_registers(1'b0);
 
     // The unpaired 64QAM samples are older than the next descriptor and
-    // are dropped at pairing.
+    // are dropped at pairing. The header of the slot without an active code
+    // is its last LLR beat, and it is held for longer than the slot takes
+    // inside, so the slot must stay busy and uncounted until it goes.
     stage = "modulation: no active code";
     expect_packet(4, 36);
+    llr_hold_off = 1'b1;
     send_slot(4, 36);
     pair_drop_seen = 1'b1;
     errors_counted++;
+    while (llr_valid !== 1'b1)
+      @(posedge clk);
+    wait_cycles(1500);
+    settle();
+    check_register(REG_STATUS, CORE_READY | BUSY, CORE_READY | BUSY, "STATUS with the header alone held");
+    check_register(REG_SLOT_COUNT, 8'(slots_since_reset), 8'hFF, "SLOT_COUNT with the header alone held");
+    llr_hold_off = 1'b0;
     wait_expected();
     check_core_registers(1'b0);
   endtask
@@ -144,7 +154,8 @@
   endtask
 
   // Random gaps on both inputs and random llr_ready, with one long stall at
-  // the start of the packet
+  // the start of the packet and one on its last beat. The slot counts as
+  // detected only once that beat has been transferred.
   task automatic run_stalls();
     stage = "stalls";
     load_case(0, qam16_case);
@@ -160,6 +171,15 @@
         llr_hold_off = 1'b1;
         wait_cycles(3000);
         llr_hold_off = 1'b0;
+
+        stage = "stalls: last LLR beat held";
+        llr_hold_last = 1'b1;
+        while (!(llr_valid === 1'b1 && llr_last === 1'b1))
+          @(posedge clk);
+        settle();
+        check_register(REG_STATUS, CORE_READY | BUSY, CORE_READY | BUSY, "STATUS with the last LLR beat held");
+        check_register(REG_SLOT_COUNT, 8'h00, 8'hFF, "SLOT_COUNT with the last LLR beat held");
+        llr_hold_last = 1'b0;
       end
     join
     llr_stall_percent = 0;
