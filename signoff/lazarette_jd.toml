@@ -54,3 +54,9 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["capture", "shift"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds both resets static while it shifts and captures"
+
+# Coverage: points that no sample, descriptor or ring input reaches
+[[coverage.exclude]]
+module = "sample_intake"
+text = ["end else if (region_free) begin"]
+reason = "smp_ready is held low while both regions are busy and the next beat can open a packet, so a header that ENABLE admits reaches the framing state machine only with a region free. A short packet that takes a region ahead of it is dropped, and frees the region, before the header behind it reaches the head of the beat FIFO. The arm that holds such a header is a guard that no sample stream reaches."
