@@ -37,6 +37,9 @@ module mac_lane
   localparam logic [39:0] PIVOT_FLOOR = 40'd524288;
   localparam logic [39:0] PIVOT_LIMIT = 40'd536870912;
 
+  // Rows INDEX + 24 exist only up to row 31, so lanes 8 to 11 have two groups.
+  localparam int GROUPS = (INDEX + 24 < 32) ? 3 : 2;
+
   // rows of this lane
   function automatic logic owns_row(input logic [4:0] row);
     return (6'(row) == 6'(INDEX)) || (6'(row) == 6'(INDEX + 12)) || (6'(row) == 6'(INDEX + 24));
@@ -55,30 +58,44 @@ module mac_lane
     return 6'(INDEX) + 6'(12) * 6'(group);
   endfunction
 
-  // Round half up and saturate to 16 bits. The value is shifted first and the
-  // last bit shifted out is added, which gives the same result as adding
-  // 2**(s-1) before the shift with an increment in place of a 41-bit adder.
+  // A group that the lane lacks reads its last one. Only commands whose
+  // result is dropped or zeroed name such a group.
+  function automatic logic [1:0] group_index(input logic [1:0] group);
+    return (group >= 2'(GROUPS)) ? 2'(GROUPS - 1) : group;
+  endfunction
+
+  // Round half up and saturate to 16 bits. Only the 17 bits above the shift
+  // and the rounding bit are shifted down. A value with a bit above those
+  // that differs from its sign saturates at once, because rounding cannot
+  // bring it back into range.
   function automatic logic [15:0] round16(input logic signed [39:0] value, input logic [4:0] shift);
     logic signed [40:0] extended;
-    logic signed [40:0] shifted;
-    logic signed [40:0] rounded;
+    logic [17:0]        window;
+    logic [39:0]        differs;
+    logic [23:0]        above;
+    logic signed [17:0] rounded;
     extended = {value, 1'b0};
-    extended = extended >>> shift;
-    shifted = extended >>> 1;
-    rounded = shifted + 41'(extended[0]);
-    if (rounded > 41'sd32767) begin
+    window = 18'(extended >>> shift);
+    differs = value ^ {40{value[39]}};
+    for (int k = 0; k < 24; k++) begin
+      above[k] = |(differs >> (16 + k));
+    end
+    rounded = 18'(signed'(window[17:1])) + 18'(window[0]);
+    if (shift < 5'd24 && above[shift]) begin
+      return value[39] ? 16'h8000 : 16'h7fff;
+    end else if (rounded > 18'sd32767) begin
       return 16'h7fff;
-    end else if (rounded < -41'sd32768) begin
+    end else if (rounded < -18'sd32768) begin
       return 16'h8000;
     end
     return rounded[15:0];
   endfunction
 
-  logic [31:0] vector [2][3];
-  logic [31:0] init_value [3];
+  logic [31:0] vector [2][GROUPS];
+  logic [31:0] init_value [GROUPS];
   logic [15:0] pivot_reciprocal;
   logic [31:0] delayed [OWN_DELAY];
-  logic [79:0] accumulator [3];
+  logic [79:0] accumulator [GROUPS];
 
   // delayed copy of the factor read
   always_ff @(posedge clk) begin
@@ -101,11 +118,11 @@ module mac_lane
     case (command.own)
       OWN_FACTOR: own_value = read_data;
       OWN_DELAYED: own_value = delayed[OWN_DELAY - 1];
-      default: own_value = vector[command.bank][command.group];
+      default: own_value = vector[command.bank][group_index(command.group)];
     endcase
     case (command.other)
       OTHER_BROADCAST: other_value = broadcast;
-      OTHER_VECTOR: other_value = vector[command.bank][command.group];
+      OTHER_VECTOR: other_value = vector[command.bank][group_index(command.group)];
       OTHER_PIVOT: other_value = {16'd0, pivot_reciprocal};
       default: other_value = own_value;
     endcase
@@ -209,12 +226,12 @@ module mac_lane
   logic signed [39:0] base_imag;
   logic [31:0]        init_entry;
 
-  assign init_entry = init_value[product_group];
+  assign init_entry = init_value[group_index(product_group)];
 
   always_comb begin
     if (!product_start) begin
-      base_real = accumulator[product_acc][39:0];
-      base_imag = accumulator[product_acc][79:40];
+      base_real = accumulator[group_index(product_acc)][39:0];
+      base_imag = accumulator[group_index(product_acc)][79:40];
     end else if (product_init) begin
       base_real = 40'(signed'(init_entry[15:0])) <<< 14;
       base_imag = 40'(signed'(init_entry[31:16])) <<< 14;
@@ -251,7 +268,7 @@ module mac_lane
 
   // Each accumulator, vector entry and initial value sits behind a clock gate
   // of its own, so that none needs a hold multiplexer.
-  for (genvar g = 0; g < 3; g++) begin : g_accumulator
+  for (genvar g = 0; g < GROUPS; g++) begin : g_accumulator
     logic gated_clk;
 
     clock_gate u_gate (
@@ -286,7 +303,7 @@ module mac_lane
   logic [31:0] transfer_value;
   logic [5:0]  transfer_row;
 
-  assign transfer_source = accumulator[command.transfer_acc];
+  assign transfer_source = accumulator[group_index(command.transfer_acc)];
   assign transfer_row = group_row(command.transfer_group);
 
   always_comb begin
@@ -334,7 +351,7 @@ module mac_lane
   assign own_half_group = row_group(own_half_row);
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    for (genvar g = 0; g < 3; g++) begin : g_entry
+    for (genvar g = 0; g < GROUPS; g++) begin : g_entry
       logic from_transfer;
       logic from_latch;
       logic from_distribution;
@@ -367,7 +384,7 @@ module mac_lane
     end
   end
 
-  for (genvar g = 0; g < 3; g++) begin : g_init
+  for (genvar g = 0; g < GROUPS; g++) begin : g_init
     logic gated_clk;
 
     clock_gate u_gate (
@@ -424,7 +441,9 @@ module mac_lane
 
   assign pivot_here = command.pivot && owns_row(command.pivot_row);
   assign pivot_accumulator = accumulator[row_group(command.pivot_row)][39:0];
-  assign pivot_low = pivot_accumulator <= signed'(PIVOT_FLOOR);
+  // Every pivot is below 2**29 (pivot_range), so its sign and low 29 bits
+  // decide the floor.
+  assign pivot_low = pivot_accumulator[39] || (pivot_accumulator[28:0] <= 29'(PIVOT_FLOOR));
 
   always_comb begin
     pivot_value = '0;
@@ -444,5 +463,13 @@ module mac_lane
 
   pivot_range : assert property (@(posedge clk) disable iff (!rst_n)
     pivot_here |-> pivot_accumulator < signed'(PIVOT_LIMIT));
+
+  // accumulates and transfers of a row of this lane name an accumulator that
+  // it has
+  accumulator_exists : assert property (@(posedge clk) disable iff (!rst_n)
+    command.mac && row_active && !command.to_sum |-> command.acc < 2'(GROUPS));
+
+  transfer_exists : assert property (@(posedge clk) disable iff (!rst_n)
+    command.transfer && transfer_row < 6'd32 |-> command.transfer_acc < 2'(GROUPS));
 
 endmodule
