@@ -182,18 +182,22 @@ module mac_lane
     other_sum <= 18'(other_real_in) + 18'(other_imag_in);
   end
 
-  // three real products, cycle 5
+  // Three real products, cycle 5. Each is registered inverted where its
+  // sign in the sum asks for it: re = k1 - k3 is k1 + ~k3 + 1, and a
+  // subtracted term is ~k1 + k3 + 1 for re and ~k1 + ~k2 + 2 for im. A plain
+  // command registers zero terms and no carries. Inverting here keeps the
+  // word-wide XOR off the accumulate path.
   logic               product_valid;
   logic               product_sum;
-  logic               product_subtract;
-  logic               product_start;
+  logic [GROUPS-1:0]  product_continue;
   logic               product_init;
-  logic               product_plain;
   logic [1:0]         product_acc;
   logic [1:0]         product_group;
-  logic signed [33:0] product_first;
-  logic signed [33:0] product_second;
-  logic signed [34:0] product_third;
+  logic               carry_real;
+  logic               carry_imag;
+  logic signed [32:0] term_first;
+  logic signed [31:0] term_second;
+  logic signed [32:0] term_third;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -205,61 +209,53 @@ module mac_lane
 
   always_ff @(posedge clk) begin
     product_sum <= multiply_sum;
-    product_subtract <= multiply_subtract;
-    product_start <= multiply_start;
-    product_init <= multiply_init;
-    product_plain <= multiply_plain;
+    for (int g = 0; g < GROUPS; g++) begin
+      product_continue[g] <= !multiply_start && multiply_acc == 2'(g);
+    end
+    product_init <= multiply_start && multiply_init;
     product_acc <= multiply_acc;
     product_group <= multiply_group;
-    product_first <= other_real * own_sum;
-    product_second <= own_real * other_difference;
-    product_third <= own_imag * other_sum;
+    carry_real <= !multiply_plain;
+    carry_imag <= !multiply_plain && multiply_subtract;
+    if (multiply_plain) begin
+      term_first <= '0;
+      term_second <= '0;
+      term_third <= '0;
+    end else begin
+      term_first <= 33'(other_real * own_sum) ^ {33{multiply_subtract}};
+      term_second <= 32'(own_real * other_difference) ^ {32{multiply_subtract}};
+      term_third <= 33'(own_imag * other_sum) ^ ~{33{multiply_subtract}};
+    end
   end
 
-  // Complex combination and accumulate, cycle 5. The products enter the sum
-  // inverted where the sign asks for it, with the carries that complete the
-  // negations: re = k1 - k3 is k1 + ~k3 + 1, and a subtracted term is
-  // ~k1 + k3 + 1 for re and ~k1 + ~k2 + 2 for im. A plain command adds
-  // nothing. Each part is then one carry-save sum with one carry chain, and
-  // the partial-sum path sends the same operands to its column.
+  // Complex combination and accumulate, cycle 5. Each part is one
+  // carry-save sum with one carry chain, and the partial-sum path sends the
+  // same terms to its column.
   logic signed [39:0] base_real;
   logic signed [39:0] base_imag;
   logic [31:0]        init_entry;
 
   assign init_entry = init_value[group_index(product_group)];
 
+  // one-hot choice of the base, decoded a cycle early
   always_comb begin
-    if (!product_start) begin
-      base_real = accumulator[group_index(product_acc)][39:0];
-      base_imag = accumulator[group_index(product_acc)][79:40];
-    end else if (product_init) begin
-      base_real = 40'(signed'(init_entry[15:0])) <<< 14;
-      base_imag = 40'(signed'(init_entry[31:16])) <<< 14;
-    end else begin
-      base_real = '0;
-      base_imag = '0;
+    base_real = product_init ? 40'(signed'(init_entry[15:0])) <<< 14 : '0;
+    base_imag = product_init ? 40'(signed'(init_entry[31:16])) <<< 14 : '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (product_continue[g]) begin
+        base_real = base_real | accumulator[g][39:0];
+        base_imag = base_imag | accumulator[g][79:40];
+      end
     end
   end
 
-  logic [39:0] first;
-  logic [39:0] second;
-  logic [39:0] third;
-  logic [39:0] subtract_mask;
   logic [39:0] take_first;
   logic [39:0] take_second;
   logic [39:0] take_third;
-  logic        carry_real;
-  logic        carry_imag;
 
-  assign first = 40'(product_first);
-  assign second = 40'(product_second);
-  assign third = 40'(product_third);
-  assign subtract_mask = {40{product_subtract}};
-  assign take_first = product_plain ? '0 : (first ^ subtract_mask);
-  assign take_second = product_plain ? '0 : (second ^ subtract_mask);
-  assign take_third = product_plain ? '0 : (third ^ ~subtract_mask);
-  assign carry_real = !product_plain;
-  assign carry_imag = !product_plain && product_subtract;
+  assign take_first = 40'(term_first);
+  assign take_second = 40'(term_second);
+  assign take_third = 40'(term_third);
 
   logic [79:0] accumulated;
 
@@ -350,6 +346,21 @@ module mac_lane
   assign init_distribution = own_half_valid && distribution.target == TARGET_INIT && owns_row(own_half_row);
   assign own_half_group = row_group(own_half_row);
 
+  // The sequencer never writes vector entries of one lane from two sources
+  // in the same cycle (vector_one_source), so all entries share one choice
+  // of the data.
+  logic [31:0] vector_entry;
+
+  always_comb begin
+    if (vector_distribution) begin
+      vector_entry = own_half_entry;
+    end else if (latch_here) begin
+      vector_entry = broadcast;
+    end else begin
+      vector_entry = transfer_value;
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar g = 0; g < GROUPS; g++) begin : g_entry
       logic from_transfer;
@@ -371,13 +382,7 @@ module mac_lane
       logic [31:0] value;
 
       always_ff @(posedge gated_clk) begin
-        if (from_distribution) begin
-          value <= own_half_entry;
-        end else if (from_latch) begin
-          value <= broadcast;
-        end else begin
-          value <= transfer_value;
-        end
+        value <= vector_entry;
       end
 
       assign vector[b][g] = value;
@@ -403,18 +408,43 @@ module mac_lane
     assign init_value[g] = value;
   end
 
-  always_ff @(posedge clk) begin
-    if (command.transfer && command.transfer_target == TARGET_WRITE) begin
+  // write register and pivot reciprocal, also behind clock gates
+  logic write_transfer;
+  logic write_low;
+  logic write_high;
+  logic write_clk;
+  logic reciprocal_clk;
+
+  assign write_transfer = command.transfer && command.transfer_target == TARGET_WRITE;
+  assign write_low = distribution.valid[0] && distribution.target == TARGET_WRITE && distribution.row_low == 5'(INDEX);
+  assign write_high = distribution.valid[1] && distribution.target == TARGET_WRITE && distribution.row_high == 5'(INDEX);
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_transfer || write_low || write_high),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (write_transfer) begin
       write_data <= transfer_value;
-    end else if (distribution.valid[0] && distribution.target == TARGET_WRITE && distribution.row_low == 5'(INDEX)) begin
+    end else if (write_low) begin
       write_data <= entry_low;
-    end else if (distribution.valid[1] && distribution.target == TARGET_WRITE && distribution.row_high == 5'(INDEX)) begin
+    end else begin
       write_data <= entry_high;
     end
+  end
 
-    if (reciprocal_valid) begin
-      pivot_reciprocal <= reciprocal;
-    end
+  clock_gate u_reciprocal_gate (
+    .clk         (clk),
+    .enable      (reciprocal_valid),
+    .test_enable (test_mode),
+    .gated_clk   (reciprocal_clk)
+  );
+
+  always_ff @(posedge reciprocal_clk) begin
+    pivot_reciprocal <= reciprocal;
   end
 
   // collection of a factor read or of this lane's entry of a pair, cycle 3;
@@ -466,6 +496,9 @@ module mac_lane
 
   // accumulates and transfers of a row of this lane name an accumulator that
   // it has
+  vector_one_source : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({vector_transfer && command.transfer_group < 2'(GROUPS), latch_here, vector_distribution}));
+
   accumulator_exists : assert property (@(posedge clk) disable iff (!rst_n)
     command.mac && row_active && !command.to_sum |-> command.acc < 2'(GROUPS));
 
