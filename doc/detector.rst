@@ -18,15 +18,21 @@ slot i of the factor store. A command picks an own operand and a second
 operand, and the exact complex product either goes to one of the
 accumulators or onto the partial-sum path. Conjugation of either operand and
 subtraction are flags of the command, and a row range masks rows outside the
-product (for example the rows above the column in the Cholesky).
+product (for example the rows above the column in the Cholesky). Rows 32 to
+35 do not exist, so lanes 8 to 11 have groups 0 and 1 only and build no
+group-2 accumulator, vector entries or initial value. A transfer of group 2
+there gives zero, as it does for any row past 31.
 
 ===================  =========  ================================================
 Register             Bits       Use
 ===================  =========  ================================================
 accumulators 0 to 2  3 x 80     one per group, exact 40-bit real and imaginary
+                                (2 x 80 in lanes 8 to 11)
 vector banks 0, 1    2 x 3 x 32 vector entries of the lane's rows; held values
-                                and the row of L in the Cholesky
+                                and the row of L in the Cholesky (2 x 2 x 32
+                                in lanes 8 to 11)
 initial values       3 x 32     R0 column or y, added as value x 2**14 at start
+                                (2 x 32 in lanes 8 to 11)
 delay line           4 x 32     the factor read, four cycles later
 g                    16         the last pivot reciprocal
 write data           32         the lane's half of a factor-store write
@@ -44,16 +50,29 @@ accumulator to 16 bits (``sat16(rnd(x, s))``, s from the command) into a
 vector entry or into the write register, with rows below a limit written as
 zero. The transfer shifts first and then adds the last bit shifted out, which
 is the same rounding with an incrementer in place of a 41-bit adder in front
-of the shifter.
+of the shifter. Only the 17 bits above the shift and the rounding bit are
+shifted down. When a bit above them differs from the sign, the value is out of
+range whatever the rounding does, so it saturates straight away.
 
-The products are never combined into re and im on their own. Each enters the
-next sum inverted where the sign asks for it, with the carries that complete
-the negations: re = k1 - k3 is taken as k1, ~k3 and a carry of 1, and a
-subtracted term as ~k1, k3 and 1 for re and ~k1, ~k2 and 2 for im. The
-accumulate adds these to the accumulator (or the initial value) in one
-carry-save sum with one carry chain a part. On the partial-sum path the lane
-sends the same three operands and carries, and the column register adds both
-lanes' terms as one sum of four operands and the carries.
+All vector entries of a lane share one data multiplexer (distribution before
+latch before transfer). This relies on the sequencer never writing entries
+of one lane from two of these sources in the same cycle, which the assertion
+``vector_one_source`` checks. The write register and g sit behind clock gates
+of their own, like the accumulators and vector entries.
+
+The products are never combined into re and im on their own. Each is
+registered inverted where its sign in the next sum asks for it, with the
+carries that complete the negations: re = k1 - k3 is taken as k1, ~k3 and a
+carry of 1, and a subtracted term as ~k1, k3 and 1 for re and ~k1, ~k2 and 2
+for im. The inversion sits in the product cycle, which has time to spare, and
+keeps the accumulate path short. The product registers are 33, 32 and 33 bits
+wide, because the operand ranges bound k1 and k3 to [-2**31, 2**31] and k2 to
+[-2**31, 2**31 - 2**15]. The accumulate adds these to the accumulator (or the
+initial value) in one carry-save sum with one carry chain a part. Which of
+these it continues is decoded one cycle early into one select line each. On
+the partial-sum path the lane sends the same three operands and carries, and
+the column register adds both lanes' terms as one sum of four operands and
+the carries.
 
 Pipeline
 ~~~~~~~~
@@ -300,6 +319,11 @@ vector entry not yet there                  valid bits of the hub banks stall th
 two writers of a hub bank                   assertion ``one_writer``
 pivot latency                               assertion in every lane and in the pivot unit
 pivot beyond 2**29                          assertion ``pivot_range``
+group 2 in lanes 8 to 11                    accumulates and transfers of a row of the lane
+                                            name its own group (assertions
+                                            ``accumulator_exists``, ``transfer_exists``)
+two sources for lane vector entries         one source a cycle (assertion
+                                            ``vector_one_source``)
 ==========================================  ===================================================
 
 Interface notes
