@@ -40,6 +40,15 @@ module mac_lane
   // Rows INDEX + 24 exist only up to row 31, so lanes 8 to 11 have two groups.
   localparam int GROUPS = (INDEX + 24 < 32) ? 3 : 2;
 
+  // Accumulator parts hold 38 bits. The longest sum of the specification is
+  // 63 products of at most 2**31 a part on an initial value below 2**29
+  // (the Cholesky of block rows 1 and 2), which stays within 2**37.
+  localparam int PART = 38;
+
+  function automatic logic fits_part(input logic signed [39:0] value);
+    return value >= -(40'sd1 <<< (PART - 1)) && value < (40'sd1 <<< (PART - 1));
+  endfunction
+
   // rows of this lane
   function automatic logic owns_row(input logic [4:0] row);
     return (6'(row) == 6'(INDEX)) || (6'(row) == 6'(INDEX + 12)) || (6'(row) == 6'(INDEX + 24));
@@ -95,7 +104,7 @@ module mac_lane
   logic [31:0] init_value [GROUPS];
   logic [15:0] pivot_reciprocal;
   logic [31:0] delayed [OWN_DELAY];
-  logic [79:0] accumulator [GROUPS];
+  logic [2*PART-1:0] accumulator [GROUPS];
 
   // delayed copy of the factor read
   always_ff @(posedge clk) begin
@@ -231,20 +240,20 @@ module mac_lane
   // Complex combination and accumulate, cycle 5. Each part is one
   // carry-save sum with one carry chain, and the partial-sum path sends the
   // same terms to its column.
-  logic signed [39:0] base_real;
-  logic signed [39:0] base_imag;
+  logic signed [PART-1:0] base_real;
+  logic signed [PART-1:0] base_imag;
   logic [31:0]        init_entry;
 
   assign init_entry = init_value[group_index(product_group)];
 
   // one-hot choice of the base, decoded a cycle early
   always_comb begin
-    base_real = product_init ? 40'(signed'(init_entry[15:0])) <<< 14 : '0;
-    base_imag = product_init ? 40'(signed'(init_entry[31:16])) <<< 14 : '0;
+    base_real = product_init ? PART'(signed'(init_entry[15:0])) <<< 14 : '0;
+    base_imag = product_init ? PART'(signed'(init_entry[31:16])) <<< 14 : '0;
     for (int g = 0; g < GROUPS; g++) begin
       if (product_continue[g]) begin
-        base_real = base_real | accumulator[g][39:0];
-        base_imag = base_imag | accumulator[g][79:40];
+        base_real = base_real | accumulator[g][PART-1:0];
+        base_imag = base_imag | accumulator[g][2*PART-1:PART];
       end
     end
   end
@@ -257,10 +266,10 @@ module mac_lane
   assign take_second = 40'(term_second);
   assign take_third = 40'(term_third);
 
-  logic [79:0] accumulated;
+  logic [2*PART-1:0] accumulated;
 
-  assign accumulated[39:0] = base_real + take_first + take_third + 40'(carry_real);
-  assign accumulated[79:40] = base_imag + take_first + take_second + {38'd0, carry_imag, 1'b0};
+  assign accumulated[PART-1:0] = base_real + PART'(take_first) + PART'(take_third) + PART'(carry_real);
+  assign accumulated[2*PART-1:PART] = base_imag + PART'(take_first) + PART'(take_second) + PART'({carry_imag, 1'b0});
 
   // Each accumulator, vector entry and initial value sits behind a clock gate
   // of its own, so that none needs a hold multiplexer.
@@ -274,7 +283,7 @@ module mac_lane
       .gated_clk   (gated_clk)
     );
 
-    logic [79:0] value;
+    logic [2*PART-1:0] value;
 
     always_ff @(posedge gated_clk) begin
       value <= accumulated;
@@ -295,7 +304,7 @@ module mac_lane
   assign sum_carry_imag = sum_enable && carry_imag;
 
   // transfer, cycle 3
-  logic [79:0] transfer_source;
+  logic [2*PART-1:0] transfer_source;
   logic [31:0] transfer_value;
   logic [5:0]  transfer_row;
 
@@ -306,8 +315,8 @@ module mac_lane
     if (transfer_row < command.transfer_row_low || transfer_row >= 6'd32) begin
       transfer_value = '0;
     end else begin
-      transfer_value = {round16(transfer_source[79:40], command.transfer_shift),
-                        round16(transfer_source[39:0], command.transfer_shift)};
+      transfer_value = {round16(40'(signed'(transfer_source[2*PART-1:PART])), command.transfer_shift),
+                        round16(40'(signed'(transfer_source[PART-1:0])), command.transfer_shift)};
     end
   end
 
@@ -470,7 +479,7 @@ module mac_lane
   logic               pivot_low;
 
   assign pivot_here = command.pivot && owns_row(command.pivot_row);
-  assign pivot_accumulator = accumulator[row_group(command.pivot_row)][39:0];
+  assign pivot_accumulator = 40'(signed'(accumulator[row_group(command.pivot_row)][PART-1:0]));
   // Every pivot is below 2**29 (pivot_range), so its sign and low 29 bits
   // decide the floor.
   assign pivot_low = pivot_accumulator[39] || (pivot_accumulator[28:0] <= 29'(PIVOT_FLOOR));
@@ -496,6 +505,10 @@ module mac_lane
 
   // accumulates and transfers of a row of this lane name an accumulator that
   // it has
+  accumulator_range : assert property (@(posedge clk) disable iff (!rst_n)
+    product_valid && !product_sum |-> fits_part(40'(base_real) + take_first + take_third + 40'(carry_real))
+                                      && fits_part(40'(base_imag) + take_first + take_second + 40'({carry_imag, 1'b0})));
+
   vector_one_source : assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0({vector_transfer && command.transfer_group < 2'(GROUPS), latch_here, vector_distribution}));
 
