@@ -42,6 +42,18 @@ module lane_array
 
   localparam int COLUMNS = (LANES + 1) / 2;
   localparam int SLOTS = 12;
+  localparam int HALF = (COLUMNS + 1) / 2;
+
+  // Partial-sum widths. A lane sends one part of one complex product, which
+  // is at most 2**31 in size, so a sum over k lanes needs 32 + clog2(k + 1)
+  // bits and the hub gets the total sign-extended.
+  function automatic int sum_bits(input int lanes);
+    return 32 + $clog2(lanes + 1);
+  endfunction
+
+  localparam int COLUMN_BITS = sum_bits(2);
+  localparam int HALF_BITS = sum_bits(2 * HALF);
+  localparam int TOTAL_BITS = sum_bits(LANES);
 
   // factor-store controls, registered beside each macro
   logic [5:0] other_macro;
@@ -188,8 +200,8 @@ module lane_array
 
   // column stage of the collection, the partial sums and the pivot
   logic [31:0]        collect_column [COLUMNS];
-  logic signed [35:0] sum_column_real [COLUMNS];
-  logic signed [35:0] sum_column_imag [COLUMNS];
+  logic signed [COLUMN_BITS-1:0] sum_column_real [COLUMNS];
+  logic signed [COLUMN_BITS-1:0] sum_column_imag [COLUMNS];
   logic [28:0]        pivot_column [COLUMNS];
   logic               floor_column [COLUMNS];
   logic               pivot_launch;
@@ -208,18 +220,18 @@ module lane_array
       pivot_launch <= control_column[0][2];
       for (int c = 0; c < COLUMNS; c++) begin
         collect_column[c] <= lane_collect[c];
-        sum_column_real[c] <= lane_sum_first[c] + lane_sum_third[c] + 36'(lane_carry_real[c]);
-        sum_column_imag[c] <= lane_sum_first[c] + lane_sum_second[c] + {34'd0, lane_carry_imag[c], 1'b0};
+        sum_column_real[c] <= COLUMN_BITS'(lane_sum_first[c] + lane_sum_third[c] + 36'(lane_carry_real[c]));
+        sum_column_imag[c] <= COLUMN_BITS'(lane_sum_first[c] + lane_sum_second[c] + {34'd0, lane_carry_imag[c], 1'b0});
         pivot_column[c] <= lane_pivot_value[c];
         floor_column[c] <= lane_pivot_floor[c];
         if (c + COLUMNS < LANES) begin
           collect_column[c] <= lane_collect[c] | lane_collect[c + COLUMNS];
-          sum_column_real[c] <= lane_sum_first[c] + lane_sum_third[c] + lane_sum_first[c + COLUMNS]
-                                + lane_sum_third[c + COLUMNS]
-                                + 36'(lane_carry_real[c]) + 36'(lane_carry_real[c + COLUMNS]);
-          sum_column_imag[c] <= lane_sum_first[c] + lane_sum_second[c] + lane_sum_first[c + COLUMNS]
-                                + lane_sum_second[c + COLUMNS]
-                                + {34'd0, lane_carry_imag[c], 1'b0} + {34'd0, lane_carry_imag[c + COLUMNS], 1'b0};
+          sum_column_real[c] <= COLUMN_BITS'(lane_sum_first[c] + lane_sum_third[c] + lane_sum_first[c + COLUMNS]
+                                             + lane_sum_third[c + COLUMNS]
+                                             + 36'(lane_carry_real[c]) + 36'(lane_carry_real[c + COLUMNS]));
+          sum_column_imag[c] <= COLUMN_BITS'(lane_sum_first[c] + lane_sum_second[c] + lane_sum_first[c + COLUMNS]
+                                             + lane_sum_second[c + COLUMNS]
+                                             + {34'd0, lane_carry_imag[c], 1'b0} + {34'd0, lane_carry_imag[c + COLUMNS], 1'b0});
           pivot_column[c] <= lane_pivot_value[c] | lane_pivot_value[c + COLUMNS];
           floor_column[c] <= lane_pivot_floor[c] | lane_pivot_floor[c + COLUMNS];
         end
@@ -241,16 +253,16 @@ module lane_array
   assign pivot_valid = pivot_launch;
 
   // partial sums: west and east halves of the strip, then the total
-  localparam int HALF = (COLUMNS + 1) / 2;
-
-  logic signed [38:0] west_real;
-  logic signed [38:0] west_imag;
-  logic signed [38:0] east_real;
-  logic signed [38:0] east_imag;
-  logic signed [38:0] sum_west_real;
-  logic signed [38:0] sum_west_imag;
-  logic signed [38:0] sum_east_real;
-  logic signed [38:0] sum_east_imag;
+  logic signed [HALF_BITS-1:0]  west_real;
+  logic signed [HALF_BITS-1:0]  west_imag;
+  logic signed [HALF_BITS-1:0]  east_real;
+  logic signed [HALF_BITS-1:0]  east_imag;
+  logic signed [HALF_BITS-1:0]  sum_west_real;
+  logic signed [HALF_BITS-1:0]  sum_west_imag;
+  logic signed [HALF_BITS-1:0]  sum_east_real;
+  logic signed [HALF_BITS-1:0]  sum_east_imag;
+  logic signed [TOTAL_BITS-1:0] total_real;
+  logic signed [TOTAL_BITS-1:0] total_imag;
 
   always_comb begin
     west_real = '0;
@@ -259,11 +271,11 @@ module lane_array
     east_imag = '0;
     for (int c = 0; c < COLUMNS; c++) begin
       if (c < HALF) begin
-        west_real = west_real + 39'(sum_column_real[c]);
-        west_imag = west_imag + 39'(sum_column_imag[c]);
+        west_real = west_real + HALF_BITS'(sum_column_real[c]);
+        west_imag = west_imag + HALF_BITS'(sum_column_imag[c]);
       end else begin
-        east_real = east_real + 39'(sum_column_real[c]);
-        east_imag = east_imag + 39'(sum_column_imag[c]);
+        east_real = east_real + HALF_BITS'(sum_column_real[c]);
+        east_imag = east_imag + HALF_BITS'(sum_column_imag[c]);
       end
     end
   end
@@ -274,16 +286,19 @@ module lane_array
       sum_west_imag <= '0;
       sum_east_real <= '0;
       sum_east_imag <= '0;
-      sum_real <= '0;
-      sum_imag <= '0;
+      total_real <= '0;
+      total_imag <= '0;
     end else begin
       sum_west_real <= west_real;
       sum_west_imag <= west_imag;
       sum_east_real <= east_real;
       sum_east_imag <= east_imag;
-      sum_real <= 40'(sum_west_real) + 40'(sum_east_real);
-      sum_imag <= 40'(sum_west_imag) + 40'(sum_east_imag);
+      total_real <= TOTAL_BITS'(sum_west_real) + TOTAL_BITS'(sum_east_real);
+      total_imag <= TOTAL_BITS'(sum_west_imag) + TOTAL_BITS'(sum_east_imag);
     end
   end
+
+  assign sum_real = 40'(total_real);
+  assign sum_imag = 40'(total_imag);
 
 endmodule
