@@ -26,8 +26,8 @@ there gives zero, as it does for any row past 31.
 ===================  =========  ================================================
 Register             Bits       Use
 ===================  =========  ================================================
-accumulators 0 to 2  3 x 80     one per group, exact 40-bit real and imaginary
-                                (2 x 80 in lanes 8 to 11)
+accumulators 0 to 2  3 x 76     one per group, exact 38-bit real and imaginary
+                                (2 x 76 in lanes 8 to 11)
 vector banks 0, 1    2 x 3 x 32 vector entries of the lane's rows; held values
                                 and the row of L in the Cholesky (2 x 2 x 32
                                 in lanes 8 to 11)
@@ -73,6 +73,14 @@ these it continues is decoded one cycle early into one select line each. On
 the partial-sum path the lane sends the same three operands and carries, and
 the column register adds both lanes' terms as one sum of four operands and
 the carries.
+
+Every sum of the specification fits in 38 bits a part. The longest is the
+Cholesky of block rows 1 and 2, with 63 products of at most 2**31 each on an
+initial value below 2**29, which stays within 2**37. A transfer or pivot
+sign-extends the accumulator to 40 bits. On the partial-sum path a lane's
+share of a part is one product part, at most 2**31 in size, so the column
+registers keep 34 bits, the two halves of the strip 35 and the total 36,
+which the hub gets sign-extended to 40 bits.
 
 Pipeline
 ~~~~~~~~
@@ -319,6 +327,7 @@ vector entry not yet there                  valid bits of the hub banks stall th
 two writers of a hub bank                   assertion ``one_writer``
 pivot latency                               assertion in every lane and in the pivot unit
 pivot beyond 2**29                          assertion ``pivot_range``
+accumulator beyond 38 bits                  assertion ``accumulator_range``
 group 2 in lanes 8 to 11                    accumulates and transfers of a row of the lane
                                             name its own group (assertions
                                             ``accumulator_exists``, ``transfer_exists``)
