@@ -37,6 +37,18 @@ module mac_lane
   localparam logic [39:0] PIVOT_FLOOR = 40'd524288;
   localparam logic [39:0] PIVOT_LIMIT = 40'd536870912;
 
+  // Rows INDEX + 24 exist only up to row 31, so lanes 8 to 11 have two groups.
+  localparam int GROUPS = (INDEX + 24 < 32) ? 3 : 2;
+
+  // Accumulator parts hold 38 bits. The longest sum of the specification is
+  // 63 products of at most 2**31 a part on an initial value below 2**29
+  // (the Cholesky of block rows 1 and 2), which stays within 2**37.
+  localparam int PART = 38;
+
+  function automatic logic fits_part(input logic signed [39:0] value);
+    return value >= -(40'sd1 <<< (PART - 1)) && value < (40'sd1 <<< (PART - 1));
+  endfunction
+
   // rows of this lane
   function automatic logic owns_row(input logic [4:0] row);
     return (6'(row) == 6'(INDEX)) || (6'(row) == 6'(INDEX + 12)) || (6'(row) == 6'(INDEX + 24));
@@ -55,30 +67,44 @@ module mac_lane
     return 6'(INDEX) + 6'(12) * 6'(group);
   endfunction
 
-  // Round half up and saturate to 16 bits. The value is shifted first and the
-  // last bit shifted out is added, which gives the same result as adding
-  // 2**(s-1) before the shift with an increment in place of a 41-bit adder.
+  // A group that the lane lacks reads its last one. Only commands whose
+  // result is dropped or zeroed name such a group.
+  function automatic logic [1:0] group_index(input logic [1:0] group);
+    return (group >= 2'(GROUPS)) ? 2'(GROUPS - 1) : group;
+  endfunction
+
+  // Round half up and saturate to 16 bits. Only the 17 bits above the shift
+  // and the rounding bit are shifted down. A value with a bit above those
+  // that differs from its sign saturates at once, because rounding cannot
+  // bring it back into range.
   function automatic logic [15:0] round16(input logic signed [39:0] value, input logic [4:0] shift);
     logic signed [40:0] extended;
-    logic signed [40:0] shifted;
-    logic signed [40:0] rounded;
+    logic [17:0]        window;
+    logic [39:0]        differs;
+    logic [23:0]        above;
+    logic signed [17:0] rounded;
     extended = {value, 1'b0};
-    extended = extended >>> shift;
-    shifted = extended >>> 1;
-    rounded = shifted + 41'(extended[0]);
-    if (rounded > 41'sd32767) begin
+    window = 18'(extended >>> shift);
+    differs = value ^ {40{value[39]}};
+    for (int k = 0; k < 24; k++) begin
+      above[k] = |(differs >> (16 + k));
+    end
+    rounded = 18'(signed'(window[17:1])) + 18'(window[0]);
+    if (shift < 5'd24 && above[shift]) begin
+      return value[39] ? 16'h8000 : 16'h7fff;
+    end else if (rounded > 18'sd32767) begin
       return 16'h7fff;
-    end else if (rounded < -41'sd32768) begin
+    end else if (rounded < -18'sd32768) begin
       return 16'h8000;
     end
     return rounded[15:0];
   endfunction
 
-  logic [31:0] vector [2][3];
-  logic [31:0] init_value [3];
+  logic [31:0] vector [2][GROUPS];
+  logic [31:0] init_value [GROUPS];
   logic [15:0] pivot_reciprocal;
   logic [31:0] delayed [OWN_DELAY];
-  logic [79:0] accumulator [3];
+  logic [2*PART-1:0] accumulator [GROUPS];
 
   // delayed copy of the factor read
   always_ff @(posedge clk) begin
@@ -101,11 +127,11 @@ module mac_lane
     case (command.own)
       OWN_FACTOR: own_value = read_data;
       OWN_DELAYED: own_value = delayed[OWN_DELAY - 1];
-      default: own_value = vector[command.bank][command.group];
+      default: own_value = vector[command.bank][group_index(command.group)];
     endcase
     case (command.other)
       OTHER_BROADCAST: other_value = broadcast;
-      OTHER_VECTOR: other_value = vector[command.bank][command.group];
+      OTHER_VECTOR: other_value = vector[command.bank][group_index(command.group)];
       OTHER_PIVOT: other_value = {16'd0, pivot_reciprocal};
       default: other_value = own_value;
     endcase
@@ -165,18 +191,22 @@ module mac_lane
     other_sum <= 18'(other_real_in) + 18'(other_imag_in);
   end
 
-  // three real products, cycle 5
+  // Three real products, cycle 5. Each is registered inverted where its
+  // sign in the sum asks for it: re = k1 - k3 is k1 + ~k3 + 1, and a
+  // subtracted term is ~k1 + k3 + 1 for re and ~k1 + ~k2 + 2 for im. A plain
+  // command registers zero terms and no carries. Inverting here keeps the
+  // word-wide XOR off the accumulate path.
   logic               product_valid;
   logic               product_sum;
-  logic               product_subtract;
-  logic               product_start;
+  logic [GROUPS-1:0]  product_continue;
   logic               product_init;
-  logic               product_plain;
   logic [1:0]         product_acc;
   logic [1:0]         product_group;
-  logic signed [33:0] product_first;
-  logic signed [33:0] product_second;
-  logic signed [34:0] product_third;
+  logic               carry_real;
+  logic               carry_imag;
+  logic signed [32:0] term_first;
+  logic signed [31:0] term_second;
+  logic signed [32:0] term_third;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -188,70 +218,62 @@ module mac_lane
 
   always_ff @(posedge clk) begin
     product_sum <= multiply_sum;
-    product_subtract <= multiply_subtract;
-    product_start <= multiply_start;
-    product_init <= multiply_init;
-    product_plain <= multiply_plain;
+    for (int g = 0; g < GROUPS; g++) begin
+      product_continue[g] <= !multiply_start && multiply_acc == 2'(g);
+    end
+    product_init <= multiply_start && multiply_init;
     product_acc <= multiply_acc;
     product_group <= multiply_group;
-    product_first <= other_real * own_sum;
-    product_second <= own_real * other_difference;
-    product_third <= own_imag * other_sum;
-  end
-
-  // Complex combination and accumulate, cycle 5. The products enter the sum
-  // inverted where the sign asks for it, with the carries that complete the
-  // negations: re = k1 - k3 is k1 + ~k3 + 1, and a subtracted term is
-  // ~k1 + k3 + 1 for re and ~k1 + ~k2 + 2 for im. A plain command adds
-  // nothing. Each part is then one carry-save sum with one carry chain, and
-  // the partial-sum path sends the same operands to its column.
-  logic signed [39:0] base_real;
-  logic signed [39:0] base_imag;
-  logic [31:0]        init_entry;
-
-  assign init_entry = init_value[product_group];
-
-  always_comb begin
-    if (!product_start) begin
-      base_real = accumulator[product_acc][39:0];
-      base_imag = accumulator[product_acc][79:40];
-    end else if (product_init) begin
-      base_real = 40'(signed'(init_entry[15:0])) <<< 14;
-      base_imag = 40'(signed'(init_entry[31:16])) <<< 14;
+    carry_real <= !multiply_plain;
+    carry_imag <= !multiply_plain && multiply_subtract;
+    if (multiply_plain) begin
+      term_first <= '0;
+      term_second <= '0;
+      term_third <= '0;
     end else begin
-      base_real = '0;
-      base_imag = '0;
+      term_first <= 33'(other_real * own_sum) ^ {33{multiply_subtract}};
+      term_second <= 32'(own_real * other_difference) ^ {32{multiply_subtract}};
+      term_third <= 33'(own_imag * other_sum) ^ ~{33{multiply_subtract}};
     end
   end
 
-  logic [39:0] first;
-  logic [39:0] second;
-  logic [39:0] third;
-  logic [39:0] subtract_mask;
+  // Complex combination and accumulate, cycle 5. Each part is one
+  // carry-save sum with one carry chain, and the partial-sum path sends the
+  // same terms to its column.
+  logic signed [PART-1:0] base_real;
+  logic signed [PART-1:0] base_imag;
+  logic [31:0]        init_entry;
+
+  assign init_entry = init_value[group_index(product_group)];
+
+  // one-hot choice of the base, decoded a cycle early
+  always_comb begin
+    base_real = product_init ? PART'(signed'(init_entry[15:0])) <<< 14 : '0;
+    base_imag = product_init ? PART'(signed'(init_entry[31:16])) <<< 14 : '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (product_continue[g]) begin
+        base_real = base_real | accumulator[g][PART-1:0];
+        base_imag = base_imag | accumulator[g][2*PART-1:PART];
+      end
+    end
+  end
+
   logic [39:0] take_first;
   logic [39:0] take_second;
   logic [39:0] take_third;
-  logic        carry_real;
-  logic        carry_imag;
 
-  assign first = 40'(product_first);
-  assign second = 40'(product_second);
-  assign third = 40'(product_third);
-  assign subtract_mask = {40{product_subtract}};
-  assign take_first = product_plain ? '0 : (first ^ subtract_mask);
-  assign take_second = product_plain ? '0 : (second ^ subtract_mask);
-  assign take_third = product_plain ? '0 : (third ^ ~subtract_mask);
-  assign carry_real = !product_plain;
-  assign carry_imag = !product_plain && product_subtract;
+  assign take_first = 40'(term_first);
+  assign take_second = 40'(term_second);
+  assign take_third = 40'(term_third);
 
-  logic [79:0] accumulated;
+  logic [2*PART-1:0] accumulated;
 
-  assign accumulated[39:0] = base_real + take_first + take_third + 40'(carry_real);
-  assign accumulated[79:40] = base_imag + take_first + take_second + {38'd0, carry_imag, 1'b0};
+  assign accumulated[PART-1:0] = base_real + PART'(take_first) + PART'(take_third) + PART'(carry_real);
+  assign accumulated[2*PART-1:PART] = base_imag + PART'(take_first) + PART'(take_second) + PART'({carry_imag, 1'b0});
 
   // Each accumulator, vector entry and initial value sits behind a clock gate
   // of its own, so that none needs a hold multiplexer.
-  for (genvar g = 0; g < 3; g++) begin : g_accumulator
+  for (genvar g = 0; g < GROUPS; g++) begin : g_accumulator
     logic gated_clk;
 
     clock_gate u_gate (
@@ -261,7 +283,7 @@ module mac_lane
       .gated_clk   (gated_clk)
     );
 
-    logic [79:0] value;
+    logic [2*PART-1:0] value;
 
     always_ff @(posedge gated_clk) begin
       value <= accumulated;
@@ -282,19 +304,19 @@ module mac_lane
   assign sum_carry_imag = sum_enable && carry_imag;
 
   // transfer, cycle 3
-  logic [79:0] transfer_source;
+  logic [2*PART-1:0] transfer_source;
   logic [31:0] transfer_value;
   logic [5:0]  transfer_row;
 
-  assign transfer_source = accumulator[command.transfer_acc];
+  assign transfer_source = accumulator[group_index(command.transfer_acc)];
   assign transfer_row = group_row(command.transfer_group);
 
   always_comb begin
     if (transfer_row < command.transfer_row_low || transfer_row >= 6'd32) begin
       transfer_value = '0;
     end else begin
-      transfer_value = {round16(transfer_source[79:40], command.transfer_shift),
-                        round16(transfer_source[39:0], command.transfer_shift)};
+      transfer_value = {round16(40'(signed'(transfer_source[2*PART-1:PART])), command.transfer_shift),
+                        round16(40'(signed'(transfer_source[PART-1:0])), command.transfer_shift)};
     end
   end
 
@@ -333,8 +355,23 @@ module mac_lane
   assign init_distribution = own_half_valid && distribution.target == TARGET_INIT && owns_row(own_half_row);
   assign own_half_group = row_group(own_half_row);
 
+  // The sequencer never writes vector entries of one lane from two sources
+  // in the same cycle (vector_one_source), so all entries share one choice
+  // of the data.
+  logic [31:0] vector_entry;
+
+  always_comb begin
+    if (vector_distribution) begin
+      vector_entry = own_half_entry;
+    end else if (latch_here) begin
+      vector_entry = broadcast;
+    end else begin
+      vector_entry = transfer_value;
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    for (genvar g = 0; g < 3; g++) begin : g_entry
+    for (genvar g = 0; g < GROUPS; g++) begin : g_entry
       logic from_transfer;
       logic from_latch;
       logic from_distribution;
@@ -354,20 +391,14 @@ module mac_lane
       logic [31:0] value;
 
       always_ff @(posedge gated_clk) begin
-        if (from_distribution) begin
-          value <= own_half_entry;
-        end else if (from_latch) begin
-          value <= broadcast;
-        end else begin
-          value <= transfer_value;
-        end
+        value <= vector_entry;
       end
 
       assign vector[b][g] = value;
     end
   end
 
-  for (genvar g = 0; g < 3; g++) begin : g_init
+  for (genvar g = 0; g < GROUPS; g++) begin : g_init
     logic gated_clk;
 
     clock_gate u_gate (
@@ -386,18 +417,43 @@ module mac_lane
     assign init_value[g] = value;
   end
 
-  always_ff @(posedge clk) begin
-    if (command.transfer && command.transfer_target == TARGET_WRITE) begin
+  // write register and pivot reciprocal, also behind clock gates
+  logic write_transfer;
+  logic write_low;
+  logic write_high;
+  logic write_clk;
+  logic reciprocal_clk;
+
+  assign write_transfer = command.transfer && command.transfer_target == TARGET_WRITE;
+  assign write_low = distribution.valid[0] && distribution.target == TARGET_WRITE && distribution.row_low == 5'(INDEX);
+  assign write_high = distribution.valid[1] && distribution.target == TARGET_WRITE && distribution.row_high == 5'(INDEX);
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_transfer || write_low || write_high),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (write_transfer) begin
       write_data <= transfer_value;
-    end else if (distribution.valid[0] && distribution.target == TARGET_WRITE && distribution.row_low == 5'(INDEX)) begin
+    end else if (write_low) begin
       write_data <= entry_low;
-    end else if (distribution.valid[1] && distribution.target == TARGET_WRITE && distribution.row_high == 5'(INDEX)) begin
+    end else begin
       write_data <= entry_high;
     end
+  end
 
-    if (reciprocal_valid) begin
-      pivot_reciprocal <= reciprocal;
-    end
+  clock_gate u_reciprocal_gate (
+    .clk         (clk),
+    .enable      (reciprocal_valid),
+    .test_enable (test_mode),
+    .gated_clk   (reciprocal_clk)
+  );
+
+  always_ff @(posedge reciprocal_clk) begin
+    pivot_reciprocal <= reciprocal;
   end
 
   // collection of a factor read or of this lane's entry of a pair, cycle 3;
@@ -423,8 +479,10 @@ module mac_lane
   logic               pivot_low;
 
   assign pivot_here = command.pivot && owns_row(command.pivot_row);
-  assign pivot_accumulator = accumulator[row_group(command.pivot_row)][39:0];
-  assign pivot_low = pivot_accumulator <= signed'(PIVOT_FLOOR);
+  assign pivot_accumulator = 40'(signed'(accumulator[row_group(command.pivot_row)][PART-1:0]));
+  // Every pivot is below 2**29 (pivot_range), so its sign and low 29 bits
+  // decide the floor.
+  assign pivot_low = pivot_accumulator[39] || (pivot_accumulator[28:0] <= 29'(PIVOT_FLOOR));
 
   always_comb begin
     pivot_value = '0;
@@ -444,5 +502,20 @@ module mac_lane
 
   pivot_range : assert property (@(posedge clk) disable iff (!rst_n)
     pivot_here |-> pivot_accumulator < signed'(PIVOT_LIMIT));
+
+  // accumulates and transfers of a row of this lane name an accumulator that
+  // it has
+  accumulator_range : assert property (@(posedge clk) disable iff (!rst_n)
+    product_valid && !product_sum |-> fits_part(40'(base_real) + take_first + take_third + 40'(carry_real))
+                                      && fits_part(40'(base_imag) + take_first + take_second + 40'({carry_imag, 1'b0})));
+
+  vector_one_source : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({vector_transfer && command.transfer_group < 2'(GROUPS), latch_here, vector_distribution}));
+
+  accumulator_exists : assert property (@(posedge clk) disable iff (!rst_n)
+    command.mac && row_active && !command.to_sum |-> command.acc < 2'(GROUPS));
+
+  transfer_exists : assert property (@(posedge clk) disable iff (!rst_n)
+    command.transfer && transfer_row < 6'd32 |-> command.transfer_acc < 2'(GROUPS));
 
 endmodule
