@@ -1057,20 +1057,6 @@ module correlation_builder
 
   // ---------------------------------------------------------------- entries
 
-  // Rounding: rnd(x, s) = (x >>> s) + x[s - 1], and the conjugate mirror
-  // rounds -x, which is -rnd(x, s) plus one where x lies exactly halfway.
-  // The shifted value is clipped to [-32769, 32768], which keeps both
-  // saturations exact.
-  function automatic logic signed [17:0] clip_18(input logic signed [39:0] value);
-    if (value > 40'sd32768) begin
-      return 18'sd32768;
-    end else if (value < -40'sd32769) begin
-      return -18'sd32769;
-    end else begin
-      return value[17:0];
-    end
-  endfunction
-
   function automatic logic signed [15:0] saturate_19(input logic signed [18:0] value);
     if (value > 19'sd32767) begin
       return 16'sh7FFF;
@@ -1081,13 +1067,25 @@ module correlation_builder
     end
   endfunction
 
+  // Rounding: rnd(x, s) = (x >>> s) + x[s - 1], and the conjugate mirror
+  // rounds -x, which is -rnd(x, s) plus one where x lies exactly halfway.
+  // No entry of R0 or R1 exceeds the largest diagonal entry D in size, by
+  // the Cauchy-Schwarz inequality, and D < 2**(s + 14). The shifted value
+  // thus lies in [-2**14, 2**14 - 1], and only its low 16 bits are kept.
   logic               round_valid;
   logic [1:0]         round_accumulator;
-  logic signed [17:0] round_re;
-  logic signed [17:0] round_im;
+  logic signed [15:0] round_re;
+  logic signed [15:0] round_im;
   logic               round_re_bit;
   logic               round_im_bit;
   logic               round_im_half;
+  logic signed [40:0] shifted_re;
+  logic signed [40:0] shifted_im;
+  logic               entry_complete;
+
+  assign shifted_re = $signed({complete_re, 1'b0}) >>> norm_shift;
+  assign shifted_im = $signed({complete_im, 1'b0}) >>> norm_shift;
+  assign entry_complete = complete && (phase == R0_RUN || phase == R1_RUN || phase == R_FLUSH || phase == R_DRAIN);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1095,20 +1093,16 @@ module correlation_builder
     end else if (correlation_release) begin
       round_valid <= 1'b0;
     end else begin
-      round_valid <= complete && (phase == R0_RUN || phase == R1_RUN || phase == R_FLUSH || phase == R_DRAIN);
+      round_valid <= entry_complete;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    logic [39:0]        below;
-    logic signed [40:0] shifted_re;
-    logic signed [40:0] shifted_im;
+    logic [39:0] below;
     below = (40'd1 << norm_shift) - 40'd1;
-    shifted_re = $signed({complete_re, 1'b0}) >>> norm_shift;
-    shifted_im = $signed({complete_im, 1'b0}) >>> norm_shift;
     round_accumulator <= complete_accumulator;
-    round_re <= clip_18(shifted_re[40:1]);
-    round_im <= clip_18(shifted_im[40:1]);
+    round_re <= shifted_re[16:1];
+    round_im <= shifted_im[16:1];
     round_re_bit <= shifted_re[0];
     round_im_bit <= shifted_im[0];
     round_im_half <= shifted_im[0] && (complete_im & (below >> 1)) == 40'd0;
@@ -1138,16 +1132,16 @@ module correlation_builder
   logic [47:0] rounded_entry;
 
   always_comb begin
-    logic signed [18:0] value_re;
-    logic signed [18:0] value_im;
+    logic signed [15:0] value_re;
+    logic signed [15:0] value_im;
     logic signed [15:0] scaled_re;
-    value_re = 19'(round_re) + 19'(round_re_bit);
-    value_im = 19'(round_im) + 19'(round_im_bit);
-    scaled_re = saturate_19(value_re);
+    value_re = round_re + 16'(round_re_bit);
+    value_im = round_im + 16'(round_im_bit);
+    scaled_re = value_re;
     if (result_diagonal) begin
-      scaled_re = saturate_19(19'(scaled_re) + 19'(noise_load));
+      scaled_re = saturate_19(19'(value_re) + 19'(noise_load));
     end
-    rounded_entry = {saturate_19(19'(round_im_half) - value_im), saturate_19(value_im), scaled_re};
+    rounded_entry = {16'(round_im_half) - value_im, value_im, scaled_re};
   end
 
   for (genvar j = 0; j < 4; j++) begin : g_result
@@ -1402,6 +1396,9 @@ module correlation_builder
   end
 
   // checks
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   entry_complete |-> $signed(shifted_re[40:1]) >= -40'sd16384 && $signed(shifted_re[40:1]) < 40'sd16384
+                                      && $signed(shifted_im[40:1]) >= -40'sd16384 && $signed(shifted_im[40:1]) < 40'sd16384);
   assert property (@(posedge clk) disable iff (!rst_n) b_copied |-> b_ready && phase == B_HOLD);
   assert property (@(posedge clk) disable iff (!rst_n) (correlation_enable & core_owns) == 4'b0000);
   assert property (@(posedge clk) disable iff (!rst_n) !(b_done && b_second));
