@@ -398,19 +398,15 @@ module correlation_builder
 
   // ---------------------------------------------------------------- tap registers
 
-  // The taps of one estimate are shifted in, a word at a time, through the
-  // entry accumulators and result registers, which are idle while b is formed.
+  // The taps of one estimate are shifted in a word at a time. A register
+  // chain of their own costs fewer cells than a load path into the entry
+  // accumulators and result registers, which would need a multiplexer on
+  // every bit.
   logic signed [39:0] accumulator_re [4];
   logic signed [39:0] accumulator_im [4];
   logic [47:0]        result [4];
   logic [511:0]       tap_store;
-  logic [511:0]       tap_shifted;
   logic [31:0]        tap [16];
-
-  assign tap_store = {result[3], result[2], result[1], result[0],
-                      accumulator_im[3], accumulator_re[3], accumulator_im[2], accumulator_re[2],
-                      accumulator_im[1], accumulator_re[1], accumulator_im[0], accumulator_re[0]};
-  assign tap_shifted = {correlation_read_data[estimate[1]], tap_store[511:64]};
 
   for (genvar t = 0; t < 16; t++) begin : g_tap
     assign tap[t] = tap_store[32 * t +: 32];
@@ -729,6 +725,20 @@ module correlation_builder
 
   assign tag = read_tag[2];
 
+  // tap chain
+  logic tap_clk;
+
+  clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (tag.tap_load),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
+    tap_store <= {correlation_read_data[estimate[1]], tap_store[511:64]};
+  end
+
   // ---------------------------------------------------------------- operand words
 
   // Words are {antenna 1, antenna 0}, each {upper entry, lower entry}. A word
@@ -916,17 +926,13 @@ module correlation_builder
 
     clock_gate u_accumulate_gate (
       .clk         (clk),
-      .enable      ((unit_valid_1 && unit_accumulator_1 == 2'(j)) || tag.tap_load),
+      .enable      (unit_valid_1 && unit_accumulator_1 == 2'(j)),
       .test_enable (scan_en),
       .gated_clk   (accumulate_clk)
     );
 
     always_ff @(posedge accumulate_clk) begin
-      if (tag.tap_load) begin
-        value <= tap_shifted[80 * j +: 80];
-      end else begin
-        value <= {accumulate_im, accumulate_re};
-      end
+      value <= {accumulate_im, accumulate_re};
     end
 
     assign accumulator_re[j] = value[39:0];
@@ -1123,7 +1129,7 @@ module correlation_builder
 
     clock_gate u_result_gate (
       .clk         (clk),
-      .enable      ((round_valid && round_accumulator == 2'(j)) || tag.tap_load),
+      .enable      (round_valid && round_accumulator == 2'(j)),
       .test_enable (scan_en),
       .gated_clk   (result_clk)
     );
@@ -1131,11 +1137,7 @@ module correlation_builder
     assign result[j] = value;
 
     always_ff @(posedge result_clk) begin
-      if (tag.tap_load) begin
-        value <= tap_shifted[320 + 48 * j +: 48];
-      end else begin
-        value <= rounded_entry;
-      end
+      value <= rounded_entry;
     end
   end
 
