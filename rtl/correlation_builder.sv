@@ -398,19 +398,15 @@ module correlation_builder
 
   // ---------------------------------------------------------------- tap registers
 
-  // The taps of one estimate are shifted in, a word at a time, through the
-  // entry accumulators and result registers, which are idle while b is formed.
+  // The taps of one estimate are shifted in a word at a time. A register
+  // chain of their own costs fewer cells than a load path into the entry
+  // accumulators and result registers, which would need a multiplexer on
+  // every bit.
   logic signed [39:0] accumulator_re [4];
   logic signed [39:0] accumulator_im [4];
   logic [47:0]        result [4];
   logic [511:0]       tap_store;
-  logic [511:0]       tap_shifted;
   logic [31:0]        tap [16];
-
-  assign tap_store = {result[3], result[2], result[1], result[0],
-                      accumulator_im[3], accumulator_re[3], accumulator_im[2], accumulator_re[2],
-                      accumulator_im[1], accumulator_re[1], accumulator_im[0], accumulator_re[0]};
-  assign tap_shifted = {correlation_read_data[estimate[1]], tap_store[511:64]};
 
   for (genvar t = 0; t < 16; t++) begin : g_tap
     assign tap[t] = tap_store[32 * t +: 32];
@@ -729,6 +725,20 @@ module correlation_builder
 
   assign tag = read_tag[2];
 
+  // tap chain
+  logic tap_clk;
+
+  clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (tag.tap_load),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
+    tap_store <= {correlation_read_data[estimate[1]], tap_store[511:64]};
+  end
+
   // ---------------------------------------------------------------- operand words
 
   // Words are {antenna 1, antenna 0}, each {upper entry, lower entry}. A word
@@ -864,14 +874,14 @@ module correlation_builder
     end
   end
 
-  // product stage
+  // product and sum stage: the twelve products and the sums of the four
+  // units are formed as one tree for each part
   logic               unit_valid_1;
   logic               unit_first_1;
   logic               unit_last_1;
   logic [1:0]         unit_accumulator_1;
-  logic signed [32:0] product_common [4];
-  logic signed [32:0] product_real [4];
-  logic signed [32:0] product_imag [4];
+  logic signed [35:0] unit_sum_re;
+  logic signed [35:0] unit_sum_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -884,46 +894,19 @@ module correlation_builder
   end
 
   always_ff @(posedge datapath_clk) begin
-    unit_first_1 <= unit_first_0;
-    unit_last_1 <= unit_last_0;
-    unit_accumulator_1 <= unit_accumulator_0;
-    for (int m = 0; m < 4; m++) begin
-      product_common[m] <= factor_yr[m] * factor_x_difference[m];
-      product_real[m] <= factor_xi[m] * factor_y_sum[m];
-      product_imag[m] <= factor_xr[m] * factor_y_difference[m];
-    end
-  end
-
-  // sum of the four units
-  logic               unit_valid_2;
-  logic               unit_first_2;
-  logic               unit_last_2;
-  logic [1:0]         unit_accumulator_2;
-  logic signed [35:0] unit_sum_re;
-  logic signed [35:0] unit_sum_im;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      unit_valid_2 <= 1'b0;
-    end else if (correlation_release) begin
-      unit_valid_2 <= 1'b0;
-    end else begin
-      unit_valid_2 <= unit_valid_1;
-    end
-  end
-
-  always_ff @(posedge datapath_clk) begin
     logic signed [35:0] sum_re;
     logic signed [35:0] sum_im;
     sum_re = '0;
     sum_im = '0;
     for (int m = 0; m < 4; m++) begin
-      sum_re = sum_re + 36'(product_common[m]) + 36'(product_real[m]);
-      sum_im = sum_im + 36'(product_common[m]) + 36'(product_imag[m]);
+      logic signed [32:0] common;
+      common = factor_yr[m] * factor_x_difference[m];
+      sum_re = sum_re + 36'(common) + 36'(factor_xi[m] * factor_y_sum[m]);
+      sum_im = sum_im + 36'(common) + 36'(factor_xr[m] * factor_y_difference[m]);
     end
-    unit_first_2 <= unit_first_1;
-    unit_last_2 <= unit_last_1;
-    unit_accumulator_2 <= unit_accumulator_1;
+    unit_first_1 <= unit_first_0;
+    unit_last_1 <= unit_last_0;
+    unit_accumulator_1 <= unit_accumulator_0;
     unit_sum_re <= sum_re;
     unit_sum_im <= sum_im;
   end
@@ -934,8 +917,8 @@ module correlation_builder
   logic               complete;
   logic [1:0]         complete_accumulator;
 
-  assign accumulate_re = (unit_first_2 ? 40'sd0 : accumulator_re[unit_accumulator_2]) + 40'(unit_sum_re);
-  assign accumulate_im = (unit_first_2 ? 40'sd0 : accumulator_im[unit_accumulator_2]) + 40'(unit_sum_im);
+  assign accumulate_re = (unit_first_1 ? 40'sd0 : accumulator_re[unit_accumulator_1]) + 40'(unit_sum_re);
+  assign accumulate_im = (unit_first_1 ? 40'sd0 : accumulator_im[unit_accumulator_1]) + 40'(unit_sum_im);
 
   for (genvar j = 0; j < 4; j++) begin : g_accumulator
     logic        accumulate_clk;
@@ -943,17 +926,13 @@ module correlation_builder
 
     clock_gate u_accumulate_gate (
       .clk         (clk),
-      .enable      ((unit_valid_2 && unit_accumulator_2 == 2'(j)) || tag.tap_load),
+      .enable      (unit_valid_1 && unit_accumulator_1 == 2'(j)),
       .test_enable (scan_en),
       .gated_clk   (accumulate_clk)
     );
 
     always_ff @(posedge accumulate_clk) begin
-      if (tag.tap_load) begin
-        value <= tap_shifted[80 * j +: 80];
-      end else begin
-        value <= {accumulate_im, accumulate_re};
-      end
+      value <= {accumulate_im, accumulate_re};
     end
 
     assign accumulator_re[j] = value[39:0];
@@ -966,12 +945,12 @@ module correlation_builder
     end else if (correlation_release) begin
       complete <= 1'b0;
     end else begin
-      complete <= unit_valid_2 && unit_last_2;
+      complete <= unit_valid_1 && unit_last_1;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    complete_accumulator <= unit_accumulator_2;
+    complete_accumulator <= unit_accumulator_1;
   end
 
   // ---------------------------------------------------------------- shift and noise loading
@@ -1057,20 +1036,6 @@ module correlation_builder
 
   // ---------------------------------------------------------------- entries
 
-  // Rounding: rnd(x, s) = (x >>> s) + x[s - 1], and the conjugate mirror
-  // rounds -x, which is -rnd(x, s) plus one where x lies exactly halfway.
-  // The shifted value is clipped to [-32769, 32768], which keeps both
-  // saturations exact.
-  function automatic logic signed [17:0] clip_18(input logic signed [39:0] value);
-    if (value > 40'sd32768) begin
-      return 18'sd32768;
-    end else if (value < -40'sd32769) begin
-      return -18'sd32769;
-    end else begin
-      return value[17:0];
-    end
-  endfunction
-
   function automatic logic signed [15:0] saturate_19(input logic signed [18:0] value);
     if (value > 19'sd32767) begin
       return 16'sh7FFF;
@@ -1081,13 +1046,25 @@ module correlation_builder
     end
   endfunction
 
+  // Rounding: rnd(x, s) = (x >>> s) + x[s - 1], and the conjugate mirror
+  // rounds -x, which is -rnd(x, s) plus one where x lies exactly halfway.
+  // No entry of R0 or R1 exceeds the largest diagonal entry D in size, by
+  // the Cauchy-Schwarz inequality, and D < 2**(s + 14). The shifted value
+  // thus lies in [-2**14, 2**14 - 1], and only its low 16 bits are kept.
   logic               round_valid;
   logic [1:0]         round_accumulator;
-  logic signed [17:0] round_re;
-  logic signed [17:0] round_im;
+  logic signed [15:0] round_re;
+  logic signed [15:0] round_im;
   logic               round_re_bit;
   logic               round_im_bit;
   logic               round_im_half;
+  logic signed [40:0] shifted_re;
+  logic signed [40:0] shifted_im;
+  logic               entry_complete;
+
+  assign shifted_re = $signed({complete_re, 1'b0}) >>> norm_shift;
+  assign shifted_im = $signed({complete_im, 1'b0}) >>> norm_shift;
+  assign entry_complete = complete && (phase == R0_RUN || phase == R1_RUN || phase == R_FLUSH || phase == R_DRAIN);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1095,20 +1072,16 @@ module correlation_builder
     end else if (correlation_release) begin
       round_valid <= 1'b0;
     end else begin
-      round_valid <= complete && (phase == R0_RUN || phase == R1_RUN || phase == R_FLUSH || phase == R_DRAIN);
+      round_valid <= entry_complete;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    logic [39:0]        below;
-    logic signed [40:0] shifted_re;
-    logic signed [40:0] shifted_im;
+    logic [39:0] below;
     below = (40'd1 << norm_shift) - 40'd1;
-    shifted_re = $signed({complete_re, 1'b0}) >>> norm_shift;
-    shifted_im = $signed({complete_im, 1'b0}) >>> norm_shift;
     round_accumulator <= complete_accumulator;
-    round_re <= clip_18(shifted_re[40:1]);
-    round_im <= clip_18(shifted_im[40:1]);
+    round_re <= shifted_re[16:1];
+    round_im <= shifted_im[16:1];
     round_re_bit <= shifted_re[0];
     round_im_bit <= shifted_im[0];
     round_im_half <= shifted_im[0] && (complete_im & (below >> 1)) == 40'd0;
@@ -1138,16 +1111,16 @@ module correlation_builder
   logic [47:0] rounded_entry;
 
   always_comb begin
-    logic signed [18:0] value_re;
-    logic signed [18:0] value_im;
+    logic signed [15:0] value_re;
+    logic signed [15:0] value_im;
     logic signed [15:0] scaled_re;
-    value_re = 19'(round_re) + 19'(round_re_bit);
-    value_im = 19'(round_im) + 19'(round_im_bit);
-    scaled_re = saturate_19(value_re);
+    value_re = round_re + 16'(round_re_bit);
+    value_im = round_im + 16'(round_im_bit);
+    scaled_re = value_re;
     if (result_diagonal) begin
-      scaled_re = saturate_19(19'(scaled_re) + 19'(noise_load));
+      scaled_re = saturate_19(19'(value_re) + 19'(noise_load));
     end
-    rounded_entry = {saturate_19(19'(round_im_half) - value_im), saturate_19(value_im), scaled_re};
+    rounded_entry = {16'(round_im_half) - value_im, value_im, scaled_re};
   end
 
   for (genvar j = 0; j < 4; j++) begin : g_result
@@ -1156,7 +1129,7 @@ module correlation_builder
 
     clock_gate u_result_gate (
       .clk         (clk),
-      .enable      ((round_valid && round_accumulator == 2'(j)) || tag.tap_load),
+      .enable      (round_valid && round_accumulator == 2'(j)),
       .test_enable (scan_en),
       .gated_clk   (result_clk)
     );
@@ -1164,11 +1137,7 @@ module correlation_builder
     assign result[j] = value;
 
     always_ff @(posedge result_clk) begin
-      if (tag.tap_load) begin
-        value <= tap_shifted[320 + 48 * j +: 48];
-      end else begin
-        value <= rounded_entry;
-      end
+      value <= rounded_entry;
     end
   end
 
@@ -1402,6 +1371,9 @@ module correlation_builder
   end
 
   // checks
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   entry_complete |-> $signed(shifted_re[40:1]) >= -40'sd16384 && $signed(shifted_re[40:1]) < 40'sd16384
+                                      && $signed(shifted_im[40:1]) >= -40'sd16384 && $signed(shifted_im[40:1]) < 40'sd16384);
   assert property (@(posedge clk) disable iff (!rst_n) b_copied |-> b_ready && phase == B_HOLD);
   assert property (@(posedge clk) disable iff (!rst_n) (correlation_enable & core_owns) == 4'b0000);
   assert property (@(posedge clk) disable iff (!rst_n) !(b_done && b_second));
