@@ -40,7 +40,7 @@ endef
 export BENCH_DEFAULT_RUNS
 
 # The same build as the sign-off's: optimised by Verilator, compiled at -O1
-VERILATOR_BENCH_FLAGS := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+VERILATOR_BENCH_FLAGS := --cc --main --exe --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
     --top-module $(BENCH_TOP) --prefix Vbench -o bench --output-groups 3 --output-split-cfuncs 1000 -Itb -I.
 

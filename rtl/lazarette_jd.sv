@@ -62,6 +62,9 @@ module lazarette_jd
   logic       busy;
   logic       slot_done;
   logic [7:0] slot_done_number;
+  logic       status_busy;
+  logic       slot_sent;
+  logic [7:0] slot_sent_number;
   logic       frame_error;
   logic       descriptor_error;
   logic       pair_drop;
@@ -78,9 +81,9 @@ module lazarette_jd
     .ring_out_frame   (ring_out_frame),
     .enable           (enable),
     .config_valid     (config_valid),
-    .busy             (busy),
-    .slot_done        (slot_done),
-    .slot_done_number (slot_done_number),
+    .busy             (status_busy),
+    .slot_done        (slot_sent),
+    .slot_done_number (slot_sent_number),
     .frame_error      (frame_error),
     .descriptor_error (descriptor_error),
     .pair_drop        (pair_drop),
@@ -571,5 +574,39 @@ module lazarette_jd
     .llr_last           (llr_last),
     .llr_ready          (llr_ready)
   );
+
+  // Slot status at the LLR port
+  // BUSY holds from the start of a slot's detection until the last beat of its
+  // LLR packet has left the port, and the slot is counted only then. The
+  // sequencer is done with a slot while its beats may still wait at the port,
+  // and it may already start the next slot.
+  logic       busy_seen;
+  logic [2:0] slots_open;
+  logic       llr_header_next;
+  logic [7:0] llr_packet_slot;
+  logic       llr_beat;
+
+  assign llr_beat = llr_valid && llr_ready;
+  assign slot_sent = llr_beat && llr_last;
+  assign slot_sent_number = llr_header_next ? llr_data[7:0] : llr_packet_slot;
+  assign status_busy = slots_open != 3'd0;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      busy_seen <= 1'b0;
+      slots_open <= '0;
+      llr_header_next <= 1'b1;
+      llr_packet_slot <= '0;
+    end else begin
+      busy_seen <= busy;
+      slots_open <= slots_open + 3'(busy && !busy_seen) - 3'(slot_sent);
+      if (llr_beat) begin
+        llr_header_next <= llr_last;
+        if (llr_header_next) begin
+          llr_packet_slot <= llr_data[7:0];
+        end
+      end
+    end
+  end
 
 endmodule
