@@ -20,6 +20,7 @@ all: place
 -include tests/pivot/pivot.mk
 -include flow.mk
 -include flow/gds.mk
+-include flow/views.mk
 -include tests/scan/scan.mk
 -include tools/equiv.mk
 
