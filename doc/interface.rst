@@ -217,7 +217,9 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own domain. Both clocks must run while a reset is
 asserted. In capture mode (``test_mode`` high, ``scan_en`` low) both
 synchronizers are bypassed, so a release takes effect at the next clock edge
-of its domain, two edges sooner than in functional mode.
+of its domain, two edges sooner than in functional mode. In shift mode the
+bypass holds too, so both resets must stay released while the chains shift,
+or they clear the registers that hold the pattern.
 
 ==========  ===========================  ==================================================
 Reset       Minimum length               Effect
