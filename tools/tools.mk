@@ -13,3 +13,4 @@ SYNTH_SUMMARY := grep -E 'FLOW-040|PROOF-001'
 # Layout: laypnr runs each stage's OpenROAD Tcl script and exits
 LAYOUT_COMMAND := laypnr -exit
 LAYOUT_VERSION := laypnr -version
+LAYOUT_HOOKS := tools/layout_hooks.tcl

@@ -1,0 +1,37 @@
+# Settings and commands of laypnr's own, which the flow's stage scripts reach
+# only through these procedures. flow/libraries.tcl sources this file when
+# LAYOUT_HOOKS names it.
+
+# Repair trades area for slack: a block with room to spare takes the slack
+proc layout_settings {} {
+    set_opt_config -area_per_period 20
+}
+
+# Options that bound the skew the tree builder may spend on data paths
+proc clock_tree_options {max_skew} {
+    return [list -max_skew $max_skew]
+}
+
+# Options that end a detailed route that does not converge
+proc route_limit_options {seconds} {
+    return [list -droute_time_limit $seconds]
+}
+
+# Router markers left on the routed design, written to a report and counted
+proc count_route_markers {report} {
+    detailed_route -check_only -output_drc $report -verbose 0
+    set channel [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $markers
+}
+
+# Opens, dead ends and rings by metal alone
+proc count_wiring_faults {} {
+    return [check_wiring]
+}
+
+# Repair rounds on extracted parasitics, each routed and extracted again
+proc repair_routed {rules rounds hold_margin} {
+    repair_routed_timing -rounds $rounds -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+}
