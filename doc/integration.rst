@@ -83,9 +83,97 @@ check.
 Views
 -----
 
-The hand-off views are the GDS with the macros merged, the LEF abstract,
-Liberty for the slow, typical and fast corners (each written in a session
-with that corner alone), the final netlist, the SPEF of each corner, and the
-SDC of each mode. They come from the routed layout, which is not built yet,
-so the Makefile has no target for them so far. The constraints of each mode
-are in ``constraints/`` today.
+``make views`` writes the hand-off views into ``build/views/`` from the routed
+database after the last repairs (``10_eco.odb`` of the layout flow). The GDS,
+with the kit's cell and SRAM layouts merged, comes from ``make gds`` and lies
+beside that database as ``final.gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/views/``
+     - View
+   * - ``lazarette_jd.lef``
+     - abstract with the outline, the signal pins and VDD and VSS on the
+       TopMetal1 straps, every layer from Metal1 to TopMetal1 blocked elsewhere
+   * - ``lazarette_jd.v``
+     - final netlist, without filler and decap cells
+   * - ``lazarette_jd_slow.lib``
+     - timing model at 1.08 V and 125 C
+   * - ``lazarette_jd_typ.lib``
+     - timing model at 1.20 V and 25 C
+   * - ``lazarette_jd_fast.lib``
+     - timing model at 1.32 V and -40 C (SRAM at -55 C)
+   * - ``lazarette_jd_CORNER.spef``
+     - extracted parasitics of each corner (``slow``, ``typ``, ``fast``)
+   * - ``lazarette_jd_MODE.sdc``
+     - constraints of the modes ``func``, ``capture`` and ``shift``, with
+       ``lazarette_jd.sdc``, which they source
+
+Each timing model is written in a layout session of its own, with only that
+corner's cell and SRAM libraries loaded. With several corners in one session
+the fast model would take the slow clock-to-output delays and hide hold
+misses at the top. In each session we extract the parasitics with the flow
+platform's extraction rules, write them as the corner's SPEF and read them
+back, and then read the functional constraints on the built tree. Those
+constraints come from a copy without the ``set_driving_cell`` lines, because
+the model would count the clock port's driver into every arc and the top
+adds its own drivers. The kit has one nominal set of extraction rules, so
+the three SPEF files hold the same wiring and the corners differ in their
+libraries only. The model leaves out path exceptions with ``-through`` or ``-to``,
+so the paths between ``clk`` and ``ring_clk`` may be timed more tightly in
+it than in the block.
+
+Each model gives the insertion delay of ``clk`` and ``ring_clk`` as clock
+tree paths, and the top's tree must allow for them. The constraints source
+the sign-off command's helper for the mean clock arrival
+(``/opt/signoff/sdc.tcl``), which the integrator needs as well.
+
+The target then checks every view once. The abstract is read back against
+the layout, and it must have the die's size, a pin for every port, and VDD
+and VSS on TopMetal1 alone. A fresh session reads the three models back,
+holds their pins to the abstract, and times ``clk`` to ``llr_data`` through
+each with a propagated clock and a 40 fF load. The delay must fall from
+slow to typical to fast, and the target fails otherwise. With the slow model
+copied in as the fast one, the check fails as it should.
+
+As an example, these figures come from the routed database of an earlier
+netlist (241,008 nets, die 3325.92 um by 2581.74 um, 261 pins with 66
+TopMetal1 straps for each supply). The whole target took 170 s at 4 threads
+and 1.8 GB, about 50 s of it for each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the model
+     - slow
+     - typ
+     - fast
+   * - ``clk`` insertion at a sharp edge, early and late (ns)
+     - 1.91, 2.37
+     - 1.27, 1.58
+     - 0.90, 1.12
+   * - ``ring_clk`` insertion at a sharp edge, early and late (ns)
+     - 0.52, 0.56
+     - 0.34, 0.37
+     - 0.24, 0.26
+   * - ``clk`` to ``llr_data`` at 40 fF (ns)
+     - 3.384
+     - 2.204
+     - 1.512
+   * - minimum period of ``clk`` (ns)
+     - 7.832
+     - 5.051
+     - 3.479
+   * - worst setup slack in the session (ns)
+     - -0.020
+     - 1.583
+     - 2.178
+   * - worst hold slack in the session (ns)
+     - 0.233
+     - 0.151
+     - 0.082
+
+Setup was still missed by 20 ps at the slow corner on that database, which
+is why its minimum period lies above 7.8125 ns. The slack in these sessions
+uses the nominal extraction at every corner and is no sign-off figure.
