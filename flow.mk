@@ -6,13 +6,13 @@ FLOW_DIR := $(BUILD)/flow
 FLOW_SDC := constraints/lazarette_jd_flow.sdc
 NETLIST := $(SYNTH_DIR)/lazarette_jd.v
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(FLOW_SDC)
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(FLOW_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 STAGES := floorplan scan_swap pdn place scan_stitch detail_place
 STAGE_DB = $(FLOW_DIR)/$(1).odb
 
-.PHONY: synth floorplan scan-swap pdn place scan-stitch detail-place place-timing \
+.PHONY: synth floorplan scan-swap pdn place scan-stitch detail-place place-timing route eco \
         check-floorplan check-floorplan-bad early trial-synth cts grt \
-        check-clock check-clock-bad
+        check-clock check-clock-bad power-sources signoff-layout signoff
 
 synth: $(NETLIST)
 
@@ -31,10 +31,12 @@ $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_detail_place.odb flow/cts.tcl
 $(FLOW_DIR)/8_grt.odb: $(FLOW_DIR)/7_cts.odb flow/grt.tcl
+$(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/8_grt.odb flow/route.tcl
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_route.odb flow/eco.tcl
 
 $(FLOW_DIR)/%.odb: flow/libraries.tcl $(FLOW_SDC) constraints/lazarette_jd.sdc
 	mkdir -p $(FLOW_DIR)
-	$(FLOW_ENV) $(LAYOUT_COMMAND) flow/$(shell echo $* | sed 's/^[0-9]_//').tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -n 30 $(FLOW_DIR)/$*.log; exit 1; }
+	$(FLOW_ENV) $(LAYOUT_COMMAND) flow/$(shell echo $* | sed 's/^[0-9]*_//').tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -n 30 $(FLOW_DIR)/$*.log; exit 1; }
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan-swap: $(FLOW_DIR)/2_scan_swap.odb
@@ -44,6 +46,8 @@ detail-place: $(FLOW_DIR)/6_detail_place.odb
 
 cts: $(FLOW_DIR)/7_cts.odb
 grt: $(FLOW_DIR)/8_grt.odb
+route: $(FLOW_DIR)/9_route.odb
+eco: $(FLOW_DIR)/10_eco.odb
 
 place: $(FLOW_DIR)/reports/place_summary.txt
 
@@ -85,3 +89,21 @@ trial-synth:
 	sed 's/parameter int LANES = [0-9]*;/parameter int LANES = $(LANES);/' rtl/lazarette_jd_pkg.sv > $(SYNTH_DIR)/lanes_$(LANES)/lazarette_jd_pkg.sv
 	$(SYNTH_COMMAND) $(SYNTH_DIR)/lanes_$(LANES) $(FLOW_SDC) $(patsubst rtl/lazarette_jd_pkg.sv,$(SYNTH_DIR)/lanes_$(LANES)/lazarette_jd_pkg.sv,$(RTL_FILES)) > $(SYNTH_DIR)/lanes_$(LANES)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/lanes_$(LANES)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(SYNTH_DIR)/lanes_$(LANES)/synth.log
+
+# The routed database after the last repairs is the one that sign-off reads
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/10_eco.odb
+	@test -f $@ || { echo "the repair stage wrote no $@"; exit 1; }
+
+# Feed points of the drop analysis, from the routed grid
+power-sources: $(FLOW_DIR)/final.def
+	python3 scripts/power_sources.py $< signoff/lazarette_jd.power.toml
+
+# Sign-off checks of the routed layout that CI runs: constraints, macros, grid,
+# routing and slack; what fails must stand in signoff/pending
+SIGNOFF_LAYOUT_CHECKS ?= macros,grid,routing,constrained,exceptions,slack
+signoff-layout: $(FLOW_DIR)/final.def
+	signoff run $(CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout -j $(THREADS)
+
+# The whole sign-off, with the project's own checks of the layout first
+signoff: gds check-floorplan check-clock utilization scan-flush equiv-final
+	signoff run $(CONFIG) -j $(THREADS)

@@ -31,12 +31,15 @@ Supplies and feed points
 
 The block has one supply pair, VDD and VSS at 1.2 V nominal, and the SRAM
 array supply joined to VDD. The block's grid ends on vertical TopMetal1
-straps, 6 um wide at a pitch of 60 um, which are also the block's supply pins.
-TopMetal2 is the chip's. The block is fed where the chip's horizontal
-TopMetal2 straps cross its TopMetal1 straps. The block's drop analysis assumes
-TopMetal2 straps of each net 10 um wide at a pitch of 100 um, with a via array
-at every crossing. A coarser chip grid moves the drop budget between the
-levels, because the drops of the two levels add up.
+straps, 3 um wide at a pitch of 50 um for each net (VDD and VSS 25 um apart),
+which are also the block's supply pins. TopMetal2 is the chip's. The block is
+fed where the chip's horizontal TopMetal2 straps cross its TopMetal1 straps.
+The block's drop analysis assumes TopMetal2 straps of each net 10 um wide at
+a pitch of 100 um, VDD from 50 um above the die's south edge and VSS 50 um
+above each VDD strap, with a via array at every crossing of the same net.
+``scripts/power_sources.py`` writes those crossings from the routed DEF as
+the sign-off's feed points. A coarser chip grid moves the drop budget between
+the levels, because the drops of the two levels add up.
 
 Clocks
 ------

@@ -24,8 +24,8 @@ clock_tree_synthesis \
     -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_16 sg13g2_buf_8} \
     -sink_clustering_size 8 \
-    -max_skew 0.3 \
-    -apply_ndr root_only
+    -apply_ndr root_only \
+    {*}[clock_tree_options 0.3]
 
 set report_dir $flow_dir/reports
 file mkdir $report_dir

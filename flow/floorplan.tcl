@@ -53,9 +53,10 @@ dict for {unit area} $areas { if {[string match lane_* $unit] && $area > $lane_a
 
 # Outline
 # The core is sized so that the routed standard-cell area fills 58% of the area
-# outside the macros and their halos, at 1.3:1 east-west. Scan flops are counted
-# at their own size above, and the tree, repair and buffers add about 18%.
-set growth 1.18
+# outside the macros, at 1.3:1 east-west. Scan flops are counted at their own
+# size above, and the tree, repair and fillers' neighbours add 13%, the growth
+# from synthesis to the first routed database (3.20 to 3.61 mm2).
+set growth 1.13
 set target_utilization 0.58
 set aspect 1.3
 set halo 5.04
@@ -64,6 +65,14 @@ set macro_area [expr {$macro_count * $macro_width * $macro_height}]
 set core_area [expr {$growth * $total_area / $target_utilization + $macro_area}]
 set core_height [expr {sqrt($core_area / $aspect)}]
 set core_width [expr {$aspect * $core_height}]
+puts [format "Outline for this netlist: %.1f x %.1f um" $core_width $core_height]
+
+# The frozen outline replaces the figures above from RTL freeze on
+set frozen_outline {3137.76 2415.42}
+if {[llength $frozen_outline] == 2} {
+    lassign $frozen_outline core_width core_height
+    puts [format "Frozen outline: %.1f x %.1f um" $core_width $core_height]
+}
 
 # Strips, channels and lane slices
 # Only Metal5 crosses a macro, and it runs east-west, so every north-south wire
@@ -118,7 +127,8 @@ set upper_lanes_y [snap [expr {$hub_y + $hub_band}] $row_height]
 set north_factor_y [snap [expr {$upper_lanes_y + $lane_band}] $row_height]
 set chip_y [snap [expr {$north_factor_y + $macro_height + $row_gap}] $row_height]
 set front_end_y [snap [expr {$chip_y + $macro_height}] $row_height]
-set core_height [snap [expr {$front_end_y + $front_end_band + $macro_height}] $row_height]
+set core_height [snap $core_height $row_height]
+set front_end_band [expr {$core_height - $macro_height - $front_end_y}]
 set correlation_y [expr {$core_height - $macro_height}]
 set standing_y [expr {$core_height - $macro_width}]
 

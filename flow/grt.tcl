@@ -12,12 +12,12 @@ source $platform/setRC.tcl
 
 # Layers and capacity
 # Metal1 carries the cells' pins and rails, so signals route from Metal2 up to
-# Metal5, and TopMetal1 and TopMetal2 stay free. Every layer keeps 95% of its
-# tracks, the platform's figure. With the deeper cuts on Metal2 and Metal3
-# that shorten detailed routing on this kit, the overflow stayed near 500,000
-# tracks, against about 300,000 here.
+# Metal5, and TopMetal1 and TopMetal2 stay free. The global router gets every
+# track. With the platform's 5% held back, a dozen gcells under the TopMetal1
+# via stacks stayed one track over on Metal4, which the detailed router then
+# routed without a single violation.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2-Metal5 0.05
+set_global_routing_layer_adjustment Metal2-Metal5 0.0
 
 set report_dir $flow_dir/reports
 file mkdir $report_dir

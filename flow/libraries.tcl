@@ -26,5 +26,19 @@ proc write_stage {name} {
     write_def $::flow_dir/$name.def
 }
 
+# The layout tool's own settings and commands, if it has any. Without them
+# the stages keep to plain OpenROAD, and the routed checks cannot run.
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+} else {
+    proc layout_settings {} {}
+    proc clock_tree_options {max_skew} { return {} }
+    proc route_limit_options {seconds} { return {} }
+    proc count_route_markers {report} { error "no router check without the layout tool's hooks" }
+    proc count_wiring_faults {} { error "no wiring check without the layout tool's hooks" }
+    proc repair_routed {rules rounds hold_margin} { error "no routed repair without the layout tool's hooks" }
+}
+layout_settings
+
 # Cells that placement and repair may not take
 set_dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_dll* sg13g2_dlh* sg13g2_lgcp_1 sg13g2_sighold}
