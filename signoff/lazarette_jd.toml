@@ -1,4 +1,4 @@
-include = "signoff/lazarette_jd.limits.toml"
+include = ["signoff/lazarette_jd.limits.toml", "signoff/lazarette_jd.power.toml"]
 design = "design.json"
 patience = 3
 
