@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 
 read_verilog $::env(NETLIST)
 link_design lazarette_jd
+layout_settings
 read_sdc $::env(SDC)
 
 # Kit units

@@ -17,6 +17,7 @@ read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 
 proc read_stage {name} {
     read_db $::flow_dir/$name.odb
+    layout_settings
     read_sdc $::env(SDC)
     source $::platform/setRC.tcl
 }
@@ -38,7 +39,6 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     proc count_wiring_faults {} { error "no wiring check without the layout tool's hooks" }
     proc repair_routed {rules rounds hold_margin} { error "no routed repair without the layout tool's hooks" }
 }
-layout_settings
 
 # Cells that placement and repair may not take
 set_dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_dll* sg13g2_dlh* sg13g2_lgcp_1 sg13g2_sighold}
