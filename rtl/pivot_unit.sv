@@ -26,16 +26,9 @@ module pivot_unit (
   logic [48:0] budget;
   logic [55:0] scaled_root;
   logic [57:0] scaled_pivot;
-  logic [55:6] root_bits;
-  logic [57:4] pivot_bits;
   logic [14:0] root;
   logic [2:0]  step;
   logic        running;
-
-  // Q keeps six low zeros and P four up to the last step, and the values that
-  // step writes are never read, so those bits are not stored.
-  assign scaled_root = {root_bits, 6'd0};
-  assign scaled_pivot = {pivot_bits, 4'd0};
 
   // Q and P scaled by 2**s / 16, s from 0 to 5; every shift is exact, because
   // Q is a multiple of 2**(2b+2) and P of 2**(2b), with b >= 2.
@@ -164,13 +157,13 @@ module pivot_unit (
   always_ff @(posedge clk) begin
     if (pivot_valid) begin
       budget <= 49'h1000000000000;
-      root_bits <= '0;
-      pivot_bits <= {1'b0, pivot_value, 24'd0};
+      scaled_root <= '0;
+      scaled_pivot <= {1'b0, pivot_value, 28'd0};
       root <= '0;
     end else if (running) begin
       budget <= budget_next;
-      root_bits <= scaled_root_next[55:6];
-      pivot_bits <= 54'(scaled_pivot[57:10]);
+      scaled_root <= scaled_root_next;
+      scaled_pivot <= scaled_pivot >> 6;
       root <= {root[11:0], keep_first, keep_second, keep_third};
     end
   end
