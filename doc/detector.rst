@@ -367,7 +367,7 @@ Unit                               Cells    Registers  Planned cells   Estimated
 =================================  =======  =========  ==============  =========================
 one ``mac_lane``                   9,071    930        6,000           met, 0.15 ns to spare
 ``detect_sequencer``               18,050   4,532      5,000           met, 0.11 ns to spare
-``pivot_unit``                     9,481    174        3,500           met, 0.02 ns to spare
+``pivot_unit``                     10,075   184        3,500           met, 0.01 ns to spare
 whole block                        197,481  24,176     108,000         2.65 ns short
 =================================  =======  =========  ==============  =========================
 
