@@ -94,13 +94,15 @@ set lane_slice [expr {$east_strip_x / 6}]
 
 # Bands
 # The macro rows are fixed. The lane bands take the height that their lanes
-# need at 65% density, and the hub strip and the front-end channel share the
+# need at 70% density, and the hub strip and the front-end channel share the
 # rest in proportion to their areas. The hub's own logic has no region, so it
 # may also use the strips at its height.
 set row_gap [snap 2.0 $row_height]
 set free_height [expr {$core_height - 4 * $macro_height - $row_gap}]
 set row_width [expr {3 * $macro_width + 2 * $channel}]
-set lane_band [expr {$growth * $lane_area / (0.65 * $lane_slice) + $pin_strip}]
+# At 65% the lanes came out at 53 to 58% and the hub strip at 77% after
+# placement, so the lanes are packed closer to give the hub its room.
+set lane_band [expr {$growth * $lane_area / (0.70 * $lane_slice) + $pin_strip}]
 set hub_need [expr {$growth * [area_of u_pivot_unit u_detect_sequencer u_lane_array] / (0.60 * $core_width)}]
 set front_end_need [expr {$growth * [area_of u_correlation_builder] / (0.60 * ($east_strip_x - $west_strip)) + 2 * $pin_strip}]
 set scale [expr {($free_height - 2 * $lane_band) / ($hub_need + $front_end_need)}]
