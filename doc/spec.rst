@@ -419,32 +419,31 @@ Size budget
 
 The plan put the level at about 111,000 cells and 1.9 mm2 of standard cells
 at synthesis. Trial synthesis at LANES = 9, 12 and 16 (recorded in runs/)
-corrects that: every flip-flop of the kit has a reset pin and takes about
+corrected that: every flip-flop of the kit has a reset pin and takes about
 49 um2 (64 um2 after the scan swap), a complex multiplier with 16-bit
 operands costs about 3,000 cells in this kit, and the first RTL came to
-265,000 cells at 12 lanes. After the first round of area work the planned
-size at LANES = 12 is 206,000 cells, under the ceiling of 216,000, and LANES
-stays at 12 as decided above. The synthesized netlist should come down to
-150,000 cells, which is what a whole sign-off run holds on the build machine
-at this node, so the budgets below stand.
+265,000 cells at 12 lanes. Two rounds of area work brought the level to
+173,148 cells and 23,191 registers at RTL freeze, 2.58 mm2 of standard cells
+at synthesis, under the ceiling of 216,000. That is still over the 150,000
+cells that a whole sign-off run holds on the build machine, so the budgets
+below stand and the excess is an open item.
 
 ========================  ==============  =============================
-Unit                      Budget (cells)  Synthesis at 12 lanes (cells)
+Unit                      Budget (cells)  Synthesis alone at freeze
 ========================  ==============  =============================
-mac_lane, each            6,000           9,500
-lane_array outside lanes  2,000           9,800
-detect_sequencer          8,000           26,500
-correlation_builder       16,000          27,000
-pivot_unit                3,500           4,300
+mac_lane, each            6,000           7,500 to 8,100
+lane_array outside lanes  2,000           10,900
+detect_sequencer          8,000           18,050
+correlation_builder       16,000          25,600
+pivot_unit                3,500           10,000
 bias_removal              2,000           5,900
 llr_demapper              3,000           2,800
 others                    3,000           about 4,000
-total                     111,000         206,000
+total                     111,000         173,148 (whole level)
 ========================  ==============  =============================
 
-The total is the whole level at commit 43f39ef. The unit figures come from
-synthesis of each unit alone, some at later commits, so they do not add up to
-it exactly.
+The total is the whole level at RTL freeze. The unit figures come from
+synthesis of each unit alone, so they do not add up to it exactly.
 
 Units
 -----
@@ -587,48 +586,73 @@ Area
 
 Utilization is the standard-cell area over the core area outside the macros,
 measured by the project's own script (the sign-off figure utilisation_pct
-counts the macros too). The plan starts from about 1.9 mm2 of cells at
-synthesis. Scan adds 14.5 um2 a flop (``sg13g2_dfrbpq_1`` to
-``sg13g2_sdfrbpq_1``), and the tree and repair add 15 to 20%, so the placed
-area is about 2.45 mm2. At 58% that needs 4.22 mm2 outside the macros. The 13
-macros take 13 x 784.48 x 191.34 um = 1.95 mm2, so the core is about 6.17 mm2,
-which at 1.3:1 is about 2,830 x 2,180 um. The outline is fixed at RTL freeze
-from the standard-cell area of the first routed run and the synthesized size of
-the Release 8 drop, and then never changes.
+counts the macros too). The 13 macros take 13 x 784.48 x 191.34 um =
+1.95 mm2. At synthesis the frozen RTL has 2.58 mm2 of cells, 2.92 mm2 once
+scan adds 14.5 um2 a flop (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``), and
+the first routed database showed a growth of 13% from there through the
+clock tree, repair and routing. At 58% the routed base needs about
+5.65 mm2 outside the macros, so the core is about 7.6 mm2.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that declares it in the README. A later
+RTL change needs a reason from a report, a review or a failing test. With the
+freeze the outline is fixed at 1.3:1 east-west:
+
+=============================  =======================================
+Outline                        Size
+=============================  =======================================
+core                           3,137.76 x 2,415.42 um (7.579 mm2)
+die                            3,148.32 x 2,430.54 um (7.652 mm2)
+core outside the macros        5.628 mm2
+routed standard cells at 58%   3.264 mm2
+=============================  =======================================
+
+The core edge lies 5.28 um inside the die in x and 7.56 um in y, a whole
+site and two rows. The Release 8 drop adds about 8% of logic in bias removal
+and the demapper, so its routed cells would fill about 63% of the same core.
+The floorplan stage still derives an outline from each netlist and prints it
+beside the frozen one, which makes a drift of the cell area visible.
 
 Regions
 ~~~~~~~
 
 Metal5 is horizontal and the macros block Metal1 to Metal4, so only east-west
-wires can cross a macro, and the floorplan is built around that.
+wires can cross a macro, and the floorplan is built around that. The table
+gives the frozen floorplan in core coordinates.
 
 ================================================  ==============================
-Region                                            Place, about (core um)
+Region                                            Place (core um)
 ================================================  ==============================
-south factor row, F0 to F2, pins north            y 0 to 191, x 250 to 2,610
-lanes 0 to 5, each under its macro half           y 191 to 650
-hub strip (pivot unit, broadcast root,            y 650 to 880
+south factor row, F0 to F2, pins north            y 0 to 191
+lanes 0 to 5, six slices of 468 um                y 193 to 643
+hub strip (pivot unit, broadcast root,            y 643 to 1,092
 partial-sum ends, sequencer)
-lanes 6 to 11                                     y 880 to 1,340
-north factor row, F3 to F5, pins south            y 1,340 to 1,530
-chip buffer row, B0 to B2, pins north             y 1,530 to 1,720
-front-end channel (builder, chip-buffer port)     y 1,720 to 1,990
-correlation row, C0 to C2, pins south             y 1,990 to 2,180
-C3, standing at the north-west corner, pins east  x 20 to 211, y 1,395 to 2,180
-west strip (port registers of samples and         x 0 to 250 below C3
+lanes 6 to 11, six slices of 468 um               y 1,092 to 1,542
+north factor row, F3 to F5, pins south            y 1,542 to 1,734
+chip buffer row, B0 to B2, pins north             y 1,739 to 1,930
+front-end channel (builder, chip-buffer port)     y 1,932 to 2,224
+correlation row, C0 to C2, pins south             y 2,224 to 2,415
+C3, standing at the north-west corner, pins east  x 0 to 191, y 1,631 to 2,415
+macro columns                                     x 301 to 1,086, 1,162 to 1,946
+                                                  and 2,021 to 2,806
+west strip (port registers of samples and         x 0 to 301 below C3
 descriptors, ring node, clock entry)
-east strip (bias removal, demapper, LLR port      x 2,610 to 2,830
-registers, room for the drop's 8,600 cells)
+east strip (bias removal, demapper, LLR port      x 2,806 to 3,138
+registers, room for the drop's logic)
 ================================================  ==============================
 
 Every factor macro faces its own two lanes, so the 384-bit factor read is six
 local 64-bit links. The broadcast, partial-sum and pivot nets run along the hub
-strip and reach every lane without crossing a macro. Samples and descriptors
-enter on the west edge below C3, LLRs leave on the east edge, the ring and test
-pins sit on the south edge of the west strip, and ``clk`` enters at the
-south-west corner. Macros keep at least 2 um apart, because each macro's Metal2
-stops 0.025 um inside its edge and abutted macros would break the 0.21 um
-spacing rule.
+strip and reach every lane without crossing a macro. The stacked north factor
+and chip rows form a wall between the front end and the hub, which wires pass
+through the 110 um passage beside C3, the two 75 um channels between the
+macro columns and the east strip. Samples and descriptors enter on the west
+edge below C3, LLRs leave on the east edge, the ring and test pins sit on the
+south edge of the west strip, and ``clk`` enters at the south-west corner.
+Macros keep at least 2 um apart, because each macro's Metal2 stops 0.025 um
+inside its edge and abutted macros would break the 0.21 um spacing rule.
 
 Clock tree
 ~~~~~~~~~~
@@ -647,11 +671,13 @@ stays the plan for the case where the routed figures do not.
 Power grid
 ~~~~~~~~~~
 
-The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
-straps, with Metal5 straps over every macro to meet its Metal4 supply pins.
-TopMetal2 is the chip's, and the block is fed where the chip's TopMetal2
-straps cross its TopMetal1 straps. The static drop is held to 3% per rail,
-which is the block's share of the chip's budget.
+The standard cells are fed from vertical TopMetal1 straps, 3 um wide at a
+pitch of 50 um for each net, through stacked vias from the Metal1 rails under
+each strap, so Metal2 to Metal5 stay open between the straps. The macros get
+Metal5 straps of their own, every 30 um across their Metal4 supply columns,
+and TopMetal1 meets those. TopMetal2 is the chip's, and the block is fed
+where the chip's TopMetal2 straps cross its TopMetal1 straps. The static drop
+is held to 3% per rail, which is the block's share of the chip's budget.
 
 Verification
 ------------
