@@ -98,9 +98,11 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/10_eco.odb
 power-sources: $(FLOW_DIR)/final.def
 	python3 scripts/power_sources.py $< signoff/lazarette_jd.power.toml
 
-# Sign-off checks of the routed layout that CI runs: constraints, macros, grid,
-# routing and slack; what fails must stand in signoff/pending
-SIGNOFF_LAYOUT_CHECKS ?= macros,grid,routing,constrained,exceptions,slack
+# Sign-off checks of the routed layout that CI runs: constraints, macros, grid
+# and slack; what fails must stand in signoff/pending. Sign-off's own routing
+# check takes over an hour on this block, so CI relies on the route stage's
+# router markers and wiring check, and the whole sign-off runs it.
+SIGNOFF_LAYOUT_CHECKS ?= macros,grid,constrained,exceptions,slack
 signoff-layout: $(FLOW_DIR)/final.def
 	signoff run $(CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout -j $(THREADS)
 

@@ -48,3 +48,8 @@ foreach {name scene kind} {wns_ns slow max hold_slow_ns slow min hold_fast_ns fa
 }
 close $summary
 puts [read [open $report_dir/route_summary.txt]]
+
+# A route with markers, open wiring or antenna violations goes no further
+if {$markers > 0 || $wiring > 0 || $antennas > 0} {
+    error "routed checks: $markers router markers, $wiring wiring faults, $antennas antenna violations"
+}
