@@ -657,16 +657,19 @@ inside its edge and abutted macros would break the 0.21 um spacing rule.
 Clock tree
 ~~~~~~~~~~
 
-The clock runs as a trunk from the south-west corner up the west strip and
-along the hub strip to the centre of the lane block, then as a balanced tree
-over both lane rows and factor rows, with a branch up the west passage to the
-front end. The longest route is about 4.5 mm, so the trunk uses the strongest
-clock buffers on Metal4 and Metal5 to keep the insertion delay under 3.0 ns and
-the skew under 0.6 ns at the slow corner. The kit's fanout limit of 8 binds
-every level of the tree. The first trees are the tree builder's own, bounded
-in skew, on the strongest buffers with the upper levels on Metal4 and Metal5.
-They meet both limits on the placed design (runs/), so the hand-placed trunk
-stays the plan for the case where the routed figures do not.
+The clock enters at the south-west corner and must reach every register and
+macro clock pin of a die 3.1 mm wide, within 3.0 ns of insertion delay and
+0.6 ns of skew at the slow corner. The kit's fanout limit of 8 binds every
+level of the tree. The flow builds the tree with the tree builder alone, on
+the strongest buffers with the upper levels on Metal4 and Metal5 and the skew
+bounded at 0.3 ns. The designed trunk of the plan, from the corner up the
+west passage and along the hub strip to taps over the lane rows, the hub and
+the front end, with the builder's trees below the taps, is the alternative
+stage ``flow/cts_trunk.tcl``. On the same placed database of the frozen RTL
+the builder's own tree reached 2.32 ns of insertion and 0.25 ns of skew, and
+the trunk 2.73 ns and 0.19 ns with 625 more buffers and setup within a few
+picoseconds of it, so the flow keeps the builder's tree and the trunk stays
+the fallback for a skew miss.
 
 Power grid
 ~~~~~~~~~~
