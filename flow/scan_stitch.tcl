@@ -5,6 +5,7 @@ read_stage 4_place
 
 set block [ord::get_db_block]
 set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
 set core_chains 16
 set ring_chain 16
 
@@ -196,7 +197,21 @@ foreach chain $chains {
         }
         if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} { odb::dbNet_destroy $tie_net }
     }
-    $out_port connect $source
+    # The chain reaches its port through an AND with the scan enable, so that
+    # scan_out stays low in functional and capture mode, as the interface
+    # specification states, and shifts only while scan_en is high.
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $source
+    [$gate findITerm B] connect $scan_enable
+    set out_net [odb::dbNet_create $block "scan_out_net_$index"]
+    [$gate findITerm X] connect $out_net
+    $out_port connect $out_net
+    set pin [$out_port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$and_master getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$and_master getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     puts [format "Chain %2d on %-8s %5d registers" $index [expr {$index == $ring_chain ? "ring_clk" : "clk"}] $length]
     incr index
 }
