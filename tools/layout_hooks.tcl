@@ -26,9 +26,14 @@ proc count_route_markers {report} {
     return $markers
 }
 
-# Opens, dead ends and rings by metal alone
+# Opens, dead ends and joints by metal alone, and apart from them the rings of
+# wire on one net, which the router leaves where a pin closes a loop
 proc count_wiring_faults {} {
-    return [check_wiring]
+    utl::teeStringBegin
+    set total [check_wiring -verbose]
+    set text [utl::teeStringEnd]
+    set loops [regexp -all -line {^Loop } $text]
+    return [list [expr {$total - $loops}] $loops]
 }
 
 # Repair rounds on extracted parasitics, each routed and extracted again
