@@ -32,16 +32,17 @@ detailed_route \
     {*}[route_limit_options $time_limit] \
     -verbose 1
 
-write_stage 9_route
-
 # Routed checks
+# Rings of wire on one net are counted apart: they join nothing new and break
+# no rule, so they do not stop the stage.
 set markers [count_route_markers $report_dir/route_drc_final.rpt]
-set wiring [count_wiring_faults]
+lassign [count_wiring_faults] wiring loops
 set antennas [check_antennas]
 estimate_parasitics -global_routing
 set summary [open $report_dir/route_summary.txt w]
 puts $summary "drc_markers $markers"
 puts $summary "wiring_faults $wiring"
+puts $summary "wiring_loops $loops"
 puts $summary "antenna_violations $antennas"
 foreach {name scene kind} {wns_ns slow max hold_slow_ns slow min hold_fast_ns fast min} {
     puts $summary "$name [format %.3f [worst_slack -$kind -scene $scene]]"
@@ -49,7 +50,10 @@ foreach {name scene kind} {wns_ns slow max hold_slow_ns slow min hold_fast_ns fa
 close $summary
 puts [read [open $report_dir/route_summary.txt]]
 
-# A route with markers, open wiring or antenna violations goes no further
+# A route with markers, open wiring or antenna violations goes no further: it
+# is kept under another name for viewing, so that no later stage starts from it.
 if {$markers > 0 || $wiring > 0 || $antennas > 0} {
+    write_db $flow_dir/9_route_failed.odb
     error "routed checks: $markers router markers, $wiring wiring faults, $antennas antenna violations"
 }
+write_stage 9_route
