@@ -63,6 +63,13 @@ set ring_test_inputs [get_ports {scan_in[16]}]
 set ring_test_outputs [get_ports {scan_out[16]}]
 set reset_inputs [get_ports {rst_n ring_rst_n}]
 
+# The layout leaves scan_en free, and scan_en reaches scan_out only through the
+# gates that hold each chain's output low outside shift. Every sign-off mode
+# holds scan_en constant, so that path exists in the layout alone.
+if {$sdc_mode eq "flow"} {
+    set_false_path -from [get_ports scan_en] -to [concat $core_test_outputs $ring_test_outputs]
+}
+
 # Drivers and loads of the neighbours
 # The ring clock comes with the ring's own driver and the samples with their
 # light load in the functional and capture modes only; in shift every port but
