@@ -213,8 +213,9 @@ last LLR beat               56,791  the specification's limit is 58,333
 ==================  ======  ======  =====================================================
 
 After the correlation builder's R1, the detector's own work takes 35,784
-cycles. The top-level testbench's workload run measures 56,756 cycles for
-its worst slot.
+cycles. The top-level testbench's workload run measures 56,755 cycles for
+its worst slot; the phase table above was measured before the builder formed
+R0 and R1 one cycle earlier.
 
 A slot without an active code gives its header alone. Every diagonal of R0
 is then nl and every pivot nl x 2**14, so the sequencer skips the products,
