@@ -366,28 +366,29 @@ constraints. The block is under the specification's ceiling of 216,000 cells.
 =================================  =======  =========  ==============  =========================
 Unit                               Cells    Registers  Planned cells   Estimated slack, alone
 =================================  =======  =========  ==============  =========================
-one ``mac_lane``                   9,071    930        6,000           met, 0.15 ns to spare
+``mac_lane``, lanes 0 to 7         8,094    915        6,000           met, 0.16 ns to spare
+``mac_lane``, lanes 8 to 11        7,461    742        6,000           met, 0.07 ns to spare
+lane array with its 12 lanes       105,232  12,559     74,000          met, 0.16 ns to spare
 ``detect_sequencer``               18,050   4,532      5,000           met, 0.11 ns to spare
-``pivot_unit``                     10,075   184        3,500           met, 0.01 ns to spare
-whole block                        197,481  24,176     108,000         2.65 ns short
+``correlation_builder``            25,591   2,469      16,000          met, 0.09 ns to spare
+``pivot_unit``                     10,010   184        3,500           met, 0.03 ns to spare
+whole block at RTL freeze          173,148  23,191     108,000         2.28 ns short
 =================================  =======  =========  ==============  =========================
 
-In the whole block the twelve lanes with the lane array take 119,700 cells
-and 1.67 mm2. A lane is larger than planned because the complex product needs
-three 16 x 18 multipliers, the transfer a rounding shifter for any shift up
-to 28 (sh + 2 in the matched filter), and the Cholesky a four-deep delay
-line. The hub's two banks are 2,048 registers. The pivot unit is 2.5 times
-its earlier size because it forms seven trials and eight values of Q a cycle
-instead of three chained trials. The accumulate with one carry chain saves
-more than that in the lanes (122,700 um2 a lane alone, against 128,700).
+Lanes 8 to 11 hold only two row groups, since rows 32 to 35 do not exist. A
+lane is larger than planned because the complex product needs three
+16 x 18 multipliers (about 3,700 cells), the transfer a rounding unit for any
+shift up to 28 (sh + 2 in the matched filter), and the Cholesky a four-deep
+delay line. The hub's two banks are 2,048 registers. The pivot unit is 2.5
+times its earlier size because it forms seven trials and eight values of Q a
+cycle instead of three chained trials.
 
-The longest path of the whole block runs through a lane multiplier (44 cells,
-2.65 ns short in the estimate), level with the correlation builder's
-products. Synthesis relaxes the whole clock while such a path is out of
-reach, so the other figures of the block carry that relaxation. Alone, the
-longest paths are the transfer into the write register in the lane
-(27 cells), the hub's product by g (31 cells) and the pivot unit's trials
-(40 cells, met only just).
+In the whole block the pivot unit's trial chain is the longest path of the
+estimate (2.28 ns short, where alone it is met only just), and synthesis
+then aims every path of the clock at what is in reach, so the builder's
+product sum and the lanes' partial-sum columns come out as long chains of
+single-drive gates. After the layout's repair these three are the paths
+that miss setup; the run records in ``runs/`` give the figures.
 
 Verification
 ------------
