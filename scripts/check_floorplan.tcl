@@ -201,6 +201,8 @@ proc chain_loads {net {parity 0} {depth 0}} {
             continue
         }
         set kind [is_repeater $inst]
+        # the gate that holds a chain's port low outside shift passes its A input
+        if {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} { set kind buf }
         if {$kind eq ""} continue
         foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
