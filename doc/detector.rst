@@ -139,7 +139,7 @@ broadcast                 hub register, strip register, column register (3 cycle
 distribution              same three stages; each entry names its row or slot
 collection                lane, column register (OR of lanes i and i + 6), hub
 partial sums              column adder, west and east halves, total (9 cycles)
-pivot                     column register, pivot unit input, 5 steps, lane g
+pivot                     column register, top bits, budget, 4 steps, lane g
 ========================  ========================================================
 
 Every wire from the hub to a lane passes a register at the lane's column, so
@@ -159,23 +159,34 @@ Pivot path
 
 The lane holding row j of the current column drives Re(acc), clamped to the
 floor 2**19, onto the pivot path when the pivot command reaches cycle 3. The
-column register and the pivot unit's input register follow, the unit decides
-three bits of g a cycle for five cycles, and every lane registers g in the
-next cycle: eight cycles from the accumulator to g at every lane.
+column register follows, then five cycles in the pivot unit, and every lane
+registers g in the next cycle: eight cycles from the accumulator to g at every
+lane.
 
-For the first bit b under trial in a cycle the unit holds the budget
-R = 2**48 - g*g*p, Q = 2**(b+1) g p and P = 2**(2b) p. Bit b stays when
-Q + P <= R. The trials of bits b - 1 and b - 2 depend on the bits above them,
-but for each outcome they are R less a fixed sum of shifted copies of Q and P
-(for example R - Q - Q/2 - Q/4 - 3P - P/16 for bit b - 2 after two kept
-bits). The unit forms all seven trials side by side, each as one carry-save
-sum with one carry chain, and the three decisions only select among them.
-The new Q is Q/8 + c P/16 for the three new bits c, and its eight values are
-formed beside the trials. Every shift is exact because Q is a multiple of
-2**(2b+2) and P of 2**(2b), with b at least 2. The unit's testbench checks g
-against its definition on the floor, both range ends, every step of g from
-724 to 23170 with the pivots on either side of it, and 100,000 random
-pivots, 167,342 in all (``tests/core``).
+The unit finds g, the largest value with g*g*p <= 2**48, from the top. In the
+cycle that loads the pivot, the top seven bits of g come from compares of p
+against the fixed thresholds 2**32 / k**2 for k from 1 to 127, so the top
+bits are the largest k that passes. The next cycle forms the budget
+R = 2**48 - g*g*p from k*k*p, together with Q = 2**(b+1) g p and
+P = 2**(2b) p for bit b = 7. Four cycles then decide two bits each. Bit b
+stays when Q + P <= R, and bit b - 1 is tried against R - Q/2 - P/4 after a
+0 or against R - 3Q/2 - 9P/4 after a 1. The three trials are formed side by
+side, so a cycle holds one multi-operand sum and two selections. The new Q is
+Q/4 + c P/4 for the two new bits c, and its four values are formed beside the
+trials. Every shift is exact because Q is a multiple of 2**(2b+2) and P of
+2**(2b).
+
+We chose this split from the whole-block synthesis estimate. The earlier
+unit decided three bits a cycle for five cycles, with seven trials of up to
+seven terms each. It met the clock when synthesized alone, but in the whole
+block, with the builder's products registered, its trial chain was built as
+a ripple carry and was the longest path, 2.64 ns short, so synthesis relaxed
+the whole clock. The compares of the load
+cycle need no carry chain, and the two-bit steps have five terms at most.
+
+The unit's testbench checks g against its definition on the floor, both
+range ends, every step of g from 724 to 23170 with the pivots on either side
+of it, and 100,000 random pivots, 167,342 in all (``tests/core``).
 
 Schedule of a slot
 ------------------
@@ -213,9 +224,8 @@ last LLR beat               56,791  the specification's limit is 58,333
 ==================  ======  ======  =====================================================
 
 After the correlation builder's R1, the detector's own work takes 35,784
-cycles. The top-level testbench's workload run measures 56,755 cycles for
-its worst slot; the phase table above was measured before the builder formed
-R0 and R1 one cycle earlier.
+cycles. The top-level testbench's workload run measures 56,756 cycles for
+its worst slot.
 
 A slot without an active code gives its header alone. Every diagonal of R0
 is then nl and every pivot nl x 2**14, so the sequencer skips the products,
@@ -383,12 +393,15 @@ delay line. The hub's two banks are 2,048 registers. The pivot unit is 2.5
 times its earlier size because it forms seven trials and eight values of Q a
 cycle instead of three chained trials.
 
-In the whole block the pivot unit's trial chain is the longest path of the
-estimate (2.28 ns short, where alone it is met only just), and synthesis
-then aims every path of the clock at what is in reach, so the builder's
-product sum and the lanes' partial-sum columns come out as long chains of
-single-drive gates. After the layout's repair these three are the paths
-that miss setup; the run records in ``runs/`` give the figures.
+At RTL freeze the builder formed its twelve products and their four-unit
+sum in one stage, and that sum was the longest path of the whole-block
+estimate (2.28 ns short). With the products registered again (one cycle more
+per slot) the pivot unit's trial chain came next (2.64 ns short), and with
+the two-bit pivot unit the estimate is 1.54 ns short, led by the lanes'
+partial sums east of the hub and the lanes' own products. Synthesis still
+aims every path of the clock at what is in reach, so these paths come out as
+long chains of single-drive gates; ``runs/synthesis_closure.rst`` has the
+figures.
 
 Verification
 ------------

@@ -1,12 +1,10 @@
-// Reciprocal square root of a Cholesky pivot, g = floor(2**24 / sqrt(p)) for a
-// pivot already clamped to the floor 2**19, so the largest g with
-// g * g * p <= 2**48. The root is built from bit 14 down. For the bit b under
-// trial we keep the budget R = 2**48 - g*g*p, Q = 2**(b+1) * g * p and
-// P = 2**(2b) * p, so that the bit stays when Q + P <= R. Three bits are
-// decided a cycle, in five cycles, and g is registered at every lane one cycle
-// after it leaves here. The seven trials of a cycle are formed side by side,
-// each as R less a fixed sum of shifted Q and P, and the three decisions only
-// select among them, so a cycle holds one carry chain.
+// Reciprocal square root of a Cholesky pivot, g = floor(2**24 / sqrt(p)), the
+// largest g with g * g * p <= 2**48, for a pivot already clamped to the floor
+// 2**19. The top seven bits of g come straight from compares of p against the
+// fixed thresholds 2**32 / k**2, in the cycle that loads the pivot. The next
+// cycle turns them into the budget R = 2**48 - g*g*p, and four cycles of two
+// bits each finish g from bit 7 down, with Q = 2**(b+1) * g * p and
+// P = 2**(2b) * p for the bit b under trial, which stays when Q + P <= R.
 
 module pivot_unit (
   input  logic        clk,
@@ -23,113 +21,72 @@ module pivot_unit (
 
   localparam int STEPS = 5;
 
-  logic [48:0] budget;
-  logic [55:0] scaled_root;
-  logic [57:0] scaled_pivot;
-  logic [14:0] root;
-  logic [2:0]  step;
-  logic        running;
-
-  // Q and P scaled by 2**s / 16, s from 0 to 5; every shift is exact, because
-  // Q is a multiple of 2**(2b+2) and P of 2**(2b), with b >= 2.
-  function automatic logic [63:0] term(input logic [57:0] value, input int scale);
-    return (64'(value) << scale) >> 4;
+  // top bits: k passes while k * k * p <= 2**32
+  function automatic logic [28:0] threshold(input int k);
+    longint limit;
+    limit = (longint'(1) << 32) / (longint'(k) * longint'(k));
+    return (limit > longint'(29'h1FFFFFFF)) ? 29'h1FFFFFFF : 29'(limit);
   endfunction
 
-  // A trial passes when R minus the sum of its terms is not negative. A term of
-  // 2**49 or more fails it at once, so the sum is formed on 49-bit terms.
-  function automatic logic trial(input logic [48:0] remaining, input logic [63:0] terms [7],
-                                 output logic [48:0] difference);
-    logic        oversize;
-    logic [53:0] total;
-    oversize = 1'b0;
-    total = 54'(remaining);
-    for (int i = 0; i < 7; i++) begin
-      oversize = oversize || (|terms[i][63:49]);
-      total = total - 54'(terms[i][48:0]);
-    end
-    difference = total[48:0];
-    return !oversize && !total[53];
-  endfunction
-
-  // terms of the seven trials: bit b, bit b-1 after k1, bit b-2 after k1 k2
-  logic [63:0] terms [7][7];
-  logic [48:0] difference [7];
-  logic        pass [7];
+  logic [127:0] top_pass;
+  logic [6:0]   top_next;
+  logic [13:0]  top_square_next;
 
   always_comb begin
-    for (int t = 0; t < 7; t++) begin
-      for (int i = 0; i < 7; i++) begin
-        terms[t][i] = '0;
+    top_pass = '0;
+    for (int k = 1; k < 128; k++) begin
+      top_pass[k] = pivot_value <= threshold(k);
+    end
+    top_next = '0;
+    top_square_next = '0;
+    for (int k = 1; k < 128; k++) begin
+      if (top_pass[k] && (k == 127 || !top_pass[k + 1])) begin
+        top_next = top_next | 7'(k);
+        top_square_next = top_square_next | 14'(k * k);
       end
     end
-    // bit b
-    terms[0][0] = term(scaled_root, 4);
-    terms[0][1] = term(scaled_pivot, 4);
-    // bit b-1, k1 = 0
-    terms[1][0] = term(scaled_root, 3);
-    terms[1][1] = term(scaled_pivot, 2);
-    // bit b-1, k1 = 1
-    terms[2][0] = term(scaled_root, 4);
-    terms[2][1] = term(scaled_root, 3);
-    terms[2][2] = term(scaled_pivot, 5);
-    terms[2][3] = term(scaled_pivot, 2);
-    // bit b-2, k1 k2 = 00
-    terms[3][0] = term(scaled_root, 2);
-    terms[3][1] = term(scaled_pivot, 0);
-    // bit b-2, k1 k2 = 01
-    terms[4][0] = term(scaled_root, 3);
-    terms[4][1] = term(scaled_root, 2);
-    terms[4][2] = term(scaled_pivot, 3);
-    terms[4][3] = term(scaled_pivot, 0);
-    // bit b-2, k1 k2 = 10
-    terms[5][0] = term(scaled_root, 4);
-    terms[5][1] = term(scaled_root, 2);
-    terms[5][2] = term(scaled_pivot, 4);
-    terms[5][3] = term(scaled_pivot, 3);
-    terms[5][4] = term(scaled_pivot, 0);
-    // bit b-2, k1 k2 = 11
-    terms[6][0] = term(scaled_root, 4);
-    terms[6][1] = term(scaled_root, 3);
-    terms[6][2] = term(scaled_root, 2);
-    terms[6][3] = term(scaled_pivot, 5);
-    terms[6][4] = term(scaled_pivot, 4);
-    terms[6][5] = term(scaled_pivot, 0);
-    for (int t = 0; t < 7; t++) begin
-      pass[t] = trial(budget, terms[t], difference[t]);
-    end
   end
 
-  // decisions and the next state
-  logic        keep_first;
-  logic        keep_second;
-  logic        keep_third;
-  logic [48:0] budget_next;
-  logic [55:0] root_options [8];
-  logic [55:0] scaled_root_next;
+  // state of the recurrence
+  logic [2:0]  step;
+  logic        running;
+  logic [28:0] pivot;
+  logic [6:0]  top;
+  logic [13:0] top_square;
+  logic [48:0] budget;
+  logic [52:0] root_term;
+  logic [42:0] pivot_term;
+  logic [14:0] root;
 
-  assign keep_first = pass[0];
-  assign keep_second = keep_first ? pass[2] : pass[1];
-  assign keep_third = pass[3 + {keep_first, keep_second}];
+  // two bits a cycle: bit b, then bit b-1 after a 0 or a 1 at b
+  logic signed [55:0] trial_first;
+  logic signed [55:0] trial_low;
+  logic signed [55:0] trial_high;
+  logic               keep_first;
+  logic               keep_second;
+  logic [48:0]        budget_next;
+  logic [52:0]        root_options [4];
+
+  assign trial_first = 56'(budget) - 56'(root_term) - 56'(pivot_term);
+  assign trial_low = 56'(budget) - 56'(root_term >> 1) - 56'(pivot_term >> 2);
+  assign trial_high = 56'(budget) - 56'(root_term) - 56'(root_term >> 1) - 56'({pivot_term, 1'b0}) - 56'(pivot_term >> 2);
+
+  assign keep_first = !trial_first[55];
+  assign keep_second = keep_first ? !trial_high[55] : !trial_low[55];
 
   always_comb begin
-    if (keep_third) begin
-      budget_next = difference[3 + {keep_first, keep_second}];
-    end else if (keep_second) begin
-      budget_next = difference[1 + keep_first];
-    end else if (keep_first) begin
-      budget_next = difference[0];
-    end else begin
-      budget_next = budget;
-    end
+    case ({keep_first, keep_second})
+      2'b11:   budget_next = trial_high[48:0];
+      2'b10:   budget_next = trial_first[48:0];
+      2'b01:   budget_next = trial_low[48:0];
+      default: budget_next = budget;
+    endcase
   end
 
-  // Q / 8 + c * P / 16 for the three decided bits c
-  for (genvar c = 0; c < 8; c++) begin : g_root_option
-    assign root_options[c] = (scaled_root >> 3) + 56'(c) * 56'(scaled_pivot >> 4);
+  // Q / 4 + c * P / 4 for the two decided bits c
+  for (genvar c = 0; c < 4; c++) begin : g_root_option
+    assign root_options[c] = (root_term >> 2) + 53'(c) * 53'(pivot_term >> 2);
   end
-
-  assign scaled_root_next = root_options[{keep_first, keep_second, keep_third}];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,15 +113,19 @@ module pivot_unit (
 
   always_ff @(posedge clk) begin
     if (pivot_valid) begin
-      budget <= 49'h1000000000000;
-      scaled_root <= '0;
-      scaled_pivot <= {1'b0, pivot_value, 28'd0};
-      root <= '0;
+      pivot <= pivot_value;
+      top <= top_next;
+      top_square <= top_square_next;
+    end else if (running && step == 3'd0) begin
+      budget <= 49'h1000000000000 - (49'(43'(top_square) * 43'(pivot)) << 16);
+      root_term <= 53'(36'(top) * 36'(pivot)) << 16;
+      pivot_term <= 43'(pivot) << 14;
+      root <= {top, 8'd0};
     end else if (running) begin
       budget <= budget_next;
-      scaled_root <= scaled_root_next;
-      scaled_pivot <= scaled_pivot >> 6;
-      root <= {root[11:0], keep_first, keep_second, keep_third};
+      root_term <= root_options[{keep_first, keep_second}];
+      pivot_term <= pivot_term >> 4;
+      root <= root | (15'({keep_first, keep_second}) << (2 * (4 - int'(step))));
     end
   end
 
