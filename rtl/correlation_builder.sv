@@ -874,14 +874,14 @@ module correlation_builder
     end
   end
 
-  // product and sum stage: the twelve products and the sums of the four
-  // units are formed as one tree for each part
+  // product stage
   logic               unit_valid_1;
   logic               unit_first_1;
   logic               unit_last_1;
   logic [1:0]         unit_accumulator_1;
-  logic signed [35:0] unit_sum_re;
-  logic signed [35:0] unit_sum_im;
+  logic signed [32:0] product_common [4];
+  logic signed [32:0] product_real [4];
+  logic signed [32:0] product_imag [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -894,19 +894,46 @@ module correlation_builder
   end
 
   always_ff @(posedge datapath_clk) begin
+    unit_first_1 <= unit_first_0;
+    unit_last_1 <= unit_last_0;
+    unit_accumulator_1 <= unit_accumulator_0;
+    for (int m = 0; m < 4; m++) begin
+      product_common[m] <= factor_yr[m] * factor_x_difference[m];
+      product_real[m] <= factor_xi[m] * factor_y_sum[m];
+      product_imag[m] <= factor_xr[m] * factor_y_difference[m];
+    end
+  end
+
+  // sum of the four units
+  logic               unit_valid_2;
+  logic               unit_first_2;
+  logic               unit_last_2;
+  logic [1:0]         unit_accumulator_2;
+  logic signed [35:0] unit_sum_re;
+  logic signed [35:0] unit_sum_im;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_valid_2 <= 1'b0;
+    end else if (correlation_release) begin
+      unit_valid_2 <= 1'b0;
+    end else begin
+      unit_valid_2 <= unit_valid_1;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
     logic signed [35:0] sum_re;
     logic signed [35:0] sum_im;
     sum_re = '0;
     sum_im = '0;
     for (int m = 0; m < 4; m++) begin
-      logic signed [32:0] common;
-      common = factor_yr[m] * factor_x_difference[m];
-      sum_re = sum_re + 36'(common) + 36'(factor_xi[m] * factor_y_sum[m]);
-      sum_im = sum_im + 36'(common) + 36'(factor_xr[m] * factor_y_difference[m]);
+      sum_re = sum_re + 36'(product_common[m]) + 36'(product_real[m]);
+      sum_im = sum_im + 36'(product_common[m]) + 36'(product_imag[m]);
     end
-    unit_first_1 <= unit_first_0;
-    unit_last_1 <= unit_last_0;
-    unit_accumulator_1 <= unit_accumulator_0;
+    unit_first_2 <= unit_first_1;
+    unit_last_2 <= unit_last_1;
+    unit_accumulator_2 <= unit_accumulator_1;
     unit_sum_re <= sum_re;
     unit_sum_im <= sum_im;
   end
@@ -917,8 +944,8 @@ module correlation_builder
   logic               complete;
   logic [1:0]         complete_accumulator;
 
-  assign accumulate_re = (unit_first_1 ? 40'sd0 : accumulator_re[unit_accumulator_1]) + 40'(unit_sum_re);
-  assign accumulate_im = (unit_first_1 ? 40'sd0 : accumulator_im[unit_accumulator_1]) + 40'(unit_sum_im);
+  assign accumulate_re = (unit_first_2 ? 40'sd0 : accumulator_re[unit_accumulator_2]) + 40'(unit_sum_re);
+  assign accumulate_im = (unit_first_2 ? 40'sd0 : accumulator_im[unit_accumulator_2]) + 40'(unit_sum_im);
 
   for (genvar j = 0; j < 4; j++) begin : g_accumulator
     logic        accumulate_clk;
@@ -926,7 +953,7 @@ module correlation_builder
 
     clock_gate u_accumulate_gate (
       .clk         (clk),
-      .enable      (unit_valid_1 && unit_accumulator_1 == 2'(j)),
+      .enable      (unit_valid_2 && unit_accumulator_2 == 2'(j)),
       .test_enable (scan_en),
       .gated_clk   (accumulate_clk)
     );
@@ -945,12 +972,12 @@ module correlation_builder
     end else if (correlation_release) begin
       complete <= 1'b0;
     end else begin
-      complete <= unit_valid_1 && unit_last_1;
+      complete <= unit_valid_2 && unit_last_2;
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    complete_accumulator <= unit_accumulator_1;
+    complete_accumulator <= unit_accumulator_2;
   end
 
   // ---------------------------------------------------------------- shift and noise loading
