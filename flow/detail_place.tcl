@@ -9,8 +9,10 @@ estimate_parasitics -placement
 # Every switching port gets a buffer of its own beside the pin
 buffer_ports -inputs -outputs
 
-# Slew, capacitance and fanout, scan enable included
-repair_design
+# Slew, capacitance and fanout, scan enable included. The margins leave room
+# for routes that come out longer than the placement estimate: the long nets
+# of the lane bands otherwise end a few percent over the slow-corner limits.
+repair_design -slew_margin 10 -cap_margin 10
 
 detailed_placement
 

@@ -29,7 +29,7 @@ global_route -allow_congestion
 # capacitance, setup and hold are repaired on the routed parasitics, the new
 # cells legalized and the design routed again.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
