@@ -33,11 +33,20 @@ set_design_rules -same_polarity
 # each unit by name, while logic is still optimised across the borders.
 set_keep_hierarchy -all -across
 
+# Aim
+# Under the given clock the estimate takes the layout's figures before the
+# tree and repair, finds the clock out of reach and relaxes all of it
+# (FLOW-042), so every datapath comes out as a ripple chain. A free period
+# with the figures after repair, at least 7.4 ns, keeps 5% of the 7.8125 ns
+# clock for what the layout loses.
+set_free_period -least 7.4
+
 # Design
 read_rtl -top lazarette_jd {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+synthesize -stages $out_dir/stages -tradeoff 3
+report_estimate -path_count 4 > $out_dir/synth_estimate.txt
 report_results
 report_cell_usage
 report_checks -path_count 20 -format end
