@@ -22,3 +22,8 @@ cts_9c3bf74_chains,9c3bf74,clock tree,-1.548,-931.408,0.062,,,3587983,240016,flo
 grt_9c3bf74_chains,9c3bf74,global route,-2.526,,-0.876,277447,,3587983,240016,flow 44c1522; 95% of the tracks on Metal2 to Metal5; 74% of the vertical overflow on the Metal5 strap rows
 place_6b8e090,6b8e090,placement,-0.137,-1.452,-0.646,,,3462488,234086,CI run of make test at 6b8e090; outline 2882 x 3149 um; utilization 48.6%; pre-tree
 cts_6b8e090,6b8e090,clock tree,-0.080,,0.100,,,,,CI run at 6b8e090; insertion 2.504 ns; skew 0.259 ns; hold 0.226 ns slow and 0.100 ns fast
+synth_freeze_0ef4dfb,0ef4dfb,synthesis,-2.28,,,,,4529763,173148,synthesis estimate at RTL freeze; clock relaxed; builder product sum longest (runs/synthesis_closure.rst)
+synth_builder_registered,0ef4dfb,synthesis,-2.64,,,,,4538617,172494,builder products registered again; pivot trial chain longest; clock relaxed
+synth_pivot_two_bit_only,abb225a,synthesis,-2.14,,,,,4490788,169382,two-bit pivot unit with the builder as at freeze; builder product sum longest
+synth_pivot_and_builder,811c6e3,synthesis,-1.54,,,,,4518659,170957,two-bit pivot unit and builder products registered; lane partial sums longest; clock still relaxed
+synth_free_period_47bf960,47bf960,synthesis,0.41,,,,,4674576,180250,free period of at least 7.4 ns with the figures after repair; period 7.40 ns against the 7.8125 ns clock; no relaxation
