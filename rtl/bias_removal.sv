@@ -192,7 +192,9 @@ module bias_removal (
   end
 
   // Each channel's entry takes the denominator as G arrives and beta from
-  // the divider, through a clock gate of its own.
+  // the divider, through a clock gate of its own. The entries are registers
+  // of their own, so that no reader takes the table for a memory with a
+  // clock per write.
   logic        scale_write;
   logic [4:0]  scale_index;
   logic [14:0] scale_input;
@@ -202,7 +204,8 @@ module bias_removal (
   assign scale_input = gram_valid_4 ? denominator : quotient[15] ? 15'h7FFF : quotient[14:0];
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_scale
-    logic entry_clk;
+    logic        entry_clk;
+    logic [14:0] entry_scale;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -212,8 +215,10 @@ module bias_removal (
     );
 
     always_ff @(posedge entry_clk) begin
-      scale[channel] <= scale_input;
+      entry_scale <= scale_input;
     end
+
+    assign scale[channel] = entry_scale;
   end
 
   always_ff @(posedge datapath_clk) begin
@@ -333,9 +338,12 @@ module bias_removal (
   assign queue_count_next = queue_count + 4'(stage_valid[2]) - 4'(pop);
   assign scale_busy = stage_valid[0] || stage_valid[1] || stage_valid[2];
 
-  // one clock gate an entry in place of the entries' load multiplexers
+  // entries with their own clock gates and registers, as in the scale table
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [31:0] entry_data;
+    logic [4:0]  entry_channel;
+    logic        entry_last;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -345,10 +353,14 @@ module bias_removal (
     );
 
     always_ff @(posedge entry_clk) begin
-      queue_data[entry] <= scaled;
-      queue_channel[entry] <= stage_channel[2];
-      queue_last[entry] <= stage_last[2];
+      entry_data <= scaled;
+      entry_channel <= stage_channel[2];
+      entry_last <= stage_last[2];
     end
+
+    assign queue_data[entry] = entry_data;
+    assign queue_channel[entry] = entry_channel;
+    assign queue_last[entry] = entry_last;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

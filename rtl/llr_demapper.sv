@@ -280,9 +280,13 @@ module llr_demapper (
   assign pop = queue_count != 4'd0 && (!llr_valid || llr_ready);
   assign queue_count_next = queue_count + 4'(push) - 4'(pop);
 
-  // one clock gate an entry in place of the entries' load multiplexers
+  // One clock gate an entry in place of the entries' load multiplexers. The
+  // entries are registers of their own, so that the array is only the read
+  // multiplexer and no reader takes it for a memory with a clock per write.
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [63:0] entry_data;
+    logic        entry_last;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -292,9 +296,12 @@ module llr_demapper (
     );
 
     always_ff @(posedge entry_clk) begin
-      queue_data[entry] <= push_data;
-      queue_last[entry] <= push_last;
+      entry_data <= push_data;
+      entry_last <= push_last;
     end
+
+    assign queue_data[entry] = entry_data;
+    assign queue_last[entry] = entry_last;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -71,9 +71,13 @@ module sample_intake
   assign head_valid = count != 3'd0;
   assign count_next = count + 3'(port_valid) - 3'(pop);
 
-  // one clock gate an entry in place of the entries' load multiplexers
+  // One clock gate an entry in place of the entries' load multiplexers. The
+  // entries are registers of their own, so that the array is only the read
+  // multiplexer and no reader takes it for a memory with a clock per write.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [63:0] entry_data;
+    logic        entry_last;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -83,9 +87,12 @@ module sample_intake
     );
 
     always_ff @(posedge entry_clk) begin
-      fifo_data[entry] <= port_data;
-      fifo_last[entry] <= port_last;
+      entry_data <= port_data;
+      entry_last <= port_last;
     end
+
+    assign fifo_data[entry] = entry_data;
+    assign fifo_last[entry] = entry_last;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
