@@ -36,8 +36,11 @@ test:
 clean:
 	rm -rf $(BUILD)/*
 
-# Layout picture for the README, from the last placed or routed DEF
+# Floorplan picture for the README, from the placed DEF
+# Highlights and labels exist only in the viewer, so openroad runs with -gui on
+# the offscreen platform. A palette of 128 colours keeps the file small, and
+# -strip leaves out the time stamps so that a rebuild gives the same file.
 LAYOUT_DEF ?= $(BUILD)/flow/6_detail_place.def
 picture:
-	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
-	convert $(BUILD)/layout.png -resize 700x doc/layout.png
+	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/layout_picture.tcl
+	convert $(BUILD)/layout.png -strip -alpha off +dither -colors 128 PNG8:doc/layout.png
