@@ -423,27 +423,33 @@ corrected that: every flip-flop of the kit has a reset pin and takes about
 49 um2 (64 um2 after the scan swap), a complex multiplier with 16-bit
 operands costs about 3,000 cells in this kit, and the first RTL came to
 265,000 cells at 12 lanes. Two rounds of area work brought the level to
-173,148 cells and 23,191 registers at RTL freeze, 2.58 mm2 of standard cells
-at synthesis, under the ceiling of 216,000. That is still over the 150,000
-cells that a whole sign-off run holds on the build machine, so the budgets
-below stand and the excess is an open item.
+173,148 cells at RTL freeze. Registering the builder's products again, the
+two-bit pivot unit and synthesis for a free period with 5% of the clock in
+hand (run record "Whole-block synthesis after RTL freeze") give the planned size below, measured
+in the whole-level netlist at LANES = 12: 180,250 cells (13 of them macros)
+and 23,624 registers, about 2.72 mm2 of standard cells, under the
+ceiling of 216,000. A whole sign-off run held 173,148 cells in about two
+hours on the build machine.
 
-========================  ==============  =============================
-Unit                      Budget (cells)  Synthesis alone at freeze
-========================  ==============  =============================
-mac_lane, each            6,000           7,500 to 8,100
-lane_array outside lanes  2,000           10,900
-detect_sequencer          8,000           18,050
-correlation_builder       16,000          25,600
-pivot_unit                3,500           10,000
-bias_removal              2,000           5,900
-llr_demapper              3,000           2,800
-others                    3,000           about 4,000
-total                     111,000         173,148 (whole level)
-========================  ==============  =============================
+========================  =============================
+Unit                      Cells in the whole level
+========================  =============================
+mac_lane, lanes 0 to 7    7,831 to 7,927 each
+mac_lane, lanes 8 to 11   7,383 to 7,477 each
+lane_array outside lanes  19,512
+detect_sequencer          18,844
+correlation_builder       27,048
+pivot_unit                9,102
+bias_removal              5,987
+llr_demapper              3,152
+others                    3,875
+total                     180,250 (with the 13 macros)
+========================  =============================
 
-The total is the whole level at RTL freeze. The unit figures come from
-synthesis of each unit alone, so they do not add up to it exactly.
+Lanes 8 to 11 hold two row groups instead of three. The lane array outside
+the lanes holds the column registers, the partial-sum adders and the pivot
+path. The other units are the intake (1,058), the register ring (536), the
+thirteen memory wrappers with their capture registers (1,768) and the top.
 
 Units
 -----
