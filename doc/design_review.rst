@@ -73,3 +73,39 @@ macros                                            own script over the area outsi
 A 16QAM slot drains 704 LLR beats, a 64QAM slot   the drain overlaps nothing in the base; the       the drop's bench
 1,056                                             drop's budget counts it
 ================================================  ================================================  ======================================
+
+Review of the changes after RTL freeze
+--------------------------------------
+
+The two-bit pivot unit and the builder's product stage change the schedule
+by one cycle a slot, so the changed plan and RTL were read again before the
+layout ran on them. The reading compared the new pivot unit with the old one
+and with the definition of g on every pivot below 2**20 and about 400,000
+chosen ones (no mismatch, six cycles every time), and ran the workload at
+the head of the change (56,756 cycles, every beat bit-exact).
+
+======  ==========================================  ========  =============================================  ==============================================
+Number  Failing case                                Severity  Fix                                            Covered by
+======  ==========================================  ========  =============================================  ==============================================
+R1      The pivot unit's load cycle now holds 127   medium    Read the path from the column registers to     sign-off setup on the routed block: the paths
+        compares behind the wire from the column              ``top`` and ``top_square`` after routing; if   that miss are the SRAM inputs, not this one
+        registers along the hub strip, which no               it is short, move the compares into the
+        layout had timed.                                     column stage.
+R2      Pivots below the floor 2**19 give a         low       Add p = 0, 1, 2**18 - 1, 2**18 and 2**19 - 1   open: the unit bench drives only the range
+        saturated g of 32767, which no test pins              with their expected values to the unit bench.  from 2**19 up
+        down.
+R3      A builder drain with one stage more keeps   low       An assertion that ``complete`` comes only in    open
+        6 spare cycles of D_DRAIN where it kept 7;            the phases that expect it.
+        a further stage would need a longer drain.
+R4      The documents gave 56,755 cycles, a phase   medium    Figures corrected; the phase table is marked   README and detector document
+        table ending at 56,791, and the size of               as measured at an earlier schedule.
+        the three-bit pivot unit.
+R5      The specification's on-air latency of       low       Measure the on-air latency again and correct   open
+        about 43,000 cycles is below the 53,459              the figure or the schedule.
+        that the workload run gives.
+======  ==========================================  ========  =============================================  ==============================================
+
+The new pivot registers have no reset, as before, and each is written on the
+pivot's load or its budget cycle before it is read. The builder's reuse of
+an accumulator, its tile registers and its handshakes keep their distances,
+since every one of them passes the added stage.

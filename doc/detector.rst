@@ -225,7 +225,9 @@ last LLR beat               56,791  the specification's limit is 58,333
 
 After the correlation builder's R1, the detector's own work takes 35,784
 cycles. The top-level testbench's workload run measures 56,756 cycles for
-its worst slot.
+its worst slot. The phase table was measured at an earlier revision of the
+schedule and has not been measured again, so its last beat lies 35 cycles
+after the run's.
 
 A slot without an active code gives its header alone. Every diagonal of R0
 is then nl and every pivot nl x 2**14, so the sequencer skips the products,
@@ -389,9 +391,10 @@ Lanes 8 to 11 hold only two row groups, since rows 32 to 35 do not exist. A
 lane is larger than planned because the complex product needs three
 16 x 18 multipliers (about 3,700 cells), the transfer a rounding unit for any
 shift up to 28 (sh + 2 in the matched filter), and the Cholesky a four-deep
-delay line. The hub's two banks are 2,048 registers. The pivot unit is 2.5
-times its earlier size because it forms seven trials and eight values of Q a
-cycle instead of three chained trials.
+delay line. The hub's two banks are 2,048 registers. The pivot unit's row
+is the three-bit unit of the freeze. The two-bit unit, with its 127
+compares and two small multipliers, takes 8,389 cells alone at a 4.5 ns
+clock and 9,102 in the whole level.
 
 At RTL freeze the builder formed its twelve products and their four-unit
 sum in one stage, and that sum was the longest path of the whole-block
@@ -400,8 +403,8 @@ per slot) the pivot unit's trial chain came next (2.64 ns short), and with
 the two-bit pivot unit the estimate is 1.54 ns short, led by the lanes'
 partial sums east of the hub and the lanes' own products. Synthesis still
 aims every path of the clock at what is in reach, so these paths come out as
-long chains of single-drive gates; ``runs/synthesis_closure.rst`` has the
-figures.
+long chains of single-drive gates. The run record "Whole-block synthesis
+after RTL freeze" has the figures.
 
 Verification
 ------------
