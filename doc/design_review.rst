@@ -94,14 +94,14 @@ R1      The pivot unit's load cycle now holds 127   medium    Read the path from
 R2      Pivots below the floor 2**19 give a         low       Add p = 0, 1, 2**18 - 1, 2**18 and 2**19 - 1   open: the unit bench drives only the range
         saturated g of 32767, which no test pins              with their expected values to the unit bench.  from 2**19 up
         down.
-R3      A builder drain with one stage more keeps   low       An assertion that ``complete`` comes only in    open
-        6 spare cycles of D_DRAIN where it kept 7;            the phases that expect it.
+R3      A builder drain with one stage more keeps   low       Assert that ``complete`` comes only in the      open
+        6 spare cycles of D_DRAIN where it kept 7;            phases that expect it.    
         a further stage would need a longer drain.
 R4      The documents gave 56,755 cycles, a phase   medium    Figures corrected; the phase table is marked   README and detector document
         table ending at 56,791, and the size of               as measured at an earlier schedule.
         the three-bit pivot unit.
 R5      The specification's on-air latency of       low       Measure the on-air latency again and correct   open
-        about 43,000 cycles is below the 53,459              the figure or the schedule.
+        about 43,000 cycles is below the 53,459               the figure or the schedule.
         that the workload run gives.
 ======  ==========================================  ========  =============================================  ==============================================
 

@@ -23,20 +23,20 @@ product (for example the rows above the column in the Cholesky). Rows 32 to
 group-2 accumulator, vector entries or initial value. A transfer of group 2
 there gives zero, as it does for any row past 31.
 
-===================  =========  ================================================
-Register             Bits       Use
-===================  =========  ================================================
-accumulators 0 to 2  3 x 76     one per group, exact 38-bit real and imaginary
-                                (2 x 76 in lanes 8 to 11)
-vector banks 0, 1    2 x 3 x 32 vector entries of the lane's rows; held values
-                                and the row of L in the Cholesky (2 x 2 x 32
-                                in lanes 8 to 11)
-initial values       3 x 32     R0 column or y, added as value x 2**14 at start
-                                (2 x 32 in lanes 8 to 11)
-delay line           4 x 32     the factor read, four cycles later
-g                    16         the last pivot reciprocal
-write data           32         the lane's half of a factor-store write
-===================  =========  ================================================
+===================  ============  ================================================
+Register             Bits          Use
+===================  ============  ================================================
+accumulators 0 to 2  3 x 76        one per group, exact 38-bit real and imaginary
+                                   (2 x 76 in lanes 8 to 11)
+vector banks 0, 1    2 x 3 x 32    vector entries of the lane's rows; held values
+                                   and the row of L in the Cholesky (2 x 2 x 32
+                                   in lanes 8 to 11)
+initial values       3 x 32        R0 column or y, added as value x 2**14 at start
+                                   (2 x 32 in lanes 8 to 11)
+delay line           4 x 32        the factor read, four cycles later
+g                    16            the last pivot reciprocal
+write data           32            the lane's half of a factor-store write
+===================  ============  ================================================
 
 The complex product uses three real multipliers. With a = ar + j ai and
 b = br + j bi after any conjugation, the lane registers ar, ai, br and the sums

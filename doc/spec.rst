@@ -254,14 +254,14 @@ to 6.60 ns, which leaves about 0.5 ns of the cycle after uncertainty and OCV,
 so nothing else may be in that path. A_DLY is tied high, the BIST pins are
 tied inactive, and A_BM masks half-word writes.
 
-============  ===============  ======  =========================================
-Store         Instances        Macros  Content
-============  ===============  ======  =========================================
-chip buffer   u_chip_mem_0..2  3       two slot regions of 734 words
-correlation   u_corr_mem_0..3  4       b, taps, R0, R1 of one slot
-factor        u_factor_mem_0..5 6      b during the matched filter, then the
-                                       five factor blocks
-============  ===============  ======  =========================================
+============  =================  ======  =========================================
+Store         Instances          Macros  Content
+============  =================  ======  =========================================
+chip buffer   u_chip_mem_0..2    3       two slot regions of 734 words
+correlation   u_corr_mem_0..3    4       b, taps, R0, R1 of one slot
+factor        u_factor_mem_0..5  6       b during the matched filter, then the
+                                         five factor blocks
+============  =================  ======  =========================================
 
 Chip buffer
 ~~~~~~~~~~~
@@ -497,33 +497,33 @@ The sample intake drives the chip buffer's write port (``chip_write``,
 selects between them by ``chip_phase`` and decodes the macro from the upper
 address bits.
 
-================================  ==========  =======================================
-Signal                            From        Meaning
-================================  ==========  =======================================
-slot_valid                        intake      the queue holds a complete slot
-slot_region, slot_number[7:0]     intake      region and slot number of the oldest
-slot_pop                          sequencer   the oldest slot leaves the queue
-region_release[1:0]               sequencer   a region is free again (after the drain
-                                              or at a drop)
-frame_error                       intake      a sample packet was dropped
-descriptor_valid                  builder     a descriptor's header is in
-descriptor_slot[7:0]              builder     its slot number
-code_mask[15:0], modulation[3:0]  builder     its code mask and the two modulations
-norm_shift[4:0], noise_load[15:0] builder     sh and nl, valid with b_ready
-b_ready, r0_ready, r1_ready       builder     b, R0 and R1 are complete (levels)
-b_copied                          sequencer   the b copy is done
-correlation_release               sequencer   the slot is done with the correlation
-                                              store, or its descriptor is dropped; the
-                                              builder aborts or finishes and accepts
-                                              the next descriptor
-descriptor_error                  builder     a descriptor was dropped
-core_owns[3:0]                    builder     the detector drives correlation macro i
-pair_drop                         sequencer   a slot or descriptor was dropped at
-                                              pairing
-enable, config_valid              ring        ENABLE, and CONTROL received since reset
-busy, slot_done                   sequencer   slot in detection, slot finished
-pivot_floor                       sequencer   a pivot of the slot was at the floor
-================================  ==========  =======================================
+=================================  ==========  =======================================
+Signal                             From        Meaning
+=================================  ==========  =======================================
+slot_valid                         intake      the queue holds a complete slot
+slot_region, slot_number[7:0]      intake      region and slot number of the oldest
+slot_pop                           sequencer   the oldest slot leaves the queue
+region_release[1:0]                sequencer   a region is free again (after the drain
+                                               or at a drop)
+frame_error                        intake      a sample packet was dropped
+descriptor_valid                   builder     a descriptor's header is in
+descriptor_slot[7:0]               builder     its slot number
+code_mask[15:0], modulation[3:0]   builder     its code mask and the two modulations
+norm_shift[4:0], noise_load[15:0]  builder     sh and nl, valid with b_ready
+b_ready, r0_ready, r1_ready        builder     b, R0 and R1 are complete (levels)
+b_copied                           sequencer   the b copy is done
+correlation_release                sequencer   the slot is done with the correlation
+                                               store, or its descriptor is dropped; the
+                                               builder aborts or finishes and accepts
+                                               the next descriptor
+descriptor_error                   builder     a descriptor was dropped
+core_owns[3:0]                     builder     the detector drives correlation macro i
+pair_drop                          sequencer   a slot or descriptor was dropped at
+                                               pairing
+enable, config_valid               ring        ENABLE, and CONTROL received since reset
+busy, slot_done                    sequencer   slot in detection, slot finished
+pivot_floor                        sequencer   a pivot of the slot was at the floor
+=================================  ==========  =======================================
 
 The builder gives the correlation macros to the detector as follows: C0 and
 C1 from ``b_ready`` until ``b_copied``, and again from ``r1_ready``; C2 from
