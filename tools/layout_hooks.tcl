@@ -37,6 +37,6 @@ proc count_wiring_faults {} {
 }
 
 # Repair rounds on extracted parasitics, each routed and extracted again
-proc repair_routed {rules rounds hold_margin} {
-    repair_routed_timing -rounds $rounds -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+proc repair_routed {rules rounds hold_margin {setup_margin 0.0}} {
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
