@@ -23,7 +23,10 @@ report_checks -path_delay min -scene fast -group_path_count 20 -format end > $re
 set before {}
 foreach {scene kind} {slow max slow min fast min} { lappend before [format %.3f [worst_slack -$kind -scene $scene]] }
 
-repair_routed $rules 3 0.02
+# Sign-off times the routed block 0.3 to 0.5 ns slower than this extraction
+# on the paths into the SRAM macros, with its 5% derate, so the rounds aim at
+# 0.5 ns of setup slack.
+repair_routed $rules 3 0.02 0.5
 
 write_stage 10_eco
 file copy -force $flow_dir/10_eco.def $flow_dir/final.def
