@@ -7,6 +7,10 @@ the test ports. This document gives everything that is seen at those ports, so
 that the block can be verified from it. The arithmetic behind the LLRs is in
 the specification.
 
+Two revisions share these ports: the base, and the Release 8 drop, which adds
+64QAM. Where the drop behaves differently, the text below says so; everything
+else holds for both.
+
 Ports
 -----
 
@@ -119,11 +123,18 @@ Beat    Bits        Content
 
 The LLRs follow in this order: field 1 then field 2, symbols 0 to 21 of each,
 then within a symbol the active channels k = 2c + s in increasing k, and for
-each channel its LLRs in bit order (two for QPSK, four for 16QAM). LLRs are
-packed without gaps across channels and symbols. The last beat is padded with
-zero bytes and has ``llr_last`` high. A slot with no active code gives the
-header alone, with ``llr_last`` high on it. At most 704 LLR beats follow the
-header (16 codes, both streams in 16QAM).
+each channel its LLRs in bit order (two for QPSK, four for 16QAM, and six for
+64QAM in the drop). LLRs are packed without gaps across channels and symbols.
+The last beat is padded with zero bytes and has ``llr_last`` high. A slot
+with no active code gives the header alone, with ``llr_last`` high on it. At
+most 704 LLR beats follow the header in the base (16 codes, both streams in
+16QAM), and at most 1,056 in the drop (16 codes, both streams in 64QAM).
+
+In the drop a code takes ``11 * (m0 + m1 + 2)`` LLR beats, where m0 and m1 are
+its two streams' modulation codes, so a packet never ends in padding. The
+64QAM LLRs carry the SINR scale of their channel, one LSB being half a
+natural-log unit, while the QPSK and 16QAM LLRs are the base's. A slot
+without 64QAM therefore gives the same packet in both revisions.
 
 Errors and discarded packets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -138,7 +149,7 @@ no ``smp_last`` on beat 734               packet dropped, FRAME_ERR set, error
                                           including the next ``smp_last``
 ``dsc_last`` before beat 33, or missing   as above, with DSC_ERR
 modulation code 2 or 3 in a descriptor    descriptor dropped, DSC_ERR set,
-                                          error counted
+(code 3 only in the drop)                 error counted
 slot numbers of the oldest sample slot    the older one is dropped, PAIR_DROP
 and descriptor differ                     set, error counted
 ========================================  =====================================
@@ -187,7 +198,8 @@ Registers
 =======  ===========  ====  =======  ============================================
 Address  Name         Type  Reset    Content
 =======  ===========  ====  =======  ============================================
-0x00     ID           RO    0x4A     block identifier
+0x00     ID           RO    0x4A     block identifier (0x4B in the drop, which
+                                     tells the revisions apart)
 0x01     CONTROL      RW    0x00     bit 0 ENABLE, bits 7:1 read back as written
 0x02     STATUS       RO    0x00     bit 0 CORE_READY, bit 1 BUSY, bit 2
                                      FRAME_ERR, bit 3 DSC_ERR, bit 4 PAIR_DROP,

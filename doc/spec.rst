@@ -11,7 +11,10 @@ single-port SRAM macros (``RM_IHPSG13_1P_512x64_c2_bm_bist``), closed at
 
 What is seen at the ports and registers is specified in the interface
 specification. This document covers the arithmetic, the memories, the
-detection schedule, clocks and resets, and the floorplan.
+detection schedule, clocks and resets, and the floorplan. The Release 8 drop,
+a second revision with 64QAM, is described in the last section, and
+everything before it holds for both revisions unless that section says
+otherwise.
 
 Slot and sizes
 --------------
@@ -241,8 +244,9 @@ QPSK       LLR0 = sat8(rnd(xi, 7)), LLR1 = sat8(rnd(xq, 7))
 
 where ``s(v) = v`` for ``abs(v) <= T`` and ``s(v) = 2v - T * sign(v)`` above
 it. These are the exact max-log ratios, scaled by the reciprocal of four times
-the inner level. The 64QAM code point is rejected by this revision (see the
-interface specification).
+the inner level. The base revision rejects the 64QAM code point (see the
+interface specification), and the Release 8 drop demaps it as described in
+its own section.
 
 Memories
 --------
@@ -729,3 +733,184 @@ noise-loading floor about -24 dB at 30 to 40 dB of SNR. Both are fixed by the
 requirements and the plan, so the floor stands and is on record here. In the
 bias case the two-term G leaves a bias error of 0.024 on an interior symbol and
 0.031 at the field's edge.
+
+Release 8 drop
+--------------
+
+The drop is the block's second revision, for the next stepping of the
+handset. It adds 64QAM, whose max-log LLRs carry a per-stream SINR scale from
+bias removal, and keeps the ports, the LLR bus, the outline, the pins and the
+macro placement of the base. Only bias removal, the demapper, the
+descriptor check of the correlation builder and the ID register change. The
+drop is kept as a patch on a copy of the frozen RTL (``eco/r8``), so the base
+still builds exactly as it was frozen.
+
+QPSK and 16QAM are demapped as in the base, without the SINR scale, so a slot
+without 64QAM gives the same LLR packet in both revisions.
+
+SINR scale
+~~~~~~~~~~
+
+The unbiased estimate x of channel k carries noise and interference of
+variance ``(1 - mu_k) / mu_k`` per unit of symbol power, where ``mu_k`` is the
+MMSE bias of the Bias removal section, so its SINR is ``mu_k / (1 - mu_k)``.
+Bias removal already holds ``mu_k`` as ``den[k] / 2**14``, and the drop turns
+it into the scale::
+
+    w[k] = min(65535, floor(316 * den[k] / (2**14 - den[k])))     (65535 for den[k] = 2**14)
+
+``w`` is unsigned, 16 bits, and equals the SINR times 316 (``2**11 /
+sqrt(42)``, rounded), a unit chosen so that one LSB of a 64QAM LLR is half a
+natural-log unit (see below). It saturates from ``den = 16306`` on, an SINR of
+207 (23.2 dB), so every channel above that is weighted as 23.2 dB. At the
+floor of den (2**11) the SINR is 1/7 and ``w = 45``. Like beta, one scale
+serves every symbol of the slot. We keep a scale for each of the 32 channels,
+not one for each transmit stream, because the codes of one stream see
+different interference. Bias removal passes each symbol's w to the demapper
+beside x (``symbol_scale[15:0]``, with the same handshake).
+
+The scale inherits the error of the two-term G. SINR is ``mu / (1 - mu)``, so
+a bias error is magnified by ``1 / (1 - mu)``. In the bias case of the
+Verification section (one channel on code 0, noise at 0.1 of the diagonal)
+the exact SINR is 4.75 (6.77 dB) on an interior symbol and 7.38 (8.68 dB) on
+symbol 0, and the two-term G gives ``w = 1786``, an SINR of 5.65 (7.52 dB). The
+scale is therefore 0.75 dB high inside the field and 1.16 dB low at its edge.
+Over the four workload cases it lies within 0.46 dB of the exact SINR at the
+applied loading on interior symbols and within 2.64 dB at the edges. Note
+that the scale is taken at the applied loading nl, so where the loading sits
+at its floor of 32 LSB the scale understates the SINR. Both errors only
+reweight the 64QAM LLRs and never flip their signs.
+
+64QAM LLRs
+~~~~~~~~~~
+
+A 64QAM symbol carries six bits. Bits 0 and 1 are the signs of the real and
+imaginary parts, as for 16QAM. Bits 2 and 4 select the level on the real
+axis and bits 3 and 5 the level on the imaginary axis, in units of
+``1/sqrt(42)``:
+
+=============  ================  =====
+Bit 2 (half)   Bit 4 (middle)    Level
+=============  ================  =====
+0              1                 1
+0              0                 3
+1              0                 5
+1              1                 7
+=============  ================  =====
+
+This is a Gray mapping (neighbouring points differ in one bit) and extends
+the 16QAM mapping, where bit 2 set selects the outer level. A positive LLR
+favours bit value 0, as in the base.
+
+Each part v of x (real for bits 0, 2 and 4, imaginary for bits 1, 3 and 5) is
+scaled by the channel's w, and so is the level ``1/sqrt(42)`` (632 in
+Q3.12)::
+
+    u = rnd(v * w[k], 12)
+    L = rnd(632 * w[k], 12)
+
+    F(u) = u                          for |u| <= 2L
+           2u - 2L * sign(u)          for 2L < |u| <= 4L
+           3u - 6L * sign(u)          for 4L < |u| <= 6L
+           4u - 12L * sign(u)         above
+    G(u) = 6L - 2|u|                  for |u| <= 2L
+           4L - |u|                   for 2L < |u| <= 6L
+           10L - 2|u|                 above
+    H(u) = 2L - abs(|u| - 4L)
+
+    LLR0 = sat8(rnd(F(ui), 8)),  LLR2 = sat8(rnd(G(ui), 8)),  LLR4 = sat8(rnd(H(ui), 8))
+    LLR1, LLR3, LLR5 the same of uq
+
+F, G and H are the exact max-log differences of the squared distances (to the
+nearest point with the bit at 1, less that to the nearest with the bit at 0)
+divided by 4L, as for 16QAM. With the scale folded in, an LLR is
+``2 * SINR`` times the difference of squared distances, so one LSB is half a
+natural-log unit. For example, at an SINR of 100 (``w = 31600``, L = 4876) a
+symbol received exactly on real level 5 and imaginary level -3 (``x = 3160 -
+1896j``) gives the LLRs 127, -76, -19, 19, 19 and 19. Bits 4 and 5 at the
+centre of their regions get 19, and the sign bits of outer points saturate.
+w is at least 45, so L is at least 7 and the regions never vanish. ``|u|``
+stays below ``2**19``, so every intermediate fits in 22 bits.
+
+LLR packet
+~~~~~~~~~~
+
+The order of the LLRs is the base's, with six LLRs a channel in bit order for
+a 64QAM stream. A code then takes ``11 * (m0 + m1 + 2)`` beats a slot, where
+m0 and m1 are the two modulation codes (44 symbols of 2, 4 or 6 LLRs each
+stream, eight LLRs a beat). Every code gives a whole number of beats, so the
+packet is never padded. With 16 codes and both streams in 64QAM a slot gives
+8,448 LLRs in 1,056 beats after the header, and the header's count field
+holds that value.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The detector sends d to bias removal at one symbol a cycle, 1,408 symbols a
+slot, whatever the modulation. A 64QAM symbol fills six of a beat's eight
+bytes, so the demapper pushes at most three beats in four cycles and the LLR
+port, which takes one beat a cycle, never holds the drain back. The 1,056
+beats therefore leave in the same drain of about 1,414 cycles as the base's
+704, plus two cycles for the two stages that the scale adds to the
+demapper. The SINR scales take 32 more divisions of 18 cycles in bias
+removal, which run after the bias products and under the substitution, so
+they do not reach the latency either. The budget of the Detection schedule
+section stands at 50,700 cycles, and the measured worst slot of the base
+(56,755 cycles) grows by the two demapper stages, under the limit of 58,333
+cycles at 12 lanes. With ``llr_ready`` low the drain stalls as in the base.
+
+Revisions at the registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ID register tells the revisions apart: it reads 0x4A in the base and
+0x4B in the drop. Every other register, address, reset value and field is
+the same. Software reads ID after the ring reset and sends 64QAM descriptors
+only to a drop, since the base drops them with DSC_ERR.
+
+Size
+~~~~
+
+The plan gives the drop about 8% of logic, and the east strip of the frozen
+floorplan keeps room for about 8,600 cells beside bias removal and the
+demapper. Bias removal gains the 32 scales, the second pass of its divider
+and the scale's path to the demapper. The demapper gains the two multipliers
+of u, the scaled level and the 64QAM functions in two more pipeline stages,
+and its packing takes up to six LLRs a symbol.
+
+Fixed-point loss of the drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make r8-model`` runs the comparison of the Fixed-point loss section on the
+base cases and on six cases of the drop, with two more columns for 64QAM: the
+RMS difference of the 64QAM LLRs from the exact max-log LLRs of
+floating-point MMSE with its own exact SINR, both clipped to 8 bits, once
+loaded with the detector's applied loading (``LLR appl``) and once with the
+descriptor's N (``LLR true``). The figures below are from the patched model
+of this revision.
+
+=========  =========================  ======  ===========  ===========  =========  =========
+Case       Codes, modulation, SNR     EVM     Bit errors   Bit errors   LLR appl   LLR true
+                                              (detector)   (exact)      (LSB)      (LSB)
+=========  =========================  ======  ===========  ===========  =========  =========
+qam64      16, 64QAM and QPSK, 20 dB  -26.7   449 of 5632  440          2.6        2.6
+q64code1   1, 64QAM, 24 dB            -49.6   0 of 528     0            5.9        72.9
+q64code8   8, 64QAM and 16QAM, 24 dB  -42.2   0 of 3520    0            1.5        25.1
+q64qpsk    14, QPSK and 64QAM, 22 dB  -25.2   89 of 4928   84           3.7        3.7
+q64code16  16, 64QAM, 26 dB           -15.2   831 of 8448  467          9.4        12.4
+q64hi      16, 64QAM, 35 dB           -16.1   513 of 8448  0            10.9       73.2
+q64bias    1, 64QAM, bias channel     -28.1   64 of 264    65           0.9        0.9
+=========  =========================  ======  ===========  ===========  =========  =========
+
+Where the loading is the detector's, the LLRs stay within a few LSB of exact
+MMSE until all codes are active at a high SNR. There the error floor of the
+Fixed-point loss section (about -16 dB of EVM with 16 codes, from the reused
+third block row and the loading floor) costs 64QAM far more than 16QAM,
+whose points lie twice as far apart. At 26 dB with 16 codes the detector
+makes 831 bit errors where exact MMSE makes 467, and at 35 dB it
+makes 513 where exact MMSE makes none. This floor comes from the base's
+algorithm, which the drop does not change, so it is on record here and is the
+drop's main limit. Against the descriptor's N, the single-code and 8-code
+cases differ by much more, because exact MMSE then sees SINRs far above the
+scale's cap of 23.2 dB and saturates most LLRs, while the detector weights
+those channels at the cap and at its floored loading. Their bit decisions
+agree.
