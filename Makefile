@@ -23,6 +23,7 @@ all: place
 -include flow/views.mk
 -include tests/scan/scan.mk
 -include tools/equiv.mk
+-include eco/eco.mk
 
 # checks of the source only, as CI runs them
 signoff-ci:

@@ -1,0 +1,51 @@
+# Release 8 drop: a copy of the frozen sources in build/r8/src with the drop's
+# patches applied. The base's own files are never patched.
+
+R8_DIR := $(BUILD)/r8
+R8_SRC := $(R8_DIR)/src
+R8_PATCHES := $(wildcard eco/r8/rtl.patch eco/r8/model.patch eco/r8/tb.patch)
+R8_FROZEN := $(shell find rtl model tb tests -type f -not -name '*.pyc' 2>/dev/null) design.json
+PYTHON ?= python3
+R8_ENV := OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 PYTHONDONTWRITEBYTECODE=1
+
+.PHONY: r8-source r8-model r8-units r8-bench
+
+r8-source: $(R8_SRC)/applied
+
+# Patches must apply exactly, without fuzz, or the copy is not made.
+$(R8_SRC)/applied: $(R8_PATCHES) $(R8_FROZEN)
+	@test -f eco/r8/rtl.patch -a -f eco/r8/model.patch || { echo "eco/r8 lacks rtl.patch or model.patch"; exit 1; }
+	rm -rf $(R8_SRC)
+	mkdir -p $(R8_SRC)
+	cp -r rtl model tb tests design.json $(R8_SRC)/
+	for patch in $(R8_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(R8_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+# The patched model's self-checks cover both revisions. The drop's case set
+# is then generated and compared with the model again, a corrupted copy of
+# its 1,056-beat case must fail, and the floating-point comparison runs on
+# every case of the drop.
+r8-model: $(R8_SRC)/applied
+	cd $(R8_SRC) && $(R8_ENV) $(PYTHON) model/self_check.py
+	rm -rf $(R8_DIR)/model
+	mkdir -p $(R8_DIR)/model
+	$(R8_ENV) $(PYTHON) $(R8_SRC)/model/gen_cases.py --revision r8 $(R8_DIR)/model/cases
+	$(R8_ENV) $(PYTHON) $(R8_SRC)/model/compare_cases.py --revision r8 $(R8_DIR)/model/cases
+	cp -r $(R8_DIR)/model/cases/q64code16 $(R8_DIR)/model/corrupt
+	sed -i '600y/0123456789abcdef/123456789abcdef0/' $(R8_DIR)/model/corrupt/llr.hex
+	if $(R8_ENV) $(PYTHON) $(R8_SRC)/model/compare_cases.py --revision r8 $(R8_DIR)/model/corrupt; then \
+	  echo "FAIL the corrupted 64QAM LLR file was not detected"; exit 1; \
+	else echo "pass the corrupted 64QAM LLR file was detected"; fi
+	set -o pipefail; $(R8_ENV) $(PYTHON) $(R8_SRC)/model/float_reference.py --revision r8 | tee $(R8_DIR)/model/float_reference.txt
+
+# Unit benches of the patched RTL, in the copy, in two and in four states
+r8-units: $(R8_SRC)/applied
+	$(MAKE) -C $(R8_SRC) -I $(CURDIR) -f tests/units/units.mk units units-four-state UNIT_BUILD=../periph
+
+# The testbench of the copy on the patched RTL, with the runs of the copy's
+# design description
+r8-bench: $(R8_SRC)/applied
+	$(MAKE) -C $(R8_SRC) -I $(CURDIR) -f $(CURDIR)/bench.mk bench BENCH_DIR=$(abspath $(R8_DIR))/tb
