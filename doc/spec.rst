@@ -740,10 +740,10 @@ Release 8 drop
 The drop is the block's second revision, for the next stepping of the
 handset. It adds 64QAM, whose max-log LLRs carry a per-stream SINR scale from
 bias removal, and keeps the ports, the LLR bus, the outline, the pins and the
-macro placement of the base. Only bias removal, the demapper, the
-descriptor check of the correlation builder and the ID register change. The
-drop is kept as a patch on a copy of the frozen RTL (``eco/r8``), so the base
-still builds exactly as it was frozen.
+macro placement of the base. Only bias removal, the demapper, the wire
+between them, the descriptor check of the correlation builder and the ID
+register change. The drop is kept as a patch on a copy of the frozen RTL
+(``eco/r8``), so the base still builds exactly as it was frozen.
 
 QPSK and 16QAM are demapped as in the base, without the SINR scale, so a slot
 without 64QAM gives the same LLR packet in both revisions.
@@ -851,13 +851,14 @@ slot, whatever the modulation. A 64QAM symbol fills six of a beat's eight
 bytes, so the demapper pushes at most three beats in four cycles and the LLR
 port, which takes one beat a cycle, never holds the drain back. The 1,056
 beats therefore leave in the same drain of about 1,414 cycles as the base's
-704, plus two cycles for the two stages that the scale adds to the
+704, plus three cycles for the three stages that the scale adds to the
 demapper. The SINR scales take 32 more divisions of 18 cycles in bias
 removal, which run after the bias products and under the substitution, so
 they do not reach the latency either. The budget of the Detection schedule
-section stands at 50,700 cycles, and the measured worst slot of the base
-(56,755 cycles) grows by the two demapper stages, under the limit of 58,333
-cycles at 12 lanes. With ``llr_ready`` low the drain stalls as in the base.
+section stands at 50,700 cycles. The base's workload run on the drop's RTL
+measures 56,758 cycles for its worst slot, three more than on the base's
+RTL, under the limit of 58,333 cycles at 12 lanes. With ``llr_ready`` low
+the drain stalls as in the base.
 
 Revisions at the registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -873,9 +874,25 @@ Size
 The plan gives the drop about 8% of logic, and the east strip of the frozen
 floorplan keeps room for about 8,600 cells beside bias removal and the
 demapper. Bias removal gains the 32 scales, the second pass of its divider
-and the scale's path to the demapper. The demapper gains the two multipliers
-of u, the scaled level and the 64QAM functions in two more pipeline stages,
-and its packing takes up to six LLRs a symbol.
+and the scale's path to the demapper. The demapper gains the multipliers of
+u, the scaled level and the 64QAM functions in three more pipeline stages,
+and its packing takes up to six LLRs a symbol. Synthesis of the whole level
+with the flow's script at the slow corner gives the figures below.
+
+==================  =============  =============  ==========================
+Unit                Base (cells)   Drop (cells)   Drop, area (um2)
+==================  =============  =============  ==========================
+bias_removal        5,661          7,108          142,906 (101,039 in base)
+llr_demapper        3,046          8,259          129,296 (60,643 in base)
+whole level         173,148        178,262        4,623,216 (4,529,763)
+==================  =============  =============  ==========================
+
+The two units grow by 6,660 cells and 0.111 mm2, under the room of the east
+strip. The whole level grows by less (5,114 cells and 0.093 mm2), because
+synthesis maps the unchanged units a little differently in each run, by a
+few hundred cells a unit. The whole-level areas include the 13 macros.
+Timed with ideal clocks at the slow corner, the new paths keep at least
+0.5 ns of slack, as the base's own paths in bias removal do.
 
 Fixed-point loss of the drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -885,8 +902,8 @@ base cases and on six cases of the drop, with two more columns for 64QAM: the
 RMS difference of the 64QAM LLRs from the exact max-log LLRs of
 floating-point MMSE with its own exact SINR, both clipped to 8 bits, once
 loaded with the detector's applied loading (``LLR appl``) and once with the
-descriptor's N (``LLR true``). The figures below are from the patched model
-of this revision.
+descriptor's N (``LLR true``). The figures below are from ``make r8-model``
+with the drop's model of commit 5c799d3.
 
 =========  =========================  ======  ===========  ===========  =========  =========
 Case       Codes, modulation, SNR     EVM     Bit errors   Bit errors   LLR appl   LLR true
@@ -906,10 +923,10 @@ MMSE until all codes are active at a high SNR. There the error floor of the
 Fixed-point loss section (about -16 dB of EVM with 16 codes, from the reused
 third block row and the loading floor) costs 64QAM far more than 16QAM,
 whose points lie twice as far apart. At 26 dB with 16 codes the detector
-makes 831 bit errors where exact MMSE makes 467, and at 35 dB it
-makes 513 where exact MMSE makes none. This floor comes from the base's
-algorithm, which the drop does not change, so it is on record here and is the
-drop's main limit. Against the descriptor's N, the single-code and 8-code
+makes 831 bit errors where exact MMSE makes 467, and at 35 dB it makes 513
+where exact MMSE makes none. This floor comes from the base's algorithm,
+which the drop does not change, so it is on record here and is the drop's
+main limit. Against the descriptor's N, the single-code and 8-code
 cases differ by much more, because exact MMSE then sees SINRs far above the
 scale's cap of 23.2 dB and saturates most LLRs, while the detector weights
 those channels at the cap and at its floored loading. Their bit decisions
