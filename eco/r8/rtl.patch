@@ -254,7 +254,7 @@ index 9ed6c497516b09154f5cb5d7728e63d8b94a4f5d..bf4966b1196ec08f89251236ab8617ca
  
  endpackage
 diff --git a/rtl/llr_demapper.sv b/rtl/llr_demapper.sv
-index 4cbd5d615daa053ad3529406ac1064e7e9f38c7a..e46b6f29adad3d67ca0ea0957330ea5c1f305d5f 100644
+index 4cbd5d615daa053ad3529406ac1064e7e9f38c7a..315fa879896f5995f9f81f8e94953798783a0c61 100644
 --- a/rtl/llr_demapper.sv
 +++ b/rtl/llr_demapper.sv
 @@ -1,8 +1,10 @@
@@ -265,8 +265,8 @@ index 4cbd5d615daa053ad3529406ac1064e7e9f38c7a..e46b6f29adad3d67ca0ea0957330ea5c
 -// low. The header is taken only once the previous packet is fully packed.
 +// each scaled symbol of an active channel into two, four or six max-log LLRs
 +// and packs them eight a beat across channels and symbols. A 64QAM symbol is
-+// first multiplied by its channel's SINR scale, in three pipeline stages
-+// that every symbol passes. Beats wait in a short queue behind the port register,
++// first multiplied by its channel's SINR scale, in three pipeline stages that
++// every symbol passes. Beats wait in a short queue behind the port register,
 +// which holds its beat while llr_ready is low. The header is taken only once
 +// the previous packet is fully packed.
  
@@ -301,8 +301,8 @@ index 4cbd5d615daa053ad3529406ac1064e7e9f38c7a..e46b6f29adad3d67ca0ea0957330ea5c
  
    assign take_symbol = symbol_valid && symbol_ready;
 -  assign datapath_on = take_header || take_symbol || stage_valid_0 || stage_valid_1;
-+  assign datapath_on = take_header || take_symbol || stage_valid_0 || stage_valid_1 || stage_valid_2 || stage_valid_3
-+                       || stage_valid_4;
++  assign datapath_on = take_header || take_symbol || stage_valid_0 || stage_valid_1 || stage_valid_2
++                       || stage_valid_3 || stage_valid_4;
  
    clock_gate u_datapath_gate (
      .clk         (clk),
