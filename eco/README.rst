@@ -39,8 +39,8 @@ Target            What it does
                   cases generated and compared, a corrupted 1,056-beat case
                   that must fail, and the floating-point comparison
 ``r8-units``      the unit benches of the patched RTL
-``r8-bench``      the copy's testbench on the patched RTL, with the runs of the
-                  copy's ``design.json``
+``r8-bench``      the copy's testbench on the patched RTL, with the runs of
+                  ``r8/design.json``
 ================  =============================================================
 
 The drop's source changes live as commits on a branch of their own (by

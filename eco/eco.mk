@@ -45,7 +45,11 @@ r8-model: $(R8_SRC)/applied
 r8-units: $(R8_SRC)/applied
 	$(MAKE) -C $(R8_SRC) -I $(CURDIR) -f tests/units/units.mk units units-four-state UNIT_BUILD=../periph
 
-# The testbench of the copy on the patched RTL, with the runs of the copy's
+# The testbench of the copy on the patched RTL, with the runs of the drop's
 # design description
 r8-bench: $(R8_SRC)/applied
-	$(MAKE) -C $(R8_SRC) -I $(CURDIR) -f $(CURDIR)/bench.mk bench BENCH_DIR=$(abspath $(R8_DIR))/tb
+	mkdir -p $(R8_DIR)/tb
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("eco/r8/design.json"))["bench"]["plusargs"]))' \
+	  > $(R8_DIR)/tb/runs.txt
+	$(MAKE) -C $(R8_SRC) -I $(CURDIR) -f $(CURDIR)/bench.mk bench BENCH_DIR=$(abspath $(R8_DIR))/tb \
+	  BENCH_RUNS_FILE=$(abspath $(R8_DIR))/tb/runs.txt

@@ -685,6 +685,41 @@ index 4cbd5d615daa053ad3529406ac1064e7e9f38c7a..315fa879896f5995f9f81f8e94953798
 +  assert property (@(posedge clk) disable iff (!rst_n) !(header_pending && stage_valid_4));
  
  endmodule
+diff --git a/tests/units/README.rst b/tests/units/README.rst
+index ca2beb47ebc19cfc9a527254c5b7a1dedbbe2c4d..945b002fde7169fe4afbcfe86ab689a4a119ac85 100644
+--- a/tests/units/README.rst
++++ b/tests/units/README.rst
+@@ -30,16 +30,25 @@ Bench                      What it checks
+                            queue, a reset in mid-packet, and the case's packet against
+                            the model's chip-buffer image
+ ``correlation_builder``    the four correlation macros, sh and nl against the model,
+-                           a cut-short and a 64QAM descriptor, ENABLE low, and aborts
++                           a cut-short descriptor and one with the reserved
++                           modulation dropped, a 64QAM one taken, ENABLE low, and aborts
+                            while b is formed, in the pass over the diagonal and in
+                            the middle of R0, followed by a fresh build
+-``bias_demapper``          beta, x and the LLR packet of two slots in a row against
+-                           the model, with ``llr_ready`` low 30% of the time, then a
+-                           slot of chosen G (at and beyond 2**32, at the floor of den)
+-                           whose beta is checked against the formula
++``bias_demapper``          beta, the SINR scale w, x and the LLR packet of two slots
++                           in a row against the drop's model, with ``llr_ready`` low
++                           30% of the time, then a slot of chosen G (at and beyond
++                           2**32, at the floor of den, on both sides of the
++                           saturation of w) whose beta and w are checked against
++                           their formulas
+ =========================  ===========================================================
+ 
+ The builder bench also prints the cycles from the descriptor's last beat to
+ ``b_ready`` (3,294 plus the normalization shift, so 3,303 for ``wl0`` and at
+ most 3,318), from ``b_copied`` to ``r0_ready`` (8,469) and from ``r0_ready``
+ to ``r1_ready`` (8,192).
++
++In the Release 8 drop the bias and demapper bench runs on the drop's own
++cases, which ``model/gen_cases.py --revision r8`` writes into
++``build/periph/cases_r8``: the cases of ``UNIT_CASES`` (whose packets are the
++base's), and ``qam64``, ``q64code1``, ``q64code16`` and ``q64qpsk``. The dumps
++are the drop's, with ``sinr.txt``.
 diff --git a/tests/units/bias_demapper_tb.sv b/tests/units/bias_demapper_tb.sv
 index bdf5a146ef3ab665086af1f73d952e6fd60c2dfa..59964f5957d3c86bdda3afb44634e4e1903e5d39 100644
 --- a/tests/units/bias_demapper_tb.sv
