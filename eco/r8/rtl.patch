@@ -1,5 +1,5 @@
 diff --git a/rtl/bias_removal.sv b/rtl/bias_removal.sv
-index d0a44896fc71cbd2f82e6e5b53bc06461b0bed6c..7667fbc935b40cad0652523c5e3f6e87b3aa8d96 100644
+index f95d32fc09bb1942b87423e3ce27c8de5a920e3a..5537a63a7086cc3b6abd0746fd37dc1681f7d260 100644
 --- a/rtl/bias_removal.sv
 +++ b/rtl/bias_removal.sv
 @@ -1,7 +1,8 @@
@@ -90,7 +90,7 @@ index d0a44896fc71cbd2f82e6e5b53bc06461b0bed6c..7667fbc935b40cad0652523c5e3f6e87
            end
          end
        end
-@@ -197,7 +217,7 @@ module bias_removal (
+@@ -199,7 +219,7 @@ module bias_removal (
    logic [4:0]  scale_index;
    logic [14:0] scale_input;
  
@@ -99,8 +99,8 @@ index d0a44896fc71cbd2f82e6e5b53bc06461b0bed6c..7667fbc935b40cad0652523c5e3f6e87
    assign scale_index = gram_valid_4 ? gram_channel_4 : divide_channel;
    assign scale_input = gram_valid_4 ? denominator : quotient[15] ? 15'h7FFF : quotient[14:0];
  
-@@ -216,15 +236,42 @@ module bias_removal (
-     end
+@@ -221,15 +241,45 @@ module bias_removal (
+     assign scale[channel] = entry_scale;
    end
  
 +  logic sinr_write;
@@ -108,7 +108,8 @@ index d0a44896fc71cbd2f82e6e5b53bc06461b0bed6c..7667fbc935b40cad0652523c5e3f6e87
 +  assign sinr_write = divider_busy && divide_step == 5'd17 && !divide_beta;
 +
 +  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_sinr
-+    logic entry_clk;
++    logic        entry_clk;
++    logic [15:0] entry_sinr;
 +
 +    clock_gate u_entry_gate (
 +      .clk         (clk),
@@ -118,8 +119,10 @@ index d0a44896fc71cbd2f82e6e5b53bc06461b0bed6c..7667fbc935b40cad0652523c5e3f6e87
 +    );
 +
 +    always_ff @(posedge entry_clk) begin
-+      sinr_scale[channel] <= quotient;
++      entry_sinr <= quotient;
 +    end
++
++    assign sinr_scale[channel] = entry_sinr;
 +  end
 +
    always_ff @(posedge datapath_clk) begin
@@ -144,7 +147,7 @@ index d0a44896fc71cbd2f82e6e5b53bc06461b0bed6c..7667fbc935b40cad0652523c5e3f6e87
            if (!difference[16]) begin
              remainder <= difference[14:0];
              quotient <= {quotient[14:0], 1'b1};
-@@ -244,6 +291,7 @@ module bias_removal (
+@@ -249,6 +299,7 @@ module bias_removal (
    // summed with the rounding in the next stage. G takes the same stages.
    logic               stage_valid [3];
    logic [4:0]         stage_channel [3];
@@ -152,7 +155,7 @@ index d0a44896fc71cbd2f82e6e5b53bc06461b0bed6c..7667fbc935b40cad0652523c5e3f6e87
    logic               stage_last [3];
    logic [14:0]        beta;
    logic signed [16:0] operand_re;
-@@ -285,6 +333,7 @@ module bias_removal (
+@@ -290,6 +341,7 @@ module bias_removal (
        operand_bytes <= {1'b0, beta[14:8], beta[7:0], 1'b0, beta[14:8], beta[7:0]};
      end
      stage_channel[0] <= estimate_channel;
@@ -160,7 +163,7 @@ index d0a44896fc71cbd2f82e6e5b53bc06461b0bed6c..7667fbc935b40cad0652523c5e3f6e87
      stage_last[0] <= estimate_last;
    end
  
-@@ -295,6 +344,7 @@ module bias_removal (
+@@ -300,6 +352,7 @@ module bias_removal (
      partial[2] <= operand_im * signed'({1'b0, operand_bytes[23:16]});
      partial[3] <= operand_im * signed'({1'b0, operand_bytes[31:24]});
      stage_channel[1] <= stage_channel[0];
@@ -168,7 +171,7 @@ index d0a44896fc71cbd2f82e6e5b53bc06461b0bed6c..7667fbc935b40cad0652523c5e3f6e87
      stage_last[1] <= stage_last[0];
    end
  
-@@ -310,12 +360,14 @@ module bias_removal (
+@@ -315,12 +368,14 @@ module bias_removal (
      end
      gram_overflow <= sum_im[31:16] != 16'd0;
      stage_channel[2] <= stage_channel[1];
@@ -183,7 +186,7 @@ index d0a44896fc71cbd2f82e6e5b53bc06461b0bed6c..7667fbc935b40cad0652523c5e3f6e87
    logic [4:0]  queue_channel [QUEUE_DEPTH];
    logic        queue_last [QUEUE_DEPTH];
    logic [2:0]  queue_head;
-@@ -327,6 +379,7 @@ module bias_removal (
+@@ -332,6 +387,7 @@ module bias_removal (
  
    assign symbol_valid = queue_count != 4'd0;
    assign symbol_data = queue_data[queue_head];
@@ -191,16 +194,30 @@ index d0a44896fc71cbd2f82e6e5b53bc06461b0bed6c..7667fbc935b40cad0652523c5e3f6e87
    assign symbol_channel = queue_channel[queue_head];
    assign symbol_last = queue_last[queue_head];
    assign pop = symbol_valid && symbol_ready;
-@@ -346,6 +399,7 @@ module bias_removal (
+@@ -342,6 +398,7 @@ module bias_removal (
+   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+     logic        entry_clk;
+     logic [31:0] entry_data;
++    logic [15:0] entry_scale;
+     logic [4:0]  entry_channel;
+     logic        entry_last;
+ 
+@@ -354,11 +411,13 @@ module bias_removal (
  
      always_ff @(posedge entry_clk) begin
-       queue_data[entry] <= scaled;
-+      queue_scale[entry] <= stage_scale[2];
-       queue_channel[entry] <= stage_channel[2];
-       queue_last[entry] <= stage_last[2];
+       entry_data <= scaled;
++      entry_scale <= stage_scale[2];
+       entry_channel <= stage_channel[2];
+       entry_last <= stage_last[2];
      end
+ 
+     assign queue_data[entry] = entry_data;
++    assign queue_scale[entry] = entry_scale;
+     assign queue_channel[entry] = entry_channel;
+     assign queue_last[entry] = entry_last;
+   end
 diff --git a/rtl/correlation_builder.sv b/rtl/correlation_builder.sv
-index e650129f3a873aa2297ff46a1d7d5d3ad7f18d66..f6778b547bbea80e8708113dddd43236e8f46d29 100644
+index 98e0811195cde660cff7c4b2d708f5d92ff84418..641773cb59cc64abd744de2238083b16923c7b92 100644
 --- a/rtl/correlation_builder.sv
 +++ b/rtl/correlation_builder.sv
 @@ -147,7 +147,7 @@ module correlation_builder
@@ -254,7 +271,7 @@ index 9ed6c497516b09154f5cb5d7728e63d8b94a4f5d..bf4966b1196ec08f89251236ab8617ca
  
  endpackage
 diff --git a/rtl/llr_demapper.sv b/rtl/llr_demapper.sv
-index 4cbd5d615daa053ad3529406ac1064e7e9f38c7a..315fa879896f5995f9f81f8e94953798783a0c61 100644
+index 72eb963617b76c1ebaf264f533605f7cc295b95a..317128533c7e4a96934fef81c50d877ce071844a 100644
 --- a/rtl/llr_demapper.sv
 +++ b/rtl/llr_demapper.sv
 @@ -1,8 +1,10 @@
@@ -663,7 +680,7 @@ index 4cbd5d615daa053ad3529406ac1064e7e9f38c7a..315fa879896f5995f9f81f8e94953798
        end
      end
    end
-@@ -335,7 +520,8 @@ module llr_demapper (
+@@ -342,7 +527,8 @@ module llr_demapper (
  
    // Ready is registered and leaves a queue entry for every symbol in flight
    // and for a header beat still to be pushed.
@@ -673,7 +690,7 @@ index 4cbd5d615daa053ad3529406ac1064e7e9f38c7a..315fa879896f5995f9f81f8e94953798
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -347,8 +533,8 @@ module llr_demapper (
+@@ -354,8 +540,8 @@ module llr_demapper (
  
    // checks
    assert property (@(posedge clk) disable iff (!rst_n) !(push && queue_count == 4'(QUEUE_DEPTH) && !pop));
