@@ -13,22 +13,28 @@ patches against them. Make copies the frozen ``rtl/``, ``model/``, ``tb/``,
 ``tests/`` and ``design.json`` to ``build/r8/src`` and applies the patches
 there, never to the base's own files, so the base still rebuilds exactly.
 
-=====================  =========================================================
-File                   Content
-=====================  =========================================================
-``r8/rtl.patch``       bias removal, the demapper, the builder's descriptor
-                       check, the ID value, the wire between bias removal and
-                       the demapper, and the unit benches that change with them
-``r8/model.patch``     the model with both revisions (``--revision r8``), the
-                       drop's 64QAM cases and self-checks, and the 64QAM LLRs
-                       against floating-point MMSE
-``r8/tb.patch``        the drop's testbench, when present
-``r8/design.json``     the drop's design description, naming the patched files
-                       under ``build/r8/src``
-``eco.mk``             the make targets below
-``update_patches.sh``  writes ``rtl.patch`` and ``model.patch`` again from the
-                       branch that holds the drop's source changes
-=====================  =========================================================
+=======================  =========================================================
+File                     Content
+=======================  =========================================================
+``r8/rtl.patch``         bias removal, the demapper, the builder's descriptor
+                         check, the ID value, the wire between bias removal and
+                         the demapper, and the unit benches that change with them
+``r8/model.patch``       the model with both revisions (``--revision r8``), the
+                         drop's 64QAM cases and self-checks, and the 64QAM LLRs
+                         against floating-point MMSE
+``r8/tb.patch``          the testbench for both revisions, selected by
+                         ``+revision=r8``, with the drop's runs on 64QAM
+``r8/cases``             the drop's seven cases that differ from the base's, and
+                         its index of all 23, read by the testbench from the
+                         project's root (the copy gets them too)
+``r8/design.json``       the drop's design description, naming the patched files
+                         under ``build/r8/src`` and the drop's twelve runs
+``eco.mk``               the make targets below
+``update_patches.sh``    writes ``rtl.patch`` and ``model.patch`` again from the
+                         branch that holds the drop's source changes
+``update_tb_patch.sh``   writes ``tb.patch`` again from the branch that holds the
+                         testbench's changes
+=======================  =========================================================
 
 ================  =============================================================
 Target            What it does
@@ -36,8 +42,9 @@ Target            What it does
 ``r8-source``     the patched copy in ``build/r8/src``; a patch that does not
                   apply exactly, without fuzz, stops it
 ``r8-model``      the patched model's self-checks of both revisions, the drop's
-                  cases generated and compared, a corrupted 1,056-beat case
-                  that must fail, and the floating-point comparison
+                  cases generated and compared with the model and with
+                  ``r8/cases``, a corrupted 1,056-beat case that must fail,
+                  and the floating-point comparison
 ``r8-units``      the unit benches of the patched RTL
 ``r8-bench``      the copy's testbench on the patched RTL, with the runs of
                   ``r8/design.json``
@@ -48,5 +55,6 @@ default ``r8-source``), which is rebased whenever the frozen base moves.
 ``eco/update_patches.sh [BRANCH [BASE]]`` then writes the two patches from the
 branch's changes against its fork point, and stops if the branch touches a
 frozen file outside ``rtl/``, ``model/`` and ``tests/units/``. The
-testbench's changes go into ``tb.patch`` of their own, and its runs into
-``r8/design.json``.
+testbench's changes go into ``tb.patch`` of their own, written the same way by
+``eco/update_tb_patch.sh [BRANCH [BASE]]`` (by default from ``r8tb``), and its
+runs into ``r8/design.json``.

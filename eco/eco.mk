@@ -5,6 +5,7 @@ R8_DIR := $(BUILD)/r8
 R8_SRC := $(R8_DIR)/src
 R8_PATCHES := $(wildcard eco/r8/rtl.patch eco/r8/model.patch eco/r8/tb.patch)
 R8_FROZEN := $(shell find rtl model tb tests -type f -not -name '*.pyc' 2>/dev/null) design.json
+R8_CASES := $(shell find eco/r8/cases -type f 2>/dev/null)
 PYTHON ?= python3
 R8_ENV := OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 PYTHONDONTWRITEBYTECODE=1
 
@@ -13,7 +14,7 @@ R8_ENV := OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 PYTHONDONTWRITEBYTECODE=1
 r8-source: $(R8_SRC)/applied
 
 # Patches must apply exactly, without fuzz, or the copy is not made.
-$(R8_SRC)/applied: $(R8_PATCHES) $(R8_FROZEN)
+$(R8_SRC)/applied: $(R8_PATCHES) $(R8_FROZEN) $(R8_CASES)
 	@test -f eco/r8/rtl.patch -a -f eco/r8/model.patch || { echo "eco/r8 lacks rtl.patch or model.patch"; exit 1; }
 	rm -rf $(R8_SRC)
 	mkdir -p $(R8_SRC)
@@ -22,6 +23,9 @@ $(R8_SRC)/applied: $(R8_PATCHES) $(R8_FROZEN)
 	  echo "applying $$patch"; \
 	  patch -d $(R8_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	@# the testbench reads the drop's cases from eco/r8/cases, also in the copy
+	mkdir -p $(R8_SRC)/eco/r8
+	cp -r eco/r8/cases $(R8_SRC)/eco/r8/
 	touch $@
 
 # The patched model's self-checks cover both revisions. The drop's case set
@@ -34,6 +38,11 @@ r8-model: $(R8_SRC)/applied
 	mkdir -p $(R8_DIR)/model
 	$(R8_ENV) $(PYTHON) $(R8_SRC)/model/gen_cases.py --revision r8 $(R8_DIR)/model/cases
 	$(R8_ENV) $(PYTHON) $(R8_SRC)/model/compare_cases.py --revision r8 $(R8_DIR)/model/cases
+	@# the testbench's cases of the drop must be this generation's
+	diff $(R8_DIR)/model/cases/index.svh eco/r8/cases/index.svh
+	for name in $$(cd eco/r8/cases && ls -d */ | tr -d /); do \
+	  diff -r $(R8_DIR)/model/cases/$$name eco/r8/cases/$$name || exit 1; \
+	done
 	cp -r $(R8_DIR)/model/cases/q64code16 $(R8_DIR)/model/corrupt
 	sed -i '600y/0123456789abcdef/123456789abcdef0/' $(R8_DIR)/model/corrupt/llr.hex
 	if $(R8_ENV) $(PYTHON) $(R8_SRC)/model/compare_cases.py --revision r8 $(R8_DIR)/model/corrupt; then \

@@ -53,22 +53,23 @@
    "build/r8/src/tb"
   ],
   "data": [
-   "build/r8/src/tests/cases"
+   "tests/cases",
+   "eco/r8/cases"
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=codes",
-   "+test=modulation",
-   "+test=numerics",
-   "+test=stalls +seed=1",
-   "+test=framing",
-   "+test=back_to_back",
-   "+test=ring",
-   "+test=reset_core +verilator+rand+reset+2 +verilator+seed+3",
-   "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+4",
-   "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5",
-   "+test=reset_core +verilator+rand+reset+2 +verilator+seed+6 +seed=6"
+   "+test=workload +revision=r8",
+   "+test=codes +revision=r8",
+   "+test=mixed +revision=r8",
+   "+test=modulation +revision=r8",
+   "+test=numerics +revision=r8",
+   "+test=stalls +revision=r8 +seed=1",
+   "+test=framing +revision=r8",
+   "+test=ring +revision=r8",
+   "+test=reset_core +revision=r8 +verilator+rand+reset+2 +verilator+seed+3",
+   "+test=reset_ring +revision=r8 +verilator+rand+reset+2 +verilator+seed+4",
+   "+test=reset_sweep +revision=r8 +verilator+rand+reset+2 +verilator+seed+5",
+   "+test=reset_core +revision=r8 +verilator+rand+reset+2 +verilator+seed+6 +seed=6"
   ]
  },
  "spec": "doc/spec.rst",
