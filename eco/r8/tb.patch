@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 72561548f19d0ddf8728453a15363d95dffdce47..db99cdc2f6af08a6ced4e6f43304f6a50bfba7c5 100644
+index 72561548f19d0ddf8728453a15363d95dffdce47..98d8dc87871fc8fa008581fc3b94c4e4ac8642e5 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -8,6 +8,12 @@ come only from the reference model's cases in ``tests/cases`` (``llr.hex``,
@@ -49,7 +49,7 @@ index 72561548f19d0ddf8728453a15363d95dffdce47..db99cdc2f6af08a6ced4e6f43304f6a5
                     pairing, so later slots pair by slot number.
  reset_ring         ``ring_rst_n`` alone at its minimum length while a slot is
                     detected and the next is ready, with a frame in flight and
-@@ -132,6 +147,77 @@ from bit 28 of the header on), and the drain counter left unloaded in the pass
+@@ -132,6 +147,88 @@ from bit 28 of the header on), and the drain counter left unloaded in the pass
  over the diagonal, so that the drain after it ends early (all 23 beats of
  ``strong1``).
  
@@ -118,7 +118,18 @@ index 72561548f19d0ddf8728453a15363d95dffdce47..db99cdc2f6af08a6ced4e6f43304f6a5
 +Together the drop's runs use all seven cases of ``eco/r8/cases``.
 +
 +On the drop's RTL the workload gives ``FIGURE detect_cycles 56758`` at 12
-+lanes, three cycles more than the base. The 64QAM checks were seen to fail
++lanes, three cycles more than the base. With these runs on the drop's RTL the
++sign-off's coverage check counts 3,200 of 3,203 lines and 1,181 of 1,184
++branches, and misses only the three points of ``detect_sequencer`` listed
++under Coverage. Its mutants check catches 28 of 30 mutants over all modules
++and 13 of 20 in control logic, one short of 14. The seven control survivors
++are those of the base. Of the mutants in the demapper and bias removal, which
++the drop changes, four were caught (the beat count per code, the header
++capture, the packing and an operand of bias removal) and two survived: the
++demapper's ``stage_valid_0`` without reset, one of the base's seven, and the
++clock of one bias removal scale entry's gate inverted. The modulation,
++stalls and reset_core runs of the drop also pass in the four-state
++simulator. The 64QAM checks were seen to fail
 +on bad inputs. With one beat of ``q64code16/llr.hex`` changed (beat 600),
 +the drop's codes run reports ``1 of 1057 beats differ, first at beat 600``
 +with both values and ends with BENCH FAIL. On the base RTL every run with
@@ -127,7 +138,7 @@ index 72561548f19d0ddf8728453a15363d95dffdce47..db99cdc2f6af08a6ced4e6f43304f6a5
  Coverage
  --------
  
-@@ -196,19 +282,24 @@ stalls                                61,667      1.9
+@@ -196,19 +293,24 @@ stalls                                61,667      1.9
  framing                               70,422      1.9
  back_to_back                          165,309     3.8
  ring                                  67,267      1.6
