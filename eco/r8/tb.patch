@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 72561548f19d0ddf8728453a15363d95dffdce47..98d8dc87871fc8fa008581fc3b94c4e4ac8642e5 100644
+index d7d57211a4dbb92b68a2a7c9ff8214a8f9e276e9..07415b761b0441e2414f15e409355afa02939ece 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -8,6 +8,12 @@ come only from the reference model's cases in ``tests/cases`` (``llr.hex``,
@@ -138,7 +138,7 @@ index 72561548f19d0ddf8728453a15363d95dffdce47..98d8dc87871fc8fa008581fc3b94c4e4
  Coverage
  --------
  
-@@ -196,19 +293,24 @@ stalls                                61,667      1.9
+@@ -260,19 +357,24 @@ stalls                                61,667      1.9
  framing                               70,422      1.9
  back_to_back                          165,309     3.8
  ring                                  67,267      1.6
