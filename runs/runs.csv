@@ -22,8 +22,15 @@ cts_9c3bf74_chains,9c3bf74,clock tree,-1.548,-931.408,0.062,,,3587983,240016,flo
 grt_9c3bf74_chains,9c3bf74,global route,-2.526,,-0.876,277447,,3587983,240016,flow 44c1522; 95% of the tracks on Metal2 to Metal5; 74% of the vertical overflow on the Metal5 strap rows
 place_6b8e090,6b8e090,placement,-0.137,-1.452,-0.646,,,3462488,234086,CI run of make test at 6b8e090; outline 2882 x 3149 um; utilization 48.6%; pre-tree
 cts_6b8e090,6b8e090,clock tree,-0.080,,0.100,,,,,CI run at 6b8e090; insertion 2.504 ns; skew 0.259 ns; hold 0.226 ns slow and 0.100 ns fast
-synth_freeze_0ef4dfb,0ef4dfb,synthesis,-2.28,,,,,4529763,173148,synthesis estimate at RTL freeze; clock relaxed; builder product sum longest (runs/synthesis_closure.rst)
+synth_freeze_0ef4dfb,0ef4dfb,synthesis,-2.28,,,,,4529763,173148,synthesis estimate at RTL freeze; clock relaxed; builder product sum longest (record: Whole-block synthesis after RTL freeze)
 synth_builder_registered,0ef4dfb,synthesis,-2.64,,,,,4538617,172494,builder products registered again; pivot trial chain longest; clock relaxed
 synth_pivot_two_bit_only,abb225a,synthesis,-2.14,,,,,4490788,169382,two-bit pivot unit with the builder as at freeze; builder product sum longest
 synth_pivot_and_builder,811c6e3,synthesis,-1.54,,,,,4518659,170957,two-bit pivot unit and builder products registered; lane partial sums longest; clock still relaxed
 synth_free_period_47bf960,47bf960,synthesis,0.41,,,,,4674576,180250,free period of at least 7.4 ns with the figures after repair; period 7.40 ns against the 7.8125 ns clock; no relaxation
+signoff_04c8ae7,04c8ae7,sign-off,-1.164,,0.073,0,0,3340660,173148,whole sign-off run before the changes; 176 endpoints; 4 slew and 6 capacitance violations (record: Setup closure on the routed block)
+eco_47bf960,47bf960,repair,0.190,,0.047,0,0,,180250,flow's extraction; tree +0.302; global route -0.038 with 0 overflow
+signoff_47bf960,47bf960,sign-off slack,-0.319,,0.056,,,,180250,slack and electrical checks only; 4 endpoints at SRAM inputs; 2 capacitance violations
+signoff_47bf960_margin,47bf960,sign-off slack,-0.153,,0.056,,,,180250,repair aiming at 0.5 ns of setup slack; 2 endpoints
+ci_e0924c0,e0924c0,repair,0.156,,0.032,0,0,,180250,CI dry run; tree +0.290; global route -0.225; route 0 markers 0 wiring faults 0 antenna
+signoff_e0924c0,e0924c0,sign-off slack,-0.380,,0.021,,,,180250,CI's signoff-layout step; 3 capacitance violations
+signoff_e0924c0_margin,3e599fe,sign-off slack,-0.068,,0.021,,,,180250,CI layout of e0924c0 with the repair stage of 3e599fe (flow +0.220); 3 endpoints; 2 port buffers over 300 fF
