@@ -50,20 +50,20 @@ the lanes' partial sums, a lane's own products and the LLR port's ready
 input, all within 0.2 ns of each other, and all built as ripple chains. That
 is the mark of the relaxed aim rather than of one path out of reach.
 
-A run with a free period (trade-off 3) shows it: the same RTL reaches
-7.01 ns with 184,299 cells, led by the chip buffer's macro read, because
-under a free period the estimate takes the figures of a layout after the
-tree and repair (stronger port buffers, a lower price of pins). Under the
-given clock it takes those before, finds the clock out of reach and relaxes
-every path. The synthesis script now aims at a free period of at least
-7.4 ns with trade-off 3, which keeps 5% of the clock for what the layout
-loses (commit ``47bf960``).
+A run with a free period, which weighs area against the period, shows it.
+The same RTL reaches 7.01 ns with 184,299 cells, led by the chip buffer's
+macro read, because under a free period the estimate takes the figures of a
+layout after the tree and repair (stronger port buffers, a lower price of
+pins). Under the given clock it takes those before, finds the clock out of
+reach and relaxes every path. The synthesis script now aims at a free period
+of at least 7.4 ns, which keeps 5% of the clock for what the layout loses
+(commit ``47bf960``).
 
 ==========================================  ========  ==========  ====================================================
 Aim                                         Cells     Period      Longest path of the estimate
 ==========================================  ========  ==========  ====================================================
-free, trade-off 3                           184,299   7.01 ns     chip buffer macro read
-free, trade-off 3, at least 7.4 ns          180,250   7.40 ns     lane ``product_valid`` to ``sum_column_imag``
+free period                                 184,299   7.01 ns     chip buffer macro read
+free period, at least 7.4 ns                180,250   7.40 ns     lane ``product_valid`` to ``sum_column_imag``
 ==========================================  ========  ==========  ====================================================
 
 Not done
