@@ -91,8 +91,8 @@ R1      The pivot unit's load cycle now holds 127   medium    Read the path from
         compares behind the wire from the column              ``top`` and ``top_square`` after routing; if   that miss are the SRAM inputs, not this one
         registers along the hub strip, which no               it is short, move the compares into the
         layout had timed.                                     column stage.
-R2      Pivots below the floor 2**19 give a         low       Add p = 0, 1, 2**18 - 1, 2**18 and 2**19 - 1   open: the unit bench drives only the range
-        saturated g of 32767, which no test pins              with their expected values to the unit bench.  from 2**19 up
+R2      Pivots below the floor 2**19 give a         low       Add p = 0, 1, 2**18 - 1, 2**18 and 2**19 - 1   the unit bench, 167,347 checks
+        saturated g of 32767, which no test pins              with their expected values to the unit bench.
         down.
 R3      A builder drain with one stage more keeps   low       Assert that ``complete`` comes only in the      open
         6 spare cycles of D_DRAIN where it kept 7;            phases that expect it.    

@@ -184,9 +184,10 @@ a ripple carry and was the longest path, 2.64 ns short, so synthesis relaxed
 the whole clock. The compares of the load
 cycle need no carry chain, and the two-bit steps have five terms at most.
 
-The unit's testbench checks g against its definition on the floor, both
-range ends, every step of g from 724 to 23170 with the pivots on either side
-of it, and 100,000 random pivots, 167,342 in all (``tests/core``).
+The unit's testbench checks g against its definition on the floor, five
+pivots below it, both range ends, every step of g from 724 to 23170 with the
+pivots on either side of it, and 100,000 random pivots, 167,347 in all
+(``tests/core``).
 
 Schedule of a slot
 ------------------

@@ -1,4 +1,4 @@
-// Pivot unit against the definition of g, on the floor, the range ends, every step of g and random pivots
+// Pivot unit against the definition of g, on the floor, below it, the range ends, every step of g and random pivots
 
 `timescale 1ns/1ps
 
@@ -53,6 +53,12 @@ module pivot_unit_tb;
     check(524289);
     check(536870911);
     check(268435456);
+    // below the floor, where g saturates at 32767 or stays exact
+    check(0);
+    check(1);
+    check(262143);
+    check(262144);
+    check(524287);
     // Declarations in a loop of an initial block are static, so each value is
     // assigned rather than initialized.
     for (int i = 0; i < 100000; i++) begin
