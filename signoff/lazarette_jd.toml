@@ -60,3 +60,9 @@ reason = "test mode bypasses the reset synchronizers, and the tester holds both 
 module = "sample_intake"
 text = ["end else if (region_free) begin"]
 reason = "smp_ready is held low while both regions are busy and the next beat can open a packet, so a header that ENABLE admits reaches the framing state machine only with a region free. A short packet that takes a region ahead of it is dropped, and frees the region, before the header behind it reaches the head of the beat FIFO. The arm that holds such a header is a guard that no sample stream reaches."
+
+# Registers whose next states the rtl check finds unlike the RTL's, and that
+# the equivalence proof of make equiv-final shows equal
+[[retimed]]
+registers = ["u_detect_sequencer.hub_real*", "u_detect_sequencer.hub_imag*", "u_detect_sequencer.gram_valid", "u_detect_sequencer.out1_real*", "u_detect_sequencer.out1_imag*", "u_detect_sequencer.out1_valid", "u_detect_sequencer.sum_tag_valid*"]
+reason = "the rtl check on the build of e0924c0 found the next-state logic of the hub's partial-sum ends and their valid flags unlike the RTL's, register by register, while the sequential equivalence proof of the final netlist against the RTL from reset shows them equal"
