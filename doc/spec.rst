@@ -855,9 +855,9 @@ beats therefore leave in the same drain of about 1,414 cycles as the base's
 demapper. The SINR scales take 32 more divisions of 18 cycles in bias
 removal, which run after the bias products and under the substitution, so
 they do not reach the latency either. The budget of the Detection schedule
-section stands at 50,700 cycles. The base's workload run on the drop's RTL
-measures 56,758 cycles for its worst slot, three more than on the base's
-RTL, under the limit of 58,333 cycles at 12 lanes. With ``llr_ready`` low
+section stands at 50,700 cycles. The drop's workload run measures 56,759
+cycles for its worst slot, three more than the base's 56,756, under the
+limit of 58,333 cycles at 12 lanes. With ``llr_ready`` low
 the drain stalls as in the base.
 
 Revisions at the registers
