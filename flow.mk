@@ -10,7 +10,7 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(FLOW
 STAGES := floorplan scan_swap pdn place scan_stitch detail_place
 STAGE_DB = $(FLOW_DIR)/$(1).odb
 
-.PHONY: synth floorplan scan-swap pdn place scan-stitch detail-place place-timing route eco \
+.PHONY: synth floorplan scan-swap pdn place scan-stitch detail-place place-timing route eco eco-rc rc-report \
         check-floorplan check-floorplan-bad early trial-synth cts grt \
         check-clock check-clock-bad power-sources signoff-layout signoff
 
@@ -38,6 +38,30 @@ $(FLOW_DIR)/%.odb: flow/libraries.tcl $(FLOW_SDC) constraints/lazarette_jd.sdc
 	mkdir -p $(FLOW_DIR)
 	$(FLOW_ENV) $(LAYOUT_COMMAND) flow/$(shell echo $* | sed 's/^[0-9]*_//').tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -n 30 $(FLOW_DIR)/$*.log; exit 1; }
 
+# Two rounds of repair on the kit's extraction: the second mends what the
+# first round's new wires changed
+RC_ROUNDS := 11_eco_rc:10_eco 12_eco_rc:11_eco_rc
+define rc_round
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(2).odb $(FLOW_DIR)/$(2)_slow.spef $(FLOW_DIR)/$(2)_fast.spef flow/eco_rc.tcl flow/libraries.tcl $(FLOW_SDC)
+	$(FLOW_ENV) RC_FROM=$(2) RC_TO=$(1) $(LAYOUT_COMMAND) flow/eco_rc.tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -n 30 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+$(foreach round,$(RC_ROUNDS),$(eval $(call rc_round,$(word 1,$(subst :, ,$(round))),$(word 2,$(subst :, ,$(round))))))
+FINAL_RC := 12_eco_rc
+
+# Parasitics of a routed stage by the kit's extraction rules, in openroad as
+# sign-off extracts them, then scaled for the slow and fast corners as sign-off
+# scales them (12% more and less wire capacitance)
+$(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract_rc.tcl
+	FLOW_HOME=$(FLOW_HOME) RC_DEF=$(FLOW_DIR)/$*.def RC_SPEF=$@ openroad -no_splash -exit flow/extract_rc.tcl > $(FLOW_DIR)/$*_extract.log 2>&1 || { tail -n 20 $(FLOW_DIR)/$*_extract.log; exit 1; }
+
+$(FLOW_DIR)/%_slow.spef: $(FLOW_DIR)/%.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $< > $@
+	grep -q -m1 '^\*C_UNIT 1.12 PF$$' $@
+
+$(FLOW_DIR)/%_fast.spef: $(FLOW_DIR)/%.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $< > $@
+	grep -q -m1 '^\*C_UNIT 0.88 PF$$' $@
+
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan-swap: $(FLOW_DIR)/2_scan_swap.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
@@ -48,6 +72,14 @@ cts: $(FLOW_DIR)/7_cts.odb
 grt: $(FLOW_DIR)/8_grt.odb
 route: $(FLOW_DIR)/9_route.odb
 eco: $(FLOW_DIR)/10_eco.odb
+eco-rc: $(FLOW_DIR)/$(FINAL_RC).odb
+
+# Timing of the last stage on its own extracted parasitics, as a report
+rc-report: $(FLOW_DIR)/reports/rc_report.txt
+
+$(FLOW_DIR)/reports/rc_report.txt: $(FLOW_DIR)/$(FINAL_RC).odb $(FLOW_DIR)/$(FINAL_RC)_slow.spef $(FLOW_DIR)/$(FINAL_RC)_fast.spef flow/rc_report.tcl
+	$(FLOW_ENV) RC_STAGE=$(FINAL_RC) $(LAYOUT_COMMAND) flow/rc_report.tcl > $(FLOW_DIR)/rc_report.log 2>&1 || { tail -n 30 $(FLOW_DIR)/rc_report.log; exit 1; }
+	cat $@
 
 place: $(FLOW_DIR)/reports/place_summary.txt
 
@@ -91,8 +123,8 @@ trial-synth:
 	$(SYNTH_SUMMARY) $(SYNTH_DIR)/lanes_$(LANES)/synth.log
 
 # The routed database after the last repairs is the one that sign-off reads
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/10_eco.odb
-	@test -f $@ || { echo "the repair stage wrote no $@"; exit 1; }
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/$(FINAL_RC).odb
+	cp $(FLOW_DIR)/$(FINAL_RC).def $@
 
 # Feed points of the drop analysis, from the routed grid
 power-sources: $(FLOW_DIR)/final.def

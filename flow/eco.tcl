@@ -17,22 +17,21 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # that makes timing worse is taken back.
 set report_dir $flow_dir/reports
 set rules $platform/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
+extract_parasitics -ext_model_file $rules -for_timing -exact
 report_checks -path_delay max -scene slow -group_path_count 20 -format end > $report_dir/eco_setup_before.rpt
 report_checks -path_delay min -scene fast -group_path_count 20 -format end > $report_dir/eco_hold_before.rpt
 set before {}
 foreach {scene kind} {slow max slow min fast min} { lappend before [format %.3f [worst_slack -$kind -scene $scene]] }
 
-# Sign-off times the routed block 0.3 to 0.5 ns slower than this extraction
-# on the paths into the SRAM macros, with its 5% derate, so the rounds aim at
-# 0.5 ns of setup slack.
+# The router's extraction reads long nets faster than sign-off does, so the
+# rounds aim at 0.5 ns of setup slack. The next stage repairs what is left on
+# sign-off's parasitics.
 repair_routed $rules 3 0.02 0.5
 
 write_stage 10_eco
-file copy -force $flow_dir/10_eco.def $flow_dir/final.def
 
 # Timing after the repairs
-extract_parasitics -ext_model_file $rules
+extract_parasitics -ext_model_file $rules -for_timing -exact
 report_checks -path_delay max -scene slow -group_path_count 20 -format end > $report_dir/eco_setup_after.rpt
 report_checks -path_delay min -scene fast -group_path_count 20 -format end > $report_dir/eco_hold_after.rpt
 report_checks -path_delay max -scene slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/eco_worst_paths.rpt
