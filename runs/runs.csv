@@ -34,3 +34,5 @@ signoff_47bf960_margin,47bf960,sign-off slack,-0.153,,0.056,,,,180250,repair aim
 ci_e0924c0,e0924c0,repair,0.156,,0.032,0,0,,180250,CI dry run; tree +0.290; global route -0.225; route 0 markers 0 wiring faults 0 antenna
 signoff_e0924c0,e0924c0,sign-off slack,-0.380,,0.021,,,,180250,CI's signoff-layout step; 3 capacitance violations
 signoff_e0924c0_margin,3e599fe,sign-off slack,-0.068,,0.021,,,,180250,CI layout of e0924c0 with the repair stage of 3e599fe (flow +0.220); 3 endpoints; 2 port buffers over 300 fF
+signoff_eco_rc1,e03c42d,sign-off slack,0.220,,0.072,,,,180250,first repair round on sign-off's parasitics (11_eco_rc) on the layout of e0924c0 with the repair stage of 3e599fe; no electrical violation
+signoff_eco_rc2,e03c42d,sign-off slack,0.220,,0.096,,,,180250,second round (12_eco_rc); flow on the kit's extraction +0.192 setup +0.082 hold; no electrical violation
