@@ -10,6 +10,10 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(FLOW
 STAGES := floorplan scan_swap pdn place scan_stitch detail_place
 STAGE_DB = $(FLOW_DIR)/$(1).odb
 
+# Clock tree stage: the builder's own tree, or flow/cts_trunk.tcl for the
+# placed trunk with regional taps
+CTS_SCRIPT ?= flow/cts.tcl
+
 .PHONY: synth floorplan scan-swap pdn place scan-stitch detail-place place-timing route eco \
         check-floorplan check-floorplan-bad early trial-synth cts grt \
         check-clock check-clock-bad power-sources signoff-layout signoff
@@ -29,14 +33,14 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan_swap.odb flow/pdn.tcl
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl
 $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl
-$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_detail_place.odb flow/cts.tcl
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_detail_place.odb $(CTS_SCRIPT)
 $(FLOW_DIR)/8_grt.odb: $(FLOW_DIR)/7_cts.odb flow/grt.tcl
 $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/8_grt.odb flow/route.tcl
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_route.odb flow/eco.tcl
 
 $(FLOW_DIR)/%.odb: flow/libraries.tcl $(FLOW_SDC) constraints/lazarette_jd.sdc
 	mkdir -p $(FLOW_DIR)
-	$(FLOW_ENV) $(LAYOUT_COMMAND) flow/$(shell echo $* | sed 's/^[0-9]*_//').tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -n 30 $(FLOW_DIR)/$*.log; exit 1; }
+	$(FLOW_ENV) $(LAYOUT_COMMAND) $(if $(filter 7_cts,$*),$(CTS_SCRIPT),flow/$(shell echo $* | sed 's/^[0-9]*_//').tcl) > $(FLOW_DIR)/$*.log 2>&1 || { tail -n 30 $(FLOW_DIR)/$*.log; exit 1; }
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan-swap: $(FLOW_DIR)/2_scan_swap.odb
