@@ -40,3 +40,9 @@ proc count_wiring_faults {} {
 proc repair_routed {rules rounds hold_margin {setup_margin 0.0}} {
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
+
+# Extraction of the routed metal for the timer. Without -for_timing the result
+# stays with the extractor and the timer keeps its earlier parasitics.
+proc extract_for_timing {rules} {
+    extract_parasitics -for_timing -exact -ext_model_file $rules
+}
