@@ -71,13 +71,15 @@ check-floorplan-bad: $(FLOW_DIR)/6_detail_place.odb
 	grep -q 'FAIL pin side' $(FLOW_DIR)/check_floorplan_bad.log
 	@echo "check-floorplan fails on the bad case as it should"
 
-# The project's own check of core clock insertion delay and skew after the tree
-check-clock: $(FLOW_DIR)/7_cts.odb
-	$(FLOW_ENV) $(LAYOUT_COMMAND) scripts/check_clock.tcl
+# The project's own check of core clock insertion delay and skew, on the
+# routed and repaired database unless CLOCK_STAGE names another
+CLOCK_STAGE ?= 10_eco
+check-clock: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	$(FLOW_ENV) CLOCK_STAGE=$(CLOCK_STAGE) $(LAYOUT_COMMAND) scripts/check_clock.tcl
 
 # The same check must fail once its limits are tightened below the built tree
-check-clock-bad: $(FLOW_DIR)/7_cts.odb
-	! $(FLOW_ENV) CLOCK_MAX_INSERTION=1.0 CLOCK_MAX_SKEW=0.05 $(LAYOUT_COMMAND) scripts/check_clock.tcl > $(FLOW_DIR)/check_clock_bad.log 2>&1
+check-clock-bad: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	! $(FLOW_ENV) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MAX_INSERTION=1.0 CLOCK_MAX_SKEW=0.05 $(LAYOUT_COMMAND) scripts/check_clock.tcl > $(FLOW_DIR)/check_clock_bad.log 2>&1
 	grep -q 'FAIL clock insertion' $(FLOW_DIR)/check_clock_bad.log
 	grep -q 'FAIL clock skew' $(FLOW_DIR)/check_clock_bad.log
 	@echo "check-clock fails on the bad case as it should"

@@ -38,6 +38,7 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     proc count_route_markers {report} { error "no router check without the layout tool's hooks" }
     proc count_wiring_faults {} { error "no wiring check without the layout tool's hooks" }
     proc repair_routed {rules rounds hold_margin {setup_margin 0.0}} { error "no routed repair without the layout tool's hooks" }
+    proc extract_for_timing {rules} { extract_parasitics -ext_model_file $rules }
 }
 
 # Cells that placement and repair may not take

@@ -1,18 +1,26 @@
 # Core clock insertion delay and skew at the slow corner
 # Run in the layout tool with FLOW_DIR and SDC set. CLOCK_STAGE names the
-# database (7_cts by default), and CLOCK_MAX_INSERTION and CLOCK_MAX_SKEW may
+# database (10_eco by default), and CLOCK_MAX_INSERTION and CLOCK_MAX_SKEW may
 # tighten the limits, which the failing case uses.
 
 source [file join [file dirname [info script]] .. flow libraries.tcl]
 
-set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "7_cts"}]
+set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "10_eco"}]
 set max_insertion [expr {[info exists ::env(CLOCK_MAX_INSERTION)] ? $::env(CLOCK_MAX_INSERTION) : 3.0}]
 set max_skew [expr {[info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW) : 0.6}]
 
 set ::clock_tree_built 1
 read_stage $stage
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-estimate_parasitics -placement
+
+# Extracted wires once the clock is routed, placement estimates before
+if {[[[[ord::get_db_block] findBTerm clk] getNet] getWire] ne "NULL"} {
+    extract_for_timing $platform/IHP_rcx_patterns.rules
+    puts "parasitics: extracted from the routed $stage"
+} else {
+    estimate_parasitics -placement
+    puts "parasitics: placement estimates of $stage"
+}
 
 # Sinks are the clock pins of registers and macros. Clock gates are nodes of
 # the tree, and the registers behind them count instead. Each sink's arrival

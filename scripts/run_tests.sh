@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-steps=(${TEST_STEPS:-model signoff-ci xprop units pivot-latency pivot-latency-bad synth place check-floorplan check-floorplan-bad utilization utilization-bad scan-flush scan-flush-bad cts check-clock check-clock-bad early grt route eco gds gds-bad equiv-final equiv-final-bad signoff-layout})
+steps=(${TEST_STEPS:-model signoff-ci xprop units pivot-latency pivot-latency-bad synth place check-floorplan check-floorplan-bad utilization utilization-bad scan-flush scan-flush-bad cts early grt route eco check-clock check-clock-bad gds gds-bad equiv-final equiv-final-bad signoff-layout})
 passed=0
 failed=0
 
