@@ -17,7 +17,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # that makes timing worse is taken back.
 set report_dir $flow_dir/reports
 set rules $platform/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
+extract_for_timing $rules
 report_checks -path_delay max -scene slow -group_path_count 20 -format end > $report_dir/eco_setup_before.rpt
 report_checks -path_delay min -scene fast -group_path_count 20 -format end > $report_dir/eco_hold_before.rpt
 set before {}
@@ -32,7 +32,7 @@ write_stage 10_eco
 file copy -force $flow_dir/10_eco.def $flow_dir/final.def
 
 # Timing after the repairs
-extract_parasitics -ext_model_file $rules
+extract_for_timing $rules
 report_checks -path_delay max -scene slow -group_path_count 20 -format end > $report_dir/eco_setup_after.rpt
 report_checks -path_delay min -scene fast -group_path_count 20 -format end > $report_dir/eco_hold_after.rpt
 report_checks -path_delay max -scene slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/eco_worst_paths.rpt
