@@ -16,7 +16,7 @@ CTS_SCRIPT ?= flow/cts.tcl
 
 .PHONY: synth floorplan scan-swap pdn place scan-stitch detail-place place-timing route eco \
         check-floorplan check-floorplan-bad early trial-synth cts grt \
-        check-clock check-clock-bad power-sources signoff-layout signoff
+        check-clock check-clock-bad clock-power power-sources signoff-layout signoff
 
 synth: $(NETLIST)
 
@@ -115,3 +115,7 @@ signoff-layout: $(FLOW_DIR)/final.def
 # The whole sign-off, with the project's own checks of the layout first
 signoff: gds check-floorplan check-clock utilization scan-flush equiv-final
 	signoff run $(CONFIG) -j $(THREADS)
+
+# Clock tree cells and clock power at the typical corner, of the same stage
+clock-power: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	$(FLOW_ENV) CLOCK_STAGE=$(CLOCK_STAGE) $(LAYOUT_COMMAND) scripts/clock_power.tcl
