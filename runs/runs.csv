@@ -34,3 +34,7 @@ signoff_47bf960_margin,47bf960,sign-off slack,-0.153,,0.056,,,,180250,repair aim
 ci_e0924c0,e0924c0,repair,0.156,,0.032,0,0,,180250,CI dry run; tree +0.290; global route -0.225; route 0 markers 0 wiring faults 0 antenna
 signoff_e0924c0,e0924c0,sign-off slack,-0.380,,0.021,,,,180250,CI's signoff-layout step; 3 capacitance violations
 signoff_e0924c0_margin,3e599fe,sign-off slack,-0.068,,0.021,,,,180250,CI layout of e0924c0 with the repair stage of 3e599fe (flow +0.220); 3 endpoints; 2 port buffers over 300 fF
+eco_stock_e0924c0,86fc2ce,repair,0.220,,0.032,0,0,3249685,202865,builder's tree on the CI placement of e0924c0 at 4 threads; insertion 2.432 ns; skew 0.360 ns; 4576 clock buffers; clock power 25.95 mW typical; cells without fillers (record: Clock trunk against the builder's tree on the routed block)
+eco_trunk_e0924c0,86fc2ce,repair,0.255,,0.022,0,0,3320512,203756,CTS_SCRIPT=flow/cts_trunk.tcl on the same placement; insertion 2.667 ns; skew 0.257 ns; 5031 clock buffers; clock power 31.72 mW typical; tree -0.179; global route +0.002; cells without fillers
+signoff_trunk_e0924c0,86fc2ce,sign-off slack,-0.129,,0.001,,,,,trunk layout; slack and electrical checks only; 2 endpoints (correlation macros' capture registers into the sequencer); no capacitance violation
+signoff_stock_e0924c0,86fc2ce,sign-off slack,-0.068,,0.021,,,,,builder's tree layout of the same run; slack and electrical checks only; 3 endpoints; 2 port buffers over 300 fF as before
