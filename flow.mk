@@ -10,9 +10,13 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(FLOW
 STAGES := floorplan scan_swap pdn place scan_stitch detail_place
 STAGE_DB = $(FLOW_DIR)/$(1).odb
 
+# Clock tree stage: the builder's own tree, or flow/cts_trunk.tcl for the
+# placed trunk with regional taps
+CTS_SCRIPT ?= flow/cts.tcl
+
 .PHONY: synth floorplan scan-swap pdn place scan-stitch detail-place place-timing route eco eco-rc rc-report \
         check-floorplan check-floorplan-bad early trial-synth cts grt \
-        check-clock check-clock-bad power-sources signoff-layout signoff
+        check-clock check-clock-bad clock-power power-sources signoff-layout signoff
 
 synth: $(NETLIST)
 
@@ -29,14 +33,14 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan_swap.odb flow/pdn.tcl
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl
 $(FLOW_DIR)/5_scan_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl
 $(FLOW_DIR)/6_detail_place.odb: $(FLOW_DIR)/5_scan_stitch.odb flow/detail_place.tcl
-$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_detail_place.odb flow/cts.tcl
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/6_detail_place.odb $(CTS_SCRIPT)
 $(FLOW_DIR)/8_grt.odb: $(FLOW_DIR)/7_cts.odb flow/grt.tcl
 $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/8_grt.odb flow/route.tcl
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_route.odb flow/eco.tcl
 
 $(FLOW_DIR)/%.odb: flow/libraries.tcl $(FLOW_SDC) constraints/lazarette_jd.sdc
 	mkdir -p $(FLOW_DIR)
-	$(FLOW_ENV) $(LAYOUT_COMMAND) flow/$(shell echo $* | sed 's/^[0-9]*_//').tcl > $(FLOW_DIR)/$*.log 2>&1 || { tail -n 30 $(FLOW_DIR)/$*.log; exit 1; }
+	$(FLOW_ENV) $(LAYOUT_COMMAND) $(if $(filter 7_cts,$*),$(CTS_SCRIPT),flow/$(shell echo $* | sed 's/^[0-9]*_//').tcl) > $(FLOW_DIR)/$*.log 2>&1 || { tail -n 30 $(FLOW_DIR)/$*.log; exit 1; }
 
 # Two rounds of repair on the kit's extraction: the second mends what the
 # first round's new wires changed
@@ -99,13 +103,15 @@ check-floorplan-bad: $(FLOW_DIR)/6_detail_place.odb
 	grep -q 'FAIL pin side' $(FLOW_DIR)/check_floorplan_bad.log
 	@echo "check-floorplan fails on the bad case as it should"
 
-# The project's own check of core clock insertion delay and skew after the tree
-check-clock: $(FLOW_DIR)/7_cts.odb
-	$(FLOW_ENV) $(LAYOUT_COMMAND) scripts/check_clock.tcl
+# The project's own check of core clock insertion delay and skew, on the
+# routed and repaired database unless CLOCK_STAGE names another
+CLOCK_STAGE ?= $(FINAL_RC)
+check-clock: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	$(FLOW_ENV) CLOCK_STAGE=$(CLOCK_STAGE) $(LAYOUT_COMMAND) scripts/check_clock.tcl
 
 # The same check must fail once its limits are tightened below the built tree
-check-clock-bad: $(FLOW_DIR)/7_cts.odb
-	! $(FLOW_ENV) CLOCK_MAX_INSERTION=1.0 CLOCK_MAX_SKEW=0.05 $(LAYOUT_COMMAND) scripts/check_clock.tcl > $(FLOW_DIR)/check_clock_bad.log 2>&1
+check-clock-bad: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	! $(FLOW_ENV) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MAX_INSERTION=1.0 CLOCK_MAX_SKEW=0.05 $(LAYOUT_COMMAND) scripts/check_clock.tcl > $(FLOW_DIR)/check_clock_bad.log 2>&1
 	grep -q 'FAIL clock insertion' $(FLOW_DIR)/check_clock_bad.log
 	grep -q 'FAIL clock skew' $(FLOW_DIR)/check_clock_bad.log
 	@echo "check-clock fails on the bad case as it should"
@@ -141,3 +147,7 @@ signoff-layout: $(FLOW_DIR)/final.def
 # The whole sign-off, with the project's own checks of the layout first
 signoff: gds check-floorplan check-clock utilization scan-flush equiv-final
 	signoff run $(CONFIG) -j $(THREADS)
+
+# Clock tree cells and clock power at the typical corner, of the same stage
+clock-power: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	$(FLOW_ENV) CLOCK_STAGE=$(CLOCK_STAGE) $(LAYOUT_COMMAND) scripts/clock_power.tcl
