@@ -34,12 +34,12 @@ def bias_taps():
     return taps
 
 
-def strong_stream_taps(seed, stream):
-    # A typical channel with the other stream's estimates at a quarter of the
-    # amplitude, so that one stream's channel holds the largest R0 diagonal
+def strong_stream_taps(seed, stream, divisor=4):
+    # A typical channel with the other stream's estimates divided down, so
+    # that one stream's channel holds the largest R0 diagonal
     taps = typical_channel(np.random.RandomState(seed))
     weak = 1 - stream
-    taps[2 * weak:2 * weak + 2] /= 4
+    taps[2 * weak:2 * weak + 2] /= divisor
     return taps
 
 
@@ -63,7 +63,7 @@ CASES = [
     dict(name="empty", seed=305, code_mask=0x0000, modulation=(QPSK, QPSK), snr_db=10.0),
     dict(name="qam16hi", seed=306, code_mask=0xFFFF, modulation=(QAM16, QAM16), snr_db=35.0),
     dict(name="strong0", seed=401, code_mask=0x1000, modulation=(QPSK, QPSK), snr_db=18.0,
-         taps=strong_stream_taps(401, 0)),
+         taps=strong_stream_taps(401, 0, divisor=30)),
     dict(name="strong1", seed=402, code_mask=0x8000, modulation=(QPSK, QPSK), snr_db=18.0,
          taps=strong_stream_taps(402, 1)),
 ]
