@@ -399,8 +399,14 @@
     enable_core();
   endtask
 
-  // Core reset inside a sample packet, inside an LLR packet and inside a
-  // descriptor, with packets offered in the first cycle after the release.
+  // R0 tiles are written from about 4,370 cycles after the descriptor's last
+  // beat, eight cycles in every 64 or so. A core reset this long after the
+  // descriptor lands in the writes of a tile.
+  localparam int BUILD_RESET_CYCLES = 5012;
+
+  // Core reset inside a sample packet, inside the correlation build, inside
+  // an LLR packet and inside a descriptor, with packets offered in the first
+  // cycle after the release.
   // After each reset the streams wait for CONTROL and start in frame, so the
   // rest of a cut packet arrives as a short packet of its own.
   task automatic run_reset_core();
@@ -435,20 +441,32 @@
     check_core_registers(1'b0);
 
     // Descriptor 90 is older than the samples of 91 and is dropped, so the
-    // reset does not shift the pairing. Slot 91 pairs, and its LLR packet is
-    // cut halfway by the next reset. The part before the cut is compared.
+    // reset does not shift the pairing. Slot 91 pairs and is lost to the next
+    // reset. The LLR packet of slot 92 is cut halfway by the one after, and
+    // the part before the cut is compared.
     stage = "reset_core: pairing after the reset";
     send_samples(1, 91);
     pair_drop_seen = 1'b1;
     errors_counted++;
     check_core_registers(1'b0);
+
+    // Slot 91 is lost to a reset while the correlation store is written.
+    stage = "reset_core: inside the correlation build";
+    send_descriptor(1, 91);
+    wait_cycles(BUILD_RESET_CYCLES);
+    #1.3;
+    core_reset(length);
+    settle();
+    check_core_registers(1'b0);
+
     stage = "reset_core: inside an LLR packet";
-    expect_packet(1, 91);
+    send_samples(1, 92);
+    expect_packet(1, 92);
     beat = case_llr_beats[1] / 2;
     fork
-      send_descriptor(1, 91);
+      send_descriptor(1, 92);
       begin
-        while (!(llr_packet_slot == 91 && llr_beat >= beat))
+        while (!(llr_packet_slot == 92 && llr_beat >= beat))
           @(posedge clk);
         #1.3;
         core_reset(length);
