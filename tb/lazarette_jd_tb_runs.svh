@@ -451,8 +451,10 @@
     check_core_registers(1'b0);
 
     // Slot 91 is lost to a reset while the correlation store is written.
+    // Its descriptor is that of another case, so that an entry which the
+    // next slot fails to write again shows in its LLRs.
     stage = "reset_core: inside the correlation build";
-    send_descriptor(1, 91);
+    send_descriptor(0, 91);
     wait_cycles(BUILD_RESET_CYCLES);
     #1.3;
     core_reset(length);
