@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index d7d57211a4dbb92b68a2a7c9ff8214a8f9e276e9..07415b761b0441e2414f15e409355afa02939ece 100644
+index 563c0cefbfc2fde5a8107f7a6956095100997aea..af63df47a5cd7d0ba32562a2577079ee421bf219 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -8,6 +8,12 @@ come only from the reference model's cases in ``tests/cases`` (``llr.hex``,
@@ -25,7 +25,7 @@ index d7d57211a4dbb92b68a2a7c9ff8214a8f9e276e9..07415b761b0441e2414f15e409355afa
  - An LLR beat that is not accepted stays on the bus unchanged.
  - Every byte on the ring is checked two ``ring_clk`` cycles after it entered:
    unchanged for other nodes, cut frames and idle bytes, and with ACK (and ERR
-@@ -84,14 +93,20 @@ framing            Early and missing ``smp_last`` and ``dsc_last``, each with
+@@ -86,6 +95,11 @@ framing            Early and missing ``smp_last`` and ``dsc_last``, each with
                     after which ERROR_COUNT reads 255.
  back_to_back       Three slots with every descriptor offered as soon as the
                     previous one is taken, while the previous slot is detected.
@@ -37,21 +37,21 @@ index d7d57211a4dbb92b68a2a7c9ff8214a8f9e276e9..07415b761b0441e2414f15e409355afa
  ring               Every register read and written, ERR for read-only and
                     unknown addresses, frames for other nodes, cut frames,
                     frames without gaps, and ENABLE gating new packets, also
-                    when cleared during a detection.
+@@ -93,8 +107,9 @@ ring               Every register read and written, ERR for read-only and
  reset_core         ``rst_n`` alone at its minimum length inside a sample
--                   packet (chip 100), inside an LLR packet and inside a
--                   descriptor, with packets offered in the first cycle after
--                   the release. The descriptor of the cut slot is dropped at
-+                   packet (chip 100), inside an LLR packet (at its middle
-+                   beat, held on the bus by ``llr_ready`` for 20 cycles) and
-+                   inside a descriptor, with packets offered in the first
-+                   cycle after the release. The descriptor of the cut slot is dropped at
-                    pairing, so later slots pair by slot number.
- reset_ring         ``ring_rst_n`` alone at its minimum length while a slot is
-                    detected and the next is ready, with a frame in flight and
-@@ -132,6 +147,88 @@ from bit 28 of the header on), and the drain counter left unloaded in the pass
- over the diagonal, so that the drain after it ends early (all 23 beats of
- ``strong1``).
+                    packet (chip 100), inside the correlation build (three
+                    cycles into the writes of an R0 tile), inside an LLR
+-                   packet and inside a descriptor, with packets offered in
+-                   the first cycle after the release. The descriptor of the
++                   packet (at its middle beat, held on the bus by
++                   ``llr_ready`` for 20 cycles) and inside a descriptor, with
++                   packets offered in the first cycle after the release. The descriptor of the
+                    cut slot is dropped at pairing, so later slots pair by slot
+                    number. The slot lost in the build has the descriptor of
+                    another case, so that an entry of R0 or R1 left over from
+@@ -144,6 +159,88 @@ through every core reset after the first (the builder's range assertion on a
+ completed entry fails 79 cycles after that reset), while the reset_core run of
+ commit 99de91d passes on the same copy.
  
 +Release 8 drop
 +--------------
@@ -106,11 +106,11 @@ index d7d57211a4dbb92b68a2a7c9ff8214a8f9e276e9..07415b761b0441e2414f15e409355afa
 +stalls                                 116,454
 +framing                                70,422
 +ring                                   67,273
-+reset_core (seed 3)                    127,879
++reset_core (seed 3)                    136,385
 +reset_ring                             115,513
 +reset_sweep                            49,685
-+reset_core (seed 6)                    127,879
-+total                                  1,691,241
++reset_core (seed 6)                    136,385
++total                                  1,708,253
 +=====================================  ==========
 +
 +On the busy shared machine, run by run in turn, the drop's twelve runs took
@@ -138,22 +138,22 @@ index d7d57211a4dbb92b68a2a7c9ff8214a8f9e276e9..07415b761b0441e2414f15e409355afa
  Coverage
  --------
  
-@@ -260,19 +357,24 @@ stalls                                61,667      1.9
+@@ -299,19 +396,24 @@ stalls                                61,667      1.9
  framing                               70,422      1.9
  back_to_back                          165,309     3.8
  ring                                  67,267      1.6
--reset_core (seed 3)                   127,853     3.0
-+reset_core (seed 3)                   127,873     3.0
+-reset_core (seed 3)                   136,360     3.2
++reset_core (seed 3)                   136,380     3.2
  reset_ring                            115,513     2.7
  reset_sweep                           49,685      1.5
--reset_core (seed 6)                   127,853     3.3
--total                                 1,689,833   39.3
-+reset_core (seed 6)                   127,873     3.3
-+total                                 1,689,873   39.3
+-reset_core (seed 6)                   136,360     3.5
+-total                                 1,706,847   39.7
++reset_core (seed 6)                   136,380     3.5
++total                                 1,706,887   39.7
  ====================================  ==========  =======
  
- The total is under the budget by less than a second, so a new check has to
- make room for its own cycles. The seconds were measured at commit c4ad2f4 and
+ The total is under the budget by less than half a second, so a new check has
+ to make room for its own cycles. The seconds were measured at commit c4ad2f4 and
  are scaled here by each run's change in cycles, because the machine has been
 -busy since. On the busy machine, run by run in turn on the same RTL, the
 +busy since (the 20 cycles of the held LLR beat in ``reset_core`` change no
@@ -372,7 +372,7 @@ index 42c1a6095f0bda64a936a4a3cb1722bca5ef896d..bb1ca05fab0f67b569cb6daab5e1249c
      return address <= REG_ERROR_COUNT;
    endfunction
 diff --git a/tb/lazarette_jd_tb_runs.svh b/tb/lazarette_jd_tb_runs.svh
-index d2ea214a94a8b996ac4a8804b72284e9ab16351f..5234a463e2838ea9137cd4e4bd753143871f3400 100644
+index fdfc39175d3d3f761719411c15cf42610da0374b..f63e529fe3a00d8b811a4a00e78ff7589986bb6e 100644
 --- a/tb/lazarette_jd_tb_runs.svh
 +++ b/tb/lazarette_jd_tb_runs.svh
 @@ -17,6 +17,24 @@
@@ -581,21 +581,20 @@ index d2ea214a94a8b996ac4a8804b72284e9ab16351f..5234a463e2838ea9137cd4e4bd753143
      check_register(REG_CONTROL, 8'h01, 8'hFF, "CONTROL");
      check_core_registers(1'b0);
  
-@@ -399,8 +467,9 @@
-     enable_core();
-   endtask
+@@ -405,8 +473,8 @@
+   localparam int BUILD_RESET_CYCLES = 5012;
  
--  // Core reset inside a sample packet, inside an LLR packet and inside a
--  // descriptor, with packets offered in the first cycle after the release.
-+  // Core reset inside a sample packet, inside an LLR packet whose beat is
-+  // held by llr_ready, and inside a descriptor, with packets offered in the
-+  // first cycle after the release.
+   // Core reset inside a sample packet, inside the correlation build, inside
+-  // an LLR packet and inside a descriptor, with packets offered in the first
+-  // cycle after the release.
++  // an LLR packet whose beat is held by llr_ready and inside a descriptor,
++  // with packets offered in the first cycle after the release.
    // After each reset the streams wait for CONTROL and start in frame, so the
    // rest of a cut packet arrives as a short packet of its own.
    task automatic run_reset_core();
-@@ -450,8 +519,11 @@
+@@ -470,8 +538,11 @@
        begin
-         while (!(llr_packet_slot == 91 && llr_beat >= beat))
+         while (!(llr_packet_slot == 92 && llr_beat >= beat))
            @(posedge clk);
 +        llr_hold_off = 1'b1;
 +        wait_cycles(20);
@@ -605,7 +604,7 @@ index d2ea214a94a8b996ac4a8804b72284e9ab16351f..5234a463e2838ea9137cd4e4bd753143
        end
      join
      settle();
-@@ -537,10 +609,10 @@
+@@ -557,10 +628,10 @@
      value = ring_output[(start + 2) % 1024][7:0];
      status = ring_output[(start + 3) % 1024][7:0];
      $display("read in the first ring cycle after the release: data %h, status %h", value, status);
@@ -618,7 +617,7 @@ index d2ea214a94a8b996ac4a8804b72284e9ab16351f..5234a463e2838ea9137cd4e4bd753143
  
      stage = "reset_ring: slot in detection completes";
      wait_expected();
-@@ -654,7 +726,7 @@
+@@ -674,7 +745,7 @@
      #(length);
      ring_reset_end();
      wait_ring_cycles(4);
