@@ -14,3 +14,9 @@ SYNTH_SUMMARY := grep -E 'FLOW-040|PROOF-001'
 LAYOUT_COMMAND := laypnr -exit
 LAYOUT_VERSION := laypnr -version
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# Synthesis that writes its operator choices and, given the choices of an
+# earlier run, builds the operators as that run did:
+# gatesyn runs tools/synth_like.tcl with CHOICES|none OUT_DIR SDC RTL_FILES..
+SYNTH_LIKE_COMMAND := gatesyn tools/synth_like.tcl
+SYNTH_LIKE_SUMMARY := grep -E 'FLOW-040|FLOW-063|PROOF-001'
