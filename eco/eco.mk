@@ -62,3 +62,62 @@ r8-bench: $(R8_SRC)/applied
 	  > $(R8_DIR)/tb/runs.txt
 	$(MAKE) -C $(R8_SRC) -I $(CURDIR) -f $(CURDIR)/bench.mk bench BENCH_DIR=$(abspath $(R8_DIR))/tb \
 	  BENCH_RUNS_FILE=$(abspath $(R8_DIR))/tb/runs.txt
+
+# Layout ECO
+# The drop is synthesized with the operators built as the base's synthesis
+# built them, so that its netlist stays close to the base's. The choices come
+# from a second run of the base's synthesis, which writes the same netlist.
+# The layout then starts from the base's routed database and never writes
+# into the base's folder.
+
+R8_BASE_DB ?= $(FLOW_DIR)/final.odb
+R8_BASE_SYNTH := $(R8_DIR)/base_synth
+R8_SYNTH := $(R8_DIR)/synth
+R8_NETLIST := $(R8_SYNTH)/lazarette_jd.v
+R8_FLOW := $(R8_DIR)/flow
+R8_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/r8/design.json"))["files"]))')
+R8_FLOW_ENV = FLOW_DIR=$(R8_FLOW) THREADS=$(THREADS) NETLIST=$(R8_NETLIST) SDC=$(FLOW_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+              R8_BASE_DB=$(R8_BASE_DB) TARGET_NETLIST=$(R8_FLOW)/r8_target.v
+
+.PHONY: r8-synth r8-layout r8-equiv
+
+$(R8_BASE_SYNTH)/synth_choices.txt: design.json $(RTL_FILES) tools/synth.tcl tools/synth_like.tcl $(wildcard constraints/*.sdc)
+	mkdir -p $(R8_BASE_SYNTH)
+	THREADS=$(THREADS) $(SYNTH_LIKE_COMMAND) none $(R8_BASE_SYNTH) $(FLOW_SDC) $(RTL_FILES) > $(R8_BASE_SYNTH)/synth.log 2>&1 || { tail -n 20 $(R8_BASE_SYNTH)/synth.log; exit 1; }
+
+$(R8_NETLIST): $(R8_SRC)/applied $(R8_BASE_SYNTH)/synth_choices.txt tools/synth.tcl tools/synth_like.tcl $(wildcard constraints/*.sdc)
+	mkdir -p $(R8_SYNTH)
+	THREADS=$(THREADS) $(SYNTH_LIKE_COMMAND) $(R8_BASE_SYNTH)/synth_choices.txt $(R8_SYNTH) $(FLOW_SDC) $(R8_RTL_FILES) > $(R8_SYNTH)/synth.log 2>&1 || { tail -n 20 $(R8_SYNTH)/synth.log; exit 1; }
+	$(SYNTH_LIKE_SUMMARY) $(R8_SYNTH)/synth.log
+
+r8-synth: $(R8_NETLIST)
+
+# Stages: the base's chains, the drop's netlist with the base's scan
+# structure, the update of the routed database, detailed route, repair
+$(R8_FLOW)/base_chains.txt: $(R8_BASE_DB) flow/r8_chains.tcl
+$(R8_FLOW)/r8_target.v: $(R8_NETLIST) $(R8_FLOW)/base_chains.txt flow/r8_netlist.tcl
+$(R8_FLOW)/r8_1_update.odb: $(R8_BASE_DB) $(R8_FLOW)/r8_target.v flow/r8_update.tcl
+$(R8_FLOW)/r8_2_route.odb: $(R8_FLOW)/r8_1_update.odb flow/r8_route.tcl
+$(R8_FLOW)/final.odb: $(R8_FLOW)/r8_2_route.odb flow/r8_repair.tcl
+
+
+$(R8_FLOW)/base_chains.txt $(R8_FLOW)/r8_target.v $(R8_FLOW)/r8_1_update.odb $(R8_FLOW)/r8_2_route.odb $(R8_FLOW)/final.odb: flow/libraries.tcl $(FLOW_SDC) constraints/lazarette_jd.sdc
+	@test -f $(R8_BASE_DB) || { echo "no base database $(R8_BASE_DB): build the base's layout or give R8_BASE_DB"; exit 1; }
+	mkdir -p $(R8_FLOW)/reports
+	$(R8_FLOW_ENV) $(LAYOUT_COMMAND) $(lastword $(filter flow/r8_%.tcl,$^)) > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+
+$(R8_FLOW)/final.def $(R8_FLOW)/final.v: $(R8_FLOW)/final.odb
+	@test -f $@ || { echo "the repair stage wrote no $@"; exit 1; }
+
+$(R8_FLOW)/final.gds: $(R8_FLOW)/final.def scripts/stream_gds.py
+	$(STREAM_GDS) --gds $(CELL_GDS) --gds $(SRAM_GDS) --def $< --out $@ > $(R8_FLOW)/final_gds.log 2>&1 || { cat $(R8_FLOW)/final_gds.log; exit 1; }
+	cat $(R8_FLOW)/final_gds.log
+
+r8-layout: $(R8_FLOW)/final.gds $(R8_FLOW)/final.v
+	cat $(R8_FLOW)/reports/r8_update_summary.txt $(R8_FLOW)/reports/r8_route_summary.txt $(R8_FLOW)/reports/r8_repair_summary.txt
+
+# The drop's final netlist against the patched RTL, in the two steps of the
+# base's proof
+r8-equiv: $(R8_FLOW)/final.v
+	$(MAKE) equiv-final EQUIV_DIR=$(R8_DIR)/equiv SYNTH_DIR=$(R8_SYNTH) NETLIST=$(R8_NETLIST) \
+	  FINAL_NETLIST=$(R8_FLOW)/final.v EQUIV_RTL_FILES="$(R8_RTL_FILES)"

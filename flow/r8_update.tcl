@@ -1,0 +1,423 @@
+# Release 8 logic brought into the base's routed database
+
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
+set ::clock_tree_built 1
+read_db $::env(R8_BASE_DB)
+layout_settings
+read_sdc $::env(SDC)
+define_scene slow -liberty [list sg13g2_stdcell_slow_1p08V_125C ${sram}_slow_1p08V_125C]
+define_scene fast -liberty [list sg13g2_stdcell_fast_1p32V_m40C ${sram}_fast_1p32V_m55C]
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+set started [clock seconds]
+
+# Base record
+# Cells by name with master and place, to tell new and touched cells later,
+# and the macros and pins, which must not move.
+set base_cells {}
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} { incr fillers; continue }
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc fixed_shapes {} {
+    set shapes {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend shapes [list [$inst getName] {*}[$inst getLocation] [$inst getOrient]] }
+    }
+    foreach bterm [$::block getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend shapes [list [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    lappend shapes [list die {*}[lmap side {xMin yMin xMax yMax} { [$::block getDieArea] $side }]]
+    return [lsort $shapes]
+}
+set base_shapes [fixed_shapes]
+set base_nets [llength [$block getNets]]
+
+# New netlist
+# Fillers go first, to give the new cells room, and come back after routing.
+# The first follow_edits opens the session that records every change for the
+# incremental global route.
+remove_fillers
+follow_edits
+update_netlist $::env(TARGET_NETLIST)
+
+set new_cells {}
+set touched {}
+set touched_set {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} {
+        lappend new_cells $inst
+    } elseif {[dict get $base_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        lappend touched $inst
+        dict set touched_set $inst 1
+    }
+}
+set removed [expr {[dict size $base_cells] - ([llength [$block getInsts]] - [llength $new_cells])}]
+puts "Netlist: [llength $new_cells] cells added, $removed removed, [llength $touched] changed in place"
+
+# Placement of the new cells
+# Cells of bias removal and the demapper go to the east strip, which the
+# floorplan keeps for the Release 8 logic. Any other new cell goes to the
+# middle of the cells it connects to, found over nets of up to 50 pins and
+# passed on through chains of new cells.
+proc setting {name} { [odb::dbDoubleProperty_find $::block $name] getValue }
+set east_x [expr {[$core xMin] + [ord::microns_to_dbu [setting east_strip_x]]}]
+set east {}
+set pending {}
+foreach inst $new_cells {
+    if {[regexp {^u_(bias_removal|llr_demapper)[./]} [$inst getName]]} { lappend east $inst } else { lappend pending $inst }
+}
+set spots {}
+for {set pass 0} {$pass < 6 && [llength $pending]} {incr pass} {
+    set left {}
+    set found {}
+    foreach inst $pending {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 50} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                if {[dict exists $base_cells [$neighbour getName]]} {
+                    lassign [$neighbour getLocation] x y
+                } elseif {[dict exists $spots $neighbour]} {
+                    lassign [dict get $spots $neighbour] x y
+                } else {
+                    continue
+                }
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+        if {$count} { lappend found $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] } else { lappend left $inst }
+    }
+    dict for {inst spot} $found { dict set spots $inst $spot }
+    set pending $left
+}
+lappend east {*}$pending
+dict for {inst spot} $spots { $inst setLocation {*}$spot }
+puts "Placement: [llength $east] new cells in the east strip, [dict size $spots] beside their neighbours"
+
+# The base's cells stay where they are while the new ones are placed
+set region [odb::dbRegion_create $block r8_east]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $east_x [$core yMin] [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region r8_east]
+foreach inst $east { $group addInst $inst }
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ([dict exists $base_cells [$inst getName]] || [dict exists $spots $inst]) && ![dict exists $touched_set $inst]} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+global_placement -density 0.6 -skip_io
+foreach inst $held { if {![dict exists $base_cells [$inst getName]]} { $inst setPlacementStatus PLACED } }
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+
+# Clock of the new registers and clock gates
+# The new netlist hangs them on whatever leaf of the tree carries their
+# clock, so leaves end up with far more than the 8 sinks of the tree's
+# clusters. A new sink on the core clock moves to the nearest leaf with room.
+# Each clock gate with new sinks gets its own subtree built again, with all
+# its sinks, old and new, because its leaves have no room for them.
+proc driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return ""
+}
+proc is_clock_buffer {inst} { regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] }
+
+# Gate or port at the top of a sink's branch, and the clock buffers on the way
+proc clock_root {net} {
+    set buffers {}
+    while {1} {
+        set source [driver $net]
+        if {$source eq ""} { return [list $net $buffers] }
+        set cell [$source getInst]
+        if {![is_clock_buffer $cell]} { return [list $net $buffers] }
+        lappend buffers $cell
+        set net [[$cell findITerm A] getNet]
+    }
+}
+
+set sink_count_limit 8
+set new_sinks {}
+foreach inst $new_cells {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} { lappend new_sinks $inst }
+}
+set clk_net [[$block findBTerm clk] getNet]
+set core_leaves [lmap net [$block getNets] { expr {[regexp {^clknet_leaf_\d+_clk$} [$net getName]] ? $net : [continue]} }]
+set rebuilt {}
+set rehomed 0
+foreach inst $new_sinks {
+    lassign [clock_root [[$inst findITerm CLK] getNet]] root buffers
+    if {$root eq $clk_net} {
+        set pin [$inst findITerm CLK]
+        if {[llength [[$pin getNet] getITerms]] - 1 <= $sink_count_limit} continue
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach net $core_leaves {
+            if {[llength [$net getITerms]] - 1 >= $sink_count_limit} continue
+            set leaf [[driver $net] getInst]
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
+        }
+        $pin disconnect
+        $pin connect $best
+        incr rehomed
+    } elseif {$root ni $rebuilt} {
+        lappend rebuilt $root
+    }
+}
+
+# Subtrees of the gates: every sink goes back onto the gate's output and the
+# old buffers go, then the tree builder makes the subtree anew.
+set dropped 0
+foreach root $rebuilt {
+    set stack [list $root]
+    set sinks {}
+    set buffers {}
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set cell [$iterm getInst]
+            if {[is_clock_buffer $cell]} {
+                lappend buffers $cell
+                lappend stack [[$cell findITerm X] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach iterm $sinks {
+        if {[$iterm getNet] ne $root} { $iterm disconnect; $iterm connect $root }
+    }
+    foreach cell $buffers {
+        set net [[$cell findITerm X] getNet]
+        odb::dbInst_destroy $cell
+        if {$net ne $root && $net ne "NULL"} { odb::dbNet_destroy $net }
+        incr dropped
+    }
+}
+set rebuilt_names [lmap net $rebuilt { $net getName }]
+puts "Clock: $rehomed new sinks moved to core clock leaves with room, [llength $rebuilt] gate subtrees rebuilt in place of $dropped buffers"
+if {[llength $rebuilt]} {
+    clock_tree_synthesis -clk_nets $rebuilt_names \
+        -buf_list {sg13g2_buf_16 sg13g2_buf_8} \
+        -sink_clustering_size $sink_count_limit \
+        -apply_ndr none \
+        {*}[clock_tree_options 0.3]
+}
+write_db $flow_dir/r8_1_clock.odb
+
+# Scan
+# Each new register joins a core chain: the chains take equal shares, so that
+# every chain stays as long as the next, and each share is stitched in one
+# piece after the register of its chain nearest the east edge. Shares go to
+# chains in the order of those registers from south to north.
+set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set chains {}
+set channel [open $flow_dir/base_chains.txt]
+while {[gets $channel line] >= 0} {
+    lassign [split $line] index domain name
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { dict lappend chains $index $inst }
+}
+close $channel
+set channel [open $flow_dir/new_registers.txt]
+set new_registers [lmap name [split [string trim [read $channel]] \n] { $block findInst $name }]
+close $channel
+# Clock port of a register, followed back through the tree and the gates
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set path {}
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        lappend path [$net getName]
+        set source [driver $net]
+        if {$source eq ""} break
+        set cell [$source getInst]
+        set input [$cell findITerm CLK]
+        if {$input eq "NULL"} { set input [$cell findITerm A] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    error "no clock port found for [$inst getName] along [join $path { }]"
+}
+foreach inst $new_registers {
+    if {[clock_port $inst] ne "clk"} { error "new register [$inst getName] is not on the core clock" }
+}
+
+set core_chains [lsort -integer [lsearch -all -inline -not -exact [dict keys $chains] 16]]
+set shares {}
+foreach index $core_chains { dict set shares $index 0 }
+foreach inst $new_registers {
+    set shortest [lindex $core_chains 0]
+    foreach index $core_chains {
+        if {[llength [dict get $chains $index]] + [dict get $shares $index] < [llength [dict get $chains $shortest]] + [dict get $shares $shortest]} { set shortest $index }
+    }
+    dict incr shares $shortest
+}
+
+# Insertion point: the register farthest east whose follower is no
+# synchronizer stage fed from it
+proc q_net {inst} {
+    set iterm [$inst findITerm Q]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+set points {}
+dict for {index members} $chains {
+    if {$index == 16} continue
+    set best ""
+    for {set position 0} {$position < [llength $members]} {incr position} {
+        set inst [lindex $members $position]
+        set follower [lindex $members [expr {$position + 1}]]
+        if {$follower ne "" && [[$follower findITerm D] getNet] eq [[$inst findITerm Q] getNet]} continue
+        set x [lindex [$inst getLocation] 0]
+        if {$best eq "" || $x > $best_x} { set best $position; set best_x $x }
+    }
+    lappend points [list $index $best [lindex [[lindex $members $best] getLocation] 1]]
+}
+set points [lsort -integer -index 2 $points]
+set by_y [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $new_registers]
+
+set record [open $flow_dir/scan_chains.txt w]
+set taken 0
+set dead_links 0
+foreach point $points {
+    lassign $point index position
+    set members [dict get $chains $index]
+    set share [lrange $by_y $taken [expr {$taken + [dict get $shares $index] - 1}]]
+    incr taken [llength $share]
+
+    # Rows of 40 um, walked east and west in turn
+    set share [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lmap inst $share {
+        lassign [$inst getLocation] x y
+        set band [expr {int([ord::dbu_to_microns $y] / 40.0)}]
+        list $band [expr {$band % 2 ? -$x : $x}] $inst
+    }]]] { lindex $item 2 }]
+
+    # The follower's scan input, or the gate of the chain's port
+    set follower [lindex $members [expr {$position + 1}]]
+    set follower_pin [expr {$follower eq "" ? [[$block findInst scan_out_gate_$index] findITerm A] : [$follower findITerm SCD]}]
+    set old_net [$follower_pin getNet]
+    $follower_pin disconnect
+
+    # Repeaters that carried the old link and now drive nothing go too
+    while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+        set source [driver $old_net]
+        if {$source eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[[$source getInst] getMaster] getName]]} break
+        set cell [$source getInst]
+        set next_net [[$cell findITerm A] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $old_net
+        incr dead_links
+        set old_net $next_net
+    }
+
+    set source [q_net [lindex $members $position]]
+    foreach inst $share {
+        [$inst findITerm SCE] connect $scan_enable
+        set scan_data [$inst findITerm SCD]
+        if {[$scan_data getNet] ne "NULL"} { $scan_data disconnect }
+        $scan_data connect $source
+        set source [q_net $inst]
+    }
+    $follower_pin connect $source
+    dict set chains $index [concat [lrange $members 0 $position] $share [lrange $members [expr {$position + 1}] end]]
+}
+if {$taken != [llength $new_registers]} { error "stitched $taken of [llength $new_registers] new registers" }
+foreach index [lsort -integer [dict keys $chains]] {
+    set domain [expr {$index == 16 ? "ring_clk" : "clk"}]
+    foreach inst [dict get $chains $index] { puts $record "$index $domain [$inst getName]" }
+    puts [format "Chain %2d on %-8s %5d registers" $index $domain [llength [dict get $chains $index]]]
+}
+close $record
+puts "Scan: [llength $new_registers] new registers stitched, $dead_links repeaters of old links removed"
+
+# Repair of the new logic, then legal places
+# Cells of the base that kept their master and place are locked, so that only
+# new and resized cells move.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -max_passes 10
+repair_timing -hold -hold_margin 0.05
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $base_cells $name] && [dict get $base_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# Incremental global route of every changed net
+set edits [follow_edits]
+global_route -end_incremental
+puts "Global route: $edits"
+
+# Nothing fixed may have moved
+if {[fixed_shapes] ne $base_shapes} { error "a macro, a pin or the outline differs from the base" }
+
+write_stage r8_1_update
+write_guides $flow_dir/r8_1_update.guide
+
+# Cells added and removed against the base, by kind
+set now {}
+foreach inst [$block getInsts] { dict set now [$inst getName] [[$inst getMaster] getName] }
+set added {}
+set gone {}
+dict for {name entry} $base_cells {
+    if {![dict exists $now $name]} { dict incr gone [lindex $entry 0] }
+}
+dict for {name master} $now {
+    if {![dict exists $base_cells $name]} { dict incr added $master }
+}
+set summary [open $report_dir/r8_update_summary.txt w]
+puts $summary "cells_added [tcl::mathop::+ 0 {*}[dict values $added]]"
+puts $summary "cells_removed [tcl::mathop::+ 0 {*}[dict values $gone]]"
+puts $summary "cells_changed_in_place [llength $touched]"
+puts $summary "registers_added [expr {[dict exists $added sg13g2_sdfrbpq_1] ? [dict get $added sg13g2_sdfrbpq_1] : 0}]"
+puts $summary "registers_removed [expr {[dict exists $gone sg13g2_sdfrbpq_1] ? [dict get $gone sg13g2_sdfrbpq_1] : 0}]"
+puts $summary "nets_base $base_nets"
+puts $summary "nets_now [llength [$block getNets]]"
+foreach {name scene kind} {wns_ns slow max hold_slow_ns slow min hold_fast_ns fast min} {
+    puts $summary "$name [format %.3f [worst_slack -$kind -scene $scene]]"
+}
+puts $summary "wall_s [expr {[clock seconds] - $started}]"
+close $summary
+puts [read [open $report_dir/r8_update_summary.txt]]
