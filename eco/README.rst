@@ -48,6 +48,10 @@ Target            What it does
 ``r8-units``      the unit benches of the patched RTL
 ``r8-bench``      the copy's testbench on the patched RTL, with the runs of
                   ``r8/design.json``
+``r8-synth``      the patched RTL synthesized into ``build/r8/synth``
+``r8-layout``     the layout ECO on the base's routed database, through
+                  ``build/r8/flow/final.gds``
+``r8-equiv``      the drop's final netlist proved equal to the patched RTL
 ================  =============================================================
 
 The drop's source changes live as commits on a branch of their own (by
@@ -58,3 +62,50 @@ frozen file outside ``rtl/``, ``model/`` and ``tests/units/``. The
 testbench's changes go into ``tb.patch`` of their own, written the same way by
 ``eco/update_tb_patch.sh [BRANCH [BASE]]`` (by default from ``r8tb``), and its
 runs into ``r8/design.json``.
+
+Layout ECO
+----------
+
+The drop is laid out as an ECO on the base's routed database, which
+``R8_BASE_DB`` names (by default ``build/flow/final.odb``). Macros, pins and
+the outline are never touched, and most of the base's cells and wires stay
+as they are. Every stage reads the database of the one before it from
+``build/r8/flow`` and writes its own, so that a failed stage starts again
+from the last good one.
+
+Synthesis runs the base's script on the patched RTL with one change: the
+operators are built as the base's synthesis built them, wherever they are
+the same, so that the netlist of the unchanged units stays close to the
+base's. The choices file comes from a second run of the base's synthesis in
+``build/r8/base_synth``, which gives the base's netlist again.
+
+==================  ==================  =====================================================
+Stage               Writes              What it does
+==================  ==================  =====================================================
+``r8_chains.tcl``   ``base_chains.txt`` the base's 17 chains traced from the ``scan_in``
+                                        ports through repeaters, in shift order
+``r8_netlist.tcl``  ``r8_target.v``     the drop's netlist with the base's scan structure:
+                                        scan flops, the base's chain order, the
+                                        ``scan_out`` gates; new registers stay off the
+                                        chains
+``r8_update.tcl``   ``r8_1_update``     the routed database takes on that netlist (cells and
+                                        wires that still serve stay), new cells of bias
+                                        removal and the demapper are placed in the east
+                                        strip and the rest beside their neighbours, new
+                                        clock sinks go onto leaves with room or into gate
+                                        subtrees built again, new registers are stitched
+                                        into the core chains, repair, incremental global
+                                        route
+``r8_route.tcl``    ``r8_2_route``      detailed route of the opened nets, fillers, router
+                                        markers, wiring and antenna checks
+``r8_repair.tcl``   ``final.odb``,      repair rounds on extracted parasitics as in the base,
+                    ``final.def``,      the routed checks again, timing reports
+                    ``final.v``
+==================  ==================  =====================================================
+
+The new registers join the 16 core chains in equal shares, so that the
+chains stay within one register of each other, and each share is stitched
+in one piece after the register of its chain that lies farthest east. The
+new order of all chains is written to ``build/r8/flow/scan_chains.txt`` in
+the base's format. The update stage stops with an error if a macro, a pin
+or the die area differs from the base's.

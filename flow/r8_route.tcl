@@ -13,6 +13,12 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 read_guides $flow_dir/r8_1_update.guide
 set started [clock seconds]
 
+# Nets that the update opened, which the router wires anew
+set opened 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr opened }
+}
+
 # Detailed route
 # The base's wires that still serve are kept, and only the nets that the
 # update opened are routed. Fillers come back once the wires are in, since
@@ -40,6 +46,7 @@ puts $summary "drc_markers $markers"
 puts $summary "wiring_faults $wiring"
 puts $summary "wiring_loops $loops"
 puts $summary "antenna_violations $antennas"
+puts $summary "nets_routed $opened"
 puts $summary "wall_s [expr {[clock seconds] - $started}]"
 close $summary
 puts [read [open $report_dir/r8_route_summary.txt]]
