@@ -79,7 +79,7 @@ R8_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("e
 R8_FLOW_ENV = FLOW_DIR=$(R8_FLOW) THREADS=$(THREADS) NETLIST=$(R8_NETLIST) SDC=$(FLOW_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
               R8_BASE_DB=$(R8_BASE_DB) TARGET_NETLIST=$(R8_FLOW)/r8_target.v
 
-.PHONY: r8-synth r8-layout r8-equiv
+.PHONY: r8-synth r8-layout r8-layout-bad r8-equiv
 
 $(R8_BASE_SYNTH)/synth_choices.txt: design.json $(RTL_FILES) tools/synth.tcl tools/synth_like.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(R8_BASE_SYNTH)
@@ -115,6 +115,19 @@ $(R8_FLOW)/final.gds: $(R8_FLOW)/final.def scripts/stream_gds.py
 
 r8-layout: $(R8_FLOW)/final.gds $(R8_FLOW)/final.v
 	cat $(R8_FLOW)/reports/r8_update_summary.txt $(R8_FLOW)/reports/r8_route_summary.txt $(R8_FLOW)/reports/r8_repair_summary.txt
+
+# The update stage must stop when a macro has moved, here F0 by one site,
+# and write no database. It runs in a folder of its own.
+R8_BAD := $(R8_DIR)/flow_bad
+r8-layout-bad: $(R8_FLOW)/r8_target.v
+	rm -rf $(R8_BAD)
+	mkdir -p $(R8_BAD)/reports
+	cp $(R8_FLOW)/base_chains.txt $(R8_FLOW)/new_registers.txt $(R8_BAD)/
+	! $(R8_FLOW_ENV) FLOW_DIR=$(R8_BAD) R8_CHECK_EDIT=tests/cases/r8_layout_bad/move_macro.tcl \
+	  $(LAYOUT_COMMAND) flow/r8_update.tcl > $(R8_BAD)/r8_1_update.log 2>&1
+	grep -q 'a macro, a pin or the outline differs from the base' $(R8_BAD)/r8_1_update.log
+	test ! -e $(R8_BAD)/r8_1_update.odb
+	@echo "the update stage stops on a moved macro as it should"
 
 # The drop's final netlist against the patched RTL, in the two steps of the
 # base's proof

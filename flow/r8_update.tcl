@@ -169,22 +169,49 @@ foreach inst $new_cells {
 }
 set clk_net [[$block findBTerm clk] getNet]
 set core_leaves [lmap net [$block getNets] { expr {[regexp {^clknet_leaf_\d+_clk$} [$net getName]] ? $net : [continue]} }]
+
+# Leaves of the core clock drive either clock gates or registers, and those of
+# the gates end one level earlier, so a new sink takes a leaf of its own kind.
+proc sink_kind {inst} { expr {[string match *gcp* [[$inst getMaster] getName]] ? "gate" : "register"} }
+# Leaves lie at different depths of the tree, so a new sink also takes a leaf
+# at the depth that most leaves of its kind have, and gets the latency of the
+# sinks around it.
+proc depth {net} { llength [lindex [clock_root $net] 1] }
+set leaf_kind {}
+set depths {}
+foreach net $core_leaves {
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [dict exists $base_cells [$load getName]]} { dict set leaf_kind $net [sink_kind $load] }
+    }
+    if {[dict exists $leaf_kind $net]} { dict incr depths "[dict get $leaf_kind $net] [depth $net]" }
+}
+set usual_depth {}
+dict for {key count} $depths {
+    lassign $key kind level
+    if {![dict exists $usual_depth $kind] || $count > [dict get $depths "$kind [dict get $usual_depth $kind]"]} { dict set usual_depth $kind $level }
+}
+puts "Clock: leaves by kind and depth: $depths"
 set rebuilt {}
 set rehomed 0
 foreach inst $new_sinks {
     lassign [clock_root [[$inst findITerm CLK] getNet]] root buffers
     if {$root eq $clk_net} {
         set pin [$inst findITerm CLK]
-        if {[llength [[$pin getNet] getITerms]] - 1 <= $sink_count_limit} continue
+        set kind [sink_kind $inst]
+        set current [$pin getNet]
+        if {[llength [$current getITerms]] - 1 <= $sink_count_limit && [dict exists $leaf_kind $current] && [dict get $leaf_kind $current] eq $kind && [depth $current] == [dict get $usual_depth $kind]} continue
         lassign [$inst getLocation] x y
         set best ""
         foreach net $core_leaves {
-            if {[llength [$net getITerms]] - 1 >= $sink_count_limit} continue
+            if {[llength [$net getITerms]] - 1 >= $sink_count_limit || ![dict exists $leaf_kind $net] || [dict get $leaf_kind $net] ne $kind} continue
+            if {[depth $net] != [dict get $usual_depth $kind]} continue
             set leaf [[driver $net] getInst]
             lassign [$leaf getLocation] leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
         }
+        if {$best eq ""} { error "no leaf of the core clock has room for [$inst getName]" }
         $pin disconnect
         $pin connect $best
         incr rehomed
@@ -390,7 +417,9 @@ set edits [follow_edits]
 global_route -end_incremental
 puts "Global route: $edits"
 
-# Nothing fixed may have moved
+# Nothing fixed may have moved. A case of this check's own may change the
+# design first (R8_CHECK_EDIT).
+if {[info exists ::env(R8_CHECK_EDIT)]} { source $::env(R8_CHECK_EDIT) }
 if {[fixed_shapes] ne $base_shapes} { error "a macro, a pin or the outline differs from the base" }
 
 write_stage r8_1_update
