@@ -36,23 +36,27 @@ File                     Content
                          testbench's changes
 =======================  =========================================================
 
-================  =============================================================
-Target            What it does
-================  =============================================================
-``r8-source``     the patched copy in ``build/r8/src``; a patch that does not
-                  apply exactly, without fuzz, stops it
-``r8-model``      the patched model's self-checks of both revisions, the drop's
-                  cases generated and compared with the model and with
-                  ``r8/cases``, a corrupted 1,056-beat case that must fail,
-                  and the floating-point comparison
-``r8-units``      the unit benches of the patched RTL
-``r8-bench``      the copy's testbench on the patched RTL, with the runs of
-                  ``r8/design.json``
-``r8-synth``      the patched RTL synthesized into ``build/r8/synth``
-``r8-layout``     the layout ECO on the base's routed database, through
-                  ``build/r8/flow/final.gds``
-``r8-equiv``      the drop's final netlist proved equal to the patched RTL
-================  =============================================================
+===================  =============================================================
+Target               What it does
+===================  =============================================================
+``r8-source``        the patched copy in ``build/r8/src``; a patch that does not
+                     apply exactly, without fuzz, stops it
+``r8-model``         the patched model's self-checks of both revisions, the drop's
+                     cases generated and compared with the model and with
+                     ``r8/cases``, a corrupted 1,056-beat case that must fail,
+                     and the floating-point comparison
+``r8-units``         the unit benches of the patched RTL
+``r8-bench``         the copy's testbench on the patched RTL, with the runs of
+                     ``r8/design.json``
+``r8-synth``         the patched RTL synthesized into ``build/r8/synth``
+``r8-layout``        the layout ECO on the base's routed database, through
+                     ``build/r8/flow/final.gds``
+``r8-layout-bad``    the update stage on a copy with factor macro F0 moved by one
+                     site, which must stop without a database
+``r8-equiv``         the drop's final netlist proved equal to the patched RTL
+``r8-equiv-bad``     the proof's second step on a copy of the final netlist with
+                     one gate changed, which must fail
+===================  =============================================================
 
 The drop's source changes live as commits on a branch of their own (by
 default ``r8-source``), which is rebased whenever the frozen base moves.
@@ -79,29 +83,29 @@ the same, so that the netlist of the unchanged units stays close to the
 base's. The choices file comes from a second run of the base's synthesis in
 ``build/r8/base_synth``, which gives the base's netlist again.
 
-==================  ==================  =====================================================
-Stage               Writes              What it does
-==================  ==================  =====================================================
-``r8_chains.tcl``   ``base_chains.txt`` the base's 17 chains traced from the ``scan_in``
-                                        ports through repeaters, in shift order
-``r8_netlist.tcl``  ``r8_target.v``     the drop's netlist with the base's scan structure:
-                                        scan flops, the base's chain order, the
-                                        ``scan_out`` gates; new registers stay off the
-                                        chains
-``r8_update.tcl``   ``r8_1_update``     the routed database takes on that netlist (cells and
-                                        wires that still serve stay), new cells of bias
-                                        removal and the demapper are placed in the east
-                                        strip and the rest beside their neighbours, new
-                                        clock sinks go onto leaves with room or into gate
-                                        subtrees built again, new registers are stitched
-                                        into the core chains, repair, incremental global
-                                        route
-``r8_route.tcl``    ``r8_2_route``      detailed route of the opened nets, fillers, router
-                                        markers, wiring and antenna checks
-``r8_repair.tcl``   ``final.odb``,      repair rounds on extracted parasitics as in the base,
-                    ``final.def``,      the routed checks again, timing reports
-                    ``final.v``
-==================  ==================  =====================================================
+==================  ======================  =====================================================
+Stage               Writes                  What it does
+==================  ======================  =====================================================
+``r8_chains.tcl``   ``base_chains.txt``     the base's 17 chains traced from the ``scan_in``
+                                            ports through repeaters, in shift order
+``r8_netlist.tcl``  ``r8_target.v``         the drop's netlist with the base's scan structure:
+                                            scan flops, the base's chain order, the
+                                            ``scan_out`` gates; new registers stay off the
+                                            chains
+``r8_update.tcl``   ``r8_1_update``         the routed database takes on that netlist (cells and
+                                            wires that still serve stay), new cells of bias
+                                            removal and the demapper are placed in the east
+                                            strip and the rest beside their neighbours, new
+                                            clock sinks go onto leaves with room or into gate
+                                            subtrees built again, new registers are stitched
+                                            into the core chains, repair, incremental global
+                                            route
+``r8_route.tcl``    ``r8_2_route``          detailed route of the opened nets, fillers, router
+                                            markers, wiring and antenna checks
+``r8_repair.tcl``   ``final.odb``,          repair rounds on extracted parasitics as in the base,
+                    ``final.def``,          the routed checks again, timing reports
+                    ``final.v``             
+==================  ======================  =====================================================
 
 The new registers join the 16 core chains in equal shares, so that the
 chains stay within one register of each other, and each share is stitched

@@ -79,7 +79,7 @@ R8_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("e
 R8_FLOW_ENV = FLOW_DIR=$(R8_FLOW) THREADS=$(THREADS) NETLIST=$(R8_NETLIST) SDC=$(FLOW_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
               R8_BASE_DB=$(R8_BASE_DB) TARGET_NETLIST=$(R8_FLOW)/r8_target.v
 
-.PHONY: r8-synth r8-layout r8-layout-bad r8-equiv
+.PHONY: r8-synth r8-layout r8-layout-bad r8-equiv r8-equiv-bad
 
 $(R8_BASE_SYNTH)/synth_choices.txt: design.json $(RTL_FILES) tools/synth.tcl tools/synth_like.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(R8_BASE_SYNTH)
@@ -133,4 +133,9 @@ r8-layout-bad: $(R8_FLOW)/r8_target.v
 # base's proof
 r8-equiv: $(R8_FLOW)/final.v
 	$(MAKE) equiv-final EQUIV_DIR=$(R8_DIR)/equiv SYNTH_DIR=$(R8_SYNTH) NETLIST=$(R8_NETLIST) \
+	  FINAL_NETLIST=$(R8_FLOW)/final.v EQUIV_RTL_FILES="$(R8_RTL_FILES)"
+
+# The second step must find a changed gate in a copy of the drop's netlist
+r8-equiv-bad: $(R8_FLOW)/final.v
+	$(MAKE) equiv-final-bad EQUIV_DIR=$(R8_DIR)/equiv SYNTH_DIR=$(R8_SYNTH) NETLIST=$(R8_NETLIST) \
 	  FINAL_NETLIST=$(R8_FLOW)/final.v EQUIV_RTL_FILES="$(R8_RTL_FILES)"
