@@ -34,3 +34,4 @@ signoff_47bf960_margin,47bf960,sign-off slack,-0.153,,0.056,,,,180250,repair aim
 ci_e0924c0,e0924c0,repair,0.156,,0.032,0,0,,180250,CI dry run; tree +0.290; global route -0.225; route 0 markers 0 wiring faults 0 antenna
 signoff_e0924c0,e0924c0,sign-off slack,-0.380,,0.021,,,,180250,CI's signoff-layout step; 3 capacitance violations
 signoff_e0924c0_margin,3e599fe,sign-off slack,-0.068,,0.021,,,,180250,CI layout of e0924c0 with the repair stage of 3e599fe (flow +0.220); 3 endpoints; 2 port buffers over 300 fF
+r8_layout_eco_28d66cc,28d66cc,repair,0.242,0.000,0.025,,0,,186841,Release 8 layout ECO on a routed base of the current RTL; 211936 cells laid (+12167/-3454); incremental global route overflow 175 and 37295 nets routed anew with 0 markers; skew 0.684 (base 0.628); final netlist equivalent to the patched RTL
