@@ -40,3 +40,21 @@ proc count_wiring_faults {} {
 proc repair_routed {rules rounds hold_margin {setup_margin 0.0}} {
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
 }
+
+# A routed design takes on a new netlist: cells and wires that still serve
+# stay, new cells get a place nearby that is not yet legal
+proc update_to_netlist {file} {
+    update_netlist $file
+}
+
+# Edits tracked for one incremental global route: the first call opens the
+# session, each later one places and routes what changed since and returns
+# its figures, and global_route -end_incremental closes it
+proc route_edits {} {
+    return [follow_edits]
+}
+
+# Parasitics of the routed wires, handed to the timer
+proc extract_for_timing {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}
