@@ -15,7 +15,7 @@ set started [clock seconds]
 # Repair rounds, with the base's margins
 set report_dir $flow_dir/reports
 set rules $platform/IHP_rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 set before {}
 foreach {scene kind} {slow max slow min fast min} { lappend before [format %.3f [worst_slack -$kind -scene $scene]] }
 repair_routed $rules 3 0.02 0.5
@@ -35,7 +35,7 @@ write_def $flow_dir/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $flow_dir/final.v
 
 # Timing on the final wires
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_checks -path_delay max -scene slow -group_path_count 20 -format end > $report_dir/r8_setup.rpt
 report_checks -path_delay min -scene fast -group_path_count 20 -format end > $report_dir/r8_hold.rpt
 report_checks -path_delay max -scene slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/r8_worst_paths.rpt

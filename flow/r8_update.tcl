@@ -1,6 +1,7 @@
 # Release 8 logic brought into the base's routed database
 
 source [file join [file dirname [info script]] libraries.tcl]
+if {[info commands update_to_netlist] eq ""} { error "the netlist update needs the layout tool's hooks" }
 
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
@@ -48,11 +49,11 @@ set base_nets [llength [$block getNets]]
 
 # New netlist
 # Fillers go first, to give the new cells room, and come back after routing.
-# The first follow_edits opens the session that records every change for the
-# incremental global route.
+# The first call of route_edits opens the session that records every change
+# for the incremental global route.
 remove_fillers
-follow_edits
-update_netlist $::env(TARGET_NETLIST)
+route_edits
+update_to_netlist $::env(TARGET_NETLIST)
 
 set new_cells {}
 set touched {}
@@ -413,7 +414,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
 # Incremental global route of every changed net
-set edits [follow_edits]
+set edits [route_edits]
 global_route -end_incremental
 puts "Global route: $edits"
 

@@ -15,12 +15,10 @@ Synthesis
 The patched RTL came to 186,841 cells with the base's operator choices and
 to 187,081 without them, against 180,250 for the base. The base's second
 synthesis at 4 threads wrote a netlist identical to the one that the base's
-layout was built from. ::
-
-  [FLOW-063] 455 of 544 operators are built as the file of -like tells
-  [FLOW-040] 186841 cells, 24781 of them registers, area 4788307.9; the period comes to 7.40 ns
-
-Each synthesis took about a minute.
+layout was built from. Synthesis built 455 of the drop's 544 operators as
+the base's run had, and gave 24,781 registers and a cell area of
+4,788,308 um2 (4,674,577 for the base) at the same estimated period of
+7.40 ns. Each synthesis took about a minute.
 
 What went wrong first
 ---------------------
@@ -78,11 +76,17 @@ Repair stage (s)                        114         114         278
 Run 3 took 13 min 22 s for ``make r8-layout`` in all, the GDS (325 MB,
 written in 63 s after 44 s of reading the DEF) included. The update's
 incremental global route ended with overflow, which the detailed router
-cleared in every run. The repair kept three rounds in run 3::
+cleared in every run. The repair kept all three of its rounds in run 3:
 
-  [INFO RCX-0910] Routed: setup slack -0.331, total -2.179, hold slack 0.007, pins at or over limits 1.
-  [INFO RCX-0911] Round 1 kept: setup slack 0.187, total 0.000, hold slack 0.024, pins at or over limits 0.
-  [INFO RCX-0911] Round 3 kept: setup slack 0.241, total 0.000, hold slack 0.024, pins at or over limits 0.
+=========  ==========  ==========  ==========  =================
+Round      Setup WNS   Setup TNS   Hold (ns)   Pins at or over
+           (ns)        (ns)                    a limit
+=========  ==========  ==========  ==========  =================
+routed     -0.331      -2.179      +0.007      1
+1          +0.187      0           +0.024      0
+2          +0.239      0           +0.024      1
+3          +0.241      0           +0.024      0
+=========  ==========  ==========  ==========  =================
 
 The worst setup paths after repair are the base's own lane array sums and
 pivot registers, not the drop's logic. The latest clock arrival is now a
@@ -109,16 +113,13 @@ Equivalence
 ``make r8-equiv`` proved the drop's final netlist equal to the patched RTL
 in its two steps (RTL against the synthesized netlist, then that netlist
 against the final one with registers paired by name), in about two and a
-half minutes. ``make r8-equiv-bad`` turned the first ``sg13g2_nand2_1`` of a
-copy of the final netlist into a ``sg13g2_nor2_1``, and the second step
-found it (exit 1). ``make r8-layout-bad`` moved the factor macro F0 by one
-site before the update stage's own comparison, and the stage stopped with
-"a macro, a pin or the outline differs from the base" and wrote no
-database. ::
-
-  RTL against the synthesized netlist: EQUIVALENT (exit 0), mode replace
-  synthesized against final netlist:   EQUIVALENT (exit 0), mode strict, register by register;
-                                       cells of the candidate that only load a net let off: 7
+half minutes. The second step set aside 7 cells of the final netlist that
+only load a net. ``make r8-equiv-bad`` turned the first ``sg13g2_nand2_1``
+of a copy of the final netlist into a ``sg13g2_nor2_1``, and the second
+step found it (exit 1). ``make r8-layout-bad`` moved the factor macro F0 by
+one site before the update stage's own comparison, and the stage stopped
+with "a macro, a pin or the outline differs from the base" and wrote no
+database.
 
 What was not run
 ----------------
