@@ -24,9 +24,8 @@ set started [clock seconds]
 # Cells by name with master and place, to tell new and touched cells later,
 # and the macros and pins, which must not move.
 set base_cells {}
-set fillers 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} { incr fillers; continue }
+    if {[[$inst getMaster] isFiller]} continue
     dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 proc fixed_shapes {} {

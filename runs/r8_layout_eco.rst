@@ -73,7 +73,10 @@ Detailed route stage (s)                90          91          91
 Repair stage (s)                        114         114         278
 ==========================  ==========  ==========  ==========  ==========
 
-Run 3 took 13 min 22 s for ``make r8-layout`` in all, the GDS (325 MB,
+A fourth run, with the stage scripts reaching the layout tool's own
+commands through the hooks, gave exactly the figures of run 3, and
+``make r8-equiv`` passed on its netlist too. Run 3 took 13 min 22 s for
+``make r8-layout`` in all, the GDS (325 MB,
 written in 63 s after 44 s of reading the DEF) included. The update's
 incremental global route ended with overflow, which the detailed router
 cleared in every run. The repair kept all three of its rounds in run 3:
