@@ -110,6 +110,19 @@ The new registers are stitched into the 16 core chains in equal shares, and
 every core chain now holds 1,543 or 1,544 registers (1,470 to 1,472 in the
 base). Chain 16 on ``ring_clk`` keeps its 87.
 
+Floorplan and scan check
+------------------------
+
+The project's floorplan check, run by hand on the drop's databases, passed
+the macros, keep-outs, macro orientation, factor rows, pin sides, the 17
+chains traced from their ports, scan coverage, chain balance (1,543 to
+1,544 registers) and the routing layers. It then stopped at its wire check,
+which it runs on placed databases only (``odb::getWireShapes`` is unknown
+on a routed one). On the update stage's database, which has no fillers, the
+cells fill 60.0% of the core outside the macros, against 54.5% for the
+base's placed database and the specification's 63% for the drop. On the
+final database the item fails, because it counts the fillers.
+
 Equivalence
 -----------
 
@@ -127,9 +140,10 @@ database.
 What was not run
 ----------------
 
-Sign-off has not run on the drop: no sign-off parasitics, no OCV, no
-electrical, antenna, DRC or LVS check of the GDS, no IR drop. The scan
-flush, the floorplan check and the clock check were not run on the drop's
-database, and the drop's chain record in ``build/r8/flow/scan_chains.txt``
-has not been simulated. The base was the one
-routed build named above, not a build of this commit.
+Sign-off has not run on the drop, so there are no figures yet with its
+parasitics and OCV, nor its electrical, antenna, DRC, LVS and IR-drop
+checks. The flow's own report on the final database lists no slew,
+capacitance or fanout violator. The scan flush was not run on the drop, and
+its chain record in ``build/r8/flow/scan_chains.txt`` has not been
+simulated. The project's clock check has not been run on the drop either.
+The base was the one routed build named above, not a build of this commit.
