@@ -40,3 +40,4 @@ eco_stock_e0924c0,86fc2ce,repair,0.220,,0.032,0,0,3249685,202865,builder's tree 
 eco_trunk_e0924c0,86fc2ce,repair,0.255,,0.022,0,0,3320512,203756,CTS_SCRIPT=flow/cts_trunk.tcl on the same placement; insertion 2.667 ns; skew 0.257 ns; 5031 clock buffers; clock power 31.72 mW typical; tree -0.179; global route +0.002; cells without fillers
 signoff_trunk_e0924c0,86fc2ce,sign-off slack,-0.129,,0.001,,,,,trunk layout; slack and electrical checks only; 2 endpoints (correlation macros' capture registers into the sequencer); no capacitance violation
 signoff_stock_e0924c0,86fc2ce,sign-off slack,-0.068,,0.021,,,,,builder's tree layout of the same run; slack and electrical checks only; 3 endpoints; 2 port buffers over 300 fF as before
+r8_layout_eco_28d66cc,28d66cc,repair,0.242,0.000,0.025,,0,,186841,Release 8 layout ECO on a routed base of the current RTL; 211936 cells laid (+12167/-3454); incremental global route overflow 175 and 37295 nets routed anew with 0 markers; skew 0.684 (base 0.628); final netlist equivalent to the patched RTL
