@@ -1,7 +1,9 @@
 # Utilization of the placed design, for the whole core and each floorplan region
 # Run in the layout tool with FLOW_DIR set. UTILIZATION_STAGE names the database
 # (6_detail_place unless given) and UTILIZATION_LIMIT the highest utilization
-# allowed in any region, in percent (75 unless given).
+# allowed in any region, in percent (75 unless given). UTILIZATION_SAVE writes
+# the figures to a file, and UTILIZATION_BASE reads such a file of the base
+# revision and sets this design's regions beside it.
 
 source [file join [file dirname [info script]] .. flow libraries.tcl]
 set stage [expr {[info exists ::env(UTILIZATION_STAGE)] ? $::env(UTILIZATION_STAGE) : "6_detail_place"}]
@@ -153,6 +155,45 @@ dict for {name figure} $figures {
         if {100.0 * $used / $free > $limit && $name ne "whole core"} { lappend over "$name $shown%" }
     }
     puts [format "%-16s %11.0f %8d %11.0f %7s %9.0f %9.0f" $name $free $count $cells $shown $taps $fill]
+}
+
+# Figures for a later comparison
+if {[info exists ::env(UTILIZATION_SAVE)]} {
+    set out [open $::env(UTILIZATION_SAVE) w]
+    dict for {name figure} $figures { puts $out [list $name $figure] }
+    close $out
+}
+
+# Against the base revision
+# Both must have the same outline and macros, so every region's free area must
+# agree. A region whose free area moved means a moved macro or a new outline.
+if {[info exists ::env(UTILIZATION_BASE)]} {
+    set in [open $::env(UTILIZATION_BASE)]
+    set base [dict create]
+    foreach line [split [string trim [read $in]] "\n"] { dict set base {*}$line }
+    close $in
+    puts ""
+    puts "Against the base: $::env(UTILIZATION_BASE)"
+    puts [format "%-16s %10s %10s %8s %8s %8s" region "base util" "this util" points "base n" "this n"]
+    dict for {name figure} $figures {
+        if {![dict exists $base $name]} {
+            puts "FAIL region $name: not in the base's figures"
+            incr failures
+            continue
+        }
+        set base_free [dict get $base $name free]
+        set free [dict get $figure free]
+        if {abs($free - $base_free) > 1.0} {
+            puts [format "FAIL region %s: free area %.0f um2 against the base's %.0f" $name $free $base_free]
+            incr failures
+            continue
+        }
+        if {$free < 1.0} continue
+        set base_used [expr {100.0 * ([dict get $base $name cells] + [dict get $base $name taps]) / $free}]
+        set used [expr {100.0 * ([dict get $figure cells] + [dict get $figure taps]) / $free}]
+        puts [format "%-16s %9.1f%% %9.1f%% %+8.1f %8d %8d" $name $base_used $used [expr {$used - $base_used}] \
+            [dict get $base $name count] [dict get $figure count]]
+    }
 }
 
 # Checks
