@@ -1,9 +1,11 @@
 # Floorplan and scan check of the placed design
 # Run in the layout tool with FLOW_DIR set; CHECK_EDIT names a script that
-# changes the design before the check (the failing case uses it).
+# changes the design before the check (the failing case uses it), and
+# CHECK_STAGE another database than the placed one.
 
 source [file join [file dirname [info script]] .. flow libraries.tcl]
-read_db $flow_dir/6_detail_place.odb
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_detail_place"}]
+read_db $flow_dir/$stage.odb
 if {[info exists ::env(CHECK_EDIT)]} { source $::env(CHECK_EDIT) }
 
 set block [ord::get_db_block]
@@ -27,10 +29,16 @@ set core [$block getCoreArea]
 set halo [setting macro_halo]
 
 # Macros and cells
+# Fill only takes up what placement left on a routed database, so it is not a cell here.
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend cells $inst }
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[$master getType] ne "CORE_SPACER"} {
+        lappend cells $inst
+    }
 }
 result [expr {[llength $macros] == 13}] macros "[llength $macros] macros placed"
 
@@ -306,10 +314,15 @@ foreach net [$block getNets] {
     }
 }
 set signal_layers {}
+set decoder [odb::dbWireDecoder]
+set layer_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [odb::getWireShapes $wire] { dict set signal_layers [[$shape getTechLayer] getName] 1 }
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$code in $layer_codes} { dict set signal_layers [[$decoder getLayer] getName] 1 }
+    }
 }
 set grid_ok [expr {[dict exists $grid_layers Metal5] && [dict exists $grid_layers TopMetal1] && ![dict exists $grid_layers TopMetal2]}]
 result $grid_ok "grid layers" "[lsort [dict keys $grid_layers]]"
