@@ -24,6 +24,7 @@ all: place
 -include tests/scan/scan.mk
 -include tools/equiv.mk
 -include eco/eco.mk
+-include eco/r8_signoff.mk
 
 # checks of the source only, as CI runs them
 signoff-ci:

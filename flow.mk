@@ -12,7 +12,7 @@ STAGE_DB = $(FLOW_DIR)/$(1).odb
 
 .PHONY: synth floorplan scan-swap pdn place scan-stitch detail-place place-timing route eco \
         check-floorplan check-floorplan-bad early trial-synth cts grt \
-        check-clock check-clock-bad power-sources signoff-layout signoff
+        check-clock check-clock-bad power-sources signoff-layout
 
 synth: $(NETLIST)
 
@@ -105,7 +105,3 @@ power-sources: $(FLOW_DIR)/final.def
 SIGNOFF_LAYOUT_CHECKS ?= macros,grid,constrained,exceptions,slack
 signoff-layout: $(FLOW_DIR)/final.def
 	signoff run $(CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout -j $(THREADS)
-
-# The whole sign-off, with the project's own checks of the layout first
-signoff: gds check-floorplan check-clock utilization scan-flush equiv-final
-	signoff run $(CONFIG) -j $(THREADS)
