@@ -7,6 +7,68 @@ interface specification: pins, supplies and feed points, clocks, resets,
 modes, scan chains and the views. The block is not signed off yet; the README
 lists what is open.
 
+Revisions
+---------
+
+We deliver the block in two revisions. The base goes into the current
+stepping of the handset. The Release 8 drop adds 64QAM and goes into the next
+stepping, once the operator has approved it. The drop is built as an ECO on
+the base's routed database, so both revisions have the same outline, the same
+pins in the same places, the same supplies and the same 13 macros in the same
+places and orientations. A top level built around one revision takes the
+other without a change to its floorplan, its grid or its wiring to the block.
+Everything below holds for both revisions unless it says otherwise.
+
+Software tells the revisions apart by the ID register at ring address 0x00,
+which it should read after every ring reset.
+
+========  ==========  ============================================================
+Revision  ID (0x00)   Modulations accepted in a descriptor
+========  ==========  ============================================================
+base      0x4A        QPSK and 16QAM (codes 0 and 1); 64QAM is dropped with DSC_ERR
+drop      0x4B        QPSK, 16QAM and 64QAM (codes 0 to 2)
+========  ==========  ============================================================
+
+The ports, their timing budgets and every other register are the same. A slot
+without 64QAM gives exactly the same LLR packet in both revisions. What
+differs at the interface comes from 64QAM alone:
+
+- A 64QAM stream gives six LLRs a symbol, scaled by the channel's SINR, so
+  the drop's LLR packet grows to at most 1,056 beats after the header,
+  against 704 in the base.
+- The HARQ buffer must take up to 8,448 LLRs a slot from a drop. They leave
+  within the same drain of about 1,414 cycles as the base's packet.
+- A descriptor with modulation code 2 is detected by the drop and dropped by
+  the base. Code 3 is dropped by both.
+
+The interface specification gives the exact packet format and the
+specification's Release 8 drop section the arithmetic. Each revision has its
+own netlist, parasitics, timing models and GDS, so the top must take all the
+views of one revision together. Their timing figures differ slightly,
+because the ECO adds cells and reroutes nets in the east strip beside bias
+removal and the demapper.
+
+=========================  ================================  ==========================================
+Item                       Base                              Drop
+=========================  ================================  ==========================================
+RTL                        ``rtl/``                          ``build/r8/src/rtl/`` (``make r8-source``
+                                                             applies ``eco/r8/rtl.patch`` to a copy)
+design description         ``design.json``                   ``eco/r8/design.json``
+sign-off configuration     ``signoff/lazarette_jd.toml``     ``signoff/lazarette_jd_r8.toml``
+constraints                ``constraints/`` (shared)         ``constraints/`` (shared)
+synthesized netlist        ``build/synth/lazarette_jd.v``    ``build/r8/synth/lazarette_jd.v``
+routed database            ``build/flow/10_eco.odb`` and     ``build/r8/flow/final.odb`` and
+                           ``final.def``                     ``final.def``
+GDS                        ``build/flow/final.gds``          ``build/r8/flow/final.gds``
+hand-off views             ``build/views/``                  ``build/r8/views/``
+=========================  ================================  ==========================================
+
+``make r8-compare`` holds the drop's DEF to the base's, macro by macro (name,
+master, origin and orientation) and pin by pin (layers, shapes and
+placement), and fails on any difference. The drop's sign-off also keeps the
+ports, the pin shapes, the pin order and the outline of the base's final DEF
+under its ``[frozen]`` table.
+
 Pins
 ----
 
@@ -86,10 +148,14 @@ check.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/`` from the routed
-database after the last repairs (``10_eco.odb`` of the layout flow). The GDS,
-with the kit's cell and SRAM layouts merged, comes from ``make gds`` and lies
-beside that database as ``final.gds``.
+``make views`` writes the hand-off views of the base into ``build/views/``
+from the routed database after the last repairs (``10_eco.odb`` of the layout
+flow), and those of the drop into ``build/r8/views/`` from the ECO's final
+database (``make views-base`` and ``make r8-views`` make one revision each).
+The GDS, with the kit's cell and SRAM layouts merged, comes from ``make gds``
+and lies beside the base's database as ``final.gds``, and the drop's from the
+ECO stage beside its own. The files below have the same names for both
+revisions.
 
 .. list-table::
    :header-rows: 1
