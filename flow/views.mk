@@ -2,22 +2,30 @@
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
-VIEWS_DB := $(FLOW_DIR)/10_eco.odb
+VIEWS_FLOW_DIR := $(FLOW_DIR)
+VIEWS_STAGE := 10_eco
+VIEWS_DB := $(VIEWS_FLOW_DIR)/$(VIEWS_STAGE).odb
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func capture shift
 VIEWS_SDC := $(VIEWS_WORK)/lazarette_jd_func.sdc
-VIEWS_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_SDC=$(VIEWS_SDC)
+VIEWS_ENV = FLOW_DIR=$(VIEWS_FLOW_DIR) VIEWS_STAGE=$(VIEWS_STAGE) THREADS=$(THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_SDC=$(VIEWS_SDC)
 
 VIEWS_LAYOUT := $(VIEWS_DIR)/lazarette_jd.lef $(VIEWS_DIR)/lazarette_jd.v
 VIEWS_TIMING := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/lazarette_jd_$(corner).lib $(VIEWS_DIR)/lazarette_jd_$(corner).spef)
 VIEWS_CONSTRAINTS := $(VIEWS_DIR)/lazarette_jd.sdc $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/lazarette_jd_$(mode).sdc)
 
-.PHONY: views
+.PHONY: views views-base r8-views
 
 # Every session runs at THREADS threads, so the sessions go one after another
-.NOTPARALLEL: views
+.NOTPARALLEL: views views-base
 
-views: $(VIEWS_LAYOUT) $(VIEWS_TIMING) $(VIEWS_CONSTRAINTS)
+views: views-base r8-views
+
+# The drop's views in their own folder, from the ECO's routed database
+r8-views:
+	$(MAKE) views-base VIEWS_FLOW_DIR=$(R8_DIR)/flow VIEWS_STAGE=final VIEWS_DIR=$(R8_DIR)/views
+
+views-base: $(VIEWS_LAYOUT) $(VIEWS_TIMING) $(VIEWS_CONSTRAINTS)
 	$(VIEWS_ENV) VIEW=check $(LAYOUT_COMMAND) flow/views.tcl > $(VIEWS_WORK)/check.log 2>&1 || { tail -n 30 $(VIEWS_WORK)/check.log; exit 1; }
 	grep -E '^(abstract|netlist|clk to llr_data|timing views)' $(VIEWS_WORK)/abstract.log $(VIEWS_WORK)/check.log
 

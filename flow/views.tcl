@@ -5,13 +5,14 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set views_dir $::env(VIEWS_DIR)
 set view $::env(VIEW)
+set stage $::env(VIEWS_STAGE)
 
 set_thread_count $::env(THREADS)
 
 # Abstract and netlist
 # Neither needs timing, so this session reads no Liberty.
 if {$view eq "abstract"} {
-    read_db $::env(FLOW_DIR)/10_eco.odb
+    read_db $::env(FLOW_DIR)/$stage.odb
     set block [ord::get_db_block]
 
     # Pins stay on the routing layers and the supply straps of TopMetal1,
@@ -111,7 +112,7 @@ if {![dict exists $corners $view]} {
 lassign [dict get $corners $view] cell_corner sram_corner
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
-read_db $::env(FLOW_DIR)/10_eco.odb
+read_db $::env(FLOW_DIR)/$stage.odb
 source $platform/setRC.tcl
 
 # Parasitics
