@@ -29,26 +29,51 @@ File                     Content
                          project's root (the copy gets them too)
 ``r8/design.json``       the drop's design description, naming the patched files
                          under ``build/r8/src`` and the drop's twelve runs
-``eco.mk``               the make targets below
+``eco.mk``               the make targets below that build and test the drop's
+                         source
+``r8_signoff.mk``        the drop's sign-off targets, the project's checks of
+                         its layout, and ``make signoff`` for both revisions
 ``update_patches.sh``    writes ``rtl.patch`` and ``model.patch`` again from the
                          branch that holds the drop's source changes
 ``update_tb_patch.sh``   writes ``tb.patch`` again from the branch that holds the
                          testbench's changes
 =======================  =========================================================
 
-================  =============================================================
-Target            What it does
-================  =============================================================
-``r8-source``     the patched copy in ``build/r8/src``; a patch that does not
-                  apply exactly, without fuzz, stops it
-``r8-model``      the patched model's self-checks of both revisions, the drop's
-                  cases generated and compared with the model and with
-                  ``r8/cases``, a corrupted 1,056-beat case that must fail,
-                  and the floating-point comparison
-``r8-units``      the unit benches of the patched RTL
-``r8-bench``      the copy's testbench on the patched RTL, with the runs of
-                  ``r8/design.json``
-================  =============================================================
+==================  =============================================================
+Target              What it does
+==================  =============================================================
+``r8-source``       the patched copy in ``build/r8/src``; a patch that does not
+                    apply exactly, without fuzz, stops it
+``r8-model``        the patched model's self-checks of both revisions, the drop's
+                    cases generated and compared with the model and with
+                    ``r8/cases``, a corrupted 1,056-beat case that must fail,
+                    and the floating-point comparison
+``r8-units``        the unit benches of the patched RTL
+``r8-bench``        the copy's testbench on the patched RTL, with the runs of
+                    ``r8/design.json``
+``r8-signoff-ci``   sign-off's lock, design, bench and mutants checks of the
+                    drop, as CI runs them
+``r8-checks``       the project's checks of the drop's routed database: floorplan
+                    and scan, clock insertion and skew, utilization by region
+                    beside the base's, the scan flush, the four-state check and
+                    ``r8-compare``
+``r8-compare``      the drop's macros (name, master, origin, orientation) and
+                    pins (layers, shapes, placement) against the base's final
+                    DEF, failing on any difference; ``r8-compare-bad`` shows it
+                    failing on a copy with one macro moved
+``r8-views``        the drop's hand-off views in ``build/r8/views``
+``signoff-r8``      the drop's layout, ``r8-checks``, ``r8-equiv`` and its whole
+                    sign-off; ``make signoff`` runs the base's first
+==================  =============================================================
+
+The layout ECO (``r8-layout``) must leave ``build/r8/synth/lazarette_jd.v``,
+and ``final.odb``, ``final.def``, ``final.gds`` and ``scan_chains.txt`` in
+``build/r8/flow``, which these targets and the drop's sign-off read. The
+utilization comparison reads the base's routed database
+(``build/flow/10_eco.odb``) beside the drop's. Both are routed, so its limit
+for any region is 80% in place of the placed design's 75%, because the tree
+and repair buffers took the base's fullest region (the hub strip) from 73.1%
+to 77.1%.
 
 The drop's source changes live as commits on a branch of their own (by
 default ``r8-source``), which is rebased whenever the frozen base moves.
