@@ -51,8 +51,8 @@ Target              What it does
 ``r8-units``        the unit benches of the patched RTL
 ``r8-bench``        the copy's testbench on the patched RTL, with the runs of
                     ``r8/design.json``
-``r8-signoff-ci``   sign-off's lock, design, bench and mutants checks of the
-                    drop, as CI runs them
+``r8-signoff-ci``   sign-off's lock, design, bench, mutants and coverage
+                    checks of the drop, as CI runs them
 ``r8-checks``       the project's checks of the drop's routed database: floorplan
                     and scan, clock insertion and skew, utilization by region
                     beside the base's, the scan flush, the four-state check and

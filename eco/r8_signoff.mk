@@ -5,7 +5,7 @@ R8_CONFIG := signoff/lazarette_jd_r8.toml
 R8_FLOW_DIR := $(R8_DIR)/flow
 R8_SCAN_DIR := $(R8_DIR)/scan
 R8_CHECK_DIR := $(R8_DIR)/checks
-R8_SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+R8_SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 R8_ENV = FLOW_DIR=$(R8_FLOW_DIR) THREADS=$(THREADS) NETLIST=$(R8_DIR)/synth/lazarette_jd.v SDC=$(FLOW_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .PHONY: r8-signoff-ci r8-compare r8-compare-bad r8-check-floorplan r8-check-clock r8-utilization \
