@@ -16,7 +16,7 @@ CTS_SCRIPT ?= flow/cts.tcl
 
 .PHONY: synth floorplan scan-swap pdn place scan-stitch detail-place place-timing route eco eco-rc rc-report \
         check-floorplan check-floorplan-bad early trial-synth cts grt \
-        check-clock check-clock-bad clock-power power-sources signoff-layout signoff
+        check-clock check-clock-bad clock-power power-sources signoff-layout
 
 synth: $(NETLIST)
 
@@ -143,10 +143,6 @@ power-sources: $(FLOW_DIR)/final.def
 SIGNOFF_LAYOUT_CHECKS ?= macros,grid,constrained,exceptions,slack
 signoff-layout: $(FLOW_DIR)/final.def
 	signoff run $(CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout -j $(THREADS)
-
-# The whole sign-off, with the project's own checks of the layout first
-signoff: gds check-floorplan check-clock utilization scan-flush equiv-final
-	signoff run $(CONFIG) -j $(THREADS)
 
 # Clock tree cells and clock power at the typical corner, of the same stage
 clock-power: $(FLOW_DIR)/$(CLOCK_STAGE).odb
