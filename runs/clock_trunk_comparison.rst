@@ -140,20 +140,42 @@ timing. The "before" column of earlier repair summaries was read that way
 (the CI layout of ``e0924c0`` showed +0.365 ns there, against +0.156 ns
 extracted).
 
+On the closed database
+----------------------
+
+Both layouts then took the two repair rounds on sign-off's parasitics
+(``11_eco_rc`` and ``12_eco_rc``, run record "Repair on sign-off's
+parasitics"), the builder's tree at 8 threads in the build of ``fc6dd04``
+and the trunk at 8 threads from its repair stage above. Sign-off's slack and
+electrical checks on the two results:
+
+=====================================  ===============  ===============
+Sign-off, ``12_eco_rc``                Builder's tree   Trunk
+=====================================  ===============  ===============
+setup, func, slow (ns)                 +0.220           +0.235
+setup, capture and shift, slow (ns)    +0.330           +0.232
+hold, fast, every mode (ns)            +0.096           +0.089
+electrical                             clean            clean
+=====================================  ===============  ===============
+
+The flow's own reading of the trunk's rounds on the kit's extraction kept a
+recovery path into ``u_register_ring.status_snapshot[23]`` at -0.049 ns,
+which sign-off reads as met.
+
 Decision
 --------
 
-On the four figures that decide, the trunk meets insertion (2.667 ns against
-3.0), skew (0.257 ns against 0.6), setup (+0.255 ns) and hold (+0.022 ns at
-the fast corner) on the routed and repaired database, so by the rule it
-becomes the production stage. Its price is 455 clock buffers, 5.8 mW of clock
-power at the typical corner and 2.2% of cell area. Sign-off does not favour
-it: setup misses by 0.129 ns against 0.068 ns, and hold passes by 1 ps.
-The change that makes it production is ``CTS_SCRIPT ?= flow/cts_trunk.tcl``
-in ``flow.mk``, with the pending row for sign-off setup given the trunk's
-figure, the capacitance row removed, and the clock tree section of the
-specification and the README's clock row taken to these figures. That
-change was not made here.
+On the closed database the trunk meets insertion (2.667 ns against 3.0),
+skew (0.257 ns against 0.6), setup (+0.235 ns) and hold (+0.089 ns at the
+fast corner), so by the rule it is to become the production stage. Its
+price is 455 clock buffers, 5.8 mW of clock power at the typical corner and
+2.2% of cell area. The production stage is still the builder's tree at this
+commit, because the whole sign-off run of the block was made on that layout
+and the trunk's layout has had only the slack and electrical checks, at 4
+threads for the stages before the rounds. The change is
+``CTS_SCRIPT ?= flow/cts_trunk.tcl`` in ``flow.mk``, followed by a whole
+sign-off run of its build and the clock tree section of the specification
+and the README's clock row taken to these figures.
 
 Not run or not checked
 ----------------------
