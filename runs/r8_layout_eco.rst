@@ -137,6 +137,28 @@ one site before the update stage's own comparison, and the stage stopped
 with "a macro, a pin or the outline differs from the base" and wrote no
 database.
 
+On the base's last repaired stage
+---------------------------------
+
+The same stage ran again from ``12_eco_rc`` of the build of ``fc6dd04`` (the
+base after its two repair rounds on sign-off's parasitics), at 8 threads,
+with the make targets of ``24c83b8`` in 455 s:
+
+==========================  ==========
+Figure                      Drop
+==========================  ==========
+cells added / removed       12,532 / 3,680
+registers added / removed   1,209 / 52
+nets routed again           37,305 of 213,014
+router markers, wiring      0, 0, 0
+faults, antennas
+setup WNS after repair      +0.245 (-0.217 before)
+hold, fast / slow           +0.050 / +0.150
+==========================  ==========
+
+``r8-check-floorplan``, ``r8-utilization`` and its bad case,
+``r8-compare`` and its bad case and ``r8-equiv`` passed on it.
+
 What was not run
 ----------------
 
