@@ -10,9 +10,9 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(FLOW
 STAGES := floorplan scan_swap pdn place scan_stitch detail_place
 STAGE_DB = $(FLOW_DIR)/$(1).odb
 
-# Clock tree stage: the builder's own tree, or flow/cts_trunk.tcl for the
-# placed trunk with regional taps
-CTS_SCRIPT ?= flow/cts.tcl
+# Clock tree stage: the placed trunk with regional taps (production), or
+# flow/cts.tcl for the tree builder's own tree
+CTS_SCRIPT ?= flow/cts_trunk.tcl
 
 .PHONY: synth floorplan scan-swap pdn place scan-stitch detail-place place-timing route eco eco-rc rc-report \
         check-floorplan check-floorplan-bad early trial-synth cts grt \
