@@ -670,16 +670,23 @@ Clock tree
 The clock enters at the south-west corner and must reach every register and
 macro clock pin of a die 3.1 mm wide, within 3.0 ns of insertion delay and
 0.6 ns of skew at the slow corner. The kit's fanout limit of 8 binds every
-level of the tree. The flow builds the tree with the tree builder alone, on
-the strongest buffers with the upper levels on Metal4 and Metal5 and the skew
-bounded at 0.3 ns. The designed trunk of the plan, from the corner up the
-west passage and along the hub strip to taps over the lane rows, the hub and
-the front end, with the builder's trees below the taps, is the alternative
-stage ``flow/cts_trunk.tcl``. On the same placed database of the frozen RTL
-the builder's own tree reached 2.32 ns of insertion and 0.25 ns of skew, and
-the trunk 2.73 ns and 0.19 ns with 625 more buffers and setup within a few
-picoseconds of it, so the flow keeps the builder's tree and the trunk stays
-the fallback for a skew miss.
+level of the tree. The flow builds the designed trunk of the plan
+(``flow/cts_trunk.tcl``): 16x buffers from the corner east to the west
+passage, up the passage to the middle of the hub strip and on to two
+junctions over the lane rows, with a branch up to the front-end channel. The
+trunk feeds nine regional taps, the tree builder grows a tree below each tap
+and behind each clock gate, and 8x pad buffers bring the taps to a common
+arrival. Every tap then sees the same trunk delay, so the eastern sinks are
+no later than the western ones, which a tree grown from the corner pin does
+not guarantee.
+
+On the closed database the trunk reached 2.67 ns of insertion and 0.26 ns of
+skew, against 2.43 ns and 0.36 ns for the tree builder's own tree
+(``flow/cts.tcl``), and both closed setup and hold at sign-off. The trunk
+costs about 450 more clock buffers and a fifth more clock power, and buys
+0.1 ns of skew margin and even arrivals across the die. The run record
+"Clock trunk against the builder's tree on the routed block" has the
+comparison.
 
 Power grid
 ~~~~~~~~~~

@@ -168,15 +168,32 @@ foreach inst $new_cells {
     if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} { lappend new_sinks $inst }
 }
 set clk_net [[$block findBTerm clk] getNet]
-set core_leaves [lmap net [$block getNets] { expr {[regexp {^clknet_leaf_\d+_clk$} [$net getName]] ? $net : [continue]} }]
+
+# Leaves of the core clock: nets from a clock buffer into clock pins, whose
+# branch goes back to the clk port through buffers alone
+proc is_leaf {net} {
+    set source [driver $net]
+    if {$source eq "" || ![is_clock_buffer [$source getInst]]} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { return 1 }
+    }
+    return 0
+}
+set core_leaves {}
+set leaf_depth {}
+set leaf_location {}
+foreach net [$block getNets] {
+    if {![is_leaf $net]} continue
+    lassign [clock_root $net] root buffers
+    if {$root ne $clk_net} continue
+    lappend core_leaves $net
+    dict set leaf_depth $net [llength $buffers]
+    dict set leaf_location $net [[[driver $net] getInst] getLocation]
+}
 
 # Leaves of the core clock drive either clock gates or registers, and those of
 # the gates end one level earlier, so a new sink takes a leaf of its own kind.
 proc sink_kind {inst} { expr {[string match *gcp* [[$inst getMaster] getName]] ? "gate" : "register"} }
-# Leaves lie at different depths of the tree, so a new sink also takes a leaf
-# at the depth that most leaves of its kind have, and gets the latency of the
-# sinks around it.
-proc depth {net} { llength [lindex [clock_root $net] 1] }
 set leaf_kind {}
 set depths {}
 foreach net $core_leaves {
@@ -184,34 +201,55 @@ foreach net $core_leaves {
         set load [$iterm getInst]
         if {[$iterm isInputSignal] && [dict exists $base_cells [$load getName]]} { dict set leaf_kind $net [sink_kind $load] }
     }
-    if {[dict exists $leaf_kind $net]} { dict incr depths "[dict get $leaf_kind $net] [depth $net]" }
+    if {[dict exists $leaf_kind $net]} { dict incr depths "[dict get $leaf_kind $net] [dict get $leaf_depth $net]" }
 }
-set usual_depth {}
-dict for {key count} $depths {
-    lassign $key kind level
-    if {![dict exists $usual_depth $kind] || $count > [dict get $depths "$kind [dict get $usual_depth $kind]"]} { dict set usual_depth $kind $level }
+puts "Clock: [llength $core_leaves] core leaves, by kind and depth: $depths"
+
+# Leaves lie at different depths, and the regional taps of a trunk differ in
+# depth too, so a new sink takes a leaf at the depth that most leaves of its
+# kind nearby have, and gets the latency of the sinks around it.
+proc distance {net x y} {
+    lassign [dict get $::leaf_location $net] leaf_x leaf_y
+    expr {abs($leaf_x - $x) + abs($leaf_y - $y)}
 }
-puts "Clock: leaves by kind and depth: $depths"
+proc local_depth {kind x y} {
+    global core_leaves leaf_kind leaf_depth
+    set ranked {}
+    foreach net $core_leaves {
+        if {[dict exists $leaf_kind $net] && [dict get $leaf_kind $net] eq $kind} { lappend ranked [list [distance $net $x $y] [dict get $leaf_depth $net]] }
+    }
+    set counts {}
+    foreach entry [lrange [lsort -integer -index 0 $ranked] 0 15] { dict incr counts [lindex $entry 1] }
+    set usual ""
+    dict for {level count} $counts { if {$usual eq "" || $count > [dict get $counts $usual]} { set usual $level } }
+    return $usual
+}
+
 set rebuilt {}
 set rehomed 0
+set off_depth 0
 foreach inst $new_sinks {
     lassign [clock_root [[$inst findITerm CLK] getNet]] root buffers
     if {$root eq $clk_net} {
         set pin [$inst findITerm CLK]
         set kind [sink_kind $inst]
         set current [$pin getNet]
-        if {[llength [$current getITerms]] - 1 <= $sink_count_limit && [dict exists $leaf_kind $current] && [dict get $leaf_kind $current] eq $kind && [depth $current] == [dict get $usual_depth $kind]} continue
         lassign [$inst getLocation] x y
+        set usual [local_depth $kind $x $y]
+        if {[llength [$current getITerms]] - 1 <= $sink_count_limit && [dict exists $leaf_kind $current] && [dict get $leaf_kind $current] eq $kind && [dict get $leaf_depth $current] == $usual} continue
+        # Nearest leaf with room at the usual depth, else one level off, else any
         set best ""
-        foreach net $core_leaves {
-            if {[llength [$net getITerms]] - 1 >= $sink_count_limit || ![dict exists $leaf_kind $net] || [dict get $leaf_kind $net] ne $kind} continue
-            if {[depth $net] != [dict get $usual_depth $kind]} continue
-            set leaf [[driver $net] getInst]
-            lassign [$leaf getLocation] leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
+        foreach slack {0 1 100} {
+            foreach net $core_leaves {
+                if {[llength [$net getITerms]] - 1 >= $sink_count_limit || ![dict exists $leaf_kind $net] || [dict get $leaf_kind $net] ne $kind} continue
+                if {abs([dict get $leaf_depth $net] - $usual) > $slack} continue
+                set candidate [distance $net $x $y]
+                if {$best eq "" || $candidate < $best_distance} { set best $net; set best_distance $candidate }
+            }
+            if {$best ne ""} break
         }
         if {$best eq ""} { error "no leaf of the core clock has room for [$inst getName]" }
+        if {$slack} { incr off_depth }
         $pin disconnect
         $pin connect $best
         incr rehomed
@@ -252,7 +290,7 @@ foreach root $rebuilt {
     }
 }
 set rebuilt_names [lmap net $rebuilt { $net getName }]
-puts "Clock: $rehomed new sinks moved to core clock leaves with room, [llength $rebuilt] gate subtrees rebuilt in place of $dropped buffers"
+puts "Clock: $rehomed new sinks moved to core clock leaves with room ($off_depth off the usual depth), [llength $rebuilt] gate subtrees rebuilt in place of $dropped buffers"
 if {[llength $rebuilt]} {
     clock_tree_synthesis -clk_nets $rebuilt_names \
         -buf_list {sg13g2_buf_16 sg13g2_buf_8} \
