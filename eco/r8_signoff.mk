@@ -110,10 +110,13 @@ r8-checks: r8-check-floorplan r8-check-clock r8-utilization r8-scan-flush r8-xpr
 # routed database, which the base's part builds first.
 .NOTPARALLEL: signoff signoff-base signoff-r8
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures
+SIGNOFF_FLAGS ?=
 signoff-base: gds check-floorplan check-clock utilization scan-flush xprop equiv-final
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
 
 signoff-r8: r8-layout r8-checks r8-equiv
-	signoff run $(R8_CONFIG) -j $(THREADS)
+	signoff run $(R8_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
 
 signoff: signoff-base signoff-r8
