@@ -43,13 +43,15 @@ $(FLOW_DIR)/%.odb: flow/libraries.tcl $(FLOW_SDC) constraints/lazarette_jd.sdc
 	$(FLOW_ENV) $(LAYOUT_COMMAND) $(if $(filter 7_cts,$*),$(CTS_SCRIPT),flow/$(shell echo $* | sed 's/^[0-9]*_//').tcl) > $(FLOW_DIR)/$*.log 2>&1 || { tail -n 30 $(FLOW_DIR)/$*.log; exit 1; }
 
 # Two rounds of repair on the kit's extraction: the second mends what the
-# first round's new wires changed
+# first round's new wires changed. A round is TO:FROM, in the folder $(3)
+# with the stage variables $(4); the drop's rounds use the same rule.
 RC_ROUNDS := 11_eco_rc:10_eco 12_eco_rc:11_eco_rc
 define rc_round
-$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(2).odb $(FLOW_DIR)/$(2)_slow.spef $(FLOW_DIR)/$(2)_fast.spef flow/eco_rc.tcl flow/libraries.tcl $(FLOW_SDC)
-	$(FLOW_ENV) RC_FROM=$(2) RC_TO=$(1) $(LAYOUT_COMMAND) flow/eco_rc.tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -n 30 $(FLOW_DIR)/$(1).log; exit 1; }
+$(3)/$(1).odb: $(3)/$(2).odb $(3)/$(2)_slow.spef $(3)/$(2)_fast.spef flow/eco_rc.tcl flow/libraries.tcl $(FLOW_SDC)
+	$$($(4)) RC_FROM=$(2) RC_TO=$(1) $$(LAYOUT_COMMAND) flow/eco_rc.tcl > $(3)/$(1).log 2>&1 || { tail -n 30 $(3)/$(1).log; exit 1; }
 endef
-$(foreach round,$(RC_ROUNDS),$(eval $(call rc_round,$(word 1,$(subst :, ,$(round))),$(word 2,$(subst :, ,$(round))))))
+rc_rounds = $(foreach round,$(1),$(eval $(call rc_round,$(word 1,$(subst :, ,$(round))),$(word 2,$(subst :, ,$(round))),$(2),$(3))))
+$(call rc_rounds,$(RC_ROUNDS),$(FLOW_DIR),FLOW_ENV)
 FINAL_RC := 12_eco_rc
 
 # Parasitics of a routed stage by the kit's extraction rules, in openroad as

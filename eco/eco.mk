@@ -79,7 +79,7 @@ R8_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("e
 R8_FLOW_ENV = FLOW_DIR=$(R8_FLOW) THREADS=$(THREADS) NETLIST=$(R8_NETLIST) SDC=$(FLOW_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
               R8_BASE_DB=$(R8_BASE_DB) TARGET_NETLIST=$(R8_FLOW)/r8_target.v
 
-.PHONY: r8-synth r8-layout r8-layout-bad r8-equiv r8-equiv-bad
+.PHONY: r8-synth r8-layout r8-rc-report r8-layout-bad r8-equiv r8-equiv-bad
 
 $(R8_BASE_SYNTH)/synth_choices.txt: design.json $(RTL_FILES) tools/synth.tcl tools/synth_like.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(R8_BASE_SYNTH)
@@ -98,23 +98,50 @@ $(R8_FLOW)/base_chains.txt: $(R8_BASE_DB) flow/r8_chains.tcl
 $(R8_FLOW)/r8_target.v: $(R8_NETLIST) $(R8_FLOW)/base_chains.txt flow/r8_netlist.tcl
 $(R8_FLOW)/r8_1_update.odb: $(R8_BASE_DB) $(R8_FLOW)/r8_target.v flow/r8_update.tcl
 $(R8_FLOW)/r8_2_route.odb: $(R8_FLOW)/r8_1_update.odb flow/r8_route.tcl
-$(R8_FLOW)/final.odb: $(R8_FLOW)/r8_2_route.odb flow/r8_repair.tcl
+$(R8_FLOW)/r8_3_repair.odb: $(R8_FLOW)/r8_2_route.odb flow/r8_repair.tcl
 
-
-$(R8_FLOW)/base_chains.txt $(R8_FLOW)/r8_target.v $(R8_FLOW)/r8_1_update.odb $(R8_FLOW)/r8_2_route.odb $(R8_FLOW)/final.odb: flow/libraries.tcl $(FLOW_SDC) constraints/lazarette_jd.sdc
+$(R8_FLOW)/base_chains.txt $(R8_FLOW)/r8_target.v $(R8_FLOW)/r8_1_update.odb $(R8_FLOW)/r8_2_route.odb $(R8_FLOW)/r8_3_repair.odb: flow/libraries.tcl $(FLOW_SDC) constraints/lazarette_jd.sdc
 	@test -f $(R8_BASE_DB) || { echo "no base database $(R8_BASE_DB): build the base's layout or give R8_BASE_DB"; exit 1; }
 	mkdir -p $(R8_FLOW)/reports
 	$(R8_FLOW_ENV) $(LAYOUT_COMMAND) $(lastword $(filter flow/r8_%.tcl,$^)) > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
 
+# Two repair rounds on sign-off's parasitics, as the base has them
+R8_RC_ROUNDS := r8_4_eco_rc:r8_3_repair r8_5_eco_rc:r8_4_eco_rc
+R8_FINAL_RC := r8_5_eco_rc
+$(call rc_rounds,$(R8_RC_ROUNDS),$(R8_FLOW),R8_FLOW_ENV)
+
+$(R8_FLOW)/%.spef: $(R8_FLOW)/%.odb flow/extract_rc.tcl
+	FLOW_HOME=$(FLOW_HOME) RC_DEF=$(R8_FLOW)/$*.def RC_SPEF=$@ openroad -no_splash -exit flow/extract_rc.tcl > $(R8_FLOW)/$*_extract.log 2>&1 || { tail -n 20 $(R8_FLOW)/$*_extract.log; exit 1; }
+
+$(R8_FLOW)/%_slow.spef: $(R8_FLOW)/%.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $< > $@
+	grep -q -m1 '^\*C_UNIT 1.12 PF$$' $@
+
+$(R8_FLOW)/%_fast.spef: $(R8_FLOW)/%.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $< > $@
+	grep -q -m1 '^\*C_UNIT 0.88 PF$$' $@
+
+# Final views of the last round
+$(R8_FLOW)/final.odb: $(R8_FLOW)/$(R8_FINAL_RC).odb flow/r8_final.tcl
+	$(R8_FLOW_ENV) RC_STAGE=$(R8_FINAL_RC) $(LAYOUT_COMMAND) flow/r8_final.tcl > $(R8_FLOW)/final.log 2>&1 || { tail -n 30 $(R8_FLOW)/final.log; exit 1; }
+
+# Timing of the last round on its own extracted parasitics, as a report
+r8-rc-report: $(R8_FLOW)/reports/rc_report.txt
+
+$(R8_FLOW)/reports/rc_report.txt: $(R8_FLOW)/$(R8_FINAL_RC).odb $(R8_FLOW)/$(R8_FINAL_RC)_slow.spef $(R8_FLOW)/$(R8_FINAL_RC)_fast.spef flow/rc_report.tcl
+	$(R8_FLOW_ENV) RC_STAGE=$(R8_FINAL_RC) $(LAYOUT_COMMAND) flow/rc_report.tcl > $(R8_FLOW)/rc_report.log 2>&1 || { tail -n 30 $(R8_FLOW)/rc_report.log; exit 1; }
+	cat $@
+
 $(R8_FLOW)/final.def $(R8_FLOW)/final.v: $(R8_FLOW)/final.odb
-	@test -f $@ || { echo "the repair stage wrote no $@"; exit 1; }
+	@test -f $@ || { echo "the final stage wrote no $@"; exit 1; }
 
 $(R8_FLOW)/final.gds: $(R8_FLOW)/final.def scripts/stream_gds.py
 	$(STREAM_GDS) --gds $(CELL_GDS) --gds $(SRAM_GDS) --def $< --out $@ > $(R8_FLOW)/final_gds.log 2>&1 || { cat $(R8_FLOW)/final_gds.log; exit 1; }
 	cat $(R8_FLOW)/final_gds.log
 
 r8-layout: $(R8_FLOW)/final.gds $(R8_FLOW)/final.v
-	cat $(R8_FLOW)/reports/r8_update_summary.txt $(R8_FLOW)/reports/r8_route_summary.txt $(R8_FLOW)/reports/r8_repair_summary.txt
+	cat $(R8_FLOW)/reports/r8_update_summary.txt $(R8_FLOW)/reports/r8_route_summary.txt $(R8_FLOW)/reports/r8_repair_summary.txt \
+	  $(foreach round,$(R8_RC_ROUNDS),$(R8_FLOW)/reports/$(word 1,$(subst :, ,$(round)))_summary.txt)
 
 # The update stage must stop when a macro has moved, here F0 by one site,
 # and write no database. It runs in a folder of its own.

@@ -1,4 +1,4 @@
-# Repair of the drop on extracted parasitics, and its final views
+# Repair of the drop on extracted parasitics
 
 source [file join [file dirname [info script]] libraries.tcl]
 
@@ -30,17 +30,9 @@ if {$markers > 0 || $wiring > 0 || $antennas > 0} {
 }
 
 write_stage r8_3_repair
-write_db $flow_dir/final.odb
-write_def $flow_dir/final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $flow_dir/final.v
 
-# Timing on the final wires
+# Timing on the repaired wires, by the router's extraction
 extract_for_timing $rules
-report_checks -path_delay max -scene slow -group_path_count 20 -format end > $report_dir/r8_setup.rpt
-report_checks -path_delay min -scene fast -group_path_count 20 -format end > $report_dir/r8_hold.rpt
-report_checks -path_delay max -scene slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report_dir/r8_worst_paths.rpt
-report_clock_latency -scene slow -digits 3 > $report_dir/r8_latency.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/r8_electrical.rpt
 set summary [open $report_dir/r8_repair_summary.txt w]
 puts $summary "drc_markers $markers"
 foreach name {wns_ns hold_slow_ns hold_fast_ns} value $before {scene kind} {slow max slow min fast min} {
