@@ -44,6 +44,63 @@ proc fixed_shapes {} {
     return [lsort $shapes]
 }
 set base_shapes [fixed_shapes]
+
+# Clock nets
+proc driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return ""
+}
+proc is_clock_buffer {inst} { regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] }
+
+# Gate or port at the top of a sink's branch, and the clock buffers on the way
+proc clock_root {net} {
+    set buffers {}
+    while {1} {
+        set source [driver $net]
+        if {$source eq ""} { return [list $net $buffers] }
+        set cell [$source getInst]
+        if {![is_clock_buffer $cell]} { return [list $net $buffers] }
+        lappend buffers $cell
+        set net [[$cell findITerm A] getNet]
+    }
+}
+
+# A leaf is a net from a clock buffer into clock pins
+proc is_leaf {net} {
+    set source [driver $net]
+    if {$source eq "" || ![is_clock_buffer [$source getInst]]} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { return 1 }
+    }
+    return 0
+}
+
+# Late clock arrival at the slow corner, the one the balance below uses
+proc arrival {iterm} {
+    set late [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+    if {![string is double -strict $late]} { error "no rising clock arrival at [[$iterm getInst] getName]" }
+    return $late
+}
+
+# Base clock arrivals, on the base's own extracted wires: the mean at the
+# clock pins of each leaf, and the window of the core clock's registers
+extract_for_timing $platform/IHP_rcx_patterns.rules
+set leaf_arrival {}
+foreach net [$block getNets] {
+    if {![is_leaf $net]} continue
+    set times {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { lappend times [arrival $iterm] }
+    }
+    dict set leaf_arrival [$net getName] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set window {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_clock_gate]} { lappend window [get_property $pin arrival_max_rise] }
+}
+set window [lsort -real $window]
+set clock_target [expr {([lindex $window 0] + [lindex $window end]) / 2.0}]
+puts [format "Clock: base sinks %.3f to %.3f ns, target %.3f ns" [lindex $window 0] [lindex $window end] $clock_target]
 set base_nets [llength [$block getNets]]
 
 # New netlist
@@ -142,25 +199,6 @@ odb::dbRegion_destroy $region
 # clusters. A new sink on the core clock moves to the nearest leaf with room.
 # Each clock gate with new sinks gets its own subtree built again, with all
 # its sinks, old and new, because its leaves have no room for them.
-proc driver {net} {
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
-    return ""
-}
-proc is_clock_buffer {inst} { regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] }
-
-# Gate or port at the top of a sink's branch, and the clock buffers on the way
-proc clock_root {net} {
-    set buffers {}
-    while {1} {
-        set source [driver $net]
-        if {$source eq ""} { return [list $net $buffers] }
-        set cell [$source getInst]
-        if {![is_clock_buffer $cell]} { return [list $net $buffers] }
-        lappend buffers $cell
-        set net [[$cell findITerm A] getNet]
-    }
-}
-
 set sink_count_limit 8
 set new_sinks {}
 foreach inst $new_cells {
@@ -171,14 +209,6 @@ set clk_net [[$block findBTerm clk] getNet]
 
 # Leaves of the core clock: nets from a clock buffer into clock pins, whose
 # branch goes back to the clk port through buffers alone
-proc is_leaf {net} {
-    set source [driver $net]
-    if {$source eq "" || ![is_clock_buffer [$source getInst]]} { return 0 }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { return 1 }
-    }
-    return 0
-}
 set core_leaves {}
 set leaf_depth {}
 set leaf_location {}
@@ -261,6 +291,7 @@ foreach inst $new_sinks {
 # Subtrees of the gates: every sink goes back onto the gate's output and the
 # old buffers go, then the tree builder makes the subtree anew.
 set dropped 0
+set root_sinks {}
 foreach root $rebuilt {
     set stack [list $root]
     set sinks {}
@@ -282,6 +313,7 @@ foreach root $rebuilt {
     foreach iterm $sinks {
         if {[$iterm getNet] ne $root} { $iterm disconnect; $iterm connect $root }
     }
+    dict set root_sinks $root $sinks
     foreach cell $buffers {
         set net [[$cell findITerm X] getNet]
         odb::dbInst_destroy $cell
@@ -296,8 +328,72 @@ if {[llength $rebuilt]} {
         -buf_list {sg13g2_buf_16 sg13g2_buf_8} \
         -sink_clustering_size $sink_count_limit \
         -apply_ndr none \
-        {*}[clock_tree_options 0.3]
+        {*}[clock_tree_options 0]
 }
+
+# Gates of the rebuilt subtrees
+# A subtree built again has a latency of its own from its gate's clock pin,
+# which depends on its size (about 0.55 ns for 16 registers, 0.9 ns for
+# 400), so its gate must take its clock from a leaf that brings the subtree to
+# the middle of the base's window. On the leaves that the drop's gates had
+# first, their subtrees came up to 0.25 ns early or 0.27 ns late. A gate keeps
+# its leaf if that suits within 0.04 ns and lies within 250 um. Otherwise it
+# takes the latest leaf with room that is not too late, looked for 250 um away
+# first and then farther, and 8x buffers in front of its clock pin make up the
+# rest, about 0.1 ns each as in the trunk's tap balance. Leaves farther off are
+# avoided because a new gate put 1.8 mm from its leaf came 0.28 ns late by the
+# wire alone.
+estimate_parasitics -placement
+set tolerance 0.04
+set pad_step 0.1
+set gate_report [open $report_dir/r8_clock_gates.rpt w]
+puts $gate_report [format "%-56s %5s %7s %7s %7s %7s %4s" gate sinks latency wanted before leaf pads]
+set gates_moved 0
+set pads_added 0
+foreach root $rebuilt {
+    set source [driver $root]
+    set gate_pin [expr {$source eq "" ? "NULL" : [[$source getInst] findITerm CLK]}]
+    if {$gate_pin eq "NULL" || [lindex [clock_root [$gate_pin getNet]] 0] ne $clk_net} continue
+    set gate [$gate_pin getInst]
+    set sinks [dict get $root_sinks $root]
+    set mean [expr {[tcl::mathop::+ {*}[lmap iterm $sinks { arrival $iterm }]] / [llength $sinks]}]
+    set latency [expr {$mean - [arrival $gate_pin]}]
+    set wanted [expr {$clock_target - $latency}]
+    set current [$gate_pin getNet]
+    set before [expr {[dict exists $leaf_arrival [$current getName]] ? [dict get $leaf_arrival [$current getName]] : -1.0}]
+    lassign [$gate getLocation] x y
+    set near [expr {[dict exists $leaf_location $current] && [distance $current $x $y] <= [ord::microns_to_dbu 250]}]
+    set chosen $before
+    if {!$near || abs($before - $wanted) > $tolerance} {
+        set best ""
+        foreach radius {250 500 1000 2000 100000} {
+            set reach [ord::microns_to_dbu $radius]
+            foreach net $core_leaves {
+                if {[llength [$net getITerms]] - 1 >= $sink_count_limit || ![dict exists $leaf_arrival [$net getName]]} continue
+                if {[distance $net $x $y] > $reach} continue
+                set time [dict get $leaf_arrival [$net getName]]
+                if {$time > $wanted + $tolerance} continue
+                if {$best eq "" || $time > $chosen} { set best $net; set chosen $time }
+            }
+            if {$best ne ""} break
+        }
+        if {$best eq ""} { error "no leaf of the core clock suits the gate [$gate getName]" }
+        $gate_pin disconnect
+        $gate_pin connect $best
+        incr gates_moved
+    }
+    set pads [expr {max(0, int(round(($wanted - $chosen) / $pad_step)))}]
+    for {set i 0} {$i < $pads} {incr i} {
+        set name r8_clock_pad_$pads_added
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [sta::db_to_sta_pin $gate_pin]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
+        [$gate_pin getNet] setSigType CLOCK
+        incr pads_added
+    }
+    puts $gate_report [format "%-56s %5d %7.3f %7.3f %7.3f %7.3f %4d" [$gate getName] [llength $sinks] $latency $wanted $before $chosen $pads]
+}
+close $gate_report
+puts "Clock: $gates_moved gates of rebuilt subtrees moved to other leaves, $pads_added buffers in front of gates"
 write_db $flow_dir/r8_1_clock.odb
 
 # Scan
@@ -432,22 +528,33 @@ close $record
 puts "Scan: [llength $new_registers] new registers stitched, $dead_links repeaters of old links removed"
 
 # Repair of the new logic, then legal places
-# Cells of the base that kept their master and place are locked, so that only
-# new and resized cells move.
+# Cells of the base that kept their master and place stay out of the repair
+# and are locked for legalizing, so that only new and resized cells move. The
+# repair works on placement estimates, and on the whole block it resized
+# 24,000 of the base's cells and took out 4,000 of its buffers, undoing what
+# the base's rounds on sign-off's parasitics had closed. Its nets stay free,
+# because the lane array sums that the drop's netlist rebuilt need buffers on
+# them.
+set kept {}
+set shielded {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $base_cells $name] && [dict get $base_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        lappend kept $inst
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend shielded $inst
+        }
+    }
+}
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -max_passes 10
 repair_timing -hold -hold_margin 0.05
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $base_cells $name] && [dict get $base_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+foreach inst $shielded { $inst setDoNotTouch 0 }
+foreach inst $kept { $inst setPlacementStatus LOCKED }
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst $kept { $inst setPlacementStatus PLACED }
 check_placement
 
 # Incremental global route of every changed net
