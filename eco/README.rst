@@ -54,6 +54,8 @@ Target              What it does
 ``r8-synth``        the patched RTL synthesized into ``build/r8/synth``
 ``r8-layout``       the layout ECO on the base's routed database, through
                     ``build/r8/flow/final.gds``
+``r8-rc-report``    timing of the drop's last repair round on its own
+                    extraction, scaled for the slow and fast corners
 ``r8-layout-bad``   the update stage on a copy with factor macro F0 moved by one
                     site, which must stop without a database
 ``r8-equiv``        the drop's final netlist proved equal to the patched RTL
@@ -81,7 +83,8 @@ utilization comparison reads the base's routed database
 (``build/flow/12_eco_rc.odb``, the last repaired stage) beside the drop's. Both are routed, so its limit
 for any region is 80% in place of the placed design's 75%, because the tree
 and repair buffers took the base's fullest region (the hub strip) from 73.1%
-to 77.1%.
+to 77.1%. On the trunk's base the hub strip stands at 79.4%, and the drop's
+at 80.4% misses the limit, which stands in the pending list.
 
 The drop's source changes live as commits on a branch of their own (by
 default ``r8-source``), which is rebased whenever the frozen base moves.
@@ -96,9 +99,9 @@ Layout ECO
 ----------
 
 The drop is laid out as an ECO on the base's routed database, which
-``R8_BASE_DB`` names (by default ``build/flow/final.odb``). Macros, pins and
-the outline are never touched, and most of the base's cells and wires stay
-as they are. Every stage reads the database of the one before it from
+``R8_BASE_DB`` names (by default ``build/flow/12_eco_rc.odb``, the base's
+last repaired stage). Macros, pins and the outline are never touched, and
+most of the base's cells and wires stay as they are. Every stage reads the database of the one before it from
 ``build/r8/flow`` and writes its own, so that a failed stage starts again
 from the last good one.
 
@@ -108,29 +111,49 @@ the same, so that the netlist of the unchanged units stays close to the
 base's. The choices file comes from a second run of the base's synthesis in
 ``build/r8/base_synth``, which gives the base's netlist again.
 
-==================  ======================  =====================================================
-Stage               Writes                  What it does
-==================  ======================  =====================================================
-``r8_chains.tcl``   ``base_chains.txt``     the base's 17 chains traced from the ``scan_in``
-                                            ports through repeaters, in shift order
-``r8_netlist.tcl``  ``r8_target.v``         the drop's netlist with the base's scan structure:
-                                            scan flops, the base's chain order, the
-                                            ``scan_out`` gates; new registers stay off the
-                                            chains
-``r8_update.tcl``   ``r8_1_update``         the routed database takes on that netlist (cells and
-                                            wires that still serve stay), new cells of bias
-                                            removal and the demapper are placed in the east
-                                            strip and the rest beside their neighbours, new
-                                            clock sinks go onto leaves with room or into gate
-                                            subtrees built again, new registers are stitched
-                                            into the core chains, repair, incremental global
-                                            route
-``r8_route.tcl``    ``r8_2_route``          detailed route of the opened nets, fillers, router
-                                            markers, wiring and antenna checks
-``r8_repair.tcl``   ``final.odb``,          repair rounds on extracted parasitics as in the base,
-                    ``final.def``,          the routed checks again, timing reports
-                    ``final.v``             
-==================  ======================  =====================================================
+===================  ======================  =====================================================
+Stage                Writes                  What it does
+===================  ======================  =====================================================
+``r8_chains.tcl``    ``base_chains.txt``     the base's 17 chains traced from the ``scan_in``
+                                             ports through repeaters, in shift order
+``r8_netlist.tcl``   ``r8_target.v``         the drop's netlist with the base's scan structure:
+                                             scan flops, the base's chain order, the
+                                             ``scan_out`` gates; new registers stay off the
+                                             chains
+``r8_update.tcl``    ``r8_1_update``         the routed database takes on that netlist (cells and
+                                             wires that still serve stay), new cells of bias
+                                             removal and the demapper are placed in the east
+                                             strip and the rest beside their neighbours, new
+                                             clock sinks go onto leaves with room or into gate
+                                             subtrees built again, whose gates take leaves that
+                                             suit their latency, new registers are stitched into
+                                             the core chains, repair of the new logic,
+                                             incremental global route
+``r8_route.tcl``     ``r8_2_route``          detailed route of the opened nets, fillers, router
+                                             markers, wiring and antenna checks
+``r8_repair.tcl``    ``r8_3_repair``         repair rounds on the router's extraction as in the
+                                             base, the routed checks again
+``eco_rc.tcl``       ``r8_4_eco_rc``,        the base's two repair rounds on sign-off's
+                     ``r8_5_eco_rc``         parasitics, each on the stage before it
+``r8_final.tcl``     ``final.odb``,          the last round's database, DEF and netlist
+                     ``final.def``,          (without fillers)
+                     ``final.v``
+===================  ======================  =====================================================
+
+The update repairs only the new logic and the cells that the netlist
+changed. The base's other cells stay as its own rounds on sign-off's
+parasitics left them, because a repair of the whole block on placement
+estimates resizes and removes cells whose sizes were chosen on extracted
+wires.
+
+A gate subtree that is built again has a latency of its own, about 0.55 ns
+under a gate of 16 registers and 0.9 ns under one of 400. The update
+therefore measures the base's clock arrivals on its extracted wires first,
+and gives each such gate a leaf within 250 um whose arrival, with the
+subtree's latency, puts the subtree's registers in the middle of the base's
+window (within 0.04 ns), with 8x buffers in front of the gate where the
+nearest leaves are early. ``reports/r8_clock_gates.rpt`` lists every gate
+with its latency, its leaf and its buffers.
 
 The new registers join the 16 core chains in equal shares, so that the
 chains stay within one register of each other, and each share is stitched

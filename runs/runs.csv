@@ -43,3 +43,4 @@ signoff_stock_e0924c0,86fc2ce,sign-off slack,-0.068,,0.021,,,,,builder's tree la
 r8_layout_eco_28d66cc,28d66cc,repair,0.242,0.000,0.025,,0,,186841,Release 8 layout ECO on a routed base of the current RTL; 211936 cells laid (+12167/-3454); incremental global route overflow 175 and 37295 nets routed anew with 0 markers; skew 0.684 (base 0.628); final netlist equivalent to the patched RTL
 signoff_trunk_eco_rc,8e5b615,sign-off slack,0.232,,0.089,,,,,trunk layout after the two repair rounds on sign-off's parasitics (12_eco_rc at 8 threads); slack and electrical checks pass; func setup +0.235
 signoff_whole_fc6dd04,fc6dd04,sign-off whole (two runs),0.220,,0.096,0,0,,180250,make signoff at 8 threads; first run stopped by memory after 17 checks passed; second run: lvs drc routing ir clocks sdc pass; mutants open; gatesim build failed on a full disk; rtl not ended
+r8_closure_dd61ad6,dd61ad6,eco rc round 2,-0.108,-1.279,0.086,,0,3497858,215347,drop with the two repair rounds on sign-off's parasitics on the trunk base (flow reading of the scaled extraction); worst path test_mode into the ring resets (layout constraints only; base -0.049); core clock +0.017 (base +0.130); clock 2.735/0.324; r8-utilization fails: hub strip 80.4% against 80%
