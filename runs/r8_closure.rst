@@ -58,24 +58,24 @@ the leaves nearby are early. 32 gates moved and 47 buffers went in
 Results
 -------
 
-===================================  ==========  ==========  ==========
-Figure                               Base        Drop,       Drop,
-                                                 ``098de54`` ``dd61ad6``
-===================================  ==========  ==========  ==========
-update: base cells resized /                     24,332 /    none, held
-buffers removed                                  3,978
-repair stage setup, router's                     -0.003      +0.210
+===================================  ============  ============  ============
+Figure                               Base          Drop,         Drop,
+                                                   ``098de54``   ``dd61ad6``
+===================================  ============  ============  ============
+update: base cells resized /                       24,332 /      none, held
+buffers removed                                    3,978
+repair stage setup, router's                       -0.003        +0.210
 extraction (ns)
-setup before the rounds (ns)                     -0.438      -0.108
-setup, core clock paths (ns)         +0.130      -0.305      +0.017
-setup, all paths (ns)                -0.049      -0.305      -0.108
-hold, fast corner (ns)               +0.086      +0.085      +0.086
-slew, capacitance, fanout                        none        none
-router markers, wiring, antennas     0, 0, 0     0, 0, 0     0, 0, 0
-clock insertion / skew (ns)          2.668 /     2.933 /     2.735 /
-                                     0.257       0.678       0.324
-hub strip utilization                79.4%       79.4%       80.4%
-===================================  ==========  ==========  ==========
+setup before the rounds (ns)                       -0.438        -0.108
+setup, core clock paths (ns)         +0.130        -0.305        +0.017
+setup, all paths (ns)                -0.049        -0.305        -0.108
+hold, fast corner (ns)               +0.086        +0.085        +0.086
+slew, capacitance, fanout            none          none          none
+router markers, wiring, antennas     0, 0, 0       0, 0, 0       0, 0, 0
+clock insertion / skew (ns)          2.668 /       2.933 /       2.735 /
+                                     0.257         0.678         0.324
+hub strip utilization                79.4%         79.4%         80.4%
+===================================  ============  ============  ============
 
 The base column is the base's ``12_eco_rc`` on the same reading. The
 clock and utilization figures of ``098de54`` are of its repair stage,
