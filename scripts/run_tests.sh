@@ -12,21 +12,42 @@ drop_steps="r8-source r8-signoff-ci r8-layout r8-check-floorplan r8-utilization 
 steps=(${TEST_STEPS:-$base_steps $drop_steps})
 passed=0
 failed=0
+missed=0
+
+# Listed misses: steps that fail for a reason on record. Such a step still
+# runs, and a listed step that passes fails, so that the list stays true.
+declare -A listed
+[ -f tests/listed_misses.tsv ] || { echo "no tests/listed_misses.tsv"; exit 1; }
+while IFS=$'\t' read -r name reason; do
+  [ -n "$name" ] && [ "${name:0:1}" != "#" ] && listed[$name]=$reason
+done < tests/listed_misses.tsv
 
 for step in "${steps[@]}"; do
   start=$(date +%s)
   if make --no-print-directory "$step" >"build/ci/$step.log" 2>&1; then
     result=PASS
-    passed=$((passed + 1))
   else
     result=FAIL
+  fi
+  if [ -n "${listed[$step]+x}" ]; then
+    if [ "$result" = FAIL ]; then
+      result=MISS
+      missed=$((missed + 1))
+    else
+      result="FAIL (a listed miss that passes: take it off tests/listed_misses.tsv)"
+      failed=$((failed + 1))
+    fi
+  elif [ "$result" = PASS ]; then
+    passed=$((passed + 1))
+  else
     failed=$((failed + 1))
   fi
   echo "$result $step ($(( $(date +%s) - start )) s)"
-  if [ "$result" = FAIL ]; then
+  if [ "$result" != PASS ]; then
+    [ "$result" = MISS ] && echo "  listed: ${listed[$step]}"
     tail -n 30 "build/ci/$step.log"
   fi
 done
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed listed misses"
 [ "$failed" -eq 0 ]
