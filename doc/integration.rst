@@ -119,6 +119,14 @@ from the same divider are balanced to it. The port budgets (samples 2.8 ns,
 descriptors 3.9 ns, LLRs 4.2 ns, ring 20 ns) count from the mean arrival of
 the clock at the block's registers.
 
+Inside the block ``clk`` runs on a placed trunk from the corner pin to nine
+regional taps, with a tree below each tap and each clock gate. On the
+extracted wires of the routed databases, at the slow corner, the latest core
+sink sees 2.668 ns in the base and 2.735 ns in the drop, with 0.257 ns and
+0.324 ns of skew over all sinks (``make check-clock`` and ``make
+r8-check-clock`` on the whole sign-off runs' build). ``ring_clk`` reaches
+its 87 sinks at 1.12 ns in both revisions.
+
 Resets and modes
 ----------------
 
@@ -206,10 +214,12 @@ each with a propagated clock and a 40 fF load. The delay must fall from
 slow to typical to fast, and the target fails otherwise. With the slow model
 copied in as the fast one, the check fails as it should.
 
-As an example, these figures come from the routed database of an earlier
-netlist (241,008 nets, die 3325.92 um by 2581.74 um, 261 pins with 66
-TopMetal1 straps for each supply). The whole target took 170 s at 4 threads
-and 1.8 GB, about 50 s of it for each corner.
+The figures below come from ``make views-base`` and ``make r8-views`` at 4
+threads on the build of the trunk's layout (the base's ``12_eco_rc`` of
+``c4c1d1c`` and the drop's final round of ``a929a35``, in the whole sign-off
+runs' build). Each target took 80 s and 125 s in all, at most 1.7 GB. Both
+abstracts have the die's size, 261 pins and 63 VDD and 62 VSS straps on
+TopMetal1. The netlists hold 205,288 and 215,360 cells without fillers.
 
 .. list-table::
    :header-rows: 1
@@ -218,31 +228,37 @@ and 1.8 GB, about 50 s of it for each corner.
      - slow
      - typ
      - fast
-   * - ``clk`` insertion at a sharp edge, early and late (ns)
-     - 1.91, 2.37
-     - 1.27, 1.58
-     - 0.90, 1.12
-   * - ``ring_clk`` insertion at a sharp edge, early and late (ns)
-     - 0.52, 0.56
-     - 0.34, 0.37
-     - 0.24, 0.26
-   * - ``clk`` to ``llr_data`` at 40 fF (ns)
-     - 3.384
-     - 2.204
-     - 1.512
-   * - minimum period of ``clk`` (ns)
-     - 7.832
-     - 5.051
-     - 3.479
-   * - worst setup slack in the session (ns)
-     - -0.020
-     - 1.583
-     - 2.178
-   * - worst hold slack in the session (ns)
-     - 0.233
-     - 0.151
-     - 0.082
+   * - ``clk`` insertion at a sharp edge, early and late, base (ns)
+     - 2.34, 2.66
+     - 1.52, 1.77
+     - 1.05, 1.26
+   * - ``clk`` insertion at a sharp edge, early and late, drop (ns)
+     - 2.34, 2.73
+     - 1.52, 1.82
+     - 1.05, 1.31
+   * - ``ring_clk`` insertion, early and late, both revisions (ns)
+     - 1.00, 1.04
+     - 0.67, 0.70
+     - 0.48, 0.51
+   * - ``clk`` to ``llr_data`` at 40 fF, base (ns)
+     - 3.896
+     - 2.535
+     - 1.757
+   * - ``clk`` to ``llr_data`` at 40 fF, drop (ns)
+     - 4.323
+     - 2.797
+     - 1.936
+   * - worst setup / hold slack in the session, base (ns)
+     - 0.257 / 0.277
+     - 1.440 / 0.160
+     - 2.109 / 0.072
+   * - worst setup / hold slack in the session, drop (ns)
+     - 0.206 / 0.259
+     - 1.502 / 0.143
+     - 2.140 / 0.078
 
-Setup was still missed by 20 ps at the slow corner on that database, which
-is why its minimum period lies above 7.8125 ns. The slack in these sessions
-uses the nominal extraction at every corner and is no sign-off figure.
+The drop's late insertion grows by 0.07 ns with the subtrees that its clock
+gates get, and its slowest output is ``llr_data[45]`` (``llr_data[7]`` in the
+base). The slack in these
+sessions uses the nominal extraction at every corner and is no sign-off
+figure.
