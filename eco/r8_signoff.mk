@@ -116,7 +116,12 @@ SIGNOFF_FLAGS ?=
 signoff-base: gds check-floorplan check-clock utilization scan-flush xprop equiv-final
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
 
-signoff-r8: r8-layout r8-checks r8-equiv
-	signoff run $(R8_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
+# A failing project check of the drop (r8-utilization is a listed miss) still
+# lets its sign-off run, and the target fails at the end.
+signoff-r8: r8-layout r8-equiv
+	@status=0; \
+	$(MAKE) --no-print-directory -k r8-checks || status=1; \
+	signoff run $(R8_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	[ $$status -eq 0 ] || { echo "signoff-r8: a project check of the drop or its sign-off run failed"; exit 1; }
 
 signoff: signoff-base signoff-r8
