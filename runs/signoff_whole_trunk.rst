@@ -30,8 +30,9 @@ Check                           Result
 ==============================  ==================================================
 ``check-floorplan``             13 macros, 259 pins, 17 chains traced,
                                 utilization 54.5% outside the macros
-``check-clock`` (``12_eco_rc``) insertion 2.668 ns, skew 0.257 ns over every
-                                core sink, ``ring_clk`` 1.117 ns and 0.023 ns
+``check-clock``                 ``12_eco_rc``: insertion 2.668 ns, skew 0.257 ns
+                                over every core sink, ``ring_clk`` 1.117 ns and
+                                0.023 ns
 ``utilization``                 every region at or below 75.0% placed
 ``scan-flush``                  17 chains, 0 wrong or unknown bits
 ``xprop``                       no control output unknown after reset
