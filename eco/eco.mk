@@ -76,8 +76,9 @@ R8_SYNTH := $(R8_DIR)/synth
 R8_NETLIST := $(R8_SYNTH)/lazarette_jd.v
 R8_FLOW := $(R8_DIR)/flow
 R8_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/r8/design.json"))["files"]))')
+R8_KEPT := $(R8_FLOW)/r8_kept.v
 R8_FLOW_ENV = FLOW_DIR=$(R8_FLOW) THREADS=$(THREADS) NETLIST=$(R8_NETLIST) SDC=$(FLOW_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-              R8_BASE_DB=$(R8_BASE_DB) TARGET_NETLIST=$(R8_FLOW)/r8_target.v
+              R8_BASE_DB=$(R8_BASE_DB) KEPT_NETLIST=$(R8_KEPT) TARGET_NETLIST=$(R8_FLOW)/r8_target.v
 
 .PHONY: r8-synth r8-layout r8-rc-report r8-layout-bad r8-equiv r8-equiv-bad
 
@@ -92,10 +93,25 @@ $(R8_NETLIST): $(R8_SRC)/applied $(R8_BASE_SYNTH)/synth_choices.txt tools/synth.
 
 r8-synth: $(R8_NETLIST)
 
+# The base's logic where the patch leaves it alone
+# Flat synthesis of the patched RTL builds unchanged units differently, and
+# the update then rebuilds and repairs those cones in the routed base (the
+# lane array's sums in the hub strip). Every register, macro and output port
+# outside the changed units therefore keeps the base's synthesized cone, and
+# only the rest comes from the drop's netlist. The register ring counts as
+# changed because it reads the block ID from the package.
+R8_CHANGED_UNITS := u_bias_removal,u_llr_demapper,u_correlation_builder,u_register_ring
+R8_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+$(R8_KEPT): $(R8_BASE_SYNTH)/synth_choices.txt $(R8_NETLIST) scripts/merge_netlists.py
+	mkdir -p $(R8_FLOW)/reports
+	$(PYTHON) scripts/merge_netlists.py $(R8_BASE_SYNTH)/lazarette_jd.v $(R8_NETLIST) $@ $(addprefix --lef ,$(R8_LEF)) \
+	  --changed $(R8_CHANGED_UNITS) --report $(R8_FLOW)/reports/r8_kept.txt
+
 # Stages: the base's chains, the drop's netlist with the base's scan
 # structure, the update of the routed database, detailed route, repair
 $(R8_FLOW)/base_chains.txt: $(R8_BASE_DB) flow/r8_chains.tcl
-$(R8_FLOW)/r8_target.v: $(R8_NETLIST) $(R8_FLOW)/base_chains.txt flow/r8_netlist.tcl
+$(R8_FLOW)/r8_target.v: $(R8_KEPT) $(R8_FLOW)/base_chains.txt flow/r8_netlist.tcl
 $(R8_FLOW)/r8_1_update.odb: $(R8_BASE_DB) $(R8_FLOW)/r8_target.v flow/r8_update.tcl
 $(R8_FLOW)/r8_2_route.odb: $(R8_FLOW)/r8_1_update.odb flow/r8_route.tcl
 $(R8_FLOW)/r8_3_repair.odb: $(R8_FLOW)/r8_2_route.odb flow/r8_repair.tcl

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] libraries.tcl]
 
-read_verilog $::env(NETLIST)
+read_verilog $::env(KEPT_NETLIST)
 link_design lazarette_jd
 
 set block [ord::get_db_block]
