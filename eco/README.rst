@@ -83,8 +83,8 @@ utilization comparison reads the base's routed database
 (``build/flow/12_eco_rc.odb``, the last repaired stage) beside the drop's. Both are routed, so its limit
 for any region is 80% in place of the placed design's 75%, because the tree
 and repair buffers took the base's fullest region (the hub strip) from 73.1%
-to 77.1%. On the trunk's base the hub strip stands at 79.4%, and the drop's
-at 80.4% misses the limit, which stands in the pending list.
+to 77.1%. On the trunk's base the hub strip stands at 79.4% and the drop's
+at 79.5%.
 
 The drop's source changes live as commits on a branch of their own (by
 default ``r8-source``), which is rebased whenever the frozen base moves.
@@ -111,12 +111,26 @@ the same, so that the netlist of the unchanged units stays close to the
 base's. The choices file comes from a second run of the base's synthesis in
 ``build/r8/base_synth``, which gives the base's netlist again.
 
+Flat synthesis still builds parts of the unchanged units differently (the
+lane array's sums most of all), and the update would rebuild those cones in
+the routed base and repair them. The layout therefore takes a target
+netlist in which every register, macro pin and output port outside the
+changed units keeps the cone of the base's netlist, and only the rest comes
+from the drop's. The changed units are bias removal, the demapper, the
+correlation builder and the register ring, which reads the block ID from the
+package. A cone also comes from the drop where either netlist's cone passes
+through a changed unit or starts at a register that the drop removes.
+``scripts/merge_netlists.py`` writes that netlist and
+``reports/r8_kept.txt`` counts the sources.
+
 ===================  ======================  =====================================================
 Stage                Writes                  What it does
 ===================  ======================  =====================================================
 ``r8_chains.tcl``    ``base_chains.txt``     the base's 17 chains traced from the ``scan_in``
                                              ports through repeaters, in shift order
-``r8_netlist.tcl``   ``r8_target.v``         the drop's netlist with the base's scan structure:
+merge                ``r8_kept.v``           the drop's netlist with the base's cones outside
+                                             the changed units
+``r8_netlist.tcl``   ``r8_target.v``         that netlist with the base's scan structure:
                                              scan flops, the base's chain order, the
                                              ``scan_out`` gates; new registers stay off the
                                              chains

@@ -532,9 +532,9 @@ puts "Scan: [llength $new_registers] new registers stitched, $dead_links repeate
 # and are locked for legalizing, so that only new and resized cells move. The
 # repair works on placement estimates, and on the whole block it resized
 # 24,000 of the base's cells and took out 4,000 of its buffers, undoing what
-# the base's rounds on sign-off's parasitics had closed. Its nets stay free,
-# because the lane array sums that the drop's netlist rebuilt need buffers on
-# them.
+# the base's rounds on sign-off's parasitics had closed. The held cells'
+# nets stay free, because a new cone can load one of them and need a buffer
+# on it.
 set kept {}
 set shielded {}
 foreach inst [$block getInsts] {
