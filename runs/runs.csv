@@ -45,3 +45,4 @@ signoff_trunk_eco_rc,8e5b615,sign-off slack,0.232,,0.089,,,,,trunk layout after 
 signoff_whole_fc6dd04,fc6dd04,sign-off whole (two runs),0.220,,0.096,0,0,,180250,make signoff at 8 threads; first run stopped by memory after 17 checks passed; second run: lvs drc routing ir clocks sdc pass; mutants open; gatesim build failed on a full disk; rtl not ended
 signoff_whole_trunk_64b983c,64b983c,sign-off whole,0.232,,0.089,0,0,3334624,180237,make signoff-base at 8 threads with the trunk as production tree (layout built at c4c1d1c); SIGNOFF OPEN with only the control mutants open (13 of 20); rtl and gatesim pass; 108 minutes; --record
 r8_closure_dd61ad6,dd61ad6,eco rc round 2,-0.108,-1.279,0.086,,0,3497858,215347,drop with the two repair rounds on sign-off's parasitics on the trunk base (flow reading of the scaled extraction); worst path test_mode into the ring resets (layout constraints only; base -0.049); core clock +0.017 (base +0.130); clock 2.735/0.324; r8-utilization fails: hub strip 80.4% against 80%
+r8_hub_0cff2cc,0cff2cc,eco rc round 2,0.084,0.000,0.086,,0,3488115,214419,drop on the trunk base with the base's cones kept outside the changed units (flow reading of the scaled extraction); core clock +0.180 (base +0.130); clock 2.772/0.361; hub strip 79.5% (was 80.4%); r8-utilization passes
