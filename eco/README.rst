@@ -52,6 +52,9 @@ Target              What it does
 ``r8-bench``        the copy's testbench on the patched RTL, with the runs of
                     ``r8/design.json``
 ``r8-synth``        the patched RTL synthesized into ``build/r8/synth``
+``r8-merge-bad``    the merge of the target netlist on a case of
+                    ``tests/cases`` where a changed register's cone drives a
+                    port that keeps the base's cone, which must stop
 ``r8-layout``       the layout ECO on the base's routed database, through
                     ``build/r8/flow/final.gds``
 ``r8-rc-report``    timing of the drop's last repair round on its own

@@ -80,7 +80,7 @@ R8_KEPT := $(R8_FLOW)/r8_kept.v
 R8_FLOW_ENV = FLOW_DIR=$(R8_FLOW) THREADS=$(THREADS) NETLIST=$(R8_NETLIST) SDC=$(FLOW_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
               R8_BASE_DB=$(R8_BASE_DB) KEPT_NETLIST=$(R8_KEPT) TARGET_NETLIST=$(R8_FLOW)/r8_target.v
 
-.PHONY: r8-synth r8-layout r8-rc-report r8-layout-bad r8-equiv r8-equiv-bad
+.PHONY: r8-synth r8-merge-bad r8-layout r8-rc-report r8-layout-bad r8-equiv r8-equiv-bad
 
 $(R8_BASE_SYNTH)/synth_choices.txt: design.json $(RTL_FILES) tools/synth.tcl tools/synth_like.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(R8_BASE_SYNTH)
@@ -107,6 +107,15 @@ $(R8_KEPT): $(R8_BASE_SYNTH)/synth_choices.txt $(R8_NETLIST) scripts/merge_netli
 	mkdir -p $(R8_FLOW)/reports
 	$(PYTHON) scripts/merge_netlists.py $(R8_BASE_SYNTH)/lazarette_jd.v $(R8_NETLIST) $@ $(addprefix --lef ,$(R8_LEF)) \
 	  --changed $(R8_CHANGED_UNITS) --report $(R8_FLOW)/reports/r8_kept.txt
+
+# The merge must stop where a changed register's cone drives a port that
+# keeps the base's cone, since the two gates would drive one net
+r8-merge-bad:
+	mkdir -p $(R8_DIR)/merge_bad
+	! $(PYTHON) scripts/merge_netlists.py tests/cases/r8_merge_short/base.v tests/cases/r8_merge_short/drop.v \
+	  $(R8_DIR)/merge_bad/merged.v --lef $(word 1,$(R8_LEF)) --changed u_bias_removal > $(R8_DIR)/merge_bad/merge.log 2>&1
+	grep -q 'more than one driver: 1, such as y$$' $(R8_DIR)/merge_bad/merge.log
+	@echo "the merge stops on a port with two drivers as it should"
 
 # Stages: the base's chains, the drop's netlist with the base's scan
 # structure, the update of the routed database, detailed route, repair

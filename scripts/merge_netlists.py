@@ -6,7 +6,6 @@ import collections
 import re
 import sys
 
-SIMPLE_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*(\[\d+\])?$")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\($")
 PIN = re.compile(r"^\s*\.(\w+)\((.*)\)\s*,?\s*$")
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)\s*;")
@@ -160,10 +159,6 @@ class Netlist:
         return cells
 
 
-def renamed(net, suffix):
-    return net + suffix
-
-
 def written(net):
     return net + " " if net.startswith("\\") else net
 
@@ -223,17 +218,15 @@ def main():
         key = base.driver.get(net)
         if net in base.inputs or (key and base.is_anchor(net)):
             return drop.anchor_net[key]
-        if net in anchor_names:
-            return renamed(net, "_base")
-        return net
+        return net + "_base" if net in anchor_names else net
 
     def drop_net(net):
         if drop.is_anchor(net) or net in drop.outputs:
             return net
-        return renamed(net, suffix) if net in base_nets or net in anchor_names else net
+        return net + suffix if net in base_nets or net in anchor_names else net
 
     def drop_cell(name):
-        return renamed(name, suffix) if name in base_names and not is_sequential(drop.cells[name][0]) else name
+        return name + suffix if name in base_names and not is_sequential(drop.cells[name][0]) else name
 
     cells = []
     for name, (master, pins) in drop.cells.items():
@@ -255,7 +248,14 @@ def main():
         master, pins = base.cells[name]
         cells.append((master, name, [(pin, bus, [base_net(net) for net in nets]) for pin, bus, nets in pins]))
 
-    # Output ports driven from the base's cone take the port's own net
+    # A port net that both cones drive would short two gates
+    drivers = collections.Counter(net for master, _, connections in cells for pin, _, nets in connections
+                                  if pin in outputs[master] for net in nets if net)
+    shorted = [net for net, count in drivers.items() if count > 1]
+    if shorted:
+        sys.exit(f"nets with more than one driver: {len(shorted)}, such as {shorted[0]}")
+
+    # Netlist
     port_nets = set(drop.inputs) | set(drop.outputs)
     wires = sorted({net for _, _, connections in cells for _, _, nets in connections for net in nets if net and net not in port_nets})
     with open(args.output, "w") as out:
@@ -272,10 +272,9 @@ def main():
             out.write(",\n".join(lines) + "\n  );\n")
         out.write("endmodule\n")
 
-    kept = sum(1 for name in base_cells)
     summary = [
         f"sinks {len(drop.sinks)}: " + ", ".join(f"{reason} {count}" for reason, count in sorted(reasons.items())),
-        f"combinational cells: {kept} from the base, {len(drop_cells)} from the drop",
+        f"combinational cells: {len(base_cells)} from the base, {len(drop_cells)} from the drop",
         f"cells written {len(cells)} (base {len(base.cells)}, drop {len(drop.cells)})",
     ]
     by_module = collections.Counter(module_of(name) or "(top)" for name in drop_cells)

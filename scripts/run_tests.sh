@@ -8,7 +8,7 @@ mkdir -p build/ci
 # checks, then its ECO on the base's routed database through detailed routing,
 # the project's checks of that layout against the base's, and its equivalence.
 base_steps="model signoff-ci xprop units pivot-latency pivot-latency-bad synth place check-floorplan check-floorplan-bad utilization utilization-bad scan-flush scan-flush-bad cts grt route eco eco-rc check-clock check-clock-bad gds gds-bad equiv-final equiv-final-bad signoff-layout"
-drop_steps="r8-source r8-signoff-ci r8-layout r8-check-floorplan r8-utilization r8-utilization-bad r8-compare r8-compare-bad r8-equiv"
+drop_steps="r8-source r8-signoff-ci r8-merge-bad r8-layout r8-check-floorplan r8-utilization r8-utilization-bad r8-compare r8-compare-bad r8-equiv"
 steps=(${TEST_STEPS:-$base_steps $drop_steps})
 passed=0
 failed=0
