@@ -129,6 +129,13 @@ Check                      Result
                            0 wrong and 0 unknown bits
 ``r8-equiv``               pass: RTL against the synthesized netlist, then that
                            netlist against ``final.v`` (exit 0 in both steps)
+``r8-check-floorplan``     pass: 62.0% outside the macros, 17 chains, pins, macros,
+                           layers
+``r8-merge-bad``           the merge stops on a port that both cones would drive
+``r8-layout-bad``,         each fails as it should (moved macro, changed gate,
+``r8-equiv-bad``,          changed free area, moved macro)
+``r8-utilization-bad``,
+``r8-compare-bad``
 =========================  ==========================================================
 
 Run times and what was not run
@@ -136,12 +143,11 @@ Run times and what was not run
 
 ``make r8-layout`` took 19 min 36 s at 4 threads with a peak of 3.6 GB. The
 merge took 40 s (0.8 GB), ``r8-rc-report`` 5 min 51 s (2.0 GB),
-``r8-equiv`` 3 min 13 s at 2 threads (3.4 GB), ``r8-check-clock`` 42 s and
-``r8-scan-flush`` 12 s.
+``r8-equiv`` 3 min 13 s at 2 threads (3.4 GB), ``r8-layout-bad`` 3 min 22 s
+(3.6 GB), ``r8-check-clock`` 42 s and ``r8-scan-flush`` 12 s.
 
 The base was not rebuilt, and the drop's synthesis was not run again. Both
 came from the build of the closure run. No sign-off run was made, so the
 drop's own setup, hold, electrical, DRC, LVS and IR figures at sign-off are
-still to come. ``r8-check-floorplan``, ``r8-xprop``, ``r8-layout-bad``,
-``r8-equiv-bad``, ``r8-utilization-bad`` and ``r8-compare-bad`` were not
-run on this layout, and neither was CI.
+still to come. ``r8-xprop`` was not run again, since the RTL did not
+change, and neither were CI, the views or the integration notes' figures.
