@@ -1,14 +1,15 @@
 The drop's hub strip kept to the base's cells
 =============================================
 
-The hub strip lies between the two lane bands and holds the pivot unit,
-the broadcast root, the ends of the lane array's partial sums and the
-sequencer. The base fills it to 79.4%, and the drop's layout of ``dd61ad6``
-took it to 80.4%, over the utilization check's 80%. The patch changes bias removal, the demapper, the
-correlation builder's header check, the block ID in the package and one
-wire at the top, and none of these sits in the hub strip. All runs below
-are ``make r8-layout`` at 4 threads on the trunk base closed at sign-off
-(``12_eco_rc``), with the drop's synthesis of the closure run.
+The hub strip lies between the two lane bands and holds the pivot unit, the
+broadcast root, the ends of the lane array's partial sums and the sequencer.
+The base fills it to 79.4%, and the drop's layout of ``dd61ad6`` took it to
+80.4%, over the utilization check's 80%. The patch changes bias removal, the
+demapper, the correlation builder's header check, the block ID in the
+package and one wire at the top, and none of these sits in the hub strip.
+All runs below are ``make r8-layout`` at 4 threads on the trunk base closed
+at sign-off (``12_eco_rc``), with the drop's synthesis of the run in record
+"Closing the drop's layout on sign-off's parasitics".
 
 Cause
 -----
@@ -37,15 +38,15 @@ repair stage                         +1,158     533 um2 of buffers and resized
 two rounds on sign-off's parasitics  +212       hold buffers
 ===================================  =========  ===================================
 
-This bears out the closure record's split (about 3,000, 6,200 and 1,400
-um2). The lane array's RTL is the base's, but flat synthesis of the whole
-patched design builds parts of it with other gates. The drop's netlist gives
-the lane array 112,334 cells against the base's 112,229, and single lanes
-differ by -748 to +1,744 um2. The update found 5,014 inputs of registers,
-macros and ports whose signal it could not find in the base's cells, and
-brought 5,664 gates of the drop's netlist for them. Those cones came in
-unsized and on placement estimates, and the update's repair of the new
-logic then buffered and rebuilt them.
+This bears out that record's split (about 3,000, 6,200 and 1,400 um2). The
+lane array's RTL is the base's, but flat synthesis of the whole patched
+design builds parts of it with other gates. The drop's netlist gives the
+lane array 112,334 cells against the base's 112,229, and single lanes differ
+by -748 to +1,744 um2. The update found 5,014 inputs of registers, macros
+and ports whose signal it could not find in the base's cells, and brought
+5,664 gates of the drop's netlist for them. Those cones came in unsized and
+on placement estimates, and the update's repair of the new logic then
+buffered and rebuilt them.
 
 Fix
 ---
@@ -53,12 +54,13 @@ Fix
 The drop's target netlist now keeps the base's synthesized cone wherever the
 patch leaves the logic alone. For every register input, macro pin and output
 port of the drop, ``scripts/merge_netlists.py`` takes the cone of the base's
-netlist back to registers, macros and ports. It takes the drop's cone instead
-where the sink is new, lies in a changed unit, or where either cone passes
-through a changed unit or starts at a register that the drop removes. The
-changed units are bias removal, the demapper, the correlation builder and
-the register ring, because the ring reads the block ID. The layout's netlist
-stage then adds the base's scan structure to that netlist as before.
+netlist back to registers, macros and ports. It takes the drop's cone
+instead where the sink is new, lies in a changed unit, or where either cone
+passes through a changed unit or starts at a register that the drop removes,
+and for an output port that either netlist drives straight from a register.
+It stops where both cones would drive one net. The changed units are bias removal, the demapper, the correlation builder
+and the register ring, because the ring reads the block ID. The layout's
+netlist stage then adds the base's scan structure to that netlist as before.
 
 ::
 
@@ -147,7 +149,7 @@ merge took 40 s (0.8 GB), ``r8-rc-report`` 5 min 51 s (2.0 GB),
 (3.6 GB), ``r8-check-clock`` 42 s and ``r8-scan-flush`` 12 s.
 
 The base was not rebuilt, and the drop's synthesis was not run again. Both
-came from the build of the closure run. No sign-off run was made, so the
+came from the build of that record's run. No sign-off run was made, so the
 drop's own setup, hold, electrical, DRC, LVS and IR figures at sign-off are
 still to come. ``r8-xprop`` was not run again, since the RTL did not
 change, and neither were CI, the views or the integration notes' figures.
