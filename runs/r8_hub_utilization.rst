@@ -58,9 +58,10 @@ netlist back to registers, macros and ports. It takes the drop's cone
 instead where the sink is new, lies in a changed unit, or where either cone
 passes through a changed unit or starts at a register that the drop removes,
 and for an output port that either netlist drives straight from a register.
-It stops where both cones would drive one net. The changed units are bias removal, the demapper, the correlation builder
-and the register ring, because the ring reads the block ID. The layout's
-netlist stage then adds the base's scan structure to that netlist as before.
+It stops where both cones would drive one net. The changed units are bias
+removal, the demapper, the correlation builder and the register ring,
+because the ring reads the block ID. The layout's netlist stage then adds
+the base's scan structure to that netlist as before.
 
 ::
 
