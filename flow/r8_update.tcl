@@ -255,9 +255,41 @@ proc local_depth {kind x y} {
     return $usual
 }
 
+# A leaf far from its sink brings a long wire after a small driver: a new
+# register hung 1.8 mm from its leaf saw 317 ps of clock slew against 150.
+# So a new sink takes a leaf with room within 250 um, at the usual depth or
+# one level off. Where no such leaf has room, a full leaf of its kind nearby
+# at the usual depth gets a sibling: a buffer of the same cell beside the
+# sink, fed from the same parent if that parent drives fewer than 8 pins.
+# The sibling then serves the next new sinks around it as a leaf with room.
+set reach [ord::microns_to_dbu 250]
+set siblings 0
+proc sibling_leaf {leaf x y} {
+    global block core_leaves leaf_kind leaf_depth leaf_location siblings sink_count_limit
+    set source [driver $leaf]
+    set parent [[[$source getInst] findITerm A] getNet]
+    if {$parent eq "NULL" || [llength [$parent getITerms]] - 1 >= $sink_count_limit} { return "" }
+    set name r8_clock_leaf_$siblings
+    incr siblings
+    set cell [odb::dbInst_create $block [[$source getInst] getMaster] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $parent
+    [$cell findITerm X] connect $net
+    $cell setOrient R0
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend core_leaves $net
+    if {[dict exists $leaf_kind $leaf]} { dict set leaf_kind $net [dict get $leaf_kind $leaf] }
+    dict set leaf_depth $net [dict get $leaf_depth $leaf]
+    dict set leaf_location $net [list $x $y]
+    return $net
+}
+
 set rebuilt {}
 set rehomed 0
 set off_depth 0
+set far_leaves 0
 foreach inst $new_sinks {
     lassign [clock_root [[$inst findITerm CLK] getNet]] root buffers
     if {$root eq $clk_net} {
@@ -266,17 +298,42 @@ foreach inst $new_sinks {
         set current [$pin getNet]
         lassign [$inst getLocation] x y
         set usual [local_depth $kind $x $y]
-        if {[llength [$current getITerms]] - 1 <= $sink_count_limit && [dict exists $leaf_kind $current] && [dict get $leaf_kind $current] eq $kind && [dict get $leaf_depth $current] == $usual} continue
-        # Nearest leaf with room at the usual depth, else one level off, else any
+        if {[llength [$current getITerms]] - 1 <= $sink_count_limit && [dict exists $leaf_kind $current] && [dict get $leaf_kind $current] eq $kind && [dict get $leaf_depth $current] == $usual && [distance $current $x $y] <= $reach} continue
+        # Nearest leaf with room within reach at the usual depth, else one level off
         set best ""
-        foreach slack {0 1 100} {
+        set slack 0
+        foreach slack {0 1} {
             foreach net $core_leaves {
                 if {[llength [$net getITerms]] - 1 >= $sink_count_limit || ![dict exists $leaf_kind $net] || [dict get $leaf_kind $net] ne $kind} continue
                 if {abs([dict get $leaf_depth $net] - $usual) > $slack} continue
                 set candidate [distance $net $x $y]
+                if {$candidate > $reach} continue
                 if {$best eq "" || $candidate < $best_distance} { set best $net; set best_distance $candidate }
             }
             if {$best ne ""} break
+        }
+        # Else a sibling of the nearest full leaf at the usual depth
+        if {$best eq ""} {
+            set ranked {}
+            foreach net $core_leaves {
+                if {![dict exists $leaf_kind $net] || [dict get $leaf_kind $net] ne $kind || [dict get $leaf_depth $net] != $usual} continue
+                lappend ranked [list [distance $net $x $y] $net]
+            }
+            foreach entry [lsort -integer -index 0 $ranked] {
+                set best [sibling_leaf [lindex $entry 1] $x $y]
+                if {$best ne ""} break
+            }
+            set slack 0
+        }
+        # Else the nearest leaf with room at any distance and depth
+        if {$best eq ""} {
+            foreach net $core_leaves {
+                if {[llength [$net getITerms]] - 1 >= $sink_count_limit || ![dict exists $leaf_kind $net] || [dict get $leaf_kind $net] ne $kind} continue
+                set candidate [distance $net $x $y]
+                if {$best eq "" || $candidate < $best_distance} { set best $net; set best_distance $candidate }
+            }
+            set slack 1
+            incr far_leaves
         }
         if {$best eq ""} { error "no leaf of the core clock has room for [$inst getName]" }
         if {$slack} { incr off_depth }
@@ -322,7 +379,7 @@ foreach root $rebuilt {
     }
 }
 set rebuilt_names [lmap net $rebuilt { $net getName }]
-puts "Clock: $rehomed new sinks moved to core clock leaves with room ($off_depth off the usual depth), [llength $rebuilt] gate subtrees rebuilt in place of $dropped buffers"
+puts "Clock: $rehomed new sinks moved to core clock leaves with room ($off_depth off the usual depth, $far_leaves farther than 250 um), $siblings sibling leaves added, [llength $rebuilt] gate subtrees rebuilt in place of $dropped buffers"
 if {[llength $rebuilt]} {
     clock_tree_synthesis -clk_nets $rebuilt_names \
         -buf_list {sg13g2_buf_16 sg13g2_buf_8} \
@@ -342,7 +399,7 @@ if {[llength $rebuilt]} {
 # first and then farther, and 8x buffers in front of its clock pin make up the
 # rest, about 0.1 ns each as in the trunk's tap balance. Leaves farther off are
 # avoided because a new gate put 1.8 mm from its leaf came 0.28 ns late by the
-# wire alone.
+# wire alone, so a sibling of a suitable full leaf within 250 um comes first.
 estimate_parasitics -placement
 set tolerance 0.04
 set pad_step 0.1
@@ -376,6 +433,24 @@ foreach root $rebuilt {
                 if {$best eq "" || $time > $chosen} { set best $net; set chosen $time }
             }
             if {$best ne ""} break
+            # Within 250 um, a sibling of a full leaf that suits comes before a leaf farther off
+            if {$radius == 250} {
+                set ranked {}
+                foreach net $core_leaves {
+                    if {![dict exists $leaf_arrival [$net getName]] || [distance $net $x $y] > $reach} continue
+                    set time [dict get $leaf_arrival [$net getName]]
+                    if {$time <= $wanted + $tolerance} { lappend ranked [list $time $net] }
+                }
+                foreach entry [lsort -real -decreasing -index 0 $ranked] {
+                    set best [sibling_leaf [lindex $entry 1] $x $y]
+                    if {$best ne ""} {
+                        set chosen [lindex $entry 0]
+                        dict set leaf_arrival [$best getName] $chosen
+                        break
+                    }
+                }
+                if {$best ne ""} break
+            }
         }
         if {$best eq ""} { error "no leaf of the core clock suits the gate [$gate getName]" }
         $gate_pin disconnect
@@ -393,7 +468,7 @@ foreach root $rebuilt {
     puts $gate_report [format "%-56s %5d %7.3f %7.3f %7.3f %7.3f %4d" [$gate getName] [llength $sinks] $latency $wanted $before $chosen $pads]
 }
 close $gate_report
-puts "Clock: $gates_moved gates of rebuilt subtrees moved to other leaves, $pads_added buffers in front of gates"
+puts "Clock: $gates_moved gates of rebuilt subtrees moved to other leaves, $pads_added buffers in front of gates, $siblings sibling leaves in all"
 write_db $flow_dir/r8_1_clock.odb
 
 # Scan
