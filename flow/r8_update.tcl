@@ -269,10 +269,9 @@ proc sibling_leaf {leaf x y} {
     set source [driver $leaf]
     set parent [[[$source getInst] findITerm A] getNet]
     if {$parent eq "NULL" || [llength [$parent getITerms]] - 1 >= $sink_count_limit} { return "" }
-    set name r8_clock_leaf_$siblings
+    set cell [odb::dbInst_create $block [[$source getInst] getMaster] r8_clkbuf_leaf_$siblings]
+    set net [odb::dbNet_create $block r8_clknet_leaf_$siblings]
     incr siblings
-    set cell [odb::dbInst_create $block [[$source getInst] getMaster] $name]
-    set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$cell findITerm A] connect $parent
     [$cell findITerm X] connect $net
