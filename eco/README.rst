@@ -172,6 +172,16 @@ window (within 0.04 ns), with 8x buffers in front of the gate where the
 nearest leaves are early. ``reports/r8_clock_gates.rpt`` lists every gate
 with its latency, its leaf and its buffers.
 
+A new register on the core clock takes the nearest leaf with room within
+250 um, at the depth that most leaves of its kind nearby have, or one level
+off. Where every leaf that close is full, the nearest full leaf at that depth
+gets a sibling: a buffer of the same cell beside the register, fed from the
+leaf's parent while the parent drives fewer than 8 pins. A gate whose
+suitable leaves within 250 um are all full gets such a sibling too, before a
+leaf farther off. A register hung on a leaf 1.8 mm away saw 317 ps of clock
+slew at sign-off, against the limit of 150 ps. The update's log counts the
+siblings and any sink that still had to go farther than 250 um.
+
 The new registers join the 16 core chains in equal shares, so that the
 chains stay within one register of each other, and each share is stitched
 in one piece after the register of its chain that lies farthest east. The
