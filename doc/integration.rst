@@ -122,8 +122,8 @@ the clock at the block's registers.
 Inside the block ``clk`` runs on a placed trunk from the corner pin to nine
 regional taps, with a tree below each tap and each clock gate. On the
 extracted wires of the routed databases, at the slow corner, the latest core
-sink sees 2.668 ns in the base and 2.735 ns in the drop, with 0.257 ns and
-0.324 ns of skew over all sinks (``make check-clock`` and ``make
+sink sees 2.668 ns in the base and 2.789 ns in the drop, with 0.257 ns and
+0.377 ns of skew over all sinks (``make check-clock`` and ``make
 r8-check-clock`` on the whole sign-off runs' build). ``ring_clk`` reaches
 its 87 sinks at 1.12 ns in both revisions.
 
@@ -157,9 +157,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the base into ``build/views/``
-from the routed database after the last repairs (``10_eco.odb`` of the layout
-flow), and those of the drop into ``build/r8/views/`` from the ECO's final
-database (``make views-base`` and ``make r8-views`` make one revision each).
+from the routed database after its last repair round on sign-off's
+parasitics (``12_eco_rc.odb`` of the layout flow), and those of the drop
+into ``build/r8/views/`` from the ECO's final database (``make views-base`` and ``make r8-views`` make one revision each).
 The GDS, with the kit's cell and SRAM layouts merged, comes from ``make gds``
 and lies beside the base's database as ``final.gds``, and the drop's from the
 ECO stage beside its own. The files below have the same names for both
@@ -216,10 +216,11 @@ copied in as the fast one, the check fails as it should.
 
 The figures below come from ``make views-base`` and ``make r8-views`` at 4
 threads on the build of the trunk's layout (the base's ``12_eco_rc`` of
-``c4c1d1c`` and the drop's final round of ``a929a35``, in the whole sign-off
-runs' build). Each target took 80 s and 125 s in all, at most 1.7 GB. Both
-abstracts have the die's size, 261 pins and 63 VDD and 62 VSS straps on
-TopMetal1. The netlists hold 205,288 and 215,360 cells without fillers.
+``c4c1d1c``, and the drop's final database of ``8f8b7d5`` on that base, in
+the whole sign-off runs' build). The targets took 80 s and 151 s in all, at
+most 1.7 GB. Both abstracts have the die's size, 261 pins and 63 VDD and 62
+VSS straps on TopMetal1. The netlists hold 205,288 and 214,225 cells without
+fillers.
 
 .. list-table::
    :header-rows: 1
@@ -233,8 +234,8 @@ TopMetal1. The netlists hold 205,288 and 215,360 cells without fillers.
      - 1.52, 1.77
      - 1.05, 1.26
    * - ``clk`` insertion at a sharp edge, early and late, drop (ns)
-     - 2.34, 2.73
-     - 1.52, 1.82
+     - 2.34, 2.79
+     - 1.52, 1.85
      - 1.05, 1.31
    * - ``ring_clk`` insertion, early and late, both revisions (ns)
      - 1.00, 1.04
@@ -245,20 +246,20 @@ TopMetal1. The netlists hold 205,288 and 215,360 cells without fillers.
      - 2.535
      - 1.757
    * - ``clk`` to ``llr_data`` at 40 fF, drop (ns)
-     - 4.323
-     - 2.797
-     - 1.936
+     - 4.148
+     - 2.694
+     - 1.874
    * - worst setup / hold slack in the session, base (ns)
      - 0.257 / 0.277
      - 1.440 / 0.160
      - 2.109 / 0.072
    * - worst setup / hold slack in the session, drop (ns)
-     - 0.206 / 0.259
-     - 1.502 / 0.143
-     - 2.140 / 0.078
+     - 0.257 / 0.277
+     - 1.421 / 0.160
+     - 2.094 / 0.094
 
-The drop's late insertion grows by 0.07 ns with the subtrees that its clock
-gates get, and its slowest output is ``llr_data[45]`` (``llr_data[7]`` in the
+The drop's late insertion grows by 0.13 ns at the slow corner with the
+subtrees that its clock gates get, and its slowest output is ``llr_data[45]`` (``llr_data[7]`` in the
 base). The slack in these
 sessions uses the nominal extraction at every corner and is no sign-off
 figure.
