@@ -47,3 +47,5 @@ signoff_whole_trunk_64b983c,64b983c,sign-off whole,0.232,,0.089,0,0,3334624,1802
 r8_closure_dd61ad6,dd61ad6,eco rc round 2,-0.108,-1.279,0.086,,0,3497858,215347,drop with the two repair rounds on sign-off's parasitics on the trunk base (flow reading of the scaled extraction); worst path test_mode into the ring resets (layout constraints only; base -0.049); core clock +0.017 (base +0.130); clock 2.735/0.324; r8-utilization fails: hub strip 80.4% against 80%
 signoff_whole_r8_a929a35,a929a35,sign-off whole,0.230,,0.107,0,0,3497858,186828,drop on the trunk base in the same build; SIGNOFF FAIL on clock slew at one new register (316.8 ps against 150 at typ) and open control mutants (13 of 20); rtl gatesim drc lvs ir frozen pass; 111 minutes; --record
 r8_hub_0cff2cc,0cff2cc,eco rc round 2,0.084,0.000,0.086,,0,3488115,214419,drop on the trunk base with the base's cones kept outside the changed units (flow reading of the scaled extraction); core clock +0.180 (base +0.130); clock 2.772/0.361; hub strip 79.5% (was 80.4%); r8-utilization passes
+r8_leaves_8f8b7d5,8f8b7d5,eco rc round 2,0.035,0.000,0.086,,0,3485539,214212,drop with new sinks on clock leaves within 250 um or a sibling leaf (6 siblings; farthest sink 503 um from its leaf; flow reading of the scaled extraction); core clock +0.141; clock 2.789/0.377; hub strip 79.5%; the same figures at 4c3e422 whose sibling cells and nets shared names
+signoff_whole_r8_8f8b7d5,8f8b7d5,sign-off whole,0.182,,0.107,0,0,3485539,186828,drop on the trunk base in the same build; SIGNOFF OPEN with only the control mutants open (13 of 20); clock slew 57.0 ps; setup func +0.229 and capture/shift +0.182 (rst_n recovery); rtl gatesim drc lvs ir frozen pass; 109 minutes; --record

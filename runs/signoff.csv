@@ -17,17 +17,17 @@ lazarette_jd,timed_endpoints,154714
 lazarette_jd,wire_length_um,1.37266e+07
 lazarette_jd_r8,bench_detect_cycles,56759
 lazarette_jd_r8,bench_lanes,12
-lazarette_jd_r8,cell_area_um2,3.49786e+06
+lazarette_jd_r8,cell_area_um2,3.48554e+06
 lazarette_jd_r8,core_area_um2,7.57901e+06
 lazarette_jd_r8,detect_lane_cycles,681108
 lazarette_jd_r8,die_area_um2,7.65212e+06
-lazarette_jd_r8,excepted_endpoints,9790
+lazarette_jd_r8,excepted_endpoints,9792
 lazarette_jd_r8,exceptions,12
-lazarette_jd_r8,hold_slack_ns,0.106971
+lazarette_jd_r8,hold_slack_ns,0.10689
 lazarette_jd_r8,max_delays_ns,7.8125
 lazarette_jd_r8,period_ns,7.8125
-lazarette_jd_r8,power_mw,145.241
-lazarette_jd_r8,setup_slack_ns,0.22989
+lazarette_jd_r8,power_mw,144.682
+lazarette_jd_r8,setup_slack_ns,0.182364
 lazarette_jd_r8,synth_cells,186828
-lazarette_jd_r8,timed_endpoints,161761
-lazarette_jd_r8,wire_length_um,1.43427e+07
+lazarette_jd_r8,timed_endpoints,161762
+lazarette_jd_r8,wire_length_um,1.42924e+07
