@@ -1,0 +1,70 @@
+Release 1.0
+===========
+
+Release 1.0 hands off Lazarette-JD in two revisions of one outline: the
+base, for the current stepping, and the Release 8 drop with 64QAM, for the
+next. Its design files, scripts and records are those of commit
+``191c8ef``, and the commit that adds this note changes nothing else.
+Neither revision is signed off,
+because sign-off's control mutants are still open in both, so the release
+carries them as open items. Sign-off's release run (``signoff run
+--release``) was not made, since its bars admit nothing open.
+
+Builds and runs
+---------------
+
+The base's layout was built by ``make signoff-base THREADS=8`` on a clean
+clone of ``c4c1d1c``. The base's layout inputs (RTL, constraints, flow and
+synthesis scripts) have not changed since, apart from the make
+rule that the drop's repair rounds share, so the release commit builds the
+same layout. The drop's layout was built on that base by ``make r8-layout
+THREADS=8`` at ``8f8b7d5``, and no later commit changes its inputs.
+
+========================  ===================================  ===================================
+Item                      Base                                 Drop
+========================  ===================================  ===================================
+whole sign-off run        ``64b983c``, SIGNOFF OPEN            ``8f8b7d5``, SIGNOFF OPEN
+run record                "Whole sign-off run of the           "Clock leaves of the drop, and its
+                          trunk's build"                       second whole sign-off run"
+setup, slow corner        +0.232 ns (func +0.235 ns)           +0.182 ns (func +0.229 ns)
+hold, fast corner         +0.089 ns                            +0.107 ns
+clock insertion / skew    2.668 / 0.257 ns                     2.789 / 0.377 ns
+static IR drop            0.07%                                0.07%
+DRC, LVS                  clean, clean                         clean, clean
+macros and pins           -                                    equal to the base's
+========================  ===================================  ===================================
+
+Views
+-----
+
+Each revision is one set of views, and a top level must take all the views
+of one revision together. ``make views`` writes them, and the integration
+notes (section Views) give each file with its figures.
+
+===========================  ================================  =====================================
+View                         Base                              Drop
+===========================  ================================  =====================================
+GDS                          ``build/flow/final.gds``          ``build/r8/flow/final.gds``
+abstract                     ``build/views/lazarette_jd.lef``  ``build/r8/views/lazarette_jd.lef``
+netlist without fillers      ``build/views/lazarette_jd.v``    ``build/r8/views/lazarette_jd.v``
+Liberty, slow, typ and fast  ``lazarette_jd_CORNER.lib``       ``lazarette_jd_CORNER.lib``
+SPEF, slow, typ and fast     ``lazarette_jd_CORNER.spef``      ``lazarette_jd_CORNER.spef``
+SDC of each mode             ``lazarette_jd_MODE.sdc``         ``lazarette_jd_MODE.sdc``
+===========================  ================================  =====================================
+
+Open items
+----------
+
+Control mutants, both revisions. Sign-off catches 13 of 20 control mutants
+against the bar of 14, in each revision (the drop's survivors are the
+base's seven). Each survivor had three different tests, from random start
+states, with resets inside tile writes, stalls at new seeds, and the kit's
+own SRAM model, and every run passed. "Lazarette-JD testbench" (section
+Mutants) gives each survivor, the reason that no input the interface
+specification allows reaches it, and the tests tried. They stay in
+``signoff/pending``.
+
+A whole ``make signoff`` from one clean checkout has not been run at the
+release commit. The base's whole run was made on a ``make signoff-base``
+build from a clean clone, and the drop's on a ``make r8-layout`` build in
+that clone.
