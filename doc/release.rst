@@ -4,10 +4,9 @@ Release 1.0
 Release 1.0 hands off Lazarette-JD in two revisions of one outline: the
 base, for the current stepping, and the Release 8 drop with 64QAM, for the
 next. Its design files, scripts and records are those of commit
-``191c8ef``, and the commit that adds this note changes nothing else.
-Neither revision is signed off,
-because sign-off's control mutants are still open in both, so the release
-carries them as open items. Sign-off's release run (``signoff run
+``02bd618``, and the commit that names it changes nothing but this note.
+Neither revision is signed off, because sign-off's control mutants are
+still open in both, so the release carries them as open items. Sign-off's release run (``signoff run
 --release``) was not made, since its bars admit nothing open.
 
 Builds and runs
