@@ -156,5 +156,30 @@ Not run or not checked
 
 DRC ran without the kit's extra rules and did not check density. The
 control mutants stay open at 13 of 20, with the reasons and attempts in
-``signoff/pending``. We have not traced which stage of the update or its
-repair lengthened the recovery path in the test modes.
+``signoff/pending``.
+
+The recovery path in the test modes
+-----------------------------------
+
+The base's whole run (``64b983c``) binds capture and shift on the same
+path, at +0.232 ns, through the same bypass multiplexer (``_3756_``) and the
+same chain of repair buffers. Reading the two ``setup.rpt`` files of capture
+at the slow corner side by side, and then the drop's stage databases, gives
+the two differences:
+
+- The drop's netlist brings a second test-mode reset bypass multiplexer,
+  ``_4341_`` (``sg13g2_mux2_1``, its ``A0`` the raw ``rst_n``), for the
+  registers that the drop adds. The update stage (``r8_1_update``) joins
+  ``A0`` to the base's ``rst_n`` chain after ``load_slew32988``, and its
+  electrical repair puts ``load_slew73278`` (``sg13g2_buf_2``) ahead of
+  both loads. From the output of ``load_slew32988`` to that of
+  ``load_slew34084`` the path takes 0.390 ns against 0.178 ns in the base,
+  0.211 ns more, and it is 0.216 ns later than the base's at
+  ``load_slew64900``.
+- The drop's repair stage (``r8_3_repair``) sizes ``max_cap54855`` near
+  the end of the chain from ``sg13g2_buf_1`` to ``sg13g2_buf_2``; with the
+  sharper slew into ``load_slew64901`` this takes 0.166 ns back.
+
+The arrival grows from 7.320 ns to 7.370 ns and the slack falls by 0.050 ns,
+to +0.182 ns. The buffer and the cell sizes were read from the DEF of each
+stage of the drop's build at ``8f8b7d5``.
