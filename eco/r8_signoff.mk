@@ -116,7 +116,7 @@ SIGNOFF_FLAGS ?=
 signoff-base: gds check-floorplan check-clock utilization scan-flush xprop equiv-final
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
 
-# A failing project check of the drop (r8-utilization is a listed miss) still
+# A failing project check of the drop still
 # lets its sign-off run, and the target fails at the end.
 signoff-r8: r8-layout r8-equiv
 	@status=0; \
