@@ -113,15 +113,20 @@ r8-checks: r8-check-floorplan r8-check-clock r8-utilization r8-scan-flush r8-xpr
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures
 SIGNOFF_FLAGS ?=
+# Jobs of each whole sign-off run, apart from the layout's THREADS. At 8 jobs
+# the drop's run was once stopped by the kernel for memory on the 47 GB build
+# machine, when DRC, LVS and a routing tile ran together beside sign-off's own
+# process of 19 GB; at 6 jobs its rerun peaked at 40.2 GB.
+SIGNOFF_JOBS ?= 6
 signoff-base: gds check-floorplan check-clock utilization scan-flush xprop equiv-final
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
-# A failing project check of the drop still
-# lets its sign-off run, and the target fails at the end.
+# A failing project check of the drop still lets its sign-off run, and the
+# target fails at the end.
 signoff-r8: r8-layout r8-equiv
 	@status=0; \
 	$(MAKE) --no-print-directory -k r8-checks || status=1; \
-	signoff run $(R8_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || status=1; \
+	signoff run $(R8_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	[ $$status -eq 0 ] || { echo "signoff-r8: a project check of the drop or its sign-off run failed"; exit 1; }
 
 signoff: signoff-base signoff-r8
