@@ -49,3 +49,5 @@ signoff_whole_r8_a929a35,a929a35,sign-off whole,0.230,,0.107,0,0,3497858,186828,
 r8_hub_0cff2cc,0cff2cc,eco rc round 2,0.084,0.000,0.086,,0,3488115,214419,drop on the trunk base with the base's cones kept outside the changed units (flow reading of the scaled extraction); core clock +0.180 (base +0.130); clock 2.772/0.361; hub strip 79.5% (was 80.4%); r8-utilization passes
 r8_leaves_8f8b7d5,8f8b7d5,eco rc round 2,0.035,0.000,0.086,,0,3485539,214212,drop with new sinks on clock leaves within 250 um or a sibling leaf (6 siblings; farthest sink 503 um from its leaf; flow reading of the scaled extraction); core clock +0.141; clock 2.789/0.377; hub strip 79.5%; the same figures at 4c3e422 whose sibling cells and nets shared names
 signoff_whole_r8_8f8b7d5,8f8b7d5,sign-off whole,0.182,,0.107,0,0,3485539,186828,drop on the trunk base in the same build; SIGNOFF OPEN with only the control mutants open (13 of 20); clock slew 57.0 ps; setup func +0.229 and capture/shift +0.182 (rst_n recovery); rtl gatesim drc lvs ir frozen pass; 109 minutes; --record
+make_signoff_base_ef5d7b2,ef5d7b2,sign-off whole,0.232,,0.089,0,0,3334624,180237,make signoff THREADS=8 SIGNOFF_FLAGS=--record on a clean clone with an empty build folder; base SIGNOFF OPEN with only the control mutants open (13 of 20); final DEF equal to the c4c1d1c build byte for byte and 102 of 103 sign-off figures equal to the 64b983c run (the other is the bench's wall time); 16 minutes to the GDS and project checks and 99 minutes of sign-off at 8 jobs (record: Both revisions by one make signoff from a clean clone)
+make_signoff_r8_ef5d7b2,ef5d7b2,sign-off whole,0.182,,0.107,0,0,3485539,186828,drop in the same clean clone after the base; its first whole run at 8 jobs was stopped by the kernel for memory after 3028 s and the rerun by its command at 6 jobs took 141 minutes (memory peak 40.2 GB); SIGNOFF OPEN with only the control mutants open (13 of 20); final DEF and netlist equal to the 8f8b7d5 build byte for byte and 107 of 108 figures equal to its run (record: Both revisions by one make signoff from a clean clone)

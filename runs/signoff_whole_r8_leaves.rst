@@ -59,7 +59,7 @@ setup, flow's reading, ``clk``         +0.017 ns    +0.180 ns    +0.141 ns
 hold, fast corner, flow's reading      +0.086 ns    +0.086 ns    +0.086 ns
 ``r8-check-clock`` insertion / skew    2.735 /      2.772 /      2.789 /
                                        0.324 ns     0.361 ns     0.377 ns
-hub strip (``r8-utilization``)         80.4% (fail) 79.5%        79.5%
+hub strip (``r8-utilization``)         80.4% fail   79.5%        79.5%
 =====================================  ===========  ===========  ===========
 
 ``a929a35`` is the layout of the first whole run, ``0cff2cc`` the kept
