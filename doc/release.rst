@@ -4,7 +4,7 @@ Release 1.0
 Release 1.0 hands off Lazarette-JD in two revisions of one outline: the
 base, for the current stepping, and the Release 8 drop with 64QAM, for the
 next. Its design files, scripts and records are those of commit
-``02bd618``, and the commit that names it changes nothing but this note.
+``48230a9``, and the commit that names it changes nothing but this note.
 Neither revision is signed off, because sign-off's control mutants are
 still open in both, so the release carries them as open items. Sign-off's release run (``signoff run
 --release``) was not made, since its bars admit nothing open.
@@ -12,19 +12,21 @@ still open in both, so the release carries them as open items. Sign-off's releas
 Builds and runs
 ---------------
 
-The base's layout was built by ``make signoff-base THREADS=8`` on a clean
-clone of ``c4c1d1c``. The base's layout inputs (RTL, constraints, flow and
-synthesis scripts) have not changed since, apart from the make
-rule that the drop's repair rounds share, so the release commit builds the
-same layout. The drop's layout was built on that base by ``make r8-layout
-THREADS=8`` at ``8f8b7d5``, and no later commit changes its inputs.
+Both revisions were built and signed off by one ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean clone of ``ef5d7b2`` with an empty
+build folder (run record "Both revisions by one make signoff from a clean
+clone"). The drop's whole run, stopped once by the kernel for memory at 8
+jobs, was made again by its command at 6 jobs in the same clone, and make
+now runs sign-off at 6 jobs. Later commits change no layout input, bench or
+sign-off configuration. Both final DEFs, and the views of both, equal those
+of the earlier builds byte for byte.
 
 ========================  ===================================  ===================================
 Item                      Base                                 Drop
 ========================  ===================================  ===================================
-whole sign-off run        ``64b983c``, SIGNOFF OPEN            ``8f8b7d5``, SIGNOFF OPEN
-run record                "Whole sign-off run of the           "Clock leaves of the drop, and its
-                          trunk's build"                       second whole sign-off run"
+whole sign-off run        ``ef5d7b2``, SIGNOFF OPEN            ``ef5d7b2``, SIGNOFF OPEN
+run record                "Both revisions by one make signoff  the same
+                          from a clean clone"
 setup, slow corner        +0.232 ns (func +0.235 ns)           +0.182 ns (func +0.229 ns)
 hold, fast corner         +0.089 ns                            +0.107 ns
 clock insertion / skew    2.668 / 0.257 ns                     2.789 / 0.377 ns
@@ -62,8 +64,3 @@ own SRAM model, and every run passed. "Lazarette-JD testbench" (section
 Mutants) gives each survivor, the reason that no input the interface
 specification allows reaches it, and the tests tried. They stay in
 ``signoff/pending``.
-
-A whole ``make signoff`` from one clean checkout has not been run at the
-release commit. The base's whole run was made on a ``make signoff-base``
-build from a clean clone, and the drop's on a ``make r8-layout`` build in
-that clone.
