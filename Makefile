@@ -26,9 +26,12 @@ all: place
 -include eco/eco.mk
 -include eco/r8_signoff.mk
 
-# checks of the source only, as CI runs them
+# checks of the source only, as CI runs them. Sign-off's runs in CI take
+# SIGNOFF_CI_JOBS jobs, since CI runs them beside the layout's THREADS.
+SIGNOFF_CI_JOBS ?= 6
+
 signoff-ci:
-	signoff run $(CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS)
+	signoff run $(CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/ci -j $(SIGNOFF_CI_JOBS)
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 

@@ -144,7 +144,7 @@ power-sources: $(FLOW_DIR)/final.def
 # router markers and wiring check, and the whole sign-off runs it.
 SIGNOFF_LAYOUT_CHECKS ?= macros,grid,constrained,exceptions,slack
 signoff-layout: $(FLOW_DIR)/final.def
-	signoff run $(CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout -j $(THREADS)
+	signoff run $(CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout -j $(SIGNOFF_CI_JOBS)
 
 # Clock tree cells and clock power at the typical corner, of the same stage
 clock-power: $(FLOW_DIR)/$(CLOCK_STAGE).odb

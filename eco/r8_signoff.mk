@@ -13,7 +13,7 @@ R8_ENV = FLOW_DIR=$(R8_FLOW_DIR) THREADS=$(THREADS) NETLIST=$(R8_DIR)/synth/laza
 
 # The drop's source checks, as CI runs them
 r8-signoff-ci: $(R8_SRC)/applied
-	signoff run $(R8_CONFIG) --only $(R8_SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/r8ci -j $(THREADS)
+	signoff run $(R8_CONFIG) --only $(R8_SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff/r8ci -j $(SIGNOFF_CI_JOBS)
 
 # Macros and pins of the drop against the base's
 COMPARE_BASE_DEF ?= $(FLOW_DIR)/final.def

@@ -1,18 +1,31 @@
 #!/bin/bash
-# Runs every check of the project in order and ends with the count of passed and failed ones.
+# Runs every check of the project and ends with the count of passed and failed ones.
+#
+# The checks run in lanes side by side, each lane's steps in order:
+#   source  the model, sign-off's source checks of both revisions, the unit
+#           benches and the pivot latency
+#   layout  the base's flow at full size up to its repaired database and GDS
+# and once the layout lane is done, three more side by side:
+#   base    sign-off's checks of the base's routed layout
+#   equiv   the base's final netlist against the RTL
+#   drop    the drop's ECO on that database and its own checks
+# The drop's patches are applied first, since two lanes read them. If that
+# step failed, every lane runs after the one before it, and if a step of the
+# layout lane failed or is a listed miss, so do the three lanes after it, so
+# that no two lanes rebuild the same missing file at once. TEST_STEPS names
+# steps to run in order instead of the lanes.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+results=build/ci/results.txt
+: > "$results"
 
-# The drop's steps follow the base's: its patches applied and its source
-# checks, then its ECO on the base's routed database through detailed routing,
-# the project's checks of that layout against the base's, and its equivalence.
-base_steps="model signoff-ci xprop units pivot-latency pivot-latency-bad synth place check-floorplan check-floorplan-bad utilization utilization-bad scan-flush scan-flush-bad cts grt route eco eco-rc check-clock check-clock-bad gds gds-bad equiv-final equiv-final-bad signoff-layout"
-drop_steps="r8-source r8-signoff-ci r8-merge-bad r8-layout r8-check-floorplan r8-utilization r8-utilization-bad r8-compare r8-compare-bad r8-equiv"
-steps=(${TEST_STEPS:-$base_steps $drop_steps})
-passed=0
-failed=0
-missed=0
+first_steps="r8-source"
+source_steps="model signoff-ci xprop units pivot-latency pivot-latency-bad r8-signoff-ci"
+layout_steps="synth place check-floorplan check-floorplan-bad utilization utilization-bad scan-flush scan-flush-bad cts grt route eco eco-rc check-clock check-clock-bad gds gds-bad"
+base_steps="signoff-layout"
+equiv_steps="equiv-final equiv-final-bad"
+drop_steps="r8-merge-bad r8-layout r8-check-floorplan r8-utilization r8-utilization-bad r8-compare r8-compare-bad r8-equiv"
 
 # Listed misses: steps that fail for a reason on record. Such a step still
 # runs, and a listed step that passes fails, so that the list stays true.
@@ -22,7 +35,10 @@ while IFS=$'\t' read -r name reason; do
   [ -n "$name" ] && [ "${name:0:1}" != "#" ] && listed[$name]=$reason
 done < tests/listed_misses.tsv
 
-for step in "${steps[@]}"; do
+# One step: its log goes to build/ci/STEP.log, and one line "RESULT STEP SECONDS"
+# to the results file (a single short write, so lanes don't mix lines).
+run_step() {
+  local step=$1 start result
   start=$(date +%s)
   if make --no-print-directory "$step" >"build/ci/$step.log" 2>&1; then
     result=PASS
@@ -30,21 +46,76 @@ for step in "${steps[@]}"; do
     result=FAIL
   fi
   if [ -n "${listed[$step]+x}" ]; then
-    if [ "$result" = FAIL ]; then
-      result=MISS
-      missed=$((missed + 1))
-    else
-      result="FAIL (a listed miss that passes: take it off tests/listed_misses.tsv)"
-      failed=$((failed + 1))
-    fi
-  elif [ "$result" = PASS ]; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
+    [ "$result" = FAIL ] && result=MISS || result=LISTED_PASS
   fi
-  echo "$result $step ($(( $(date +%s) - start )) s)"
+  local line="$result $step $(( $(date +%s) - start ))"
+  echo "$line" >> "$results"
+  echo "$line"
+}
+
+run_lane() {
+  local step
+  for step in "$@"; do run_step "$step"; done
+}
+
+lane_failed() {
+  local step
+  for step in "$@"; do
+    grep -Eq "^(FAIL|MISS) $step " "$results" && return 0
+  done
+  return 1
+}
+
+begin=$(date +%s)
+if [ -n "${TEST_STEPS:-}" ]; then
+  order=($TEST_STEPS)
+  run_lane "${order[@]}"
+else
+  order=($first_steps $source_steps $layout_steps $base_steps $equiv_steps $drop_steps)
+  run_lane $first_steps
+  if lane_failed $first_steps; then
+    echo "the drop's patches failed to apply: every lane runs after the one before it"
+    run_lane $source_steps $layout_steps $base_steps $equiv_steps $drop_steps
+  else
+    run_lane $source_steps &
+    source_pid=$!
+    run_lane $layout_steps
+    if lane_failed $layout_steps; then
+      echo "a layout step failed: the base, equiv and drop lanes run one after another"
+      run_lane $base_steps $equiv_steps $drop_steps
+    else
+      run_lane $base_steps &
+      base_pid=$!
+      run_lane $equiv_steps &
+      equiv_pid=$!
+      run_lane $drop_steps
+      wait $base_pid $equiv_pid
+    fi
+    wait $source_pid
+  fi
+fi
+
+# Results in the order of the steps, with the end of each failed step's log
+passed=0
+failed=0
+missed=0
+echo
+echo "results in step order, after $(( $(date +%s) - begin )) s in all:"
+for step in "${order[@]}"; do
+  line=$(grep "^[A-Z_]* $step [0-9]*$" "$results" | tail -n 1)
+  if [ -z "$line" ]; then
+    echo "FAIL $step (no result: the step did not run)"
+    failed=$((failed + 1))
+    continue
+  fi
+  read -r result _ seconds <<< "$line"
+  case $result in
+    PASS) passed=$((passed + 1)); echo "PASS $step ($seconds s)";;
+    MISS) missed=$((missed + 1)); echo "MISS $step ($seconds s)"; echo "  listed: ${listed[$step]}";;
+    LISTED_PASS) failed=$((failed + 1)); echo "FAIL $step ($seconds s): a listed miss that passes, take it off tests/listed_misses.tsv";;
+    *) failed=$((failed + 1)); echo "FAIL $step ($seconds s)";;
+  esac
   if [ "$result" != PASS ]; then
-    [ "$result" = MISS ] && echo "  listed: ${listed[$step]}"
     tail -n 30 "build/ci/$step.log"
   fi
 done
