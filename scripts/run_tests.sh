@@ -2,18 +2,22 @@
 # Runs every check of the project and ends with the count of passed and failed ones.
 #
 # The checks run in lanes side by side, each lane's steps in order:
-#   source  the model, sign-off's source checks of both revisions, the unit
-#           benches and the pivot latency
-#   layout  the base's flow at full size up to its repaired database and GDS
+#   source  the model, sign-off's source checks, the unit benches and the
+#           pivot latency
+#   drop source  sign-off's source checks of the drop
+#   layout  the base's flow at full size up to its repaired database
 # and once the layout lane is done, three more side by side:
 #   base    sign-off's checks of the base's routed layout
-#   equiv   the base's final netlist against the RTL
+#   equiv   clock insertion and skew, the GDS, and the base's final netlist
+#           against the RTL
 #   drop    the drop's ECO on that database and its own checks
-# The drop's patches are applied first, since two lanes read them. If that
-# step failed, every lane runs after the one before it, and if a step of the
-# layout lane failed or is a listed miss, so do the three lanes after it, so
-# that no two lanes rebuild the same missing file at once. TEST_STEPS names
-# steps to run in order instead of the lanes.
+# The layout lane and then sign-off's layout checks are the longest path, so
+# the other lanes run at a lower priority. The drop's patches are applied
+# first, since two lanes read them. If that step failed, every lane runs
+# after the one before it, and if a step of the layout lane failed or is a
+# listed miss, so do the three lanes after it, so that no two lanes rebuild
+# the same missing file at once. TEST_STEPS names steps to run in order
+# instead of the lanes.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -21,10 +25,11 @@ results=build/ci/results.txt
 : > "$results"
 
 first_steps="r8-source"
-source_steps="model signoff-ci xprop units pivot-latency pivot-latency-bad r8-signoff-ci"
-layout_steps="synth place check-floorplan check-floorplan-bad utilization utilization-bad scan-flush scan-flush-bad cts grt route eco eco-rc check-clock check-clock-bad gds gds-bad"
+source_steps="model signoff-ci xprop units pivot-latency pivot-latency-bad"
+drop_source_steps="r8-signoff-ci"
+layout_steps="synth place check-floorplan check-floorplan-bad utilization utilization-bad scan-flush scan-flush-bad cts grt route eco eco-rc"
 base_steps="signoff-layout"
-equiv_steps="equiv-final equiv-final-bad"
+equiv_steps="check-clock check-clock-bad gds gds-bad equiv-final equiv-final-bad"
 drop_steps="r8-merge-bad r8-layout r8-check-floorplan r8-utilization r8-utilization-bad r8-compare r8-compare-bad r8-equiv"
 
 # Listed misses: steps that fail for a reason on record. Such a step still
@@ -40,7 +45,7 @@ done < tests/listed_misses.tsv
 run_step() {
   local step=$1 start result
   start=$(date +%s)
-  if make --no-print-directory "$step" >"build/ci/$step.log" 2>&1; then
+  if nice -n "${LANE_NICE:-0}" make --no-print-directory "$step" >"build/ci/$step.log" 2>&1; then
     result=PASS
   else
     result=FAIL
@@ -71,14 +76,16 @@ if [ -n "${TEST_STEPS:-}" ]; then
   order=($TEST_STEPS)
   run_lane "${order[@]}"
 else
-  order=($first_steps $source_steps $layout_steps $base_steps $equiv_steps $drop_steps)
+  order=($first_steps $source_steps $drop_source_steps $layout_steps $base_steps $equiv_steps $drop_steps)
   run_lane $first_steps
   if lane_failed $first_steps; then
     echo "the drop's patches failed to apply: every lane runs after the one before it"
-    run_lane $source_steps $layout_steps $base_steps $equiv_steps $drop_steps
+    run_lane $source_steps $drop_source_steps $layout_steps $base_steps $equiv_steps $drop_steps
   else
-    run_lane $source_steps &
+    LANE_NICE=10 run_lane $source_steps &
     source_pid=$!
+    LANE_NICE=10 run_lane $drop_source_steps &
+    drop_source_pid=$!
     run_lane $layout_steps
     if lane_failed $layout_steps; then
       echo "a layout step failed: the base, equiv and drop lanes run one after another"
@@ -86,12 +93,12 @@ else
     else
       run_lane $base_steps &
       base_pid=$!
-      run_lane $equiv_steps &
+      LANE_NICE=5 run_lane $equiv_steps &
       equiv_pid=$!
-      run_lane $drop_steps
+      LANE_NICE=5 run_lane $drop_steps
       wait $base_pid $equiv_pid
     fi
-    wait $source_pid
+    wait $source_pid $drop_source_pid
   fi
 fi
 
