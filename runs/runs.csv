@@ -51,3 +51,4 @@ r8_leaves_8f8b7d5,8f8b7d5,eco rc round 2,0.035,0.000,0.086,,0,3485539,214212,dro
 signoff_whole_r8_8f8b7d5,8f8b7d5,sign-off whole,0.182,,0.107,0,0,3485539,186828,drop on the trunk base in the same build; SIGNOFF OPEN with only the control mutants open (13 of 20); clock slew 57.0 ps; setup func +0.229 and capture/shift +0.182 (rst_n recovery); rtl gatesim drc lvs ir frozen pass; 109 minutes; --record
 make_signoff_base_ef5d7b2,ef5d7b2,sign-off whole,0.232,,0.089,0,0,3334624,180237,make signoff THREADS=8 SIGNOFF_FLAGS=--record on a clean clone with an empty build folder; base SIGNOFF OPEN with only the control mutants open (13 of 20); final DEF equal to the c4c1d1c build byte for byte and 102 of 103 sign-off figures equal to the 64b983c run (the other is the bench's wall time); 16 minutes to the GDS and project checks and 99 minutes of sign-off at 8 jobs (record: Both revisions by one make signoff from a clean clone)
 make_signoff_r8_ef5d7b2,ef5d7b2,sign-off whole,0.182,,0.107,0,0,3485539,186828,drop in the same clean clone after the base; its first whole run at 8 jobs was stopped by the kernel for memory after 3028 s and the rerun by its command at 6 jobs took 141 minutes (memory peak 40.2 GB); SIGNOFF OPEN with only the control mutants open (13 of 20); final DEF and netlist equal to the 8f8b7d5 build byte for byte and 107 of 108 figures equal to its run (record: Both revisions by one make signoff from a clean clone)
+ci_eac96e0,eac96e0,sign-off slack,0.232,,0.089,0,0,,,CI run of make test on a clean clone in lanes; 36 steps in 45 minutes (98 one after another before); signoff-layout 27.5 minutes at 9 jobs
