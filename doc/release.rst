@@ -4,7 +4,7 @@ Release 1.0
 Release 1.0 hands off Lazarette-JD in two revisions of one outline: the
 base, for the current stepping, and the Release 8 drop with 64QAM, for the
 next. Its design files, scripts and records are those of commit
-``48230a9``, and the commit that names it changes nothing but this note.
+``7f29d14``, and the commit that names it changes nothing but this note.
 Neither revision is signed off, because sign-off's control mutants are
 still open in both, so the release carries them as open items. Sign-off's release run (``signoff run
 --release``) was not made, since its bars admit nothing open.
@@ -18,7 +18,8 @@ build folder (run record "Both revisions by one make signoff from a clean
 clone"). The drop's whole run, stopped once by the kernel for memory at 8
 jobs, was made again by its command at 6 jobs in the same clone, and make
 now runs sign-off at 6 jobs. Later commits change no layout input, bench or
-sign-off configuration. Both final DEFs, and the views of both, equal those
+sign-off configuration, only the order in which CI runs its steps and the
+jobs of its sign-off runs. Both final DEFs, and the views of both, equal those
 of the earlier builds byte for byte.
 
 ========================  ===================================  ===================================
