@@ -162,7 +162,7 @@ example). After a reset the intake and the builder hold
 then start in frame, so the next beat is taken as the first beat of a packet.
 If the reset cut a packet, its remaining beats arrive as a packet of their own,
 fail the framing check (``_last`` too early) and are dropped and counted. A
-packet whose first beat arrives while ENABLE is low is dropped up to and
+packet for which ENABLE is sampled low (see Registers) is dropped up to and
 including its ``_last`` beat, and is not counted as an error.
 
 Register ring
@@ -228,9 +228,12 @@ SLOT_COUNT and LAST_SLOT change at that same point. FRAME_ERR, DSC_ERR,
 PAIR_DROP and PIVOT_FLOOR are sticky. PIVOT_FLOOR is set while a slot is
 factorized, before its LLR header (with bit 28 set) is transferred. The
 sticky bits and the counters are cleared only by the core reset.
-ENABLE gates new work only: it is sampled when a packet starts and when a slot
-starts, and a slot in detection always completes. A paired slot whose start
-finds ENABLE low waits until ENABLE is high again.
+ENABLE gates new work only: it is sampled for a packet when the core takes in
+its first beat (one cycle after the transfer for a descriptor, and for a sample
+packet when the header leaves the four-entry input buffer, at most 16 cycles
+after its transfer) and when a slot starts, and a slot in detection always
+completes. A paired slot whose start finds ENABLE low waits until ENABLE is
+high again.
 
 Resets
 ------
@@ -293,8 +296,10 @@ descriptor offered while a slot is detected          accepted once the correlati
 sample packet offered while both regions are in use  ``smp_ready`` low until the oldest slot's last
                                                      estimate has been read out of the chip buffer for
                                                      bias removal (with ``llr_ready`` low, a few beats
-                                                     before its last LLR beat leaves), and high within
-                                                     16 cycles of that
+                                                     before its last LLR beat leaves, and with
+                                                     ``llr_ready`` high at most 28 cycles after it, or
+                                                     after the header of a slot without codes), and
+                                                     high within 16 cycles of that
 ``llr_ready`` low                                    the detector stalls at the LLR drain; samples are
                                                      still accepted while a region is free
 sample and descriptor beats in the same cycle        independent
