@@ -4,10 +4,14 @@ Release 1.2
 Release 1.2 hands off Lazarette-JD in two revisions of one outline: the
 base, for the current stepping, and the Release 8 drop with 64QAM, for the
 next. Its design files, scripts and records are those of commit
-``40140cb``, and the commit that names it changes nothing but this note.
-Neither revision is signed off, so the release carries the open items
-below. Sign-off's release run (``signoff run --release``) was not made,
-since its bars admit nothing open.
+``40140cb``, except the interface specification, which is that of
+``d10f55c``: it states when ENABLE is sampled for a packet (section
+Registers) and when a slot's sample region is freed with ``llr_ready``
+high (section Concurrent requests), and changes no design file. The
+commit that names them changes nothing but this note. Neither revision
+is signed off, so the release carries the open items below. Sign-off's
+release run (``signoff run --release``) was not made, since its bars admit
+nothing open.
 
 Changes since release 1.1
 -------------------------
