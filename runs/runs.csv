@@ -64,3 +64,4 @@ trial_cts_V7_2a1e637,2a1e637,repaired on sign-off parasitics (trial),0.146,,0.07
 make_signoff_base_73c83c4,73c83c4,sign-off whole,0.247,,0.080,0,0,3247034,182043,make signoff THREADS=8 SIGNOFF_FLAGS=--record on a clean clone with the gated clock trees held and sized by their reach and repair price 3; SIGNOFF OPEN with only the control mutants open (13 of 20); routed utilization 57.70% and hub strip 77.1%; clock 2.727 / 0.345 ns; power 131.3 mW (record: Base's routed utilization brought under 58%)
 make_signoff_r8_73c83c4,73c83c4,sign-off whole,0.240,,0.079,0,0,3401585,187460,drop in the same clean clone; its ECO stage and proof ran by make r8-layout r8-equiv beside the base's whole run; SIGNOFF OPEN with only the control mutants open (13 of 20); routed utilization 60.44% and hub strip 77.2%; clock 2.730 / 0.272 ns; every project check passed and make signoff ended with status 0 after 7730 s
 ci_05a6afb,05a6afb,sign-off slack,0.247,,0.080,0,0,3247034,182043,CI run of make test on a clean clone with an empty HOME; 41 passed and no listed miss in 2133 s; the drop's sign-off layout checks at 9 jobs (1007 s) and the base's at 6 (1293 s); the drop's lane is the longest path; at most 18 GB in use
+ci_a55dd94,a55dd94,sign-off slack,0.247,,0.080,0,0,3247034,182043,CI run of make test on a clean clone with an empty HOME after a change of documents only; 41 passed and no listed miss in 2572 s; r8-layout 539 s and the sign-off layout checks 1581 s (base at 6 jobs) and 1207 s (drop at 9 jobs); the drop's lane is the longest path; at most 18 GB in use
